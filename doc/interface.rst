@@ -1,0 +1,509 @@
+Asarum-MAP interface
+====================
+
+Asarum-MAP maps and demaps asynchronous E1 and DS1 tributaries on the four
+payload lanes of a channelized STM-4/OC-12 transport chip. Lane k
+(k = 0 to 3) is bits [8k+7:8k] of the lane data buses, bit k of the lane
+markers and the per-lane tributary bus signals, and bits [7k+6:7k] of the
+tributary number buses. This document gives everything that can be seen at
+the ports of ``asarum_map`` and in its registers. A testbench can be written
+from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - 136.08 MHz (7.348 ns), seven cycles per lane byte. Every port except
+       the APB ports is sampled and driven on its rising edge.
+   * - ``rst_core_n``
+     - Active low, asynchronous assertion. Resets every ``clk_core``
+       register and starts the context sweep described below.
+   * - ``pclk``
+     - APB clock, 50 MHz, asynchronous to ``clk_core``.
+   * - ``presetn``
+     - Active low, resets the APB interface only.
+
+A reset must be held for at least 16 cycles of its clock, and ``clk_core``
+must run during ``rst_core_n``.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``sdh_in_data``
+     - in
+     - 32
+     - Lane bytes, one per lane, first transmitted bit in bit 7 of the lane.
+   * - ``sdh_in_spe``
+     - in
+     - 4
+     - High on bytes that belong to the VC-4 (TU-12 mode) or to an STS-1 SPE
+       (VT1.5 mode).
+   * - ``sdh_in_j1``
+     - in
+     - 4
+     - High on the J1 byte of the VC-4 or of an STS-1 SPE.
+   * - ``sdh_in_v1``
+     - in
+     - 4
+     - High on the J1 byte of the frame whose tributary bytes carry V1.
+   * - ``sdh_in_strobe``
+     - in
+     - 1
+     - High for one cycle in every seven. The lane inputs are sampled only
+       in that cycle.
+   * - ``sdh_out_*``
+     - out
+     - as in
+     - The lane inputs after exactly 10 cycles, with bytes of add-enabled
+       tributaries replaced.
+
+``sdh_in_strobe`` is high in exactly one cycle of every seven once traffic
+starts. Its spacing must not change while a lane carries traffic, so a
+source that stops the strobe must stop it for at least one multiframe
+(68,040 cycles) before it starts again. The design does not check the
+spacing.
+
+Pass-through latency
+~~~~~~~~~~~~~~~~~~~~
+
+A lane byte that is sampled at the input pins at the rising edge that ends
+cycle c is driven on ``sdh_out_*`` during cycle c + 10, so the latency L is
+exactly 10 cycles for every byte, marker and strobe. The strobe itself is
+delayed with the data, so ``sdh_out_strobe`` marks the output byte. Bytes
+that are not replaced leave exactly as they came, including ``spe``,
+``j1`` and ``v1``.
+
+The latency is built from one input register in the top, eight cycles in
+the partition and one output register in the top.
+
+Frame position
+~~~~~~~~~~~~~~
+
+In TU-12 mode the lane carries an STM-1 with one VC-4. The first byte with
+``j1`` high is VC-4 byte 0 (row 0, column 0). Each later byte with ``spe``
+high is the next VC-4 byte, counted row by row over 261 columns, so byte
+n is at row n / 261 and column n mod 261. Bytes with ``spe`` low are not
+counted. A byte with ``j1`` high restarts the count.
+
+In VT1.5 mode the lane carries an STS-3 with three STS-1 SPEs. The bytes of
+the three STS-1s are interleaved, STS-1 s on every byte with
+(byte count mod 3) = s, where the count starts at 0 on the first byte after
+a run of exactly nine bytes with ``spe`` low and restarts after each such run.
+Each STS-1 SPE is counted from its own ``j1`` as above, over 87 columns.
+
+Tributary positions
+~~~~~~~~~~~~~~~~~~~
+
+TU-12 mode, after the structure of ITU-T G.707 and of the reference
+document, Design and Implementation of an E1/VC-4 Multiplexing and
+Demultiplexing System for SDH, chapter 2. VC-4 column 0 is the path
+overhead and columns 1 and 2 are fixed stuff. Column 3 + K + 3k (K = 0 to
+2, k = 0 to 85) is column k of TUG-3 K. TUG-3 columns 0 and 1 are fixed
+stuff, and TUG-3 column 2 + L + 7m (L = 0 to 6, m = 0 to 11) is column m of
+TUG-2 L. TUG-2 column M + 3q (M = 0 to 2, q = 0 to 3) is column q of TU-12 M.
+
+* Tributary number: t = 21K + 3L + M, 0 to 62.
+* TU-12 byte b = 4r + q in VC-4 row r (0 to 8), so each frame carries 36
+  bytes of each TU-12 and byte 0 is its V byte.
+
+VT1.5 mode, after GR-253-CORE. STS-1 SPE column 0 is the path overhead and
+columns 29 and 58 are fixed stuff. The remaining 84 columns, numbered x = 0
+to 83 in order, hold column m = x / 7 of VT group G = x mod 7, and column
+m = V + 4q (V = 0 to 3, q = 0 to 2) of a VT group is column q of VT1.5 V.
+
+* Tributary number: t = 28s + 4G + V, 0 to 83, for STS-1 s.
+* VT1.5 byte b = 3r + q, 27 bytes per frame, byte 0 the V byte.
+
+Multiframe
+~~~~~~~~~~
+
+The frame whose J1 byte has ``v1`` high carries V1 in byte 0 of every
+tributary, and the next three frames carry V2, V3 and V4. H4 (path
+overhead row 5) bits 7 and 8 read 01 in the V1 frame, then 10, 11 and 00,
+after the reference document, chapter 2. A lane reports loss of multiframe
+(``STATUS.LOM``) from the first frame whose H4 disagrees with the ``v1``
+phase until four frames in a row agree. The ``v1`` marker alone sets the
+phase. In VT1.5 mode each STS-1 has its own marker, phase and H4, and LOM is
+set while any of the three disagrees. LOM reads 0 after reset. Until the
+first ``v1`` marker the phase is unknown, and nothing is dropped or
+replaced.
+
+TU pointer and VC byte positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+V1 and V2 form the pointer word NNNNSSID IDIDIDID. The 10-bit value gives
+the offset of V5 from the byte after V2. The TU-12 VC-12 has 140 bytes
+(offsets 0 to 139) and the VT1.5 SPE has 104 (0 to 103). V3 is the negative
+justification opportunity and the byte after V3 the positive one. The SS
+bits are not checked.
+
+The demapper interprets the pointer after ITU-T G.783 annex D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received V1, V2
+     - Result
+   * - NDF normal (NNNN within one bit of 0110), value in range, equal to
+       the active pointer
+     - normal
+   * - NDF normal, five I bits inverted, three or more
+     - increment: the byte after V3 is stuff in this multiframe, then
+       pointer + 1 (count ``PTR_INC``)
+   * - NDF normal, five D bits inverted, three or more
+     - decrement: V3 carries VC data in this multiframe, then pointer - 1
+       (count ``PTR_DEC``)
+   * - NDF enabled (NNNN within one bit of 1001), value in range
+     - new pointer at once (count ``NDF``)
+   * - the same new value three times in a row, NDF normal
+     - new pointer, no count
+   * - V1 and V2 all ones three times in a row
+     - AIS state (count ``AIS`` on entry); nothing is dropped
+   * - eight invalid pointers or eight NDF enabled with an invalid value in
+       a row
+     - LOP state (count ``LOP`` on entry); nothing is dropped
+
+A tributary leaves AIS or LOP on three equal valid pointers with NDF normal,
+or on one valid pointer with NDF enabled. An increment or decrement is
+accepted only three or more multiframes after the last pointer change.
+After any reset every tributary starts in LOP without a count, so its first
+pointer is accepted after three equal pointers (three multiframes).
+BIP-2 is checked only over a multiframe that was received whole in the
+normal state, so the first multiframe after entering it is not checked.
+
+C-12 and VT1.5 SPE contents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The VC is split into four sub-frames of 35 (TU-12) or 26 (VT1.5) bytes,
+after ITU-T G.707 and the reference document, chapter 2. D is a byte of
+payload bits, R fixed stuff and O overhead, both sent as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-frame
+     - C-12 (E1), 35 bytes
+     - VT1.5 SPE (DS1), 26 bytes
+   * - 1
+     - V5, R, 32 D, R
+     - V5, RRRRRRIR, 24 D
+   * - 2
+     - J2, C1 C2 OOOO RR, 32 D, R
+     - J2, C1 C2 OOOO IR, 24 D
+   * - 3
+     - N2, C1 C2 OOOO RR, 32 D, R
+     - Z6, C1 C2 OOOO IR, 24 D
+   * - 4
+     - K4, C1 C2 RRRRR S1, S2 DDDDDDD, 31 D, R
+     - Z7, C1 C2 RRR S1 S2 R, 24 D
+
+The payload bits are taken in transmission order: bit 1 (the MSB) of each
+byte first, and each I bit and each S bit in its place in that order. An E1
+multiframe carries 1,023 payload bits, plus S1 when the majority of the
+three C1 bits is 0 and S2 when the majority of the three C2 bits is 0. A DS1
+multiframe carries 771, plus S1 and S2 in the same way.
+
+V5 bits 1 and 2 carry BIP-2: even parity over bits 1, 3, 5, 7 and over bits
+2, 4, 6, 8 of every byte of the previous VC multiframe, V5 included and V1
+to V4 excluded. The number of the two bits that differ (0 to 2) counts into
+``BIP``.
+
+Added tributaries
+~~~~~~~~~~~~~~~~~
+
+An add-enabled tributary has every byte of its TU replaced, V1 to V4
+included. The mapper sends:
+
+* pointer value 0 with NDF normal (V1 = 0x68 with SS = 10 for TU-12,
+  0x6C with SS = 11 for VT1.5; V2 = 0x00), V3 and V4 = 0x00, so V5 is the
+  byte after V2;
+* V5 with BIP-2 over its previous multiframe, REI, RFI and RDI zero and
+  signal label 010 (asynchronous);
+* J2, N2 (Z6) and K4 (Z7) as zero, R and O bits as zero;
+* C1 = 111 (S1 stuff) and C2 = 000 (S2 data) for the nominal rate, with
+  C1 = 000 to send one more bit and C2 = 111 to send one fewer, decided at
+  each multiframe start from the fill of the add store.
+
+An add enable written by APB takes effect at the tributary's next V1 byte
+on the lane, so a TU is never partly replaced within a multiframe.
+
+Tributary ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``trib_drop_valid``
+     - out
+     - 4
+     - One cycle per dropped byte, at most one per lane in seven cycles.
+   * - ``trib_drop_num``
+     - out
+     - 28
+     - Tributary of the byte.
+   * - ``trib_drop_data``
+     - out
+     - 32
+     - Eight payload bits, the earliest in bit 7.
+   * - ``trib_add_req``
+     - out
+     - 4
+     - One cycle per request, at most one per lane in seven cycles.
+   * - ``trib_add_req_num``
+     - out
+     - 28
+     - Tributary requested.
+   * - ``trib_add_valid``
+     - in
+     - 4
+     - The answer, exactly D = 6 cycles after the request.
+   * - ``trib_add_num``
+     - in
+     - 28
+     - Tributary of the answered byte.
+   * - ``trib_add_data``
+     - in
+     - 32
+     - Eight payload bits for the tributary, the earliest in bit 7.
+
+Every signal of these buses is sampled or driven in one cycle only, when its
+valid or request is high. Other cycles carry no meaning.
+
+Drop bus
+~~~~~~~~
+
+Each tributary of a lane in ``ENABLE`` and out of reset is dropped, whether
+or not it is add-enabled. The bits of a tributary leave in the order in
+which they were mapped, eight per byte, with gaps of whole bytes. Byte
+boundaries bear no relation to the tributary's own framing. The drop rate
+follows the received rate: one-bit justifications and eight-bit pointer
+steps are spread out over time, so that between pointer steps the dropped bits of
+one tributary stay within 32 bits of a smooth clock at the tributary's mean
+rate. Nothing is
+dropped for a tributary in AIS or LOP, or while the lane has no multiframe
+phase.
+
+An elastic store of ``STORE_BITS`` (64) bits per tributary sits between the
+demapper and the drop bus. When it would overflow or underflow, the
+tributary's store is re-centred, which loses or repeats bits once, and the
+multiframe counts into ``DROP_SLIP``.
+
+Add bus
+~~~~~~~
+
+At each visit of a tributary's calendar slot the lane requests a byte
+(``trib_add_req``, ``trib_add_req_num``) when the tributary is add-enabled
+and its add store has room for eight more bits. The framer bank answers
+each request exactly D = 6 cycles later at the pins, with
+``trib_add_valid`` high, ``trib_add_num`` equal to the request's number and
+a byte, or with ``trib_add_valid`` low when it has no byte. The calendar
+visits each tributary once every 63 slots (TU-12) or 84 slots (VT1.5), in
+tributary order, so a request is never open twice for one tributary.
+
+An answer with ``trib_add_valid`` high is discarded and the multiframe
+counts into ``WRONG_NUM`` when its number differs from the request's, or
+when no request was made D cycles before. An add store that overflows or
+underflows is re-centred and counts into ``ADD_SLIP``. While the add store
+of an add-enabled tributary holds too few bits, the mapper sends the bits
+that it has and repeats the last byte, and counts ``ADD_SLIP``.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable of every scan chain.
+   * - ``test_mode``
+     - in
+     - 1
+     - Held high in every test mode. Resets then come straight from
+       ``rst_core_n`` and ``presetn``, lane soft resets are blocked and the
+       SRAMs are held idle.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19 each
+     - Chains 0 to 15 are the partitions' (four each, lane 0 first), 16 and
+       17 the top's ``clk_core`` chains and 18 its ``pclk`` chain.
+
+In functional mode ``scan_en`` and ``test_mode`` must be low and
+``scan_out`` carries no meaning.
+
+APB interface
+-------------
+
+APB3 with 12-bit byte addresses and 32-bit data. ``apb_paddr`` bits 1 and
+0 are ignored. Each access is passed to the ``clk_core`` domain and
+``apb_pready`` stays low until its answer returns, which takes at most 12
+``pclk`` cycles plus 12 ``clk_core`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4D41_5001
+   * - 0x004
+     - ``STATUS``
+     - R
+     - [3:0] ``READY`` per lane (out of reset and sweep done), [7:4]
+       ``LOM`` per lane, [8] ``COUNTERS_READY``
+   * - 0x008
+     - ``CNT_HIGH``
+     - R
+     - Bits 63:32 of the counter word that the last ``EVT_CNT`` read
+       returned
+   * - 0x010 + 4k
+     - ``LANE_CTRL[k]``
+     - RW
+     - [0] ``SOFT_RESET``, [1] ``MODE`` (0 TU-12/E1, 1 VT1.5/DS1), [2]
+       ``ENABLE``
+   * - 0x040 + 0x10k + 4w
+     - ``ADD_EN[k][w]``
+     - RW
+     - Bit i is the add enable of tributary 32w + i of lane k, w = 0 to 2.
+       Bits for tributaries above 83 read 0.
+   * - 0x800 + 0x200k + 4t
+     - ``EVT_CNT[k][t]``
+     - R, clear
+     - Bits 31:0 of the counter word of lane k, tributary t (0 to 83).
+       The read clears the whole word and loads ``CNT_HIGH``.
+
+Every register resets to zero. An access to any other address, a write to a
+read-only register, and a write to ``LANE_CTRL[k]`` that changes ``MODE``
+while ``SOFT_RESET`` of that lane reads 0, ends with ``apb_pslverr`` high
+and changes nothing. To change a lane's mode, write ``SOFT_RESET`` = 1,
+then the new ``MODE`` with ``SOFT_RESET`` = 1, then ``SOFT_RESET`` = 0.
+
+Counter word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Counts
+   * - 11:0
+     - ``BIP``
+     - BIP-2 errors, 0 to 2 per multiframe
+   * - 19:12
+     - ``PTR_INC``
+     - pointer increments
+   * - 27:20
+     - ``PTR_DEC``
+     - pointer decrements
+   * - 35:28
+     - ``NDF``
+     - new pointers by NDF
+   * - 39:36
+     - ``LOP``
+     - LOP entries
+   * - 43:40
+     - ``AIS``
+     - AIS entries
+   * - 51:44
+     - ``DROP_SLIP``
+     - multiframes in which the drop store slipped
+   * - 57:52
+     - ``ADD_SLIP``
+     - multiframes in which the add store slipped
+   * - 63:58
+     - ``WRONG_NUM``
+     - multiframes with one or more discarded answers
+
+Each field saturates at its all-ones value. Events of a multiframe are
+counted once the tributary's next V1 byte has passed the lane, and the
+counter word is updated within 14 cycles of that byte. Drop-side events
+(``BIP`` to ``DROP_SLIP``) are counted for every dropped tributary, add-side
+events (``ADD_SLIP``, ``WRONG_NUM``) for every add-enabled one.
+
+A counter read and an event of the same tributary can meet in one slot. The
+read then returns every event counted before it, and the cleared word
+receives every event counted after it, so no event is lost or counted twice.
+
+Resets and their effect
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Every ``clk_core`` register, configuration included, resets.
+       ``sdh_out_*`` is all zero while it is low. After it rises, the lanes
+       pass bytes unchanged after L cycles while the partitions and the
+       counter unit clear their SRAMs, which takes fewer than 600 cycles.
+       No byte is dropped, requested or replaced, and every APB access ends
+       at once with ``apb_pslverr``, until ``STATUS.READY`` and
+       ``COUNTERS_READY`` are set.
+   * - ``presetn``
+     - Resets the APB interface. An access in progress may or may not have
+       been carried out, and the next one waits until the ``clk_core``
+       side has finished it. Lanes and counters are not affected.
+   * - ``LANE_CTRL[k].SOFT_RESET``
+     - Lane k resets its processing and sweeps its contexts after release.
+       It passes bytes unchanged with latency L throughout, drops, requests
+       and replaces nothing, and ignores answers. Its counters keep their
+       values. ``STATUS.READY[k]`` is low until the sweep ends.
+
+While ``rst_core_n`` is low, and from its release until ``COUNTERS_READY``
+rises, every APB access ends in its first access cycle with
+``apb_pslverr`` high, and an access that was waiting for the ``clk_core``
+side ends the same way. Such an access has no lasting effect, because the
+core reset clears every register and counter that it could have changed.
+Otherwise each access is carried out exactly once, and ``apb_pslverr`` low
+says so.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lane byte and calendar visit of the same tributary in one slot
+     - Both are served. The later access of the drop or add context takes
+       the fields that the earlier one wrote, so fills stay exact.
+   * - Add answer and lane byte of the same tributary in one slot
+     - Both are served, as above.
+   * - ``EVT_CNT`` read and an event of that word
+     - See the counter word.
+   * - ``ADD_EN`` write in mid-multiframe
+     - Takes effect at the tributary's next V1 byte.
+   * - ``LANE_CTRL`` write of ``ENABLE``
+     - Takes effect at the next slot. A tributary's bytes are dropped and
+       replaced only from its next V1 byte after ``ENABLE`` rises, and stop
+       at once when it falls.
+   * - APB access and any reset
+     - See the resets.
