@@ -463,9 +463,9 @@ Resets and their effect
        ``sdh_out_*`` is all zero while it is low. After it rises, the lanes
        pass bytes unchanged after L cycles while the partitions and the
        counter unit clear their SRAMs, which takes fewer than 600 cycles.
-       No byte is dropped, requested or replaced, and every APB access ends
-       at once with ``apb_pslverr``, until ``STATUS.READY`` and
-       ``COUNTERS_READY`` are set.
+       Every APB access ends at once with ``apb_pslverr`` until
+       ``COUNTERS_READY`` is set, and no byte is dropped, requested or
+       replaced until ``STATUS.READY`` is set.
    * - ``presetn``
      - Resets the APB interface. An access in progress may or may not have
        been carried out, and the next one waits until the ``clk_core``
