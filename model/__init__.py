@@ -1,0 +1,1 @@
+"""Asarum-MAP reference model."""

@@ -1,0 +1,238 @@
+"""Desynchronizer and elastic-store fill"""
+
+import bisect
+import math
+
+from .structure import (TU12, VT15, Geometry, VC4_COLUMNS, STS1_COLUMNS,
+                        tu12_table, vt15_table)
+from .mapping import Mapper, Source
+from .lane import FRAME_BYTES, STM1_COLUMNS, SOH_COLUMNS, VC4_BYTES, STS1_SPE_BYTES
+
+LANE_BYTE_SECONDS = 125e-6 / FRAME_BYTES
+MULTIFRAME_SLOTS = 4 * FRAME_BYTES
+POINTER_STEP_BITS = 8
+CALENDAR_BITS = 8
+LEAK_MULTIFRAMES = 4
+WARM_UP_MULTIFRAMES = 16
+NOMINAL_BITS = {TU12: 1024, VT15: 772}
+
+
+def lane_timer(mode, tributary, path_pointer):
+    """Return a function from a TU byte key to its lane byte number."""
+    if mode == TU12:
+        where = {}
+        for n, position in enumerate(tu12_table()):
+            if position is not None and position[0] == tributary:
+                where[position[1]] = n
+
+        def time(key):
+            multiframe, frame, byte = key
+            absolute = ((4 * multiframe + frame) * VC4_BYTES + 3 * VC4_COLUMNS
+                        + 3 * path_pointer + where[byte])
+            stm, index = divmod(absolute, VC4_BYTES)
+            row, column = divmod(index, VC4_COLUMNS)
+            return stm * FRAME_BYTES + row * STM1_COLUMNS + SOH_COLUMNS + column
+        return time
+
+    sts1 = tributary // 28
+    where = {}
+    for n, position in enumerate(vt15_table()[sts1]):
+        if position is not None and position[0] == tributary:
+            where[position[1]] = n
+
+    def time(key):
+        multiframe, frame, byte = key
+        absolute = ((4 * multiframe + frame) * STS1_SPE_BYTES + 3 * STS1_COLUMNS
+                    + path_pointer + where[byte])
+        number, index = divmod(absolute, STS1_SPE_BYTES)
+        row, column = divmod(index, STS1_COLUMNS)
+        return number * FRAME_BYTES + row * STM1_COLUMNS + SOH_COLUMNS + 3 * column + sts1
+    return time
+
+
+def mapped_writes(mode, tributary, pointer, ppm, multiframes, events=None,
+                  path_pointer=0):
+    """Payload bits that each lane byte of one tributary carries, in time order."""
+    source = Source(mode, ppm, 1)
+    mapper = Mapper(mode, pointer, source, events or {}, first=0)
+    mapper.build(multiframes)
+    time = lane_timer(mode, tributary, path_pointer)
+    writes = sorted((time(key), bits) for key, bits in mapper.carried.items() if bits)
+    boundaries = [time((m, 0, 0)) for m in range(multiframes + 1)]
+    return writes, boundaries, source.rate * LANE_BYTE_SECONDS
+
+
+def fill_swing(mode, tributary, pointer, ppm, multiframes=6, path_pointer=0):
+    """Worst fill swing within one multiframe against a smooth drain."""
+    writes, boundaries, rate = mapped_writes(mode, tributary, pointer, ppm,
+                                             multiframes, path_pointer=path_pointer)
+    low = {}
+    high = {}
+    written = 0
+    for time, bits in writes:
+        window = bisect.bisect_right(boundaries, time) - 1
+        before = written - rate * time
+        written += bits
+        after = written - rate * time
+        low[window] = min(low.get(window, before), before)
+        high[window] = max(high.get(window, after), after)
+
+    # skip the first multiframe, where the first VC may be partial
+    whole = [w for w in range(2, multiframes) if w in low]
+    return max(high[w] - low[w] for w in whole)
+
+
+def worst_swing(mode, ppms=(-50, 50), tributaries=None, pointers=None):
+    """Largest fill swing over tributaries, TU pointers and rate offsets."""
+    geometry = Geometry(mode)
+    tributaries = tributaries or range(0, geometry.tributaries, 5)
+    pointers = pointers or range(geometry.vc_bytes)
+    worst = (0.0, None)
+    for tributary in tributaries:
+        for pointer in pointers:
+            for ppm in ppms:
+                swing = fill_swing(mode, tributary, pointer, ppm)
+                if swing > worst[0]:
+                    worst = (swing, (tributary, pointer, ppm))
+    return worst
+
+
+def store_floor(swing):
+    """STORE_BITS floor from the worst fill swing.
+
+    The sum is rounded up to whole bytes, because the store is written and
+    read eight bits at a time except for the few justification bits.
+    """
+    bits = swing + POINTER_STEP_BITS + CALENDAR_BITS
+    return 8 * math.ceil(bits / 8)
+
+
+class DropStore:
+    """Drop store with the fill-based leak and whole-byte calendar reads.
+
+    At each V1 the desynchronizer sets its budget for the next multiframe
+    to the nominal bit count plus a quarter of the error of the middle of
+    the fill range seen in the last multiframe. Steering the middle rather
+    than the fill at V1 keeps the swing centred whatever the VC phase, and
+    a justification or pointer step is spread over several multiframes.
+    """
+
+    def __init__(self, mode, tributary, store_bits, rate):
+        self.calendar = Geometry(mode).tributaries
+        self.tributary = tributary
+        self.store_bits = store_bits
+        self.centre = store_bits // 2
+        self.nominal = NOMINAL_BITS[mode]
+        self.fill = 0
+        self.due = 0.0
+        self.per_visit = self.nominal * self.calendar / MULTIFRAME_SLOTS
+        self.running = False
+        self.counting = False
+        self.window = None
+        self.lowest = None
+        self.highest = 0
+        self.overflows = 0
+        self.underflows = 0
+
+    def write(self, bits):
+        self.fill += bits
+        if self.counting:
+            self.overflows += self.fill > self.store_bits
+            self.highest = max(self.highest, self.fill)
+        if not self.running and self.fill >= self.centre:
+            self.running = True
+        self.observe()
+
+    def observe(self):
+        if self.running:
+            low, high = self.window or (self.fill, self.fill)
+            self.window = (min(low, self.fill), max(high, self.fill))
+
+    def multiframe(self):
+        if self.running and self.window:
+            middle = sum(self.window) / 2
+            budget = self.nominal + (middle - self.centre) / LEAK_MULTIFRAMES
+            self.per_visit = budget * self.calendar / MULTIFRAME_SLOTS
+            self.window = None
+
+    def visit(self):
+        if not self.running:
+            return
+        self.due += self.per_visit
+        if self.due < 8:
+            return
+        if self.fill < 8:
+            self.underflows += self.counting
+            return
+        self.due -= 8
+        self.fill -= 8
+        if self.counting:
+            self.lowest = self.fill if self.lowest is None else min(self.lowest, self.fill)
+        self.observe()
+
+
+def simulate_drop(mode, tributary, pointer, ppm, store_bits, multiframes=40,
+                  events=None, path_pointer=0):
+    """Run one tributary's drop store; return the store after the run.
+
+    Fill limits, overflows and underflows are counted only after the
+    warm-up, because the store starts to read at an arbitrary VC phase.
+    """
+    writes, boundaries, rate = mapped_writes(mode, tributary, pointer, ppm,
+                                             multiframes, events, path_pointer)
+    store = DropStore(mode, tributary, store_bits, rate)
+    calendar = store.calendar
+    end = boundaries[-1]
+    index = 0
+    next_boundary = 1
+    first_visit = tributary % calendar
+    for slot in range(first_visit, end, calendar):
+        while index < len(writes) and writes[index][0] <= slot:
+            store.write(writes[index][1])
+            index += 1
+        while next_boundary < len(boundaries) and boundaries[next_boundary] <= slot:
+            store.multiframe()
+            store.counting = next_boundary >= WARM_UP_MULTIFRAMES
+            next_boundary += 1
+        store.visit()
+    return store
+
+
+def simulate_sweep(mode, store_bits, tributary_step=7, pointer_step=9):
+    """Drop stores over tributaries, pointers and +-50 ppm with pointer moves."""
+    geometry = Geometry(mode)
+    slips = []
+    lowest, highest = store_bits, 0
+    for tributary in range(0, geometry.tributaries, tributary_step):
+        for pointer in range(0, geometry.vc_bytes, pointer_step):
+            for ppm in (-50, 50):
+                moves = {20: "inc", 30: "dec"} if ppm > 0 else {20: "dec", 30: "inc"}
+                store = simulate_drop(mode, tributary, pointer, ppm, store_bits,
+                                      events=moves)
+                lowest = min(lowest, store.lowest)
+                highest = max(highest, store.highest)
+                if store.overflows or store.underflows:
+                    slips.append((tributary, pointer, ppm, store.overflows,
+                                  store.underflows))
+    return lowest, highest, slips
+
+
+def main():
+    for mode, label in ((TU12, "E1"), (VT15, "DS1")):
+        geometry = Geometry(mode)
+        print("%s: fill swing over %d tributaries, %d pointers, -50 and +50 ppm"
+              % (label, geometry.tributaries, geometry.vc_bytes), flush=True)
+        swing, where = worst_swing(mode, tributaries=range(geometry.tributaries))
+        floor = store_floor(swing)
+        print("%s: worst swing %.2f bits (tributary %d, pointer %d, %+d ppm)"
+              % ((label, swing) + where))
+        print("%s: floor %.2f + %d + %d rounded up to bytes = %d bits"
+              % (label, swing, POINTER_STEP_BITS, CALENDAR_BITS, floor), flush=True)
+        for store_bits in (floor, 64, 72):
+            lowest, highest, slips = simulate_sweep(mode, store_bits)
+            print("%s: STORE_BITS %d, fill %d to %d, %d runs with slips"
+                  % (label, store_bits, lowest, highest, len(slips)), flush=True)
+
+
+if __name__ == "__main__":
+    main()

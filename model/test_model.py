@@ -1,0 +1,310 @@
+"""Reference model self-tests"""
+
+import os
+import random
+import unittest
+
+from .structure import TU12, VT15, Geometry, tu12_table, vt15_table
+from .mapping import (Mapper, Source, pointer_word, NDF_NORMAL, NDF_ENABLED,
+                      I_BITS, D_BITS)
+from .demapping import Demapper
+from .pointer import PointerInterpreter, NORM, AIS, LOP
+from .lane import tu12_lane, vt15_lane, demap_lane
+from . import desync
+from . import generate
+
+BITS_PER_MULTIFRAME = {TU12: (1023, 1025), VT15: (771, 773)}
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def run(mode, pointer, ppm, multiframes=24, events=None, corrupt=None, seed=0x1ACE):
+    """Map one tributary and feed its TU bytes straight to a demapper."""
+    geometry = Geometry(mode)
+    mapper = Mapper(mode, pointer, Source(mode, ppm, seed), events or {})
+    mapper.build(multiframes)
+    demapper = Demapper(mode)
+    corrupt = corrupt or {}
+    for multiframe in range(multiframes + 1):
+        for frame in range(4):
+            for byte in range(geometry.tu_bytes):
+                key = (multiframe, frame, byte)
+                value = mapper.bytes[key] ^ corrupt.get(key, 0)
+                demapper.byte(multiframe, frame, byte, value)
+    return mapper, demapper
+
+
+def first_difference(got, want):
+    for index, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return index
+    return None if len(got) == len(want) else min(len(got), len(want))
+
+
+def sent_slice(mapper, demapper):
+    offset = dict(mapper.vc_starts)[demapper.v5_keys[0]]
+    return mapper.source.bits[offset:offset + len(demapper.bits)]
+
+
+class RoundTrip(unittest.TestCase):
+
+    def check(self, mode, ppm):
+        low, high = BITS_PER_MULTIFRAME[mode]
+        for pointer in (0, 1, 34, 35, 70, Geometry(mode).vc_bytes - 1):
+            mapper, demapper = run(mode, pointer, ppm)
+            self.assertIsNone(first_difference(demapper.bits, sent_slice(mapper, demapper)))
+            whole = demapper.vc_bits[:-1]
+            self.assertGreater(len(whole), 18)
+            self.assertTrue(all(low <= n <= high for n in whole), whole)
+            self.assertEqual(demapper.events, [])
+            if ppm == 0:
+                self.assertEqual(set(whole), {low + 1})
+            if ppm == 900:
+                self.assertGreater(whole.count(high), len(whole) // 2)
+            if ppm == -900:
+                self.assertGreater(whole.count(low), len(whole) // 2)
+
+    def test_round_trips(self):
+        for mode in (TU12, VT15):
+            for ppm in (0, 50, -50, 900, -900):
+                print("round trip %s at %+d ppm: bits equal, %d to %d bits per multiframe"
+                      % (mode, ppm, *BITS_PER_MULTIFRAME[mode]))
+                with self.subTest(mode=mode, ppm=ppm):
+                    self.check(mode, ppm)
+
+    def test_pointer_moves(self):
+        for mode in (TU12, VT15):
+            size = Geometry(mode).vc_bytes
+            print("round trip %s with increment, decrement and NDF at pointers 0 to %d"
+                  % (mode, size - 1))
+            for pointer in (0, 10, 34, 35, size - 1):
+                events = {6: "inc", 10: "dec", 14: ("ndf", (pointer + 1) % size),
+                          18: "dec"}
+                mapper, demapper = run(mode, pointer, 50, events=events)
+                self.assertIsNone(first_difference(demapper.bits, sent_slice(mapper, demapper)))
+                names = [(m, name) for m, name, _ in demapper.events]
+                self.assertEqual(names, [(6, "inc"), (10, "dec"), (14, "ndf"),
+                                         (18, "dec")])
+
+    def test_lanes(self):
+        for mode, lane in ((TU12, "STM-1"), (VT15, "STS-3")):
+            print("%s lane in %s mode: every tributary demapped from the lane"
+                  % (lane, mode))
+            geometry = Geometry(mode)
+            mappers = []
+            for tributary in range(geometry.tributaries):
+                pointer = tributary * (geometry.vc_bytes - 1) // (geometry.tributaries - 1)
+                source = Source(mode, (tributary % 11 - 5) * 10, tributary + 1)
+                mapper = Mapper(mode, pointer, source, first=-1)
+                mapper.build(4)
+                mappers.append(mapper)
+            tables = [m.bytes for m in mappers]
+            if mode == TU12:
+                words = tu12_lane(tables, 20, 522)
+            else:
+                words = vt15_lane(tables, 20, (0, 300, 782))
+            demappers, paths = demap_lane(words, mode)
+            self.assertTrue(all(path.h4_errors == 0 for path in paths))
+            for mapper, demapper in zip(mappers, demappers):
+                self.assertGreater(len(demapper.bits), 700)
+                self.assertIsNone(first_difference(demapper.bits, sent_slice(mapper, demapper)))
+                self.assertEqual(demapper.events, [])
+
+
+class Bip2(unittest.TestCase):
+
+    def test_detection(self):
+        print("BIP-2: one and two errors found, two errors in one half not found")
+        cases = ((0x00, 0), (0x80, 1), (0x01, 1), (0xC0, 2), (0x28, 0))
+        for mode in (TU12, VT15):
+            for mask, expected in cases:
+                mapper, _ = run(mode, 40, 0, multiframes=12)
+                vc = [i for i, (key, _) in enumerate(mapper.vc_starts) if key[0] == 6][0]
+                key = mapper.slot_of[(vc, 5)]
+                _, demapper = run(mode, 40, 0, multiframes=12, corrupt={key: mask})
+                found = sum(n for _, name, n in demapper.events if name == "bip")
+                with self.subTest(mode=mode, mask=mask):
+                    self.assertEqual(found, expected)
+
+    def test_first_multiframe_not_checked(self):
+        print("BIP-2: the VC multiframe in progress when NORM is entered is not checked")
+        mapper, _ = run(TU12, 40, 0, multiframes=8)
+        vc = [i for i, (key, _) in enumerate(mapper.vc_starts) if key[0] == 1][0]
+        key = mapper.slot_of[(vc, 5)]
+        _, demapper = run(TU12, 40, 0, multiframes=8, corrupt={key: 0x80})
+        self.assertEqual(demapper.events, [])
+
+
+def word(value, ndf=NDF_NORMAL):
+    return pointer_word(ndf, 0b10, value)
+
+
+class Pointer(unittest.TestCase):
+
+    def steps(self, interpreter, words):
+        return [interpreter.step(w) for w in words]
+
+    def settled(self, value=50):
+        interpreter = PointerInterpreter(140)
+        self.steps(interpreter, [word(value)] * 3)
+        return interpreter
+
+    def test_start(self):
+        print("pointer: starts in LOP, three equal pointers give NORM without a count")
+        interpreter = PointerInterpreter(140)
+        self.assertEqual(interpreter.state, LOP)
+        self.assertEqual(self.steps(interpreter, [word(50)] * 2), [None, None])
+        self.assertEqual(interpreter.step(word(50)), "new")
+        self.assertEqual((interpreter.state, interpreter.active, interpreter.events),
+                         (NORM, 50, []))
+
+    def test_increment_decrement(self):
+        print("pointer: increment and decrement, accepted three multiframes after a change")
+        interpreter = self.settled()
+        self.assertEqual(self.steps(interpreter, [word(50)] * 2), ["norm"] * 2)
+        self.assertEqual(interpreter.step(word(50 ^ I_BITS)), "inc")
+        self.assertEqual(interpreter.active, 51)
+        self.assertEqual(interpreter.step(word(51 ^ D_BITS)), "norm")
+        self.assertEqual(interpreter.active, 51)
+        self.steps(interpreter, [word(51)] * 2)
+        self.assertEqual(interpreter.step(word(51 ^ D_BITS)), "dec")
+        self.assertEqual(interpreter.active, 50)
+        self.steps(interpreter, [word(50)] * 3)
+        self.assertEqual(interpreter.step(word(50 ^ 0b1010100000)), "inc")
+
+    def test_ndf(self):
+        print("pointer: NDF enabled takes a new value at once, one NDF bit error tolerated")
+        interpreter = self.settled()
+        self.assertEqual(interpreter.step(word(7, NDF_ENABLED)), "ndf")
+        self.assertEqual((interpreter.active, interpreter.events), (7, ["ndf"]))
+        self.assertEqual(interpreter.step(word(9, NDF_ENABLED ^ 0b0100)), "ndf")
+        self.assertEqual(interpreter.step(word(9, NDF_NORMAL ^ 0b0001)), "norm")
+        self.assertEqual(interpreter.step(word(200, NDF_ENABLED)), "norm")
+        self.assertEqual(interpreter.active, 9)
+
+    def test_new_pointer(self):
+        print("pointer: a new value needs three in a row, no count")
+        interpreter = self.settled()
+        self.assertEqual(self.steps(interpreter, [word(90), word(90), word(50)]),
+                         ["norm"] * 3)
+        self.assertEqual(interpreter.active, 50)
+        self.assertEqual(self.steps(interpreter, [word(90)] * 3), ["norm", "norm", "new"])
+        self.assertEqual((interpreter.active, interpreter.events), (90, []))
+
+    def test_ais(self):
+        print("pointer: three AIS enter AIS with a count, three equal pointers recover")
+        interpreter = self.settled()
+        results = self.steps(interpreter, [0xFFFF] * 2)
+        self.assertEqual(results, ["norm", "norm"])
+        self.assertEqual(interpreter.step(0xFFFF), None)
+        self.assertEqual((interpreter.state, interpreter.events), (AIS, ["ais"]))
+        self.assertEqual(interpreter.step(0xFFFF), None)
+        self.assertEqual(interpreter.events, [])
+        self.assertEqual(self.steps(interpreter, [word(20)] * 3), [None, None, "new"])
+        self.assertEqual(interpreter.state, NORM)
+
+    def test_lop(self):
+        print("pointer: eight invalid pointers enter LOP with a count, NDF recovers")
+        interpreter = self.settled()
+        results = self.steps(interpreter, [word(50, 0b0000)] * 7)
+        self.assertEqual(results, ["norm"] * 7)
+        self.assertEqual(interpreter.step(word(50, 0b0000)), None)
+        self.assertEqual((interpreter.state, interpreter.events), (LOP, ["lop"]))
+        self.assertEqual(interpreter.step(word(12, NDF_ENABLED)), "ndf")
+        self.assertEqual(interpreter.state, NORM)
+
+        interpreter = self.settled()
+        self.steps(interpreter, [word(300, NDF_ENABLED)] * 7)
+        self.assertEqual(interpreter.state, NORM)
+        interpreter.step(word(300, NDF_ENABLED))
+        self.assertEqual(interpreter.state, LOP)
+
+    def test_demapper_drops_nothing_in_ais(self):
+        print("pointer: nothing is demapped while a tributary is in AIS")
+        mapper = Mapper(TU12, 30, Source(TU12, 0, 5))
+        mapper.build(12)
+        demapper = Demapper(TU12)
+        for multiframe in range(13):
+            for frame in range(4):
+                for byte in range(36):
+                    value = mapper.bytes[(multiframe, frame, byte)]
+                    if 5 <= multiframe <= 8:
+                        value = 0xFF
+                    demapper.byte(multiframe, frame, byte, value)
+        names = [(m, name) for m, name, _ in demapper.events if name != "bip"]
+        self.assertEqual(names, [(7, "ais")])
+        self.assertLess(len(demapper.bits), 9 * 1025)
+
+
+class Structure(unittest.TestCase):
+
+    def check(self, positions, tributaries, per_frame):
+        seen = set()
+        for position in positions:
+            if position is None:
+                continue
+            self.assertNotIn(position, seen)
+            seen.add(position)
+        for tributary in range(tributaries):
+            got = sorted(b for t, b in seen if t == tributary)
+            self.assertEqual(got, list(range(per_frame)))
+        self.assertEqual(len(seen), tributaries * per_frame)
+
+    def test_tu12(self):
+        print("structure: 63 TU-12 get 36 bytes per VC-4 each, none claimed twice")
+        table = tu12_table()
+        self.check(table, 63, 36)
+        self.assertEqual(table.count(None), 9 * (3 + 3 * 2))
+        self.assertEqual(table[3 + 6], (0, 0))
+        self.assertEqual(table[3 + 6 + 1], (21, 0))
+        self.assertEqual(table[3 + 6 + 3], (3, 0))
+        self.assertEqual(table[3 + 6 + 21], (1, 0))
+        self.assertEqual(table[3 + 6 + 63], (0, 1))
+
+    def test_vt15(self):
+        print("structure: 84 VT1.5 get 27 bytes per frame each, none claimed twice")
+        tables = vt15_table()
+        self.check(sum(tables, []), 84, 27)
+        self.assertEqual(tables[1][1], (28, 0))
+        self.assertEqual(tables[0][2], (4, 0))
+        self.assertEqual(tables[0][8], (1, 0))
+        self.assertEqual(tables[0][30], (0, 1))
+
+
+class StoreFloor(unittest.TestCase):
+
+    def test_floor(self):
+        print("store floor: swing, pointer step and calendar granularity for E1 and DS1")
+        swing, _ = desync.worst_swing(TU12, tributaries=(0, 31, 62), pointers=range(0, 140, 7))
+        print("  E1 swing %.2f bits, floor %d" % (swing, desync.store_floor(swing)))
+        self.assertTrue(30 < swing < 40, swing)
+        self.assertEqual(desync.store_floor(swing), 56)
+        swing, _ = desync.worst_swing(VT15, tributaries=(0, 41, 83), pointers=range(0, 104, 7))
+        print("  DS1 swing %.2f bits, floor %d" % (swing, desync.store_floor(swing)))
+        self.assertEqual(desync.store_floor(swing), 48)
+
+    def test_store_simulation(self):
+        print("store: 96 bits never slip at +-50 ppm with pointer moves, 40 bits do")
+        for ppm in (-50, 50):
+            moves = {20: "inc", 30: "dec"}
+            deep = desync.simulate_drop(TU12, 10, 1, ppm, 96, events=moves)
+            self.assertEqual((deep.overflows, deep.underflows), (0, 0))
+            shallow = desync.simulate_drop(TU12, 10, 1, ppm, 40, events=moves)
+            self.assertGreater(shallow.overflows + shallow.underflows, 0)
+
+
+class Vectors(unittest.TestCase):
+
+    def test_committed_vectors(self):
+        print("vectors: tests/cases files equal a fresh run of the generator")
+        words, demappers = generate.build()
+        scratch = os.path.join(ROOT, "build", "model", "vectors")
+        os.makedirs(os.path.join(scratch, "tests", "cases"), exist_ok=True)
+        generate.write(words, demappers, scratch)
+        for name in (generate.LANE_FILE, generate.EXPECT_FILE):
+            with open(os.path.join(scratch, name)) as fresh, \
+                    open(os.path.join(ROOT, name)) as committed:
+                self.assertTrue(fresh.read() == committed.read(), name)
+
+
+if __name__ == "__main__":
+    unittest.main()
