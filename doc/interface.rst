@@ -182,6 +182,10 @@ After any reset every tributary starts in LOP without a count, so its first
 pointer is accepted after three equal pointers (three multiframes).
 BIP-2 is checked only over a multiframe that was received whole in the
 normal state, so the first multiframe after entering it is not checked.
+A new pointer, by NDF or by three equal values, applies from the byte after
+the V2 that carried it. The payload of a tributary starts at the first V5
+after its pointer is accepted, and BIP-2 is not checked at the V5 that
+follows a new pointer.
 
 C-12 and VT1.5 SPE contents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
