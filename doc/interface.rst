@@ -184,8 +184,8 @@ BIP-2 is checked only over a multiframe that was received whole in the
 normal state, so the first multiframe after entering it is not checked.
 A new pointer, by NDF or by three equal values, applies from the byte after
 the V2 that carried it. The payload of a tributary starts at the first V5
-after its pointer is accepted, and BIP-2 is not checked at the V5 that
-follows a new pointer.
+after its pointer is accepted. At the first V5 after a new pointer, BIP-2
+is checked over the VC bytes since the last V5.
 
 C-12 and VT1.5 SPE contents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +220,11 @@ three C1 bits is 0 and S2 when the majority of the three C2 bits is 0. A DS1
 multiframe carries 771, plus S1 and S2 in the same way.
 
 V5 bits 1 and 2 carry BIP-2: even parity over bits 1, 3, 5, 7 and over bits
-2, 4, 6, 8 of every byte of the previous VC multiframe, V5 included and V1
-to V4 excluded. The number of the two bits that differ (0 to 2) counts into
-``BIP``.
+2, 4, 6, 8 of every byte of the previous VC multiframe, V5 included, after
+ITU-T G.707, clause 9.3.2.1. V1, V2 and V4 are excluded. V3 is included only
+in a multiframe with a decrement, where it carries a VC byte, and the stuff
+byte after V3 of an increment is excluded. The number of the two bits that
+differ (0 to 2) counts into ``BIP``.
 
 Added tributaries
 ~~~~~~~~~~~~~~~~~

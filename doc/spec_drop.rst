@@ -1,0 +1,496 @@
+Drop path
+---------
+
+The drop path takes each tributary out of the lane and sends its payload
+bits on the drop bus. The slot sequencer names the tributary T_s and its TU
+position for every lane byte. The demapper follows the TU pointer of T_s,
+finds the payload bits of the byte and merges them into the drop store of
+T_s. The calendar names one tributary T_c per slot, and the desynchronizer
+sends one byte of T_c when its leak accumulator is due. Both sides keep
+their state in the drop context SRAM, two words per tributary, and meet
+only through its fields and through the drop store.
+
+Slot sequencer
+~~~~~~~~~~~~~~
+
+The sequencer registers the lane byte at the end of phase 0 and decides in
+phase 1, so the ``seq_*`` signals change at the end of phase 1 and hold
+until the end of phase 1 of the next slot. A slot without a strobe in phase
+0 gives ``seq_tu`` low. The sequencer counts frame positions after the
+interface document (Frame position, Tributary positions, Multiframe). It
+keeps one position tracker for the VC-4 in TU-12 mode and one for each
+STS-1 SPE in VT1.5 mode. Each tracker holds the row and column of the next
+byte of its SPE, the sub-counters of the tributary column and the frame of
+the multiframe. A byte with ``j1`` high is row 0, column 0 of its SPE. It
+moves the frame to 0 when ``v1`` is high and to the next frame otherwise.
+
+The tracker derives the tributary number and TU byte index of its next
+byte in the phases after its update, so the decision in phase 1 is a
+choice between registered values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tributary column
+     - Sub-counters, first to last
+     - T_s
+     - TU byte index
+   * - TU-12
+     - VC-4 columns 9 to 260
+     - K (3), L (7), M (3), q (4)
+     - 21K + 3L + M
+     - 4r + q
+   * - VT1.5
+     - STS-1 columns except 0, 29 and 58
+     - G (7), V (4), q (3)
+     - 28s + 4G + V
+     - 3r + q
+
+The sub-counters restart at the first tributary column of every row. In
+VT1.5 mode the STS-1 number s of a byte comes from a count of lane bytes
+modulo 3, which restarts at 0 on a byte with ``spe`` high after a run of
+exactly nine bytes with ``spe`` low. The count runs through bytes with
+``spe`` low, because an STS-3 row is 270 bytes and keeps the interleave
+across pointer justifications. After reset no byte is given to an STS-1
+until the count has restarted once, so a J1 byte never starts the wrong
+tracker.
+
+``seq_tu`` is high for a byte with ``spe`` high and ``j1`` low in a
+tributary column of an SPE whose multiframe phase is known. The phase is
+known from the first ``j1`` byte with ``v1`` high after reset.
+
+Loss of multiframe
+~~~~~~~~~~~~~~~~~~
+
+Each tracker compares bits 7 and 8 of the H4 byte (row 5, column 0) with the
+value that its frame expects (01, 10, 11 and 00 for frames 0 to 3). A
+disagreement sets the tracker's LOM flag and clears its count of agreeing
+frames. Four agreeing H4 bytes in a row clear the flag. No H4 byte is
+checked before the phase is known. ``evt_lom`` is a registered OR of the
+flags of the trackers in use.
+
+Calendar
+~~~~~~~~
+
+The calendar steps ``cal_trib`` at the end of every phase 6, from 0 to N - 1
+and back to 0 (N = 63 in TU-12 mode, 84 in VT1.5 mode). It restarts at 0 on
+reset. ``cal_valid`` is registered at the same edge from the lane enable
+and ``cfg_ready``, so an enable change takes effect at the next slot.
+
+The partition registers ``cfg_lane_mode`` and ``cfg_lane_enable`` once at
+its boundary. Every unit, the mapper included, gets these registered copies,
+one cycle after the ports, so all units see a change in the same cycle.
+
+Drop context
+~~~~~~~~~~~~
+
+The drop context SRAM holds word A of tributary t at address t and word B
+at address 128 + t. Word A belongs to the demapper. In word B the demapper
+owns the write pointer and the activity fields, and the desynchronizer
+owns the rest. Each side writes only its own fields through the bit mask.
+After reset every bit is 0, which is the start state of every field.
+
+.. list-table:: Word A
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``state``
+     - Pointer state: 0 LOP (also the start state), 1 NORM, 2 AIS
+   * - 9:2
+     - ``pointer``
+     - Active pointer, 0 to 139 or 0 to 103
+   * - 13:10
+     - ``v1_ndf``
+     - NNNN bits of the V1 byte, held until V2
+   * - 15:14
+     - ``v1_value``
+     - Pointer bits 9 and 8 from the V1 byte
+   * - 16
+     - ``v1_ones``
+     - The V1 byte was all ones
+   * - 24:17
+     - ``candidate``
+     - Last new pointer value
+   * - 26:25
+     - ``candidate_count``
+     - Times in a row that ``candidate`` was received, up to 3
+   * - 29:27
+     - ``invalid_count``
+     - Invalid pointers in a row, up to 7
+   * - 31:30
+     - ``ais_count``
+     - All-ones pointers in a row, up to 3
+   * - 33:32
+     - ``settled``
+     - Multiframes since the last pointer change, up to 3
+   * - 34
+     - ``increment``
+     - The byte after V3 is stuff in this multiframe
+   * - 35
+     - ``decrement``
+     - V3 carries VC data in this multiframe
+   * - 37:36
+     - ``subframe``
+     - Sub-frame of the next VC byte
+   * - 43:38
+     - ``column``
+     - Byte of the next VC byte within its sub-frame
+   * - 45:44
+     - ``bip``
+     - BIP-2 accumulator, bit 1 over bits 1, 3, 5, 7
+   * - 46
+     - ``synced``
+     - A V5 byte has passed since the pointer was acquired
+   * - 48:47
+     - ``c1_votes``
+     - C1 bits of sub-frames 2 and 3
+   * - 51:49
+     - ``c2_votes``
+     - C2 bits of sub-frames 2, 3 and 4
+   * - 52
+     - ``active``
+     - The tributary is dropped
+   * - 54:53
+     - ``epoch``
+     - Lane enable epoch at the V1 byte that set ``active``
+   * - 56:55
+     - ``event_bip``
+     - BIP-2 errors of the last check
+   * - 57
+     - ``event_increment``
+     - Pointer increment
+   * - 58
+     - ``event_decrement``
+     - Pointer decrement
+   * - 59
+     - ``event_ndf``
+     - New pointer by NDF
+   * - 60
+     - ``event_lop``
+     - LOP entry
+   * - 61
+     - ``event_ais``
+     - AIS entry
+   * - 62
+     - ``event_overflow``
+     - The drop store overflowed
+   * - 63
+     - ``slip_seen``
+     - Copy of ``slip_toggle`` at the last event record
+
+.. list-table:: Word B
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Owner
+     - Meaning
+   * - 7:0
+     - ``write_pointer``
+     - demapper
+     - Next store bit to write, 0 to 2 x STORE_BITS - 1
+   * - 8
+     - ``active``
+     - demapper
+     - Copy of word A ``active``
+   * - 10:9
+     - ``epoch``
+     - demapper
+     - Copy of word A ``epoch``
+   * - 18:11
+     - ``read_pointer``
+     - desynchronizer
+     - Next store bit to send, 0 to 2 x STORE_BITS - 1
+   * - 38:19
+     - ``credit``
+     - desynchronizer
+     - Leak accumulator, bits owed to the drop bus with 16 fraction bits
+   * - 39
+     - ``running``
+     - desynchronizer
+     - The store has reached its centre since the tributary became active
+   * - 40
+     - ``slip_toggle``
+     - desynchronizer
+     - Changed at each underflow
+
+The pointers count modulo 2 x STORE_BITS, so the fill (write pointer minus
+read pointer, modulo 2 x STORE_BITS) tells a full store from an empty one.
+A pointer p addresses store bit p modulo STORE_BITS.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Every access of the two drop SRAMs has a fixed slot phase. An access
+presented in phase n is sampled at the end of phase n, and its read data is
+in the wrapper's register from phase n + 2. The lane side works on the byte
+of the current slot, T_s(k). The tributary side reads in slot k for the
+visit of T_c(k) and finishes it in slot k + 1.
+
+.. list-table:: Drop context
+   :header-rows: 1
+
+   * - Phase
+     - Access
+     - Data used in
+   * - 0
+     - write word B, T_s(k - 1), demapper fields
+     -
+   * - 1
+     - write word A, T_s(k - 1)
+     -
+   * - 2
+     - read word A, T_s(k)
+     - phase 4
+   * - 3
+     - read word B, T_s(k)
+     - phase 5
+   * - 4
+     - write word B, T_c(k - 1), desynchronizer fields
+     -
+   * - 5
+     - read word B, T_c(k)
+     - phase 0 of slot k + 1
+   * - 6
+     - none
+     -
+
+.. list-table:: Drop store
+   :header-rows: 1
+
+   * - Phase
+     - Access
+   * - 0
+     - write word 0 (address t), T_s(k - 1)
+   * - 1
+     - write word 1 (address 128 + t), T_s(k - 1), only above 64 bits
+   * - 2
+     - read word 0, T_c(k - 1)
+   * - 3
+     - read word 1, T_c(k - 1), only above 64 bits
+   * - 4 to 6
+     - none
+
+The lane side thus reads in phases 2 and 3 and writes in phases 0 and 1 of
+the next slot. It classifies the pointer word in phase 4 and decides in
+phase 5, sets the VC position in phase 6 and assembles word A in phase 0,
+so no path carries more than one of these steps. The tributary side reads
+word B in phase 5 and writes it in phase 4 of the next slot. One tributary never has two lane bytes within 63
+slots, and the calendar never repeats within N slots, so neither side meets
+itself. The two sides meet whenever T_s and T_c are equal, which happens in
+whole rows because the offset between them moves by 18 slots per row. The
+accesses are then served in the order lane side of slot k, tributary side
+of slot k, lane side of slot k + 1, and two forwarding paths make the order
+exact:
+
+* The desynchronizer takes ``write_pointer``, ``active`` and ``epoch`` from
+  the demapper's word B write register when T_s(k) = T_c(k). It reads them
+  in phase 0 of slot k + 1, the cycle in which that register is written.
+* The demapper takes ``read_pointer`` and ``slip_toggle`` from the
+  desynchronizer's word B write register when T_c(k - 1) = T_s(k). It reads
+  them in phase 5, one cycle after that write.
+
+A visit reads the store in phases 2 and 3 of slot k + 1, after the store
+writes of every lane byte whose write pointer it has taken, so a bit counts
+as written only after the SRAM write of its word.
+
+Demapper
+~~~~~~~~
+
+The demapper handles each byte with ``seq_tu`` high while ``cfg_ready`` is
+high, whether or not the lane is enabled, so a tributary's pointer is
+already known when you enable the lane. It keeps the VC byte position of the next VC byte as sub-frame and
+byte (35 bytes per sub-frame in TU-12 mode, 26 in VT1.5 mode). The V bytes
+are not VC bytes, except V3 in a multiframe with a decrement. The byte
+after V3 in a multiframe with an increment is stuff and is not a VC byte
+either. At every V2 byte the position of the byte after V2 is set from the
+pointer that applies in this multiframe, so a tracking error never lasts
+beyond one multiframe.
+
+The pointer interpreter runs at the V2 byte on the pointer word of V1 and
+V2. Its states and transitions are those of the interface document (TU
+pointer and VC byte positions), with these choices:
+
+* Every pointer that is neither normal, an accepted increment or
+  decrement, NDF enabled with a value in range, all ones, nor the third
+  equal new value counts as invalid. The eighth invalid pointer in a row
+  enters LOP. An all-ones pointer is not counted as invalid.
+* An increment or decrement is accepted in NORM when three or more
+  multiframes separate it from the last pointer change, so changes in
+  multiframes m and m + 3 are both accepted. It moves the active pointer
+  for the next multiframe and applies its justification in this one.
+* NDF enabled with a value in range is counted in every state, even when
+  the value equals the active pointer.
+* The start state is LOP without an entry event, so a tributary is first
+  dropped after three equal pointers (or one NDF) and a V1 byte.
+
+The payload bits of each VC byte follow the sub-frame tables of the
+interface document. S1 is data when at least two of the three C1 bits are
+0, and S2 likewise from C2. A byte gives 0, 1, 2, 7 or 8 bits, which are
+rotated to the write pointer and written through the bit mask, without a
+read of the store.
+
+The BIP-2 accumulator covers every VC byte from one V5 to the byte before
+the next, V3 included when a decrement fills it with VC data. At V5 the
+demapper compares the accumulator with bits 1 and 2 of V5 and counts the bits that differ into ``event_bip``, when ``synced`` is
+set. V5 then starts the next accumulation and sets ``synced``. A V2 byte
+that leaves the state other than NORM, or that finds it other than NORM,
+clears ``synced``, and so does a byte while the lane is disabled. A new
+pointer in NORM (by NDF or by three equal values) keeps it, so the BIP-2
+of the VC that the new pointer cuts is still checked.
+
+A tributary is dropped (``active`` set) from a V1 byte at which its state is
+NORM and ``cfg_lane_enable`` is high. It stays dropped while the state stays
+NORM, the enable stays high and ``epoch`` equals the lane's enable epoch,
+a two-bit count of the rising edges of ``cfg_lane_enable``. The epoch
+stops a tributary whose bytes did not pass while the enable was low from
+carrying on after the enable rises again. Payload bits are written only
+while ``synced`` is set as well, so no bit is dropped before the first V5
+after the pointer was acquired, nor before the V1 byte that set
+``active``. A tributary that is not dropped writes no bits. Pointer events
+and BIP-2 errors are collected only while ``cfg_lane_enable`` is high.
+
+The demapper also detects overflow. When the fill plus the byte's bits
+would exceed STORE_BITS, it drops the byte's bits, moves the write pointer
+to the read pointer plus the centre C, so bits are lost once, and sets
+``event_overflow``. The fill here takes the read pointer from the
+forwarding described above, so it is exact.
+
+Desynchronizer
+~~~~~~~~~~~~~~
+
+At each visit with ``cal_valid`` high the desynchronizer reads word B of
+T_c and acts on the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - Not dropped (``active`` low or ``epoch`` old)
+     - Read pointer set to the write pointer, ``credit`` and ``running``
+       cleared
+   * - Dropped, ``running`` low
+     - ``running`` set once the fill reaches C
+   * - Dropped, ``running`` high
+     - ``credit`` updated. When it reaches 8 bits, one byte is sent and 8
+       bits are taken from ``credit``.
+   * - Byte due, fill below 8
+     - Underflow: the read pointer is set to the write pointer minus C, so
+       bits are repeated once, ``slip_toggle`` changes, and the byte is
+       sent from there
+
+The leak accumulator is a first-order loop around the fill. At every visit
+
+  credit = credit + NOMINAL + (fill - C) x 2^12
+
+in units of 2^-16 bit, limited to 0 and 2^20 - 1. NOMINAL is the mean
+number of bits per visit at the nominal rate, 1024 x 63 / 9720 bits for E1
+and 772 x 84 / 9720 bits for DS1 (434,965 and 437,230 in these units). The
+fill term gives the loop a time constant of 16 visits (52 us for E1, 69 us
+for DS1). It spreads every one-bit justification and every eight-bit
+pointer step over about one frame and passes on only the average of the
+sub-frame pattern, so ``drop_valid`` is gapped at the tributary's own rate.
+The byte of the visit of T_c(k) leaves in phase 6 of slot k + 1 with
+``drop_num`` = T_c(k), at most one byte per slot.
+
+The loop gain and the store depth below were chosen with a bit-level
+model of one tributary, written in Python while this section was written
+and not kept in the repository. It covered every fourth (TU-12) or fifth
+(VT1.5) tributary number, every third pointer value, two alignments each
+of the VC-4 and of the calendar, and a justification every third
+multiframe in either direction, over 40 multiframes. The dropped bits
+stayed within 18.1 bits (TU-12) and 14.7 bits (VT1.5) peak to peak of a
+straight line between pointer steps, and within 24.7 bits with a pointer
+step every eighth multiframe, inside the 32 bits that the interface
+promises. The testbench must confirm these figures on the RTL.
+
+Store depth
+~~~~~~~~~~~
+
+The store must hold the fill swing of the C-12 or VT1.5 SPE structure, the
+byte granularity of both sides, one pointer step and the lag of the
+calendar. In TU-12 mode a sub-frame brings 32 data bytes of 8 bits in 32
+TU bytes, while a smooth clock at 1,024 bits per 144 TU bytes takes 7.1
+bits per TU byte, so the fill rises by 28.7 bits and falls by the same over
+the run of overhead and V bytes between two data runs. The writer adds 8
+bits at once and the reader takes 8 bits at once at a visit, one every N
+slots (6.6 bits at the mean rate). The same model gave these occupancy
+ranges around C over every case listed above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - TU-12
+     - VT1.5
+   * - No pointer step
+     - C - 30 to C + 17
+     - C - 26 to C + 15
+   * - Increments
+     - C - 35 to C + 17
+     - C - 31 to C + 15
+   * - Decrements
+     - C - 30 to C + 18
+     - C - 26 to C + 17
+
+The occupancy is counted after each write and after each read. The store
+overflows when it would exceed STORE_BITS and underflows when a byte is due
+with fewer than 8 bits, so C must be at least 35 and STORE_BITS at least
+C + 18. Two more bits are kept on each side for the cases that the model
+did not sample, so C >= 37 and STORE_BITS >= C + 20. C is set to
+STORE_BITS / 2 + 8 (rounded down), which gives the floor STORE_BITS = 58.
+At the default of 64, C is 40 and the margins are 5 bits below and 6 bits
+above. TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
+set STORE_BITS to any value from 58 to 96. At 56 the margins would shrink to
+1 bit below and 2 bits above, less than the cases the model left out may
+need. Above 64 bits, store word 0 of
+tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
+rest.
+
+Event record
+~~~~~~~~~~~~
+
+At every V1 byte of T_s with ``cfg_ready`` high the partition sends one
+event record, in phase 3 of the following slot only. The drop-side fields
+come from word A and word B of the V1 byte's reads and describe the
+multiframe that the V1 byte closes. The demapper clears the event fields
+of word A and copies ``slip_toggle`` into ``slip_seen`` in the same word A
+write. The add-side fields come from ``map_evt_*`` in phase 2 of the same
+slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+   * - ``evt_valid``
+     - V1 byte of T_s, or ``map_evt_valid``
+   * - ``evt_trib``
+     - T_s
+   * - ``evt_bip``, ``evt_ptr_inc``, ``evt_ptr_dec``, ``evt_ndf``,
+       ``evt_lop``, ``evt_ais``
+     - Event fields of word A
+   * - ``evt_drop_slip``
+     - ``event_overflow``, or ``slip_toggle`` differs from ``slip_seen``
+   * - ``evt_add_slip``, ``evt_wrong_num``
+     - ``map_evt_slip`` and ``map_evt_wrong``, when ``map_evt_valid`` is
+       high
+
+An underflow in the visit that shares a slot with the V1 byte is
+reported in the next record. No event is lost or reported twice, because
+the toggle keeps its difference until a record has taken it.
+
+Sweep
+~~~~~
+
+After every release of ``rst_core_n`` the drop path writes zero to all 256
+words of both drop SRAMs, one word of each SRAM in every cycle, which takes
+256 cycles. The slot schedule starts after the sweep. ``cfg_ready`` rises
+when both this sweep and the mapper's have ended, and until then the
+demapper and the desynchronizer accept nothing, because ``cal_valid`` and
+the demapper both wait for it.
