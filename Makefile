@@ -1,0 +1,164 @@
+# Asarum-MAP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+PYTHON := python3
+
+json_list = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(1)")); print(" ".join($(2)))')
+
+# RTL, from the design descriptions
+TOP_RTL := $(call json_list,design.json,d["files"])
+LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
+
+help:
+	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
+	@echo "         bench early model-test floorplan-check ci signoff versions clean"
+
+versions:
+	@echo "$(TOOL_VERSIONS)"
+
+# Content stamps: a stage is redone when the content of its inputs changes,
+# whatever their dates. Each stamp holds the hash of its inputs and is
+# rewritten only when that hash changes.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_NOTE)"; sha256sum $(STAMP_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis of the partition
+$(BUILD)/map_lane/synth.sha: STAMP_INPUTS = $(LANE_RTL) constraints/map_lane.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD)/map_lane/synth.sha: STAMP_NOTE = $(SYNTH_VERSION)
+$(BUILD)/map_lane/synth.sha: FORCE
+	$(content_stamp)
+
+$(BUILD)/map_lane/synth.v: $(BUILD)/map_lane/synth.sha
+	@echo "synthesis: map_lane"
+	@rm -rf $(@D)/stages $(@D)/hints
+	$(call synth_run,map_lane,$(@D),constraints/map_lane.sdc,$(LANE_RTL),,)
+
+synth-map_lane: $(BUILD)/map_lane/synth.v
+
+# Synthesis of the top, with map_lane as a box. Once the partition is
+# hardened its slow view gives the box its timing.
+LANE_LIB := $(wildcard $(BUILD)/map_lane/views/map_lane_slow.lib)
+
+$(BUILD)/asarum_map/synth.sha: STAMP_INPUTS = $(TOP_RTL) constraints/asarum_map.sdc $(SYNTH_SCRIPT) tools/tools.mk $(LANE_LIB)
+$(BUILD)/asarum_map/synth.sha: STAMP_NOTE = $(SYNTH_VERSION)
+$(BUILD)/asarum_map/synth.sha: FORCE
+	$(content_stamp)
+
+$(BUILD)/asarum_map/synth.v: $(BUILD)/asarum_map/synth.sha
+	@echo "synthesis: asarum_map, map_lane as a box"
+	@rm -rf $(@D)/stages $(@D)/hints
+	$(call synth_run,asarum_map,$(@D),constraints/asarum_map.sdc,$(TOP_RTL),map_lane,$(LANE_LIB))
+
+synth-asarum_map: $(BUILD)/asarum_map/synth.v
+
+# Layout stages come from the flow's own make include, which defines
+# place-map_lane, gds-map_lane, gds-asarum_map and the placed database and
+# netlist named here.
+-include flow/stages.mk
+LANE_PLACED_DEF ?= $(BUILD)/map_lane/4_place.def
+LANE_PLACED_NETLIST ?= $(BUILD)/map_lane/4_place.v
+FLOORPLAN_CHECK ?= floorplan-check-map_lane
+
+ifeq ($(wildcard flow/stages.mk),)
+place-map_lane gds-map_lane gds-asarum_map $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) $(FLOORPLAN_CHECK):
+	@echo "$@: flow/stages.mk is missing, so the layout stages can't run"
+	@false
+endif
+
+# equivalence of the placed partition with its RTL
+$(BUILD)/map_lane/equiv.sha: STAMP_INPUTS = $(LANE_RTL) $(LANE_PLACED_NETLIST) $(EQUIV_SCRIPTS)
+$(BUILD)/map_lane/equiv.sha: STAMP_NOTE = $(EQUIV_VERSION)
+$(BUILD)/map_lane/equiv.sha: FORCE place-map_lane
+	$(content_stamp)
+
+$(BUILD)/map_lane/equiv/passed: $(BUILD)/map_lane/equiv.sha
+	@rm -f $@
+	$(EQUIV_RUN) map_lane $(LANE_PLACED_NETLIST) $(BUILD)/map_lane/hints $(@D) $(LANE_RTL)
+	@touch $@
+
+equiv-map_lane: $(BUILD)/map_lane/equiv/passed
+
+# equivalence of the synthesized netlists, the top with map_lane as a box
+equiv-map_lane-synth: $(BUILD)/map_lane/synth.v
+	$(EQUIV_RUN) map_lane $< $(BUILD)/map_lane/hints $(BUILD)/map_lane/equiv_synth $(LANE_RTL)
+
+equiv-asarum_map-synth: $(BUILD)/asarum_map/synth.v
+	EQUIV_CLOCKS="clk_core pclk" EQUIV_BLACKBOXES=map_lane \
+	  $(EQUIV_RUN) asarum_map $< $(BUILD)/asarum_map/hints $(BUILD)/asarum_map/equiv_synth $(TOP_RTL)
+
+equiv-asarum_map: equiv-asarum_map-synth
+
+# sign-off on sources alone: design and bench at each level
+bench: bench-map_lane bench-asarum_map
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+# constraints and taps before routing
+early: early-map_lane early-asarum_map
+
+early-map_lane: place-map_lane
+	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/map_lane.early
+
+early-asarum_map: $(BUILD)/asarum_map/synth.v
+	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/asarum_map/synth.v --out $(BUILD)/signoff/asarum_map.early
+
+lock:
+	$(SIGNOFF) lock
+
+model-test:
+	$(PYTHON) -m unittest model.test_model
+
+floorplan-check: $(FLOORPLAN_CHECK)
+
+# Whole sign-off runs, one level at a time, partition first, each on its
+# finished layout
+signoff: signoff-map_lane signoff-asarum_map
+
+signoff-map_lane: gds-map_lane
+	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/map_lane
+
+signoff-asarum_map: gds-asarum_map
+	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asarum_map
+
+# continuous integration, step by step; see .ci/run
+CI_STEPS := lock bench-map_lane bench-asarum_map place-map_lane equiv-map_lane \
+  early-map_lane early-asarum_map floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	mkdir -p $(BUILD)/ci; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/map_lane $(BUILD)/asarum_map $(BUILD)/signoff
+
+.PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
+  equiv-asarum_map equiv-asarum_map-synth \
+  bench early early-map_lane early-asarum_map lock model-test floorplan-check \
+  signoff signoff-map_lane signoff-asarum_map ci clean
