@@ -1,0 +1,414 @@
+Floorplan
+---------
+
+The partition ``map_lane`` is a column of four SRAMs on its east side with
+the logic between them, and the top ``asarum_map`` is a row of four
+partitions between a north strip and a south band. The flow derives every
+size below from the netlist and the settings of each level
+(``flow/map_lane/settings.tcl``, ``flow/asarum_map/settings.tcl``), so the
+numbers change with the RTL. The figures quoted here come from run
+``route-4`` (see ``runs/runs.csv``), whose partition netlist holds about
+8,000 placed cells against the 15,000 planned.
+
+.. image:: layout_map_lane.png
+   :alt: map_lane after detailed routing
+
+The picture shows ``map_lane`` of run ``route-4`` after detailed routing and
+fill, with the supply straps left out. It is drawn by
+``scripts/layout_image.py`` (``make layout-image``, and ``make
+layout-image-asarum_map`` for the top).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The core holds the standard cells and the four SRAMs at 52% utilization
+after placement, with a height of 1.4 times its width. You get the core
+area from the cell area of the synthesized netlist, in which every flop
+counts at the size of its scan version, plus 6.5% for the cells that
+placement adds (a tie cell for every tied pin, port and repair buffers and
+the scan output buffers). The width is rounded to the site (0.48 um) and
+the height to the row (3.78 um). The die is the core plus one site on the
+west and east and one row on the south and north.
+
+The clock tree and hold repair add about 9% to the placed cell area, so
+the routed partition stands at about 53.6%. The utilization target is
+held at placement, where the floorplan check runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area, flops as scan flops
+     - 144,379 um2
+   * - Cell area with the placement allowance
+     - 153,764 um2
+   * - Four SRAMs, 784.48 x 118.78 um each
+     - 372,722 um2
+   * - Core
+     - 850.56 x 1190.70 um (height / width 1.400)
+   * - Die
+     - 858.24 x 1198.26 um
+   * - Utilization after placement
+     - 52.23%
+   * - Utilization after routing, fill excluded
+     - 53.63%
+
+SRAMs and bands
+~~~~~~~~~~~~~~~
+
+The SRAMs end flush with the east core edge. Each pair faces its logic
+band, so every pin row looks at the registers that use it. The drop store
+and the add context stand back to back without a gap, since neither has
+pins on the shared edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Orientation
+     - Pins face
+     - Lower edge
+   * - Drop context
+     - ``u_drop_context``
+     - R0
+     - south, into the drop band
+     - 1075.70 um
+   * - Drop store
+     - ``u_drop_store``
+     - MX
+     - north, into the drop band
+     - 601.60 um
+   * - Add context
+     - ``u_mapper.u_context``
+     - R0
+     - south, into the add band
+     - 482.82 um
+   * - Add store
+     - ``u_mapper.u_store``
+     - MX
+     - north, into the add band
+     - 73.78 um
+
+The south strip below the add store is fixed at 70 um, for the output
+registers and the routes to the south pins. The remaining height is shared
+55% to the drop band (demapper and desynchronizer, 355.32 um) and 45% to
+the add band (mapper, 290.26 um). The west column, which carries the
+sequencer and the routes between the bands, is whatever the core width
+leaves beside the SRAMs: 66.08 um in ``route-4``. It reaches the planned
+width of about 180 um only when the cell area approaches the 330,000 um2
+that the outline was planned for.
+
+Rows are cut 10 um around every SRAM, so no cell lies in that halo. The
+grid of each SRAM has a halo of 2 um, which keeps the rails beside the
+halo connected to the straps.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+All pins are on Metal4. The lane inputs sit on the north edge over the
+west column, 12 um apart from 24 um, in the order of their names, so the
+top can place its input registers and ``sdh_in`` pins straight above them.
+Every other port is on the south edge, in the range of its group below. A
+port takes the first group that matches it, and the floorplan stops on a
+port that matches none. Every port has a buffer beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Range (fraction of the die width)
+   * - ``lane_in_*``
+     - north
+     - 24 um to 156 um east of the west core edge
+   * - ``drop_*``
+     - south
+     - 0.02 to 0.14
+   * - ``add_*``
+     - south
+     - 0.14 to 0.30
+   * - ``lane_out_*``
+     - south
+     - 0.30 to 0.42
+   * - ``rst_core_n``
+     - south
+     - 0.47 to 0.49
+   * - ``clk_core``
+     - south
+     - 0.49 to 0.51
+   * - ``scan_*``, ``test_mode``
+     - south
+     - 0.51 to 0.56
+   * - ``cfg_*``
+     - south
+     - 0.56 to 0.82
+   * - ``evt_*``
+     - south
+     - 0.82 to 0.98
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The partition routes signals on Metal1 to TopMetal1. Its grid has three
+parts:
+
+* Metal1 rails, 0.44 um wide, on every row.
+* TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um from 13.6 um, over
+  the whole height. They are the partition's supply pins and are joined
+  to the rails by via stacks.
+* Metal5 straps, 2.0 um wide at a pitch of 12 um, across each SRAM. They
+  join its upright Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and are
+  joined to the TopMetal1 straps above them.
+
+``VDD!`` and ``VDDARRAY!`` both go to ``VDD``. The grid stage fails when a
+supply pin is left off its net or a supply net falls apart, and every later
+stage joins the supply pins of the cells it adds. The static IR drop budget
+is 1.5% inside the partition and 1.0% at the top. The drop has not been
+analyzed yet.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is replaced by its scan version after the floorplan, before the
+grid. The chains are stitched after global placement: the flops of each
+clock are ordered in a serpentine through horizontal strips 30 um high,
+north to south, and the order is cut into chains whose lengths differ by
+one at most. A chain never ends on the first stage of a synchronizer, and
+its last flop drives ``scan_out`` through a buffer. ``map_lane`` has four
+chains on ``clk_core`` (383, 383, 384 and 384 flops in ``route-4``).
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The tree of ``clk_core`` is built from the port with a sink cluster of 8
+at most, because the kit's fanout limit of 8 holds on clock nets too. Its
+clock gates (about 210 ``sg13g2_slgcp_1``) are balanced against the free
+branches. In ``route-4`` it has 633 buffers in up to seven levels, and the
+registers see 1.12 ns to 1.26 ns of latency at the slow corner.
+
+The four SRAM clock pins are taken off the clock net before the tree is
+built, so that the tree does not balance them to the registers. Once the
+tree stands, one ``sg13g2_buf_16`` at the centre of the four pins drives
+them, and its input is tapped from the tree net that puts the SRAMs 0.5 ns
+ahead of the mean register arrival at the slow corner. The six nets whose
+arrival fits best by estimate are each tried, legalized and timed, and the
+closest is kept. The read path gains the offset, the write path pays it,
+and the SRAM data and mask inputs need that much less hold from buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Ahead of the registers, slow corner
+     - Ahead of the registers, fast corner
+   * - ``u_drop_context``
+     - 0.499 ns
+     - 0.209 ns
+   * - ``u_drop_store``
+     - 0.518 ns
+     - 0.226 ns
+   * - ``u_mapper.u_context``
+     - 0.484 ns
+     - 0.195 ns
+   * - ``u_mapper.u_store``
+     - 0.470 ns
+     - 0.182 ns
+
+The constraints model the offset before the tree as an ideal latency of
+-0.5 ns on the SRAM clock pins. The layout tool would keep timing those
+pins as ideal once the tree exists, so the flow takes that latency off
+after the tree. The sign-off timer leaves it out on its own, since the
+clocks are propagated.
+
+After the tree the constraints are read again with the tree marked as
+built, so the port budgets count from the mean register arrival. Setup is
+repaired at the slow corner and hold at both, with the slow and fast
+libraries loaded as two corners. Hold repair aims 0.1 ns past every check,
+and may use the kit's delay cells.
+
+Partition routing
+~~~~~~~~~~~~~~~~~
+
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 to
+TopMetal1 in reserve, and the stage stops on any gcell that overflows.
+Timing is repaired once more on the global routes, and antennas with
+``sg13g2_antennanp`` diodes. The rows are then filled with
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, because the kit's decap
+cells break rule M1.b. Detailed routing runs up to three more rounds when
+it leaves violations or antennas: a round adds diodes where antennas
+remain and routes the nets named in the violation report anew.
+
+The electrical repair stage then extracts the routed wires and gives each
+cell that drives a pin over its slew or load limit the next stronger cell
+with the same pins, as long as hold still holds, and routes the changed
+nets again. The SRAM outputs (``A_DOUT``) are left out of that repair,
+because the SRAM's Liberty gives them a load limit of ``6.4e-14`` in its
+own unit, which no wire meets. Each read register sits beside its pin.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The finish stage checks placement, supply pins, macros and antennas, and
+writes ``final.def``, ``final.v`` and ``final.spef`` under
+``build/map_lane``. ``flow/stream_gds.py`` streams ``final.gds`` with
+KLayout from the DEF, taking the cells' and the SRAM's own GDS in place of
+their LEF views, and fails when a placed cell has no layout. The
+partition's abstract (``make abstract-map_lane``) is written from the
+finished database into ``build/map_lane/views``: the LEF, and a timing
+view for each of the slow, typical and fast corners. Each view is written
+in a session of its own, with only that corner's libraries loaded and from
+a copy of the constraints without ``set_driving_cell``, because a view
+written with several corners loaded takes the slow clock-to-output, and
+the driving cell of the clock port would count into every arc.
+
+Top outline
+~~~~~~~~~~~
+
+The four partitions stand in a row, lane 0 at the west, all R0, with
+channels of 39.84 um between them. The core adds a side margin of
+20.16 um at the west and east, a south band of 249.48 um and a north strip
+of 41.58 um, each rounded to the site or row. In ``route-4`` this gives a
+core of 3592.80 x 1489.32 um and a die of 3600.48 x 1496.88 um. The
+planned die of about 4.1 x 1.7 mm follows from the planned partition size.
+
+.. image:: layout_asarum_map.png
+   :alt: asarum_map after detailed routing
+
+The lane input registers (``u_lane_input*``) are fenced into the north
+strip and every other cell of the top into the south band. Cells that
+repair and the tree add join the fence in which they are put, or, if they
+stand within 150 um of it, the one fence that all the cells they connect
+to share. Without the second rule hold buffers of the counter SRAMs landed
+in the channels and pulled 64 data nets up into them (``top-1``). The
+counter SRAMs lie on the south core edge, MX so that their pins face the
+band, each centred under the channel between its two lanes (A under lanes
+0 and 1, B under lanes 2 and 3).
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``sdh_in_*``
+     - north
+     - Straight above the matching ``lane_in`` pin of each partition
+   * - ``sdh_out_*``
+     - south
+     - Under the ``lane_out`` pins of each partition, moved beside a
+       counter SRAM where it covers them
+   * - ``trib_*``
+     - west
+     - Beside the south band
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - east
+     - Beside the south band
+   * - ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``
+     - south
+     - 160 um around the centre of the die
+
+Repair puts a repeater at least every 800 um on the top's nets before
+timing repair, because the reset and test nets cross the die from the
+south centre to the north strip and the far lanes. At 400 um the repair
+built chains of ``sg13g2_buf_2`` on the ``test_mode`` net and missed its
+recovery check by 0.696 ns in placement (``route-3``).
+
+The top routes signals up to TopMetal2. Its TopMetal2 straps, 3.0 um wide
+at a pitch of 40 um from 20 um, run east to west over the whole die and are
+the top's supply pins. They join the TopMetal1 pins of every partition and
+the TopMetal1 straps of the bands. The pitch is chosen so that a strap
+crosses the north strip. The bands have Metal1 rails and TopMetal1 straps
+like the partition, and the counter SRAMs have their own Metal5 straps.
+The top has three chains of its own: 16 and 17 on ``clk_core`` and 18 on
+``pclk``. Chains 0 to 15 are the partitions' chains, four per lane.
+
+Top clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder reads each partition's insertion delay from its timing
+view and reaches the partitions' clock pins that much earlier than the
+top's registers. In ``route-4`` the partitions' pins are 1.45 ns to
+1.50 ns ahead of the mean arrival at the top's registers at the slow
+corner, against 1.24 ns of mean latency inside the partition, so the
+registers on both sides of a partition port are within about 0.25 ns.
+Each counter SRAM gets its own branch, tapped as in the partition, 0.47 ns
+and 0.51 ns ahead of the registers at the slow corner.
+
+The partition's abstract carries no antenna values that the top can check
+across its edge. Before global routing the top therefore places an
+``sg13g2_antennanp`` beside every input pin of each partition, just outside
+its edge, and beside every gate that a partition drives (721 diodes in
+``route-4``).
+
+The south band is 130 um high between the counter SRAMs' pins and the
+partitions and carries every bus of the top along the die, so the top
+keeps more routing capacity than the partition: 30% of Metal2, 15% of
+Metal3 and 10% of Metal4 and TopMetal1 in reserve, and none on the
+horizontal Metal5 and TopMetal2. With the partition's reserves the band
+overflowed in 70 gcells (``top-1``). Design repair is not run on the top's
+global routes, because there it strung slew buffers along the
+``test_mode`` net and lost 1.3 ns of setup on it (``top-2``).
+
+The top's GDS takes the partition's own GDS for each ``map_lane``
+instance.
+
+Results
+~~~~~~~
+
+Timing is taken after extraction with the flow's constraints, the slow
+corner (1.08 V, 125 C) for setup and both corners for hold. The top reads
+the partition's timing views, so its figures leave out the paths inside
+the partitions. Hold cells are those that hold repair added, counted
+against the cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``map_lane``
+     - ``asarum_map``
+   * - Cells (without SRAMs, partitions and fill)
+     - 9,065
+     - 7,522
+   * - Cell area
+     - 170,372 um2
+     - 158,675 um2
+   * - Utilization
+     - 53.63%
+     - 83.33% (partitions counted as macros)
+   * - Worst setup slack, slow
+     - +1.547 ns
+     - +0.551 ns
+   * - Worst setup slack, fast
+     - +3.153 ns
+     - +2.511 ns
+   * - Worst hold slack, slow
+     - +0.178 ns
+     - +0.174 ns
+   * - Worst hold slack, fast
+     - +0.077 ns
+     - +0.061 ns
+   * - Hold cells, share of cell area
+     - 466, 3.38%
+     - 460, 3.62%
+   * - Global route overflow
+     - 0
+     - 0
+   * - Router violations after detailed routing
+     - 0
+     - 0
+   * - Antenna violations
+     - 0
+     - 0
+   * - Wire length
+     - 539,510 um
+     - 1,242,928 um
+
+Not run in ``route-4``: IR drop, metal fill for density, and the sign-off
+checks of the top. The kit's DRC and LVS decks on the partition are
+reported in the run record.

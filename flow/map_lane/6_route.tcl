@@ -1,0 +1,72 @@
+# map_lane routing
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../reports.tcl
+source [file dirname [info script]]/../clock.tcl
+
+read_corner_libraries
+read_db $build_dir/5_cts.odb
+read_tree_constraints $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+
+# route globally, with room kept on the crowded lower layers
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set overflow [global_route_overflow $build_dir/6_route.congestion.rpt]
+if {$overflow > 0} {
+  fail "global route overflows in $overflow gcells, see $build_dir/6_route.congestion.rpt"
+}
+
+# repair timing on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# repair antennas with diodes, then route again where they went in
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Fill the rows before detailed routing. Only plain fill cells are used,
+# because the kit's decap cells break rule M1.b.
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+set drc_file $build_dir/6_route.drc.rpt
+detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set markers [drc_count $drc_file]
+set antennas [check_antennas]
+
+# Repair what the first route left, a few rounds at most, so that a route
+# that does not close stops here.
+for {set round 1} {$round <= $route_repair_rounds && ($markers > 0 || $antennas > 0)} {incr round} {
+  puts "detailed route: round $round, $markers violations, $antennas antenna violations"
+  if {$antennas > 0} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    connect_supplies
+  }
+  if {$markers > 0} {
+    reroute_nets [drc_nets $drc_file]
+  }
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  set markers [drc_count $drc_file]
+  set antennas [check_antennas]
+}
+check_antennas -report_file $build_dir/6_route.antenna.rpt
+puts "detailed route: $markers violations, $antennas antenna violations"
+
+checkpoint 6_route
+estimate_parasitics -global_routing
+report_stage_figures $design $build_dir/6_route
+set stream [open $build_dir/6_route.figures a]
+puts $stream "overflow $overflow"
+puts $stream "drc $markers"
+puts $stream "antenna $antennas"
+close $stream

@@ -1,0 +1,31 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,utilization_pct,cells,wns_fast_ns,hold_fast_ns,hold_share_pct,run_time_s
+place-1,2026-12-19,uncommitted,map_lane,4_place,1.198,0.000,-0.203,0,not run,150071,52.25,7619,,,,
+place-2,2026-12-19,uncommitted,asarum_map,1_floorplan failed,,,,,not run,,,,,,,
+place-3,2026-12-19,uncommitted,map_lane,4_place,1.198,0.000,-0.203,0,not run,150071,52.25,7619,,,,
+place-3,2026-12-19,uncommitted,asarum_map,4_place,0.650,0.000,-0.199,0,not run,145040,83.02,5924,,,,
+place-4,2026-12-19,uncommitted,map_lane,4_place,1.237,0.000,-0.209,0,not run,150466,52.28,7701,,,,
+place-4,2026-12-19,uncommitted,asarum_map,4_place,-0.705,-1.409,-0.197,0,not run,145716,83.03,5877,,,,
+place-5,2026-12-19,uncommitted,map_lane,4_place,1.030,0.000,-0.200,0,not run,149893,52.26,7629,,,,
+place-5,2026-12-19,uncommitted,asarum_map,4_place,0.409,0.000,-0.199,0,not run,150178,83.12,6745,,,,
+place-6,2026-12-19,uncommitted,map_lane,4_place,1.750,0.000,-0.172,0,not run,150492,52.26,7569,,,,
+place-6,2026-12-19,uncommitted,asarum_map,4_place,0.645,0.000,-0.198,0,not run,148924,83.09,6605,,,,
+cts-1,2026-12-19,uncommitted,map_lane,5_cts,1.522,0.000,0.313,,not run,158263,53.03,8201,2.776,0.101,0.22,4
+cts-2,2026-12-19,uncommitted,map_lane,5_cts,1.259,0.000,0.292,,not run,168162,54.02,8918,2.972,0.092,6.34,4
+cts-3,2026-12-19,uncommitted,map_lane,5_cts,1.673,0.000,0.141,,not run,162031,53.41,8547,3.145,0.097,2.33,4
+route-1,2026-12-19,uncommitted,map_lane,6_route,1.648,0.000,0.232,0,0,164704,53.68,8877,3.096,0.100,3.38,16
+route-1,2026-12-19,uncommitted,map_lane,7_finish,1.717,0.000,0.190,0,0,164704,53.68,8877,3.171,0.077,3.38,5
+top-1,2026-12-19,uncommitted,asarum_map,6_route failed,,,,70,not run,,,,,,,6
+top-1,2026-12-19,uncommitted,asarum_map,7_finish,0.464,0.000,0.166,0,0,162211,83.34,8018,2.319,0.051,2.73,8
+route-2,2026-12-19,uncommitted,map_lane,7_finish,1.511,0.000,0.189,0,0,171076,53.69,9232,3.126,0.069,4.24,32
+route-2,2026-12-19,uncommitted,map_lane,7_finish,1.697,0.000,0.154,0,0,167992,53.39,8994,3.273,0.066,3.01,32
+top-2,2026-12-19,uncommitted,asarum_map,6_route failed,,,,0,not run,,,,,,,62
+top-2,2026-12-19,uncommitted,asarum_map,7_finish,-0.207,-0.207,0.086,0,0,162460,83.40,8021,2.302,0.046,3.89,24
+top-2,2026-12-19,uncommitted,asarum_map,7_finish,0.704,0.000,0.065,0,0,160524,83.36,7842,2.475,0.049,4.18,25
+top-2,2026-12-20,uncommitted,asarum_map,8_finish,0.704,0.000,0.065,0,0,160522,83.36,7842,2.475,0.049,4.18,84
+signoff-1,2026-12-20,uncommitted,map_lane,signoff layout and timing,1.595,,0.052,,0,167992,53.39,8994,,,,240
+route-3,2026-12-20,uncommitted,map_lane,8_finish,1.572,0.000,0.137,0,0,169969,53.59,9152,3.101,0.057,3.28,51
+route-3,2026-12-20,uncommitted,asarum_map,4_place,-0.696,-1.391,-0.199,0,not run,150434,83.17,6850,,,,51
+route-3,2026-12-20,uncommitted,asarum_map,6_route failed,,,,3,not run,,,,,,,51
+route-4,2026-12-20,uncommitted,map_lane,8_finish,1.547,0.000,0.178,0,0,170372,53.63,9065,3.153,0.077,3.38,90
+route-4,2026-12-20,uncommitted,asarum_map,4_place,1.243,0.000,-0.199,0,not run,147672,83.12,6167,,,,90
+route-4,2026-12-20,uncommitted,asarum_map,8_finish,0.551,0.000,0.174,0,0,158675,83.33,7522,2.511,0.061,3.62,90
