@@ -243,7 +243,13 @@ included. The mapper sends:
   each multiframe start from the fill of the add store.
 
 An add enable written by APB takes effect at the tributary's next V1 byte
-on the lane, so a TU is never partly replaced within a multiframe.
+on the lane, so a TU is never partly replaced within a multiframe. Requests
+for the tributary start when the enable is written. When its add store holds
+fewer than 48 bits at that V1 byte, the payload starts with filler bits that
+make the store up to 48, followed by the framer bank's bits in order, and no
+``ADD_SLIP`` is counted. An enable written 40 us or more before that V1
+byte, with the framer bank answering every request for which it holds a
+byte, starts without filler.
 
 Tributary ports
 ---------------
@@ -324,10 +330,11 @@ tributary order, so a request is never open twice for one tributary.
 
 An answer with ``trib_add_valid`` high is discarded and the multiframe
 counts into ``WRONG_NUM`` when its number differs from the request's, or
-when no request was made D cycles before. An add store that overflows or
-underflows is re-centred and counts into ``ADD_SLIP``. While the add store
-of an add-enabled tributary holds too few bits, the mapper sends the bits
-that it has and repeats the last byte, and counts ``ADD_SLIP``.
+when no request was made D cycles before. A request is made only while the
+add store has room, so it can't overflow. When a byte is due and the add
+store holds too few bits, the mapper moves its read position back to 48
+bits before the write position, so those bits are sent again once, and the
+multiframe counts into ``ADD_SLIP``.
 
 Test ports
 ----------

@@ -163,8 +163,9 @@ its own fields.
      - The request reads the context in phase 1, after the lane write of
        the previous slot and before the lane read. It sees the read pointer
        before this slot's byte, so the fill is exact at that point. Until
-       the answer the lane can only lower the fill, or re-centre it to
-       ``STORE_BITS`` - 16 or less, so the answer always has room.
+       the answer the lane can only lower the fill, or set it to
+       ``STORE_BITS`` - 16 or less at an underflow or a start, so the
+       answer always has room.
    * - T_a equals T_s of the same slot
      - The lane reads the context and the store before the answer writes
        both in phase 6 (and word 1 in phase 0 of the next slot, before the
@@ -310,16 +311,16 @@ At a V1 byte the tributary becomes active when its ``cfg_add_en`` bit and
 ``cfg_lane_enable`` are both set, and inactive otherwise. Between V1 bytes
 it stays as it is, unless ``cfg_lane_enable`` falls, which ends
 replacement at once. A tributary that becomes active clears ``bip`` and
-``decision``, and keeps its store pointers, so the bits that requests
-gathered before the V1 byte are sent first. The first V5 after activation
-covers only the bytes sent since V1, so the far end can count a BIP-2
-error there.
+``decision``, and starts from the bits that requests gathered before the
+V1 byte, topped up with filler bits when they are too few (see Start
+fill). The first V5 after activation covers only the bytes sent since V1,
+so the far end can count a BIP-2 error there.
 
 ``map_hit`` is set for every byte of an active tributary, its V1 byte
 included. While ``cfg_lane_enable`` is low nothing is replaced, and no
 request is made because the calendar is not valid. The store keeps its
-bits, so the stream goes on without a gap when the tributary is active
-again.
+bits, so the stream goes on from them when the tributary is active again,
+after filler bits if fewer than ``STORE_BITS`` - 16 are left.
 
 S1/S2 decision
 ~~~~~~~~~~~~~~
@@ -376,11 +377,37 @@ below the lower threshold of the decision. While the framer bank supplies nothin
 the same stretch of bits is repeated again and again. The ``slip`` field is
 set, and stays set until the next V1 byte.
 
-A tributary that becomes active with too few bits in its store
-re-centres as soon as it runs short, and its first multiframe reports a
-slip. Requests start as soon as ``cfg_add_en`` is set, so an enable
-written one frame or more before the V1 byte, with the framer bank
-answering, avoids it.
+Start fill
+~~~~~~~~~~
+
+Requests start at the first calendar visit after ``cfg_add_en`` is set,
+before the tributary is active, and fill the store towards
+``STORE_BITS``. The enable takes effect at the tributary's next V1 byte
+however close to it the write came, so the store may still be short
+there.
+
+At the V1 byte at which a tributary becomes active, a fill of
+``STORE_BITS`` - 16 or more is kept, and the gathered bits are sent
+first. A lower fill is raised to ``STORE_BITS`` - 16: the take pointer is
+``STORE_BITS`` - 16 bits before the write pointer, as at an underflow, so
+the tributary sends ``STORE_BITS`` - 16 minus the fill of filler bits
+(whatever the store holds there: zero after the sweep, or bits of an
+earlier activation) and then the gathered bits in order. The stream
+starts here, or starts again after ``cfg_lane_enable`` fell, so there is
+no running stream to slip: ``slip`` stays clear and nothing is counted.
+
+The fill must start near the decision thresholds, because the framer bank
+supplies bits at the tributary's own rate and the decision can take at
+most one bit per multiframe off the lane's demand. A tributary that
+started nearly empty would stay nearly empty for tens of multiframes, and
+underflow there whenever the framer bank had no byte at a visit.
+
+At 64 bits the store needs six answered requests for ``STORE_BITS`` - 16
+bits. The framer bank answers at most once per calendar round (3.2 us
+TU-12, 4.3 us VT1.5), and without bytes in hand only at its tributary's
+rate (48 bits in 23.4 us for E1, 31.1 us for DS1). An enable written 40
+us or more before the tributary's V1 byte, with the framer bank answering
+each request for which it holds a byte, therefore starts without filler.
 
 Events
 ~~~~~~

@@ -105,6 +105,7 @@ module mapper_lane_side #(
     logic                    fewer;
     logic                    active_now;
     logic                    active_next;
+    logic                    short_start;
     logic [3:0]              take_count;
     logic [POINTER_BITS-1:0] fill;
     logic                    underflow;
@@ -211,6 +212,9 @@ module mapper_lane_side #(
     assign fill = pointer_sub(write_pointer, read_pointer);
     assign underflow = fill < POINTER_BITS'(take_count);
 
+    // start a newly active tributary with at least the re-centred fill
+    assign short_start = role_v1 & active_next & ~active_now & (fill < RECENTRE);
+
     always_comb begin
         new_decision = 2'b00;
         if (fill >= MORE_LIMIT) begin
@@ -235,7 +239,7 @@ module mapper_lane_side #(
     // register the take pointer and the byte's pattern
     always_ff @(posedge clk) begin
         if (phase == 3'd4) begin
-            take_pointer <= underflow ? pointer_sub(write_pointer, RECENTRE) : read_pointer;
+            take_pointer <= (underflow | short_start) ? pointer_sub(write_pointer, RECENTRE) : read_pointer;
             take_bits <= take_count;
             fixed_high <= fixed_next[7:5];
             fixed_low <= fixed_next[3:2];
