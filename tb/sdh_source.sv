@@ -1,0 +1,698 @@
+// SDH lane source
+
+`timescale 1ns/1ps
+
+module sdh_source #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        step,
+  input  logic        mode,
+  input  int          au_pointer [3],
+  input  logic        events_on,
+  input  logic        bip_on,
+  input  logic        c_bit_noise,
+  input  logic [2:0]  h4_error,
+  input  logic        rx_active,
+  output logic [7:0]  data,
+  output logic        spe,
+  output logic        j1,
+  output logic        v1,
+  output int          trib,
+  output logic        trib_v1,
+  output int          tu_frame,
+  output int          tu_index,
+  output logic        current_mode,
+  output int          mf_pos [3],
+  output logic        record_valid,
+  output int          record_trib,
+  output int          record_bip,
+  output int          record_inc,
+  output int          record_dec,
+  output int          record_ndf,
+  output int          record_lop,
+  output int          record_ais,
+  output logic [83:0] rx_normal,
+  output logic [83:0] gap
+);
+
+  // Tributary kinds
+  localparam int K_STATIC  = 0;
+  localparam int K_BIP2    = 1;
+  localparam int K_BIP1    = 2;
+  localparam int K_INCDEC  = 3;
+  localparam int K_NDF     = 4;
+  localparam int K_AIS     = 5;
+  localparam int K_LOP     = 6;
+  localparam int K_NEWPTR  = 7;
+  localparam int K_FAST    = 8;
+  localparam int K_SLOW    = 9;
+
+  // Settings per tributary, loaded by the bench
+  int          ppm [84];
+  int          pointer_start [84];
+  int          kind [84];
+
+  // Multiframe actions
+  typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD} action_t;
+
+  // Receiver states
+  typedef enum int {RX_NORM, RX_AIS, RX_LOP} rx_state_t;
+
+  // Lane framing
+  logic        mode_now;
+  int          row;
+  int          column;
+  int          vc_pos [3];
+  int          vc_frame [3];
+  longint      lane_byte;
+  longint      v1_byte_at [3];
+  logic [31:0] noise;
+
+  // Tributary mapper
+  int          pointer [84];
+  int          vc_byte_index [84];
+  logic [14:0] prbs [84];
+  logic [1:0]  bip_acc [84];
+  real         target [84];
+  longint      sent [84];
+  logic        s1_data [84];
+  logic        s2_data [84];
+  action_t     action [84];
+  int          new_value [84];
+  int          mf_count [84];
+  logic [7:0]  v1_word [84];
+  logic [7:0]  v2_word [84];
+  int          vc_count [84];
+
+  // Receiver model
+  rx_state_t   rx_state [84];
+  int          rx_pointer [84];
+  int          rx_candidate [84];
+  int          rx_candidate_count [84];
+  int          rx_invalid [84];
+  int          rx_ais_count [84];
+  int          rx_last_change [84];
+  int          rx_normal_age [84];
+  int          rx_mf [84];
+  logic        rx_phase_known [3];
+  int          pending [84][6];
+  int          rx_vc_index [84];
+  logic [1:0]  rx_bip [84];
+  logic        rx_bip_whole [84];
+  logic        rx_stuff_inc [84];
+  logic        rx_data_v3 [84];
+
+  function automatic logic known(int t);
+    return rx_phase_known[mode_now ? t / 28 : 0];
+  endfunction
+
+  function automatic int vc_bytes_per_subframe();
+    return mode_now ? 26 : 35;
+  endfunction
+
+  function automatic int vc_size();
+    return 4 * vc_bytes_per_subframe();
+  endfunction
+
+  function automatic int nominal_bits();
+    return mode_now ? 772 : 1024;
+  endfunction
+
+  function automatic int popcount(logic [9:0] value);
+    int n = 0;
+    for (int i = 0; i < 10; i++)
+      n += int'(value[i]);
+    return n;
+  endfunction
+
+  function automatic logic [7:0] filler();
+    noise ^= noise << 13;
+    noise ^= noise >> 17;
+    noise ^= noise << 5;
+    return noise[7:0];
+  endfunction
+
+  function automatic logic next_bit(int t);
+    logic b;
+    b = prbs[t][14] ^ prbs[t][13];
+    prbs[t] = {prbs[t][13:0], b};
+    return b;
+  endfunction
+
+  function automatic logic [1:0] bip_fold(logic [7:0] d);
+    return {d[7] ^ d[5] ^ d[3] ^ d[1], d[6] ^ d[4] ^ d[2] ^ d[0]};
+  endfunction
+
+  // Pick a new pointer value that is neither an increment nor a decrement
+  function automatic int other_value(int p);
+    int masks [4] = '{3, 12, 48, 192};
+    foreach (masks[i])
+      if ((p ^ masks[i]) < vc_size())
+        return p ^ masks[i];
+    return (p + 1) % vc_size();
+  endfunction
+
+  function automatic void reset_receiver(int t);
+    rx_state[t] = RX_LOP;
+    rx_pointer[t] = -1;
+    rx_candidate[t] = -1;
+    rx_candidate_count[t] = 0;
+    rx_invalid[t] = 0;
+    rx_ais_count[t] = 0;
+    rx_last_change[t] = -100;
+    rx_normal_age[t] = 0;
+    rx_mf[t] = 0;
+    rx_vc_index[t] = -1;
+    rx_bip[t] = 2'b00;
+    rx_bip_whole[t] = 1'b0;
+    rx_stuff_inc[t] = 1'b0;
+    rx_data_v3[t] = 1'b0;
+    for (int f = 0; f < 6; f++)
+      pending[t][f] = 0;
+  endfunction
+
+  // Place the receiver's VC after a pointer is taken, V5 at the offset after V2
+  function automatic void rx_take_pointer(int t, int value);
+    rx_vc_index[t] = (vc_size() - value) % vc_size();
+  endfunction
+
+  // Follow one VC byte as the receiver sees it and check BIP-2 at V5
+  function automatic void rx_vc_byte(int t, logic [7:0] d);
+    if (rx_vc_index[t] < 0)
+      return;
+    if (rx_vc_index[t] == 0) begin
+      if (rx_state[t] == RX_NORM && rx_bip_whole[t] && known(t))
+        pending[t][0] += popcount({8'h00, d[7:6] ^ rx_bip[t]});
+      rx_bip[t] = bip_fold(d);
+      rx_bip_whole[t] = (rx_state[t] == RX_NORM);
+    end else begin
+      rx_bip[t] ^= bip_fold(d);
+    end
+    if (rx_state[t] != RX_NORM)
+      rx_bip_whole[t] = 1'b0;
+    rx_vc_index[t] = (rx_vc_index[t] + 1) % vc_size();
+  endfunction
+
+  function automatic void start_tributary(int t);
+    int s;
+    s = vc_bytes_per_subframe();
+    pointer[t] = pointer_start[t] % vc_size();
+    vc_byte_index[t] = (3 * s - pointer[t] + vc_size()) % vc_size();
+    prbs[t] = 15'((LANE * 1021 + t * 211 + 77) % 32767 + 1);
+    bip_acc[t] = 2'b00;
+    target[t] = real'((t * 37) % 100) / 100.0;
+    sent[t] = 0;
+    s1_data[t] = 1'b0;
+    s2_data[t] = 1'b1;
+    action[t] = A_NORM;
+    new_value[t] = pointer[t];
+    mf_count[t] = 0;
+    vc_count[t] = 0;
+    v1_word[t] = 8'h00;
+    v2_word[t] = 8'h00;
+    reset_receiver(t);
+  endfunction
+
+  function automatic void start_lane();
+    mode_now = mode;
+    row = 0;
+    column = 0;
+    for (int v = 0; v < 3; v++) begin
+      int first;
+      if (mode_now)
+        first = (3 * 87 + au_pointer[v]) % 783;
+      else
+        first = (3 * 261 + 3 * au_pointer[0]) % 2349;
+      vc_pos[v] = ((mode_now ? 783 : 2349) - first) % (mode_now ? 783 : 2349);
+      vc_frame[v] = -1;
+      v1_byte_at[v] = -1;
+    end
+    for (int v = 0; v < 3; v++)
+      rx_phase_known[v] = 1'b0;
+    for (int t = 0; t < 84; t++)
+      start_tributary(t);
+  endfunction
+
+  // Build one pointer word and choose the multiframe's action
+  function automatic void plan_multiframe(int t);
+    int k;
+    int p;
+    logic [9:0] word;
+    logic [3:0] ndf;
+    k = mf_count[t];
+    if (events_on)
+      mf_count[t]++;
+    action[t] = A_NORM;
+    if (events_on) begin
+      case (kind[t])
+        K_INCDEC: if (k % 8 == 3) action[t] = A_INC; else if (k % 8 == 7) action[t] = A_DEC;
+        K_NDF:    if (k % 8 == 2 || k % 8 == 6) action[t] = A_NDF;
+        K_AIS:    if (k % 12 <= 3) action[t] = A_AIS;
+        K_LOP:    if (k % 16 <= 8) action[t] = A_BAD;
+        K_NEWPTR: if (k % 12 >= 2 && k % 12 <= 4) action[t] = A_NEW;
+        K_FAST:   if (k % 4 == 3) action[t] = A_DEC;
+        K_SLOW:   if (k % 4 == 3) action[t] = A_INC;
+        default:  ;
+      endcase
+    end
+    p = pointer[t];
+    ndf = (k % 5 == 3) ? 4'b0111 : 4'b0110;
+    word = 10'(p);
+    case (action[t])
+      A_INC: word = 10'(p) ^ 10'h2AA;
+      A_DEC: word = 10'(p) ^ 10'h155;
+      A_NDF: begin
+        new_value[t] = (p == pointer_start[t]) ? (p + vc_size() / 2) % vc_size() : pointer_start[t];
+        word = 10'(new_value[t]);
+        ndf = (k % 3 == 0) ? 4'b1011 : 4'b1001;
+      end
+      A_NEW: begin
+        if (k % 12 == 2)
+          new_value[t] = other_value(p);
+        word = 10'(new_value[t]);
+      end
+      A_BAD: word = 10'(p) | 10'h200;
+      default: ;
+    endcase
+    if (action[t] == A_AIS) begin
+      v1_word[t] = 8'hFF;
+      v2_word[t] = 8'hFF;
+    end else begin
+      v1_word[t] = {ndf, mode_now ? 2'b11 : 2'b10, word[9:8]};
+      v2_word[t] = word[7:0];
+    end
+  endfunction
+
+  // Interpret the pointer word as the receiver will
+  function automatic void interpret_pointer(int t);
+    logic [15:0] w;
+    logic [9:0]  value;
+    logic        ndf_normal;
+    logic        ndf_enabled;
+    int          m;
+    w = {v1_word[t], v2_word[t]};
+    value = w[9:0];
+    ndf_normal = popcount({6'b0, w[15:12] ^ 4'b0110}) <= 1;
+    ndf_enabled = popcount({6'b0, w[15:12] ^ 4'b1001}) <= 1;
+    m = rx_mf[t];
+    rx_mf[t]++;
+    rx_stuff_inc[t] = 1'b0;
+    rx_data_v3[t] = 1'b0;
+    if (rx_state[t] == RX_NORM)
+      rx_normal_age[t]++;
+
+    if (w == 16'hFFFF) begin
+      rx_ais_count[t]++;
+      rx_invalid[t] = 0;
+      rx_candidate_count[t] = 0;
+      if (rx_ais_count[t] >= 3 && rx_state[t] != RX_AIS) begin
+        rx_state[t] = RX_AIS;
+        pending[t][5]++;
+        gap[t] = 1'b1;
+      end
+      return;
+    end
+    rx_ais_count[t] = 0;
+
+    if (ndf_enabled && value < vc_size()) begin
+      rx_invalid[t] = 0;
+      rx_candidate_count[t] = 0;
+      if (rx_state[t] == RX_NORM)
+        pending[t][3]++;
+      else
+        rx_normal_age[t] = 0;
+      rx_state[t] = RX_NORM;
+      rx_pointer[t] = value;
+      rx_last_change[t] = m;
+      rx_take_pointer(t, value);
+      gap[t] = 1'b1;
+      return;
+    end
+
+    if (ndf_normal && rx_state[t] == RX_NORM && value == 10'(rx_pointer[t])) begin
+      rx_invalid[t] = 0;
+      rx_candidate_count[t] = 0;
+      return;
+    end
+
+    if (ndf_normal && rx_state[t] == RX_NORM && m - rx_last_change[t] >= 3) begin
+      logic [9:0] diff;
+      diff = value ^ 10'(rx_pointer[t]);
+      if (popcount(diff & 10'h2AA) >= 3 && popcount(diff & 10'h155) < 3) begin
+        rx_pointer[t] = (rx_pointer[t] + 1) % vc_size();
+        rx_stuff_inc[t] = 1'b1;
+        rx_last_change[t] = m;
+        rx_invalid[t] = 0;
+        rx_candidate_count[t] = 0;
+        pending[t][1]++;
+        return;
+      end
+      if (popcount(diff & 10'h155) >= 3 && popcount(diff & 10'h2AA) < 3) begin
+        rx_pointer[t] = (rx_pointer[t] + vc_size() - 1) % vc_size();
+        rx_data_v3[t] = 1'b1;
+        rx_last_change[t] = m;
+        rx_invalid[t] = 0;
+        rx_candidate_count[t] = 0;
+        pending[t][2]++;
+        return;
+      end
+    end
+
+    if (ndf_normal && value < vc_size()) begin
+      if (rx_candidate_count[t] > 0 && value == 10'(rx_candidate[t]))
+        rx_candidate_count[t]++;
+      else begin
+        rx_candidate[t] = value;
+        rx_candidate_count[t] = 1;
+      end
+      if (rx_candidate_count[t] >= 3) begin
+        if (rx_state[t] != RX_NORM)
+          rx_normal_age[t] = 0;
+        if (rx_state[t] == RX_NORM)
+          gap[t] = 1'b1;
+        rx_state[t] = RX_NORM;
+        rx_pointer[t] = value;
+        rx_last_change[t] = m;
+        rx_take_pointer(t, value);
+        rx_candidate_count[t] = 0;
+        rx_invalid[t] = 0;
+      end
+      return;
+    end
+
+    rx_candidate_count[t] = 0;
+    rx_invalid[t]++;
+    if (rx_invalid[t] >= 8 && rx_state[t] != RX_LOP) begin
+      rx_state[t] = RX_LOP;
+      pending[t][4]++;
+      gap[t] = 1'b1;
+    end
+  endfunction
+
+  // Hand the closed multiframe's events to the bench
+  function automatic void close_multiframe(int t);
+    record_valid = known(t);
+    record_trib = t;
+    record_bip = pending[t][0];
+    record_inc = pending[t][1];
+    record_dec = pending[t][2];
+    record_ndf = pending[t][3];
+    record_lop = pending[t][4];
+    record_ais = pending[t][5];
+    for (int f = 0; f < 6; f++)
+      pending[t][f] = 0;
+  endfunction
+
+  // Decide the justification of the VC that starts now
+  function automatic void start_vc(int t);
+    int  n;
+    real want;
+    target[t] += real'(nominal_bits()) * (1.0 + real'(ppm[t]) * 1.0e-6);
+    want = target[t] - real'(sent[t]);
+    n = int'(want + 0.5);
+    if (n > nominal_bits() + 1)
+      n = nominal_bits() + 1;
+    if (n < nominal_bits() - 1)
+      n = nominal_bits() - 1;
+    sent[t] += n;
+    s1_data[t] = (n == nominal_bits() + 1);
+    s2_data[t] = (n != nominal_bits() - 1);
+    vc_count[t]++;
+  endfunction
+
+  function automatic logic [7:0] payload_byte(int t, logic quiet);
+    logic [7:0] d;
+    for (int i = 7; i >= 0; i--)
+      d[i] = quiet ? 1'b1 : next_bit(t);
+    return d;
+  endfunction
+
+  // One byte of the VC-12 or VT1.5 SPE at the tributary's VC position
+  function automatic logic [7:0] vc_byte(int t, logic quiet);
+    int         s;
+    int         sub;
+    int         index;
+    logic [7:0] d;
+    logic       c1;
+    logic       c2;
+    logic [2:0] flip;
+    s = vc_bytes_per_subframe();
+    sub = vc_byte_index[t] / s;
+    index = vc_byte_index[t] % s;
+    c1 = !s1_data[t];
+    c2 = !s2_data[t];
+    flip = 3'b000;
+    if (c_bit_noise)
+      flip = 3'b001 << (vc_count[t] % 3);
+
+    if (vc_byte_index[t] == 0) begin
+      logic [1:0] bip;
+      start_vc(t);
+      bip = bip_acc[t];
+      if (bip_on && !quiet && rx_state[t] == RX_NORM && rx_normal_age[t] >= 2 && known(t)) begin
+        if (kind[t] == K_BIP2) begin
+          bip = ~bip;
+        end else if (kind[t] == K_BIP1) begin
+          bip[1] = ~bip[1];
+        end
+      end
+      d = {bip, 2'b00, 3'b010, 1'b0};
+      bip_acc[t] = 2'b00;
+    end else if (index == 0) begin
+      d = 8'h11 * 8'(sub + 1);
+    end else if (!mode_now) begin
+      if (index == 34 || (index == 1 && sub == 0))
+        d = filler();
+      else if (index == 1) begin
+        d = filler();
+        d[7] = c1 ^ (sub == 3 ? flip[2] : flip[sub - 1]);
+        d[6] = c2 ^ (sub == 3 ? flip[1] : flip[(sub + 1) % 3]);
+        if (sub == 3 && s1_data[t])
+          d[0] = quiet ? 1'b1 : next_bit(t);
+      end else if (index == 2 && sub == 3) begin
+        d = filler();
+        if (s2_data[t])
+          d[7] = quiet ? 1'b1 : next_bit(t);
+        for (int i = 6; i >= 0; i--)
+          d[i] = quiet ? 1'b1 : next_bit(t);
+      end else
+        d = payload_byte(t, quiet);
+    end else begin
+      if (index == 1) begin
+        d = filler();
+        if (sub > 0) begin
+          d[7] = c1 ^ (sub == 3 ? flip[2] : flip[sub - 1]);
+          d[6] = c2 ^ (sub == 3 ? flip[1] : flip[(sub + 1) % 3]);
+        end
+        if (sub < 3)
+          d[1] = quiet ? 1'b1 : next_bit(t);
+        else begin
+          if (s1_data[t])
+            d[2] = quiet ? 1'b1 : next_bit(t);
+          if (s2_data[t])
+            d[1] = quiet ? 1'b1 : next_bit(t);
+        end
+      end else
+        d = payload_byte(t, quiet);
+    end
+
+    if (quiet)
+      d = 8'hFF;
+    bip_acc[t] ^= bip_fold(d);
+    vc_byte_index[t] = (vc_byte_index[t] + 1) % vc_size();
+    return d;
+  endfunction
+
+  // One TU byte: frame f of the multiframe, TU byte index b
+  function automatic logic [7:0] tu_byte(int t, int f, int b);
+    logic [7:0] d;
+    logic       ais;
+    ais = (action[t] == A_AIS);
+    if (b == 0) begin
+      case (f)
+        0: begin
+          close_multiframe(t);
+          plan_multiframe(t);
+          ais = (action[t] == A_AIS);
+          d = v1_word[t];
+          trib_v1 = 1'b1;
+        end
+        1: begin
+          d = v2_word[t];
+          if (known(t))
+            interpret_pointer(t);
+          case (action[t])
+            A_INC: pointer[t] = (pointer[t] + 1) % vc_size();
+            A_DEC: pointer[t] = (pointer[t] + vc_size() - 1) % vc_size();
+            A_NDF: begin
+              pointer[t] = new_value[t];
+              vc_byte_index[t] = (vc_size() - pointer[t]) % vc_size();
+            end
+            A_NEW: if (mf_count[t] % 12 == 5) begin
+              pointer[t] = new_value[t];
+              vc_byte_index[t] = (vc_size() - pointer[t]) % vc_size();
+            end
+            default: ;
+          endcase
+        end
+        2: d = (action[t] == A_DEC) ? vc_byte(t, ais) : filler();
+        default: d = filler();
+      endcase
+      if (ais)
+        d = 8'hFF;
+      if (f == 2 && rx_data_v3[t])
+        rx_vc_byte(t, d);
+    end else if (f == 2 && b == 1 && action[t] == A_INC) begin
+      d = ais ? 8'hFF : filler();
+    end else begin
+      d = vc_byte(t, ais);
+    end
+    if (b != 0 && !(f == 2 && b == 1 && rx_stuff_inc[t]))
+      rx_vc_byte(t, d);
+    return d;
+  endfunction
+
+  // TU-12 of a VC-4 byte, after the TUG-3 and TUG-2 structure
+  function automatic void tu12_position(int r, int c, output int t, output int b);
+    int k;
+    int m;
+    t = -1;
+    b = 0;
+    if (c < 3)
+      return;
+    k = (c - 3) / 3;
+    if (k < 2)
+      return;
+    m = (k - 2) / 7;
+    t = 21 * ((c - 3) % 3) + 3 * ((k - 2) % 7) + m % 3;
+    b = 4 * r + m / 3;
+  endfunction
+
+  // VT1.5 of an STS-1 SPE byte
+  function automatic void vt15_position(int s, int r, int c, output int t, output int b);
+    int x;
+    int m;
+    t = -1;
+    b = 0;
+    if (c == 0 || c == 29 || c == 58)
+      return;
+    x = c - 1 - (c > 29 ? 1 : 0) - (c > 58 ? 1 : 0);
+    m = x / 7;
+    t = 28 * s + 4 * (x % 7) + m % 4;
+    b = 3 * r + m / 4;
+  endfunction
+
+  // Produce the lane byte of the next slot
+  function automatic void next_lane_byte();
+    int v;
+    int pos;
+    int columns;
+    int size;
+    int phase;
+    int t;
+    int b;
+
+    if (row == 0 && column == 0 && mode != mode_now)
+      start_lane();
+    if (!rx_active) begin
+      for (int i = 0; i < 3; i++)
+        rx_phase_known[i] = 1'b0;
+      for (int i = 0; i < 84; i++)
+        reset_receiver(i);
+    end
+
+    trib = -1;
+    trib_v1 = 1'b0;
+    record_valid = 1'b0;
+    j1 = 1'b0;
+    v1 = 1'b0;
+    if (column < 9) begin
+      spe = 1'b0;
+      data = filler();
+    end else begin
+      spe = 1'b1;
+      v = mode_now ? (column - 9) % 3 : 0;
+      columns = mode_now ? 87 : 261;
+      size = mode_now ? 783 : 2349;
+      pos = vc_pos[v];
+      vc_pos[v] = (pos + 1) % size;
+      if (pos == 0)
+        vc_frame[v]++;
+      phase = vc_frame[v] % 4;
+      if (vc_frame[v] < 0) begin
+        data = filler();
+      end else if (pos % columns == 0) begin
+        data = filler();
+        if (pos == 0) begin
+          j1 = 1'b1;
+          v1 = (phase == 0);
+          if (v1) begin
+            v1_byte_at[v] = lane_byte;
+            if (rx_active)
+              rx_phase_known[v] = 1'b1;
+          end
+        end else if (pos / columns == 5) begin
+          data = {6'b111111, 2'((phase + (h4_error[v] ? 2 : 1)) % 4)};
+        end
+      end else begin
+        if (mode_now)
+          vt15_position(v, pos / columns, pos % columns, t, b);
+        else
+          tu12_position(pos / columns, pos % columns, t, b);
+        if (t < 0)
+          data = filler();
+        else begin
+          data = tu_byte(t, phase, b);
+          trib = t;
+          tu_frame = phase;
+          tu_index = b;
+        end
+      end
+    end
+
+    for (int i = 0; i < 3; i++)
+      mf_pos[i] = (v1_byte_at[i] < 0) ? -1 : int'((lane_byte - v1_byte_at[i]) % 9720);
+    for (int i = 0; i < 84; i++)
+      rx_normal[i] = known(i) && rx_state[i] == RX_NORM;
+    lane_byte++;
+    column++;
+    if (column == 270) begin
+      column = 0;
+      row = (row + 1) % 9;
+    end
+  endfunction
+
+  initial begin
+    noise = 32'h1234_5678 + 32'(LANE) * 32'h9E37_79B9;
+    lane_byte = 0;
+    gap = '0;
+    data = 8'h00;
+    spe = 1'b0;
+    j1 = 1'b0;
+    v1 = 1'b0;
+    trib = -1;
+    trib_v1 = 1'b0;
+    record_valid = 1'b0;
+    rx_normal = '0;
+    mode_now = 1'b0;
+    for (int i = 0; i < 3; i++)
+      mf_pos[i] = -1;
+  end
+
+  assign current_mode = mode_now;
+
+  // Start on the first step so that the bench's settings are in place
+  logic started = 1'b0;
+
+  always @(posedge clk) begin
+    if (step) begin
+      if (!started) begin
+        start_lane();
+        started = 1'b1;
+      end
+      next_lane_byte();
+    end
+  end
+
+endmodule

@@ -1,0 +1,1878 @@
+// Asarum-MAP top-level testbench
+
+`timescale 1ns/1ps
+
+module tb_asarum_map;
+
+  localparam longint MF = 68040;
+  localparam int MF_BYTES = 9720;
+  localparam int FRAME_BYTES = 2430;
+
+  // Tributary kinds, as the source knows them
+  localparam int K_STATIC  = 0;
+  localparam int K_BIP2    = 1;
+  localparam int K_BIP1    = 2;
+  localparam int K_INCDEC  = 3;
+  localparam int K_NDF     = 4;
+  localparam int K_AIS     = 5;
+  localparam int K_LOP     = 6;
+  localparam int K_NEWPTR  = 7;
+  localparam int K_FAST    = 8;
+  localparam int K_SLOW    = 9;
+
+  // Registers
+  localparam logic [11:0] A_ID       = 12'h000;
+  localparam logic [11:0] A_STATUS   = 12'h004;
+  localparam logic [11:0] A_CNT_HIGH = 12'h008;
+
+  function automatic logic [11:0] a_lane_ctrl(int k);
+    return 12'(12'h010 + 4 * k);
+  endfunction
+
+  function automatic logic [11:0] a_add_en(int k, int w);
+    return 12'(12'h040 + 16 * k + 4 * w);
+  endfunction
+
+  function automatic logic [11:0] a_evt_cnt(int k, int t);
+    return 12'(12'h800 + 12'h200 * k + 4 * t);
+  endfunction
+
+  // Clocks
+  real   period_ns = 7.348;
+  string test = "workload";
+  logic  clk_core = 1'b0;
+  logic  pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3;
+    forever #10 pclk = ~pclk;
+  end
+
+
+  // Design ports
+  logic        rst_core_n;
+  logic        presetn;
+  logic [31:0] sdh_in_data;
+  logic [3:0]  sdh_in_spe;
+  logic [3:0]  sdh_in_j1;
+  logic [3:0]  sdh_in_v1;
+  logic        sdh_in_strobe;
+  logic [31:0] sdh_out_data;
+  logic [3:0]  sdh_out_spe;
+  logic [3:0]  sdh_out_j1;
+  logic [3:0]  sdh_out_v1;
+  logic        sdh_out_strobe;
+  logic [31:0] trib_drop_data;
+  logic [27:0] trib_drop_num;
+  logic [3:0]  trib_drop_valid;
+  logic [3:0]  trib_add_req;
+  logic [27:0] trib_add_req_num;
+  logic [31:0] trib_add_data;
+  logic [27:0] trib_add_num;
+  logic [3:0]  trib_add_valid;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  asarum_map dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .sdh_in_data      (sdh_in_data),
+    .sdh_in_spe       (sdh_in_spe),
+    .sdh_in_j1        (sdh_in_j1),
+    .sdh_in_v1        (sdh_in_v1),
+    .sdh_in_strobe    (sdh_in_strobe),
+    .sdh_out_data     (sdh_out_data),
+    .sdh_out_spe      (sdh_out_spe),
+    .sdh_out_j1       (sdh_out_j1),
+    .sdh_out_v1       (sdh_out_v1),
+    .sdh_out_strobe   (sdh_out_strobe),
+    .trib_drop_data   (trib_drop_data),
+    .trib_drop_num    (trib_drop_num),
+    .trib_drop_valid  (trib_drop_valid),
+    .trib_add_req     (trib_add_req),
+    .trib_add_req_num (trib_add_req_num),
+    .trib_add_data    (trib_add_data),
+    .trib_add_num     (trib_add_num),
+    .trib_add_valid   (trib_add_valid),
+    .apb_paddr        (apb_paddr),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  assign scan_in = '0;
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Failure accounting
+  int errors = 0;
+  int trace_lane = -1;
+  initial void'($value$plusargs("trace=%d", trace_lane));
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("[%0t] ERROR: %s", $time, text);
+    else if (errors == 61)
+      $display("[%0t] ERROR: further errors are counted without a message", $time);
+  endfunction
+
+  // Lane settings
+  logic        cfg_mode [4];
+  int          cfg_au [4][3];
+  int          cfg_ppm [4][84];
+  int          cfg_ptr [4][84];
+  int          cfg_kind [4][84];
+  logic        cfg_events [4];
+  logic        cfg_bip [4];
+  logic        cfg_c_noise [4];
+  logic [2:0]  cfg_h4 [4];
+  logic        rx_active [4];
+  int          fr_even [4];
+  int          fr_odd [4];
+  logic        fr_wrong [4];
+  logic        framer_rst_n;
+  logic        sink_rst_n;
+  logic [83:0] rate_check [4];
+  logic        drop_restart [4];
+
+  // What the bench believes of the design
+  logic        dut_mode [4];
+  logic        lane_enable [4];
+  logic        lane_soft [4];
+  logic        lane_ready [4];
+  logic        lane_phase [4][3];
+  logic [83:0] add_en_reg [4];
+  logic [83:0] add_eff [4];
+  logic [83:0] gap_allowed [4];
+  logic        loose [4];
+  longint      dc_from [4];
+  longint      dc_to [4];
+  int          low_run [4];
+  longint      interleave_at [4];
+  longint      released_at [4];
+  longint      ready_at [4];
+  logic        phase_open [4][3];
+  logic [83:0] add_open [4];
+  longint      core_release;
+  logic        core_in_reset;
+
+  // Source outputs
+  logic [7:0]  src_data [4];
+  logic        src_spe [4];
+  logic        src_j1 [4];
+  logic        src_v1 [4];
+  int          src_trib [4];
+  logic        src_trib_v1 [4];
+  int          src_tu_frame [4];
+  int          src_tu_index [4];
+  logic        src_mode [4];
+  int          src_mf_pos [4][3];
+  logic        rec_valid [4];
+  int          rec_trib [4];
+  int          rec_bip [4];
+  int          rec_inc [4];
+  int          rec_dec [4];
+  int          rec_ndf [4];
+  int          rec_lop [4];
+  int          rec_ais [4];
+  logic [83:0] src_rx_normal [4];
+  logic [83:0] src_gap [4];
+
+  // Checker outputs
+  int          fr_wrong_answers [4];
+  int          sink_bits [4];
+  int          sink_errors [4];
+  int          sink_format [4];
+  int          sink_mf [4];
+  int          drop_bits [4];
+  int          drop_errors [4];
+  int          drop_resyncs [4];
+  int          drop_failures [4];
+  int          drop_locked [4];
+  int          drop_trib_bytes [4][84];
+  int          drop_trib_errors [4][84];
+  int          drop_trib_resyncs [4][84];
+  logic [83:0] drop_lock [4];
+
+  event        load_settings;
+  event        fetch_counts;
+
+  // Traffic timing
+  longint      cycle = 0;
+  int          slot_phase = 0;
+  logic        traffic_on = 1'b0;
+  logic        source_step = 1'b0;
+  logic        model_on = 1'b0;
+  int          model_line = 0;
+  logic [11:0] model_words [77760];
+  logic [31:0] junk = 32'hACE1_2468;
+
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    sdh_source #(.LANE(k)) u_source (
+      .clk           (clk_core),
+      .step          (source_step),
+      .mode          (cfg_mode[k]),
+      .au_pointer    (cfg_au[k]),
+      .events_on     (cfg_events[k]),
+      .bip_on        (cfg_bip[k]),
+      .c_bit_noise   (cfg_c_noise[k]),
+      .h4_error      (cfg_h4[k]),
+      .rx_active     (rx_active[k]),
+      .data          (src_data[k]),
+      .spe           (src_spe[k]),
+      .j1            (src_j1[k]),
+      .v1            (src_v1[k]),
+      .trib          (src_trib[k]),
+      .trib_v1       (src_trib_v1[k]),
+      .tu_frame      (src_tu_frame[k]),
+      .tu_index      (src_tu_index[k]),
+      .current_mode  (src_mode[k]),
+      .mf_pos        (src_mf_pos[k]),
+      .record_valid  (rec_valid[k]),
+      .record_trib   (rec_trib[k]),
+      .record_bip    (rec_bip[k]),
+      .record_inc    (rec_inc[k]),
+      .record_dec    (rec_dec[k]),
+      .record_ndf    (rec_ndf[k]),
+      .record_lop    (rec_lop[k]),
+      .record_ais    (rec_ais[k]),
+      .rx_normal     (src_rx_normal[k]),
+      .gap           (src_gap[k])
+    );
+
+    framer_model u_framer (
+      .clk           (clk_core),
+      .rst_n         (framer_rst_n),
+      .mode          (dut_mode[k]),
+      .enabled       (add_en_reg[k] | add_eff[k]),
+      .ppm_even      (fr_even[k]),
+      .ppm_odd       (fr_odd[k]),
+      .wrong_num     (fr_wrong[k]),
+      .clk_period_ns (period_ns),
+      .add_req       (trib_add_req[k]),
+      .add_req_num   (trib_add_req_num[7*k+:7]),
+      .add_valid     (trib_add_valid[k]),
+      .add_num       (trib_add_num[7*k+:7]),
+      .add_data      (trib_add_data[8*k+:8]),
+      .wrong_answers (fr_wrong_answers[k])
+    );
+
+    sdh_sink u_sink (
+      .clk               (clk_core),
+      .rst_n             (sink_rst_n),
+      .mode              (dut_mode[k]),
+      .added             (add_eff[k]),
+      .data              (sdh_out_data[8*k+:8]),
+      .spe               (sdh_out_spe[k]),
+      .j1                (sdh_out_j1[k]),
+      .v1                (sdh_out_v1[k]),
+      .strobe            (sdh_out_strobe),
+      .checked_bits      (sink_bits[k]),
+      .bit_errors        (sink_errors[k]),
+      .format_errors     (sink_format[k]),
+      .added_multiframes (sink_mf[k])
+    );
+
+    drop_checker #(.LANE(k)) u_drop (
+      .clk          (clk_core),
+      .restart      (drop_restart[k]),
+      .mode         (dut_mode[k]),
+      .valid        (trib_drop_valid[k]),
+      .num          (trib_drop_num[7*k+:7]),
+      .data         (trib_drop_data[8*k+:8]),
+      .rate_check   (rate_check[k]),
+      .checked_bits (drop_bits[k]),
+      .bit_errors   (drop_errors[k]),
+      .resyncs      (drop_resyncs[k]),
+      .failures     (drop_failures[k]),
+      .locked_count (drop_locked[k]),
+      .locked       (drop_lock[k])
+    );
+
+    // Load the settings into the source and checker, and fetch the checker's counts
+    always @(load_settings) begin
+      for (int t = 0; t < 84; t++) begin
+        u_source.ppm[t] = cfg_ppm[k][t];
+        u_source.pointer_start[t] = cfg_ptr[k][t];
+        u_source.kind[t] = cfg_kind[k][t];
+        u_drop.ppm[t] = cfg_ppm[k][t];
+      end
+    end
+
+    always @(fetch_counts) begin
+      for (int t = 0; t < 84; t++) begin
+        drop_trib_bytes[k][t] = u_drop.trib_bytes[t];
+        drop_trib_errors[k][t] = u_drop.trib_errors[t];
+        drop_trib_resyncs[k][t] = u_drop.trib_resyncs[t];
+      end
+    end
+  end
+
+  // Byte history for the pass-through check
+  logic [31:0] hist_data [16];
+  logic [3:0]  hist_spe [16];
+  logic [3:0]  hist_j1 [16];
+  logic [3:0]  hist_v1 [16];
+  logic        hist_strobe [16];
+  logic        hist_valid [16];
+  int          hist_trib [16][4];
+  int          hist_frame [16][4];
+  int          hist_index [16][4];
+  logic [3:0]  hist_replace [16];
+  logic [3:0]  hist_maybe [16];
+  int          meta_trib [4];
+  int          meta_frame [4];
+  int          meta_index [4];
+  logic [3:0]  meta_replace;
+  logic [3:0]  meta_maybe;
+
+  // Figures
+  longint      measure_from = -1;
+  longint      measure_to = -1;
+  longint      bytes_in [4];
+  longint      bytes_out [4];
+  int          latency_seen = 10;
+  int          latency_bad = 0;
+  longint      bytes_compared = 0;
+  longint      bytes_replaced = 0;
+
+  // Expected and observed counters
+  int          exp_cnt [4][84][6];
+  longint      obs_cnt [4][84][9];
+  longint      slip_seen [4][84];
+  longint      add_slip_seen [4][84];
+  longint      wrong_seen [4][84];
+
+  // Lane activity seen on the tributary buses
+  longint      last_activity [4];
+  longint      request_origin [4];
+  longint      abnormal_since [4][84];
+  logic [83:0] last_rx_normal [4];
+  longint      lane_block_from [4];
+  logic        lane_blocked [4];
+
+  // Model run
+  logic        model_bits_on = 1'b0;
+  logic [7:0]  model_bytes [63][1024];
+  int          model_count [63];
+
+  function automatic int tributaries(int k);
+    return dut_mode[k] ? 84 : 63;
+  endfunction
+
+  function automatic int vc_count(int k);
+    return src_mode[k] ? 3 : 1;
+  endfunction
+
+  function automatic logic [7:0] junk_byte();
+    junk ^= junk << 13;
+    junk ^= junk >> 17;
+    junk ^= junk << 5;
+    return junk[7:0];
+  endfunction
+
+  // Drive the lanes, record their bytes and check what leaves
+  always @(posedge clk_core) begin
+    int h;
+    int hin;
+    cycle++;
+
+    // Record the byte of the cycle that ends now
+    h = int'(cycle % 16);
+    hist_data[h] = sdh_in_data;
+    hist_spe[h] = sdh_in_spe;
+    hist_j1[h] = sdh_in_j1;
+    hist_v1[h] = sdh_in_v1;
+    hist_strobe[h] = sdh_in_strobe;
+    hist_valid[h] = rst_core_n === 1'b1 && cycle > core_release + 3;
+    for (int k = 0; k < 4; k++) begin
+      hist_trib[h][k] = sdh_in_strobe ? meta_trib[k] : -1;
+      hist_frame[h][k] = meta_frame[k];
+      hist_index[h][k] = meta_index[k];
+    end
+    hist_replace[h] = sdh_in_strobe ? meta_replace : 4'b0;
+    hist_maybe[h] = sdh_in_strobe ? meta_maybe : 4'b0;
+    if (sdh_in_strobe && measure_from >= 0 && cycle >= measure_from && cycle < measure_to)
+      for (int k = 0; k < 4; k++)
+        bytes_in[k]++;
+
+    // Compare with the byte that entered ten cycles ago
+    hin = int'((cycle + 6) % 16);
+    if (rst_core_n !== 1'b1) begin
+      if (cycle > 2 && core_in_reset && ({sdh_out_data, sdh_out_spe, sdh_out_j1, sdh_out_v1, sdh_out_strobe} !== '0
+          || trib_drop_valid !== 4'b0 || trib_add_req !== 4'b0))
+        fail("sdh_out, trib_drop_valid or trib_add_req not zero during the core reset");
+    end else if (hist_valid[hin] && cycle > core_release + 14) begin
+      check_output(hin);
+    end
+
+    update_rx();
+
+    // Drive the next cycle
+    if (traffic_on) begin
+      slot_phase = (slot_phase + 1) % 7;
+      if (slot_phase == 0)
+        drive_byte();
+      else begin
+        sdh_in_strobe <= 1'b0;
+        sdh_in_data <= {junk_byte(), junk_byte(), junk_byte(), junk_byte()};
+        sdh_in_spe <= junk[3:0];
+        sdh_in_j1 <= junk[7:4];
+        sdh_in_v1 <= junk[11:8];
+      end
+    end
+
+    // The sources work out each byte one cycle before it is driven
+    source_step <= traffic_on && slot_phase == 5;
+  end
+
+  // Put the next lane bytes on the pins and note what must happen to them
+  function automatic void drive_byte();
+    logic [31:0] d;
+    logic [3:0]  s;
+    logic [3:0]  j;
+    logic [3:0]  v;
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      if (model_on && k == 0) begin
+        logic [11:0] w;
+        w = (model_line < 77760) ? model_words[model_line] : 12'h000;
+        model_line++;
+        d[7:0] = w[7:0];
+        s[0] = w[9];
+        j[0] = w[10];
+        v[0] = w[11];
+        meta_trib[0] = -1;
+        meta_replace[0] = 1'b0;
+        meta_maybe[0] = 1'b0;
+        continue;
+      end
+      d[8*k+:8] = src_data[k];
+      s[k] = src_spe[k];
+      j[k] = src_j1[k];
+      v[k] = src_v1[k];
+      t = src_trib[k];
+
+      if (trace_lane == k && src_j1[k])
+        $display("[%0t] TRACE lane %0d J1 v1=%b pos %0d %0d %0d ready %b soft %b mode %b/%b", $time, k, src_v1[k],
+                 src_mf_pos[k][0], src_mf_pos[k][1], src_mf_pos[k][2], lane_ready[k], lane_soft[k], dut_mode[k], src_mode[k]);
+
+      // Follow the runs of nine overhead bytes that give the STS-1 interleave
+      if (!src_spe[k])
+        low_run[k]++;
+      else begin
+        if (low_run[k] == 9)
+          interleave_at[k] = cycle;
+        low_run[k] = 0;
+      end
+
+      // The lane learns its multiframe phase at a v1 marker once it is ready.
+      // In VT1.5 mode the marker only counts once a run of nine overhead bytes
+      // has named the STS-1s, and a run between the release and READY may or
+      // may not have been seen, so that multiframe is left open.
+      if (src_j1[k] && src_v1[k] && lane_ready[k] && !lane_soft[k]) begin
+        for (int x = 0; x < 3; x++)
+          if (src_mf_pos[k][x] == 0) begin
+            phase_open[k][x] = 1'b0;
+            if (!src_mode[k] || interleave_at[k] > ready_at[k])
+              lane_phase[k][x] = 1'b1;
+            else if (interleave_at[k] > released_at[k])
+              phase_open[k][x] = 1'b1;
+          end
+      end
+
+      // Add enables take effect at each tributary's V1 byte
+      if (t >= 0 && src_trib_v1[k]) begin
+        add_eff[k][t] = add_en_reg[k][t] && lane_enable[k] && lane_ready[k] && !lane_soft[k]
+                        && lane_phase[k][src_mode[k] ? t / 28 : 0] && dut_mode[k] == src_mode[k];
+        add_open[k][t] = add_en_reg[k][t] && !add_eff[k][t] && phase_open[k][src_mode[k] ? t / 28 : 0];
+      end
+      meta_trib[k] = t;
+      meta_frame[k] = src_tu_frame[k];
+      meta_index[k] = src_tu_index[k];
+      meta_replace[k] = t >= 0 && add_eff[k][t];
+      meta_maybe[k] = t >= 0 && ((add_eff[k][t] || add_en_reg[k][t])
+                      && cycle + 1 >= dc_from[k] - 12 && cycle + 1 <= dc_to[k] || add_open[k][t]);
+
+      // Follow the receiver states that the source expects
+      if (src_rx_normal[k] != last_rx_normal[k]) begin
+        for (int t2 = 0; t2 < 84; t2++) begin
+          if (src_rx_normal[k][t2])
+            abnormal_since[k][t2] = -1;
+          else if (abnormal_since[k][t2] < 0)
+            abnormal_since[k][t2] = cycle;
+        end
+        last_rx_normal[k] = src_rx_normal[k];
+      end
+      gap_allowed[k] |= src_gap[k];
+
+      // Collect the events that the closing multiframe will count
+      if (rec_valid[k]) begin
+        exp_cnt[k][rec_trib[k]][0] += rec_bip[k];
+        exp_cnt[k][rec_trib[k]][1] += rec_inc[k];
+        exp_cnt[k][rec_trib[k]][2] += rec_dec[k];
+        exp_cnt[k][rec_trib[k]][3] += rec_ndf[k];
+        exp_cnt[k][rec_trib[k]][4] += rec_lop[k];
+        exp_cnt[k][rec_trib[k]][5] += rec_ais[k];
+      end
+    end
+    sdh_in_strobe <= 1'b1;
+    sdh_in_data <= d;
+    sdh_in_spe <= s;
+    sdh_in_j1 <= j;
+    sdh_in_v1 <= v;
+  endfunction
+
+  // One output cycle against the input cycle ten cycles before
+  function automatic void check_output(int hin);
+    if (sdh_out_strobe !== hist_strobe[hin]) begin
+      latency_bad++;
+      for (int d = 1; d < 16; d++)
+        if (hist_strobe[int'((cycle + 16 - d) % 16)] === sdh_out_strobe && sdh_out_strobe === 1'b1)
+          latency_seen = d;
+      fail($sformatf("sdh_out_strobe is %b, the input strobe ten cycles before was %b",
+                     sdh_out_strobe, hist_strobe[hin]));
+      return;
+    end
+    if (sdh_out_strobe !== 1'b1)
+      return;
+    bytes_compared++;
+    if (measure_from >= 0 && cycle >= measure_from && cycle < measure_to)
+      for (int k = 0; k < 4; k++)
+        bytes_out[k]++;
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] o;
+      logic [7:0] i;
+      o = sdh_out_data[8*k+:8];
+      i = hist_data[hin][8*k+:8];
+      if ({sdh_out_spe[k], sdh_out_j1[k], sdh_out_v1[k]} !== {hist_spe[hin][k], hist_j1[hin][k], hist_v1[hin][k]})
+        fail($sformatf("lane %0d: markers spe/j1/v1 %b%b%b leave as %b%b%b", k,
+                       hist_spe[hin][k], hist_j1[hin][k], hist_v1[hin][k],
+                       sdh_out_spe[k], sdh_out_j1[k], sdh_out_v1[k]));
+      if (hist_maybe[hin][k])
+        continue;
+      if (hist_replace[hin][k]) begin
+        bytes_replaced++;
+        if (hist_index[hin][k] == 0) begin
+          logic [7:0] v;
+          v = 8'h00;
+          if (hist_frame[hin][k] == 0)
+            v = dut_mode[k] ? 8'h6C : 8'h68;
+          if (o !== v)
+            fail($sformatf("lane %0d tributary %0d: V%0d of an added tributary is %02h, expected %02h",
+                           k, hist_trib[hin][k], hist_frame[hin][k] + 1, o, v));
+        end
+      end else if (o !== i) begin
+        fail($sformatf("lane %0d: byte %02h of tributary %0d leaves as %02h, expected unchanged",
+                       k, i, hist_trib[hin][k], o));
+      end
+    end
+  endfunction
+
+  // Watch the tributary buses
+  always @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      if (rst_core_n !== 1'b1)
+        continue;
+      if (trib_drop_valid[k] === 1'b1) begin
+        t = int'(trib_drop_num[7*k+:7]);
+        last_activity[k] = cycle;
+        if (lane_blocked[k] && cycle > lane_block_from[k])
+          fail($sformatf("lane %0d drops tributary %0d while disabled or in reset", k, t));
+        else if (t < 84 && !loose[k] && abnormal_since[k][t] >= 0 && cycle - abnormal_since[k][t] > 100)
+          fail($sformatf("lane %0d drops tributary %0d, which is in AIS or LOP or has no pointer yet", k, t));
+        if (model_bits_on && k == 0 && t < 63 && model_count[t] < 1024) begin
+          model_bytes[t][model_count[t]] = trib_drop_data[7:0];
+          model_count[t]++;
+        end
+      end
+      if (trib_add_req[k] === 1'b1) begin
+        longint origin;
+        t = int'(trib_add_req_num[7*k+:7]);
+        last_activity[k] = cycle;
+        if (lane_blocked[k] && cycle > lane_block_from[k])
+          fail($sformatf("lane %0d requests tributary %0d while disabled or in reset", k, t));
+        origin = (cycle - 7 * t) % (7 * tributaries(k));
+        if (request_origin[k] < 0)
+          request_origin[k] = origin;
+        else if (origin != request_origin[k])
+          fail($sformatf("lane %0d requests tributary %0d off its calendar slot", k, t));
+      end
+    end
+  end
+
+  // Register access with the outcome that the interface requires
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, logic expect_error = 1'b0);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    u_apb.transfer(1'b1, address, value, rdata, error, waits);
+    if (error !== expect_error)
+      fail($sformatf("write of %08h to 0x%03h ended with PSLVERR %b, expected %b", value, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value, input logic expect_error = 1'b0);
+    logic error;
+    int   waits;
+    u_apb.transfer(1'b0, address, 32'h0, value, error, waits);
+    if (error !== expect_error)
+      fail($sformatf("read of 0x%03h ended with PSLVERR %b, expected %b", address, error, expect_error));
+    if (!error && $isunknown(value))
+      fail($sformatf("read of 0x%03h returned unknown bits %h", address, value));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("0x%03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  // An access that must end in its first access cycle with PSLVERR
+  task automatic apb_refused(logic write, logic [11:0] address, string when);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    u_apb.transfer(write, address, 32'h0000_0004, rdata, error, waits);
+    if (error !== 1'b1 || waits != 1)
+      fail($sformatf("access to 0x%03h %s: PSLVERR %b after %0d access cycles, expected PSLVERR in the first",
+                     address, when, error, waits));
+  endtask
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until_cycle(longint c);
+    while (cycle < c)
+      @(posedge clk_core);
+  endtask
+
+  // Wait for a stretch of the multiframe where no lane counts events
+  task automatic wait_quiet(logic [3:0] lanes, int bytes_needed);
+    forever begin
+      bit ok = 1'b1;
+      @(posedge clk_core);
+      for (int k = 0; k < 4; k++) begin
+        if (!lanes[k])
+          continue;
+        if (model_on && k == 0) begin
+          int p;
+          p = (model_line - 1128) % MF_BYTES;
+          if (model_line >= 1128 && model_line < 77760 && (p < 400 || p > MF_BYTES - bytes_needed - 50))
+            ok = 1'b0;
+          continue;
+        end
+        for (int x = 0; x < vc_count(k); x++)
+          if (src_mf_pos[k][x] >= 0 && (src_mf_pos[k][x] < 400 || src_mf_pos[k][x] > MF_BYTES - bytes_needed - 50))
+            ok = 1'b0;
+      end
+      if (ok)
+        break;
+    end
+  endtask
+
+  // Poll STATUS until the lanes in the mask are ready
+  task automatic wait_ready(logic [3:0] lanes, bit core_reset);
+    logic [31:0] status;
+    logic        error;
+    int          waits;
+    longint      start;
+    int          polls = 0;
+    forever begin
+      start = cycle;
+      u_apb.transfer(1'b0, A_STATUS, 32'h0, status, error, waits);
+      polls++;
+      if (error === 1'b1 && !core_reset)
+        fail("STATUS read ended with PSLVERR outside a core reset");
+      if (error !== 1'b1 && core_reset && status[8] !== 1'b1)
+        fail("STATUS read carried out before COUNTERS_READY");
+      for (int k = 0; k < 4; k++)
+        if (lanes[k] && (error === 1'b1 || status[k] !== 1'b1) && last_activity[k] > lane_block_from[k]
+            && last_activity[k] < start)
+          fail($sformatf("lane %0d used the tributary buses before STATUS.READY", k));
+      if (error !== 1'b1 && (status[3:0] & lanes) == lanes && status[8] === 1'b1)
+        break;
+      if (polls > 200) begin
+        fail("lanes not ready after 200 STATUS reads");
+        break;
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      if (lanes[k] && !lane_ready[k]) begin
+        lane_ready[k] = 1'b1;
+        ready_at[k] = cycle;
+        lane_blocked[k] = !lane_enable[k];
+      end
+    update_rx();
+  endtask
+
+  function automatic void update_rx();
+    for (int k = 0; k < 4; k++)
+      rx_active[k] = lane_ready[k] && lane_enable[k] && !lane_soft[k] && !core_in_reset && dut_mode[k] == src_mode[k];
+  endfunction
+
+  // Write LANE_CTRL and keep the bench's view in step
+  task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable);
+    logic   stopping;
+    longint started;
+    started = cycle;
+    stopping = reset_bit || !enable;
+    if (stopping || !lane_enable[k]) begin
+      dc_from[k] = cycle;
+      dc_to[k] = 64'h7FFF_FFFF_FFFF;
+    end
+    if (stopping) begin
+      lane_blocked[k] = 1'b1;
+      lane_block_from[k] = 64'h7FFF_FFFF_FFFF;
+      lane_enable[k] = enable;
+      lane_soft[k] = reset_bit;
+      update_rx();
+    end
+    apb_write(a_lane_ctrl(k), {29'h0, enable, mode, reset_bit});
+    dut_mode[k] = mode;
+    lane_enable[k] = enable;
+    if (reset_bit) begin
+      lane_ready[k] = 1'b0;
+      add_open[k] = '0;
+      for (int x = 0; x < 3; x++) begin
+        lane_phase[k][x] = 1'b0;
+        phase_open[k][x] = 1'b0;
+      end
+    end else if (lane_soft[k]) begin
+      released_at[k] = started;
+    end
+    if (reset_bit != lane_soft[k] || stopping)
+      request_origin[k] = -1;
+    lane_soft[k] = reset_bit;
+    if (stopping) begin
+      add_eff[k] = '0;
+      lane_block_from[k] = cycle + 14;
+    end else begin
+      lane_blocked[k] = 1'b0;
+      lane_block_from[k] = cycle;
+    end
+    if (dc_to[k] > cycle)
+      dc_to[k] = cycle + 14;
+    update_rx();
+  endtask
+
+  task automatic write_add_en(int k, logic [83:0] value);
+    for (int w = 0; w < 3; w++) begin
+      logic [31:0] word;
+      word = value[32*w+:32] & (w == 2 ? 32'h000F_FFFF : 32'hFFFF_FFFF);
+
+      // Let the framer answer for new tributaries before the write can take effect
+      add_en_reg[k][32*w+:32] |= word;
+      apb_write(a_add_en(k, w), word);
+    end
+    add_en_reg[k] = value;
+  endtask
+
+  // Read one counter word and add it to the observed totals
+  task automatic read_counter(int k, int t, bit keep);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    apb_read(a_evt_cnt(k, t), low);
+    apb_read(A_CNT_HIGH, high);
+    word = {high, low};
+    slip_seen[k][t] += word[51:44];
+    add_slip_seen[k][t] += word[57:52];
+    wrong_seen[k][t] += word[63:58];
+    if (!keep)
+      return;
+    obs_cnt[k][t][0] += word[11:0];
+    obs_cnt[k][t][1] += word[19:12];
+    obs_cnt[k][t][2] += word[27:20];
+    obs_cnt[k][t][3] += word[35:28];
+    obs_cnt[k][t][4] += word[39:36];
+    obs_cnt[k][t][5] += word[43:40];
+    obs_cnt[k][t][6] += word[51:44];
+    obs_cnt[k][t][7] += word[57:52];
+    obs_cnt[k][t][8] += word[63:58];
+  endtask
+
+  // Clear a lane's counters and the bench's totals in a quiet stretch
+  task automatic clear_counters(logic [3:0] lanes);
+    for (int k = 0; k < 4; k++) begin
+      if (!lanes[k])
+        continue;
+      wait_quiet(4'b1 << k, 1700);
+      for (int t = 0; t < tributaries(k); t++) begin
+        read_counter(k, t, 1'b0);
+        for (int f = 0; f < 6; f++)
+          exp_cnt[k][t][f] = 0;
+        for (int f = 0; f < 9; f++)
+          obs_cnt[k][t][f] = 0;
+      end
+    end
+  endtask
+
+  // Read every counter of the lanes and compare with the bench's own count
+  typedef struct {
+    bit exact;
+    bit add_slip_zero;
+    bit add_slip_odd;
+    bit wrong_zero;
+    bit wrong_some;
+  } counter_rules_t;
+
+  task automatic check_counters(logic [3:0] lanes, counter_rules_t rules [4], string label);
+    string names [9] = '{"BIP", "PTR_INC", "PTR_DEC", "NDF", "LOP", "AIS", "DROP_SLIP", "ADD_SLIP", "WRONG_NUM"};
+    for (int k = 0; k < 4; k++) begin
+      longint wrong_total = 0;
+      int mismatches = 0;
+      longint events = 0;
+      if (!lanes[k])
+        continue;
+      wait_quiet(4'b1 << k, 1700);
+      for (int t = 0; t < tributaries(k); t++) begin
+        read_counter(k, t, 1'b1);
+        if (rules[k].exact)
+          for (int f = 0; f < 6; f++) begin
+            events += obs_cnt[k][t][f];
+            if (obs_cnt[k][t][f] != longint'(exp_cnt[k][t][f])) begin
+              mismatches++;
+              fail($sformatf("%s: lane %0d tributary %0d counts %0d %s, the bench injected %0d (kind %0d)",
+                             label, k, t, obs_cnt[k][t][f], names[f], exp_cnt[k][t][f], cfg_kind[k][t]));
+            end
+          end
+        if (add_en_reg[k][t] && rules[k].add_slip_zero && obs_cnt[k][t][7] != 0)
+          fail($sformatf("%s: lane %0d tributary %0d counts %0d ADD_SLIP with its framer inside the mapping range",
+                         label, k, t, obs_cnt[k][t][7]));
+        if (add_en_reg[k][t] && rules[k].add_slip_odd && (t % 2 == 1) && obs_cnt[k][t][7] == 0)
+          fail($sformatf("%s: lane %0d tributary %0d counts no ADD_SLIP although its framer is far too slow",
+                         label, k, t));
+        if (add_en_reg[k][t] && rules[k].add_slip_odd && (t % 2 == 0) && obs_cnt[k][t][7] != 0)
+          fail($sformatf("%s: lane %0d tributary %0d counts %0d ADD_SLIP although the requests hold its store",
+                         label, k, t, obs_cnt[k][t][7]));
+        if (rules[k].wrong_zero && obs_cnt[k][t][8] != 0)
+          fail($sformatf("%s: lane %0d tributary %0d counts %0d WRONG_NUM with no wrong answer sent",
+                         label, k, t, obs_cnt[k][t][8]));
+        wrong_total += obs_cnt[k][t][8];
+      end
+      if (rules[k].wrong_some && wrong_total == 0)
+        fail($sformatf("%s: lane %0d counts no WRONG_NUM although the framer sent %0d wrong answers",
+                       label, k, fr_wrong_answers[k]));
+      $display("[%0t] %s: lane %0d counters read, %0d bounded events counted, %0d mismatches, %0d WRONG_NUM multiframes",
+               $time, label, k, events, mismatches, wrong_total);
+    end
+  endtask
+
+  // The i-th tributary whose V1 byte passes in the first row of the VC-4 or of STS-1 0
+  function automatic int v1_order(int k, int i);
+    int n = 0;
+    if (!src_mode[k]) begin
+      for (int c = 9; c < 261; c++) begin
+        int m;
+        m = (c - 3) / 3 - 2;
+        if (m / 7 / 3 == 0) begin
+          if (n == i)
+            return 21 * ((c - 3) % 3) + 3 * (m % 7) + (m / 7) % 3;
+          n++;
+        end
+      end
+    end else begin
+      for (int c = 1; c < 87; c++) begin
+        int x;
+        if (c == 29 || c == 58)
+          continue;
+        x = c - 1 - (c > 29 ? 1 : 0) - (c > 58 ? 1 : 0);
+        if (x / 7 / 4 == 0) begin
+          if (n == i)
+            return 4 * (x % 7) + (x / 7) % 4;
+          n++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Read a counter as its tributary's V1 byte passes, so that the read meets the count
+  task automatic read_at_v1(int k, int t, int delay);
+    while (!(src_trib_v1[k] && src_trib[k] == t && slot_phase == 0))
+      @(posedge clk_core);
+    wait_cycles(delay);
+    read_counter(k, t, 1'b1);
+  endtask
+
+  // Bring the design out of reset
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    wait_cycles(40);
+
+    // Refused while the core is in reset, once presetn is released
+    @(posedge pclk);
+    presetn <= 1'b1;
+    repeat (2) @(posedge pclk);
+    apb_refused(1'b0, A_ID, "while rst_core_n is low");
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    core_in_reset = 1'b0;
+    core_release = cycle;
+    for (int k = 0; k < 4; k++)
+      released_at[k] = cycle;
+    framer_rst_n <= 1'b1;
+    sink_rst_n <= 1'b1;
+    for (int k = 0; k < 4; k++)
+      drop_restart[k] <= 1'b0;
+    wait_ready(4'hF, 1'b1);
+    progress("design ready after the reset");
+  endtask
+
+  // Check the reset values and set up the lanes
+  task automatic program_lanes(logic [3:0] modes, logic [83:0] adds [4]);
+    logic [31:0] value;
+
+    // Identity and reset values
+    apb_expect(A_ID, 32'h4D41_5001);
+    for (int k = 0; k < 4; k++) begin
+      apb_expect(a_lane_ctrl(k), 32'h0);
+      for (int w = 0; w < 3; w++)
+        apb_expect(a_add_en(k, w), 32'h0);
+    end
+
+    // Refused accesses change nothing
+    apb_write(A_ID, 32'h1234_5678, 1'b1);
+    apb_write(A_STATUS, 32'h0, 1'b1);
+    apb_write(12'h00C, 32'h0, 1'b1);
+    apb_read(12'h0F0, value, 1'b1);
+    apb_write(a_lane_ctrl(0), 32'h2, 1'b1);
+    apb_expect(a_lane_ctrl(0), 32'h0);
+    apb_expect(A_ID, 32'h4D41_5001);
+
+    // Lane modes, enables and add enables
+    for (int k = 0; k < 4; k++) begin
+      if (modes[k]) begin
+        write_lane_ctrl(k, 1'b1, 1'b0, 1'b0);
+        write_lane_ctrl(k, 1'b1, 1'b1, 1'b0);
+        write_lane_ctrl(k, 1'b0, 1'b1, 1'b1);
+      end else begin
+        write_lane_ctrl(k, 1'b0, 1'b0, 1'b1);
+      end
+      apb_expect(a_lane_ctrl(k), {29'h0, 1'b1, modes[k], 1'b0});
+    end
+    apb_write(a_add_en(0, 2), 32'hFFFF_FFFF);
+    apb_expect(a_add_en(0, 2), 32'h000F_FFFF);
+    apb_write(a_add_en(0, 2), 32'h0);
+    for (int k = 0; k < 4; k++)
+      write_add_en(k, adds[k]);
+    wait_ready(4'hF, 1'b0);
+    progress($sformatf("lanes programmed, modes %b", modes));
+  endtask
+
+  // Settings of one lane
+  function automatic void set_lane(int k, logic mode, int au0, int au1, int au2);
+    cfg_mode[k] = mode;
+    cfg_au[k][0] = au0;
+    cfg_au[k][1] = au1;
+    cfg_au[k][2] = au2;
+  endfunction
+
+  function automatic int max_pointer(logic mode);
+    return mode ? 103 : 139;
+  endfunction
+
+  // Spread the pointers over 0 to the maximum and the offsets over -900 to +900 ppm
+  function automatic void spread(int k, int ppm_span);
+    int n;
+    n = cfg_mode[k] ? 84 : 63;
+    for (int t = 0; t < 84; t++) begin
+      cfg_ptr[k][t] = (t < n) ? (t * max_pointer(cfg_mode[k])) / (n - 1) : 0;
+      cfg_ppm[k][t] = ((((t * 7 + k * 3) % 19) - 9) * ppm_span) / 9;
+      cfg_kind[k][t] = K_STATIC;
+    end
+  endfunction
+
+  function automatic logic [83:0] every(int first, int step, int n);
+    logic [83:0] v = '0;
+    for (int t = first; t < n; t += step)
+      v[t] = 1'b1;
+    return v;
+  endfunction
+
+  // Start the lanes so that the first multiframe begins at a known cycle
+  task automatic start_traffic(int phase_shift);
+    int shift;
+    -> load_settings;
+    if ($value$plusargs("shift=%d", shift))
+      phase_shift = shift;
+    progress($sformatf("traffic starts %0d cycles after the lanes are programmed", phase_shift));
+    wait_cycles(phase_shift);
+    @(posedge clk_core);
+    traffic_on = 1'b1;
+    slot_phase = 4;
+  endtask
+
+  // Common end-of-run checks
+  task automatic final_checks(logic [3:0] strict_drop, logic [3:0] strict_sink, logic [3:0] need_drop);
+    -> fetch_counts;
+    #1;
+    for (int k = 0; k < 4; k++) begin
+      int unlocked = 0;
+      int first_unlocked = -1;
+      int bad_gaps = 0;
+      $display("[%0t] lane %0d: drop %0d bits checked, %0d bit errors, %0d resyncs, %0d/%0d locked; add %0d bits checked, %0d bit errors, %0d format errors, %0d multiframes",
+               $time, k, drop_bits[k], drop_errors[k], drop_resyncs[k], drop_locked[k], tributaries(k),
+               sink_bits[k], sink_errors[k], sink_format[k], sink_mf[k]);
+      if (drop_failures[k] != 0)
+        fail($sformatf("lane %0d: %0d drop bus failures", k, drop_failures[k]));
+      if (sink_format[k] != 0)
+        fail($sformatf("lane %0d: %0d format errors in added tributaries", k, sink_format[k]));
+      if (strict_sink[k] && sink_errors[k] != 0)
+        fail($sformatf("lane %0d: %0d bit errors in added tributaries", k, sink_errors[k]));
+      if (strict_sink[k] && add_eff[k] != '0 && sink_bits[k] == 0)
+        fail($sformatf("lane %0d: no added bit was checked", k));
+      for (int t = 0; t < tributaries(k); t++) begin
+        if (need_drop[k] && !drop_lock[k][t]) begin
+          unlocked++;
+          if (first_unlocked < 0)
+            first_unlocked = t;
+        end
+        if ((gap_allowed[k][t] || loose[k]) && drop_trib_errors[k][t] != 0)
+          $display("[%0t] lane %0d tributary %0d: %0d dropped bit errors, %0d resyncs where a gap is allowed (kind %0d)",
+                   $time, k, t, drop_trib_errors[k][t], drop_trib_resyncs[k][t], cfg_kind[k][t]);
+        if (strict_drop[k] && !gap_allowed[k][t] && !loose[k]
+            && (drop_trib_errors[k][t] != 0 || drop_trib_resyncs[k][t] != 0)) begin
+          if (slip_seen[k][t] == 0) begin
+            bad_gaps++;
+            fail($sformatf("lane %0d tributary %0d: %0d dropped bit errors and %0d resyncs without a DROP_SLIP count (kind %0d, %0d ppm)",
+                           k, t, drop_trib_errors[k][t], drop_trib_resyncs[k][t], cfg_kind[k][t], cfg_ppm[k][t]));
+          end
+        end
+      end
+      if (unlocked != 0)
+        fail($sformatf("lane %0d: %0d tributaries never locked to their dropped PRBS, first %0d (%0d bytes dropped)",
+                       k, unlocked, first_unlocked, drop_trib_bytes[k][first_unlocked]));
+    end
+    if (u_apb.timeouts != 0)
+      fail($sformatf("%0d APB accesses without PREADY", u_apb.timeouts));
+    if (u_apb.longest_ns > 12.0 * 20.0 + 12.0 * period_ns)
+      fail($sformatf("an APB access took %.1f ns, more than 12 pclk plus 12 clk_core cycles", u_apb.longest_ns));
+    $display("[%0t] %0d lane bytes compared, %0d replaced, %0d APB accesses, longest %.1f ns",
+             $time, bytes_compared, bytes_replaced, u_apb.accesses, u_apb.longest_ns);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic report_figures();
+    real lowest = 1.0e9;
+    real span;
+    span = real'(measure_to - measure_from) * period_ns;
+    for (int k = 0; k < 4; k++) begin
+      real in_rate;
+      real out_rate;
+      in_rate = 8.0 * real'(bytes_in[k]) * 1000.0 / span;
+      out_rate = 8.0 * real'(bytes_out[k]) * 1000.0 / span;
+      if (in_rate < lowest)
+        lowest = in_rate;
+      if (out_rate < lowest)
+        lowest = out_rate;
+    end
+    $display("FIGURE lane_mbps %.2f", lowest);
+    $display("FIGURE pass_latency_cycles %0d", latency_seen);
+    if (lowest < 155.5)
+      fail($sformatf("lane byte rate %.2f Mb/s is below 155.5 Mb/s", lowest));
+    if (latency_bad != 0)
+      fail($sformatf("%0d bytes left with a latency other than 10 cycles", latency_bad));
+  endtask
+
+  function automatic counter_rules_t rules_clean();
+    counter_rules_t r;
+    r.exact = 1'b1;
+    r.add_slip_zero = 1'b1;
+    r.add_slip_odd = 1'b0;
+    r.wrong_zero = 1'b1;
+    r.wrong_some = 1'b0;
+    return r;
+  endfunction
+
+  task automatic progress(string what);
+    $display("[%0t] multiframe %0.1f: %s", $time, real'(cycle) / real'(MF), what);
+  endtask
+
+  // Defaults
+  initial begin
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    core_release = 0;
+    framer_rst_n = 1'b0;
+    sink_rst_n = 1'b0;
+    sdh_in_data = '0;
+    sdh_in_spe = '0;
+    sdh_in_j1 = '0;
+    sdh_in_v1 = '0;
+    sdh_in_strobe = 1'b0;
+    meta_replace = '0;
+    meta_maybe = '0;
+    for (int h = 0; h < 16; h++) begin
+      hist_valid[h] = 1'b0;
+      hist_strobe[h] = 1'b0;
+    end
+    for (int t = 0; t < 63; t++)
+      model_count[t] = 0;
+    for (int k = 0; k < 4; k++) begin
+      set_lane(k, 1'b0, 0, 0, 0);
+      spread(k, 900);
+      cfg_events[k] = 1'b0;
+      cfg_bip[k] = 1'b0;
+      cfg_c_noise[k] = 1'b0;
+      cfg_h4[k] = 3'b000;
+      rx_active[k] = 1'b0;
+      fr_even[k] = 50;
+      fr_odd[k] = -50;
+      fr_wrong[k] = 1'b0;
+      rate_check[k] = '0;
+      drop_restart[k] = 1'b1;
+      dut_mode[k] = 1'b0;
+      lane_enable[k] = 1'b0;
+      lane_soft[k] = 1'b0;
+      lane_ready[k] = 1'b0;
+      add_en_reg[k] = '0;
+      add_eff[k] = '0;
+      gap_allowed[k] = '0;
+      loose[k] = 1'b0;
+      dc_from[k] = -100;
+      dc_to[k] = -100;
+      low_run[k] = 0;
+      interleave_at[k] = -1;
+      released_at[k] = 0;
+      ready_at[k] = 0;
+      add_open[k] = '0;
+      last_activity[k] = -1;
+      last_rx_normal[k] = '0;
+      request_origin[k] = -1;
+      lane_block_from[k] = 0;
+      lane_blocked[k] = 1'b1;
+      bytes_in[k] = 0;
+      bytes_out[k] = 0;
+      meta_trib[k] = -1;
+      meta_frame[k] = 0;
+      meta_index[k] = 0;
+      for (int x = 0; x < 3; x++) begin
+        lane_phase[k][x] = 1'b0;
+        phase_open[k][x] = 1'b0;
+      end
+      for (int t = 0; t < 84; t++) begin
+        abnormal_since[k][t] = 0;
+        slip_seen[k][t] = 0;
+        add_slip_seen[k][t] = 0;
+        wrong_seen[k][t] = 0;
+        for (int f = 0; f < 6; f++)
+          exp_cnt[k][t][f] = 0;
+        for (int f = 0; f < 9; f++)
+          obs_cnt[k][t][f] = 0;
+      end
+    end
+  end
+
+  // Watchdog
+  longint watchdog_cycles = 40 * MF;
+
+  initial begin
+    #2;
+    while (cycle < watchdog_cycles)
+      #(1000.0 * period_ns);
+    fail($sformatf("watchdog: run %s did not end within %0d cycles", test, watchdog_cycles));
+    finish_run();
+  end
+
+  // Runs
+  initial begin
+    #5;
+    $display("[%0t] run %s, clk_core period %.3f ns", $time, test, period_ns);
+    case (test)
+      "workload":   run_workload();
+      "pointers":   run_pointers();
+      "errors":     run_errors();
+      "slips":      run_slips();
+      "core_reset": run_core_reset();
+      "soft_reset": run_soft_reset();
+      "model":      run_model();
+      default:      fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Sustained workload on all four lanes
+  task automatic run_workload();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    watchdog_cycles = 9 * MF;
+    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, 782, 0, 0);
+    set_lane(2, 1'b1, 0, 391, 782);
+    set_lane(3, 1'b1, 100, 100, 100);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 900);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+    end
+    adds[0] = every(0, 1, 63);
+    adds[1] = every(0, 2, 63);
+    adds[2] = every(0, 1, 84);
+    adds[3] = every(1, 2, 84);
+    fr_even = '{50, 900, -50, -900};
+    fr_odd = '{-50, -900, 50, 900};
+    cfg_c_noise = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(0);
+    start = cycle;
+    measure_from = start + MF;
+    measure_to = start + 6 * MF;
+
+    wait_until_cycle(start + MF);
+    progress("traffic running, measuring");
+    wait_until_cycle(start + 3 * MF + MF / 2);
+    clear_counters(4'hF);
+    progress("counters cleared");
+    wait_until_cycle(start + 5 * MF);
+    progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
+    wait_until_cycle(start + 6 * MF);
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'hF, 4'hF);
+    report_figures();
+  endtask
+
+  // Pointer events, AIS, LOP and new pointers in both modes
+  task automatic run_pointers();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    int             kinds [8] = '{K_STATIC, K_INCDEC, K_NDF, K_AIS, K_LOP, K_NEWPTR, K_BIP1, K_INCDEC};
+    watchdog_cycles = 13 * MF;
+    set_lane(0, 1'b0, 300, 0, 0);
+    set_lane(1, 1'b1, 782, 10, 400);
+    set_lane(2, 1'b0, 0, 0, 0);
+    set_lane(3, 1'b1, 0, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      for (int t = 0; t < 84; t++)
+        cfg_kind[k][t] = kinds[t % 8];
+      cfg_ptr[k][1] = 0;
+      cfg_ptr[k][9] = max_pointer(cfg_mode[k]);
+      cfg_ptr[k][17] = max_pointer(cfg_mode[k]);
+      cfg_ptr[k][10] = max_pointer(cfg_mode[k]);
+      cfg_ptr[k][5] = max_pointer(cfg_mode[k]);
+    end
+    adds[0] = every(0, 1, 63);
+    adds[1] = every(0, 3, 84);
+    adds[2] = every(0, 1, 63);
+    adds[3] = '0;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(11);
+    start = cycle;
+
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    for (int k = 0; k < 4; k++) begin
+      cfg_events[k] = 1'b1;
+      cfg_bip[k] = 1'b1;
+    end
+    progress("pointer events on");
+    clear_counters(4'hF);
+    progress("counters cleared");
+    wait_until_cycle(start + 8 * MF);
+    progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
+    wait_until_cycle(start + 11 * MF + MF / 4);
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'b0111, 4'hF);
+  endtask
+
+  // BIP-2 errors on every tributary, wrong answers, LOM, presetn and reads that meet counts
+  task automatic run_errors();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    logic [31:0]    value;
+    watchdog_cycles = 11 * MF;
+    set_lane(0, 1'b0, 50, 0, 0);
+    set_lane(1, 1'b0, 600, 0, 0);
+    set_lane(2, 1'b1, 20, 300, 600);
+    set_lane(3, 1'b1, 782, 0, 391);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 500);
+      for (int t = 0; t < 84; t++)
+        cfg_kind[k][t] = K_BIP2;
+      cfg_c_noise[k] = 1'b1;
+      adds[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+    end
+    fr_wrong = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(37);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    for (int k = 0; k < 4; k++)
+      cfg_bip[k] = 1'b1;
+    clear_counters(4'hF);
+    progress("BIP-2 errors on, counters cleared");
+
+    // Loss of multiframe from one wrong H4
+    apb_read(A_STATUS, value);
+    if (value[7:4] !== 4'b0000)
+      fail($sformatf("STATUS.LOM is %b before any H4 error", value[7:4]));
+    cfg_h4[0] = 3'b001;
+    cfg_h4[2] = 3'b010;
+    wait_cycles(7 * FRAME_BYTES);
+    cfg_h4[0] = 3'b000;
+    cfg_h4[2] = 3'b000;
+    wait_cycles(7 * 300);
+    apb_read(A_STATUS, value);
+    if (value[7:4] !== 4'b0101)
+      fail($sformatf("STATUS.LOM is %b after one wrong H4 on lanes 0 and 2, expected 0101", value[7:4]));
+    wait_cycles(7 * 2 * FRAME_BYTES);
+    apb_read(A_STATUS, value);
+    if (value[7:4] !== 4'b0101)
+      fail($sformatf("STATUS.LOM is %b with fewer than four good H4 since the error, expected 0101", value[7:4]));
+    wait_cycles(7 * 3 * FRAME_BYTES);
+    apb_read(A_STATUS, value);
+    if (value[7:4] !== 4'b0000)
+      fail($sformatf("STATUS.LOM is %b after five good H4, expected 0000", value[7:4]));
+    progress("loss of multiframe checked");
+
+    // Reads that meet the count of their tributary, eight per V1 row
+    for (int i = 0; i < 4; i++)
+      read_at_v1(0, v1_order(0, 16 * i), 9 * i);
+    progress("lane 0 counters read as their V1 bytes pass");
+    for (int i = 0; i < 5; i++)
+      read_at_v1(2, v1_order(2, 6 * i), 40 - 8 * i);
+    progress("lane 2 counters read as their V1 bytes pass");
+
+    // presetn alone with a counter read in flight
+    wait_quiet(4'h1, 2000);
+    presetn_in_flight(0, 10);
+    progress("presetn checked");
+
+    wait_until_cycle(start + 6 * MF + MF / 2);
+    rules[0] = rules_clean();
+    rules[2] = rules_clean();
+    rules[1] = rules_clean();
+    rules[1].wrong_zero = 1'b0;
+    rules[1].wrong_some = 1'b1;
+    rules[3] = rules[1];
+    check_counters(4'hF, rules, test);
+
+    // Clear on read
+    for (int t = 0; t < 4; t++) begin
+      apb_expect(a_evt_cnt(1, t), 32'h0);
+      apb_expect(A_CNT_HIGH, 32'h0);
+    end
+    for (int k = 1; k < 4; k += 2)
+      if (fr_wrong_answers[k] == 0)
+        fail($sformatf("lane %0d: the framer sent no wrong answer", k));
+    final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // presetn in the middle of a counter read; the next read is the first after presetn
+  task automatic presetn_in_flight(int k, int t);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] first;
+    logic        error;
+    int          waits;
+    longint      unread [6];
+    for (int f = 0; f < 6; f++)
+      unread[f] = longint'(exp_cnt[k][t][f]) - obs_cnt[k][t][f];
+    fork
+      u_apb.transfer(1'b0, a_evt_cnt(k, t), 32'h0, first, error, waits);
+      begin
+        repeat (3) @(posedge pclk);
+        #3 presetn = 1'b0;
+      end
+    join
+    repeat (20) @(posedge pclk);
+    presetn <= 1'b1;
+    u_apb.transfer(1'b0, a_evt_cnt(k, t), 32'h0, low, error, waits);
+    if (error !== 1'b0)
+      fail("first access after presetn ended with PSLVERR");
+    apb_read(A_CNT_HIGH, high);
+    if ({high, low} == 64'h0)
+      $display("[%0t] the read cut by presetn was carried out", $time);
+    else if ({high[11:0], low} !== {unread[5][3:0], unread[4][3:0], unread[3][7:0], unread[2][7:0], unread[1][7:0], unread[0][11:0]})
+      fail($sformatf("counter of lane %0d tributary %0d reads %h after presetn, expected zero or the unread count",
+                     k, t, {high, low}));
+    for (int f = 0; f < 6; f++)
+      obs_cnt[k][t][f] = exp_cnt[k][t][f];
+  endtask
+
+  // Drop store and add store slips
+  task automatic run_slips();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    watchdog_cycles = 11 * MF;
+    set_lane(0, 1'b0, 200, 0, 0);
+    set_lane(1, 1'b0, 0, 0, 0);
+    set_lane(2, 1'b1, 0, 50, 100);
+    set_lane(3, 1'b1, 500, 500, 500);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      if (k % 2 == 0)
+        for (int t = 0; t < 84; t++) begin
+          if (t % 4 == 1) begin
+            cfg_kind[k][t] = K_FAST;
+            cfg_ppm[k][t] = 5000;
+          end else if (t % 4 == 3) begin
+            cfg_kind[k][t] = K_SLOW;
+            cfg_ppm[k][t] = -5000;
+          end
+        end
+      rate_check[k] = '0;
+      for (int t = 0; t < 84; t++)
+        rate_check[k][t] = cfg_kind[k][t] == K_STATIC;
+    end
+    adds[0] = every(0, 1, 63);
+    adds[1] = every(0, 2, 63);
+    adds[2] = every(0, 1, 84);
+    adds[3] = every(0, 2, 84);
+    fr_even = '{5000, 50, 5000, -50};
+    fr_odd = '{-30000, -50, -30000, 50};
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(23);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    for (int k = 0; k < 4; k++)
+      cfg_events[k] = 1'b1;
+    clear_counters(4'hF);
+    progress("rates beyond the mapping range on, counters cleared");
+    wait_until_cycle(start + 7 * MF);
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    rules[0].add_slip_zero = 1'b0;
+    rules[0].add_slip_odd = 1'b1;
+    rules[2] = rules[0];
+    check_counters(4'hF, rules, test);
+    for (int k = 0; k < 4; k++) begin
+      longint drop_slips = 0;
+      for (int t = 0; t < 84; t++)
+        drop_slips += slip_seen[k][t];
+      progress($sformatf("lane %0d: %0d DROP_SLIP multiframes counted", k, drop_slips));
+    end
+    final_checks(4'hF, 4'b1010, 4'hF);
+  endtask
+
+  // What the bench assumes once rst_core_n has fallen
+  function automatic void core_reset_taken();
+    core_in_reset = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      lane_ready[k] = 1'b0;
+      lane_enable[k] = 1'b0;
+      lane_soft[k] = 1'b0;
+      lane_blocked[k] = 1'b1;
+      lane_block_from[k] = cycle + 2;
+      dut_mode[k] = 1'b0;
+      add_en_reg[k] = '0;
+      add_eff[k] = '0;
+      request_origin[k] = -1;
+      drop_restart[k] = 1'b1;
+      add_open[k] = '0;
+      for (int x = 0; x < 3; x++) begin
+        lane_phase[k][x] = 1'b0;
+        phase_open[k][x] = 1'b0;
+      end
+    end
+    update_rx();
+  endfunction
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    longint         release_at;
+    logic [31:0]    first;
+    logic           error;
+    int             waits;
+    longint         unread;
+    watchdog_cycles = 12 * MF;
+    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, 400, 0, 0);
+    set_lane(2, 1'b1, 100, 200, 300);
+    set_lane(3, 1'b1, 0, 0, 0);
+    for (int k = 0; k < 4; k++)
+      spread(k, 600);
+    for (int t = 0; t < 84; t++)
+      cfg_kind[0][t] = K_BIP2;
+    adds[0] = every(0, 1, 63);
+    adds[1] = '0;
+    adds[2] = every(0, 1, 84);
+    adds[3] = every(3, 4, 84);
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(5);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    cfg_bip[0] = 1'b1;
+    clear_counters(4'h1);
+    wait_until_cycle(start + 5 * MF);
+    wait_quiet(4'hF, 3000);
+    progress("core reset with a counter read in flight");
+
+    // rst_core_n falls while an EVT_CNT read waits for the clk_core side
+    unread = longint'(exp_cnt[0][3][0]) - obs_cnt[0][3][0];
+    fork
+      u_apb.transfer(1'b0, a_evt_cnt(0, 3), 32'h0, first, error, waits);
+      begin
+        repeat (2) @(posedge pclk);
+        #7 rst_core_n = 1'b0;
+        core_reset_taken();
+      end
+    join
+    if (error === 1'b0 && first[11:0] !== 12'(unread))
+      fail($sformatf("read cut by the core reset returned BIP %0d without PSLVERR, expected %0d", first[11:0], unread));
+    progress($sformatf("read cut by the core reset ended with PSLVERR %b", error));
+
+    // Accesses while the core reset is held
+    apb_refused(1'b0, A_STATUS, "while rst_core_n is held");
+    apb_refused(1'b1, a_lane_ctrl(2), "while rst_core_n is held");
+    wait_cycles(60);
+
+    // The first access after the core reset ends
+    @(posedge pclk);
+    #2 rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release = cycle;
+    for (int k = 0; k < 4; k++)
+      released_at[k] = cycle;
+    release_at = cycle;
+    apb_refused(1'b0, a_evt_cnt(0, 3), "in the first cycle after rst_core_n rises");
+    wait_ready(4'hF, 1'b1);
+    if (cycle - release_at > 700)
+      fail($sformatf("ready %0d cycles after the core reset, more than 600 and the polling time", cycle - release_at));
+    for (int k = 0; k < 4; k++)
+      drop_restart[k] = 1'b0;
+
+    // Counters and registers are clear
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 84; t++) begin
+        for (int f = 0; f < 6; f++)
+          exp_cnt[k][t][f] = 0;
+        for (int f = 0; f < 9; f++)
+          obs_cnt[k][t][f] = 0;
+      end
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    check_counters(4'hF, rules, "after the core reset");
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    progress("lanes programmed again");
+
+    wait_until_cycle(release_at + 4 * MF + MF / 2);
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // What the bench assumes once rst_core_n has fallen
+
+  // Lane soft reset, mode change, ADD_EN and ENABLE in mid-traffic
+  task automatic run_soft_reset();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    longint         release_at;
+    logic [31:0]    value;
+    watchdog_cycles = 12 * MF;
+    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, 300, 0, 0);
+    set_lane(2, 1'b1, 700, 700, 0);
+    set_lane(3, 1'b0, 100, 0, 0);
+    for (int k = 0; k < 4; k++)
+      spread(k, 400);
+    for (int t = 0; t < 84; t++) begin
+      cfg_kind[1][t] = K_BIP2;
+      cfg_kind[2][t] = K_BIP1;
+    end
+    adds[0] = every(0, 2, 63);
+    adds[1] = every(0, 1, 63);
+    adds[2] = every(0, 1, 84);
+    adds[3] = every(0, 1, 63);
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(51);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    cfg_bip[1] = 1'b1;
+    cfg_bip[2] = 1'b1;
+    clear_counters(4'hF);
+    progress("counters cleared");
+
+    // Soft reset of lane 1 alone
+    wait_until_cycle(start + 5 * MF);
+    wait_quiet(4'h2, 3000);
+    write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
+    apb_read(A_STATUS, value);
+    if (value[1] !== 1'b0)
+      fail("STATUS.READY of lane 1 is high in soft reset");
+    progress("lane 1 in soft reset");
+    drop_restart[1] = 1'b1;
+
+    // Change its mode under the soft reset
+    write_lane_ctrl(1, 1'b1, 1'b1, 1'b1);
+    cfg_mode[1] = 1'b1;
+    set_lane(1, 1'b1, 0, 300, 782);
+    spread(1, 400);
+    -> load_settings;
+    while (src_mode[1] !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(7 * 600);
+    wait_quiet(4'h2, 8000);
+
+    // Release, and access in the first cycle after
+    write_lane_ctrl(1, 1'b0, 1'b1, 1'b1);
+    release_at = cycle;
+    drop_restart[1] = 1'b0;
+    apb_write(a_add_en(1, 0), 32'hFFFF_FFFF);
+    apb_expect(a_add_en(1, 0), 32'hFFFF_FFFF);
+    write_add_en(1, every(0, 1, 84));
+    wait_ready(4'h2, 1'b0);
+    progress("lane 1 out of soft reset in VT1.5 mode");
+
+    // ADD_EN of lane 0 and ENABLE of lane 3 in mid-multiframe
+    wait_until_cycle(start + 6 * MF + MF / 4);
+    wait_quiet(4'h1, 1000);
+    write_add_en(0, every(0, 1, 63));
+    progress("lane 0 odd tributaries add-enabled in mid-multiframe");
+    loose[3] = 1'b1;
+    gap_allowed[3] = '1;
+    write_lane_ctrl(3, 1'b0, 1'b0, 1'b0);
+    progress("lane 3 disabled");
+    wait_cycles(MF / 2);
+    wait_quiet(4'h8, 1000);
+    write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
+    wait_ready(4'h8, 1'b0);
+    progress("lane 3 enabled again");
+
+    wait_until_cycle(release_at + 4 * MF + MF / 2);
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    rules[3].exact = 1'b0;
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Lane 0 plays the reference model's stream
+
+  // Lane 0 plays the reference model's stream
+  task automatic run_model();
+    string       lane_file = "tests/cases/model_tu12_lane.hex";
+    string       expect_file = "tests/cases/model_tu12_expect.txt";
+    logic [83:0] adds [4];
+    int          fd;
+    int          counts [63][6];
+    string       payload [63];
+    string       line;
+    longint      start;
+    watchdog_cycles = 11 * MF;
+
+    // Both files must be there
+    fd = $fopen(lane_file, "r");
+    if (fd == 0) begin
+      fail($sformatf("missing file %s", lane_file));
+      return;
+    end
+    $fclose(fd);
+    fd = $fopen(expect_file, "r");
+    if (fd == 0) begin
+      fail($sformatf("missing file %s", expect_file));
+      return;
+    end
+    for (int t = 0; t < 63; t++) begin
+      payload[t] = "";
+      for (int f = 0; f < 6; f++)
+        counts[t][f] = -1;
+    end
+    while ($fgets(line, fd)) begin
+      int  t;
+      int  c [6];
+      string word;
+      string bits;
+      if ($sscanf(line, "counts %d %d %d %d %d %d %d", t, c[0], c[1], c[2], c[3], c[4], c[5]) == 7 && t < 63)
+        for (int f = 0; f < 6; f++)
+          counts[t][f] = c[f];
+      else if ($sscanf(line, "payload %d %s", t, bits) == 2 && t < 63)
+        payload[t] = bits;
+    end
+    $fclose(fd);
+    for (int t = 0; t < 63; t++)
+      if (counts[t][0] < 0 || payload[t].len() == 0)
+        fail($sformatf("%s has no counts or payload for tributary %0d", expect_file, t));
+    $readmemh(lane_file, model_words);
+
+    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, 100, 0, 0);
+    set_lane(2, 1'b0, 400, 0, 0);
+    set_lane(3, 1'b0, 700, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 200);
+      adds[k] = '0;
+    end
+    power_on_reset();
+    program_lanes(4'b0000, adds);
+    model_on = 1'b1;
+    model_bits_on = 1'b1;
+    loose[0] = 1'b1;
+    start_traffic(0);
+    start = cycle;
+
+    // Clear once the stream's multiframe 3 has started
+    while (model_line < 1128 + 3 * MF_BYTES + 400)
+      @(posedge clk_core);
+    clear_counters(4'h1);
+    progress("model stream in multiframe 3, counters cleared");
+    // Dropped bits after the stream's end come from a store that no longer fills
+    while (model_line < 77760)
+      @(posedge clk_core);
+    model_bits_on = 1'b0;
+    wait_cycles(100);
+    progress("model stream ended");
+
+    for (int t = 0; t < 63; t++) begin
+      string names [6] = '{"BIP", "PTR_INC", "PTR_DEC", "NDF", "LOP", "AIS"};
+      read_counter(0, t, 1'b1);
+      for (int f = 0; f < 6; f++)
+        if (obs_cnt[0][t][f] != longint'(counts[t][f]))
+          fail($sformatf("model: tributary %0d counts %0d %s, the model expects %0d", t, obs_cnt[0][t][f], names[f], counts[t][f]));
+    end
+    for (int t = 0; t < 63; t++)
+      check_model_payload(t, payload[t]);
+    progress("model payload compared");
+    final_checks(4'b1110, 4'b0000, 4'b1110);
+  endtask
+
+  // The dropped bits must run contiguously along the model's payload
+  function automatic void check_model_payload(int t, string hex);
+    logic        expected [8192];
+    logic        dropped [8192];
+    int          n;
+    int          m;
+    int          drop_at = 0;
+    int          payload_at = 0;
+    bit          found = 1'b0;
+    logic [63:0] first_dropped;
+    logic [63:0] first_payload;
+    m = 0;
+    for (int i = 0; i < hex.len() && m + 4 <= 8192; i++) begin
+      logic [3:0] nibble;
+      byte        c;
+      c = hex[i];
+      nibble = (c >= "a") ? 4'(c - "a" + 10) : (c >= "A") ? 4'(c - "A" + 10) : 4'(c - "0");
+      for (int b = 3; b >= 0; b--) begin
+        expected[m] = nibble[b];
+        m++;
+      end
+    end
+    n = 8 * model_count[t];
+    for (int i = 0; i < n; i++)
+      dropped[i] = model_bytes[t][i / 8][7 - i % 8];
+    if (n < 2000) begin
+      fail($sformatf("model: tributary %0d dropped only %0d bits", t, n));
+      if (n < 64)
+        return;
+    end
+
+    // Find the first dropped bits in the payload, or the payload's first bits in the drop stream
+    for (int p = 0; p + 64 <= m && !found; p++) begin
+      bit same = 1'b1;
+      for (int i = 0; i < 64 && same; i++)
+        same = (dropped[i] === expected[p + i]);
+      if (same) begin
+        found = 1'b1;
+        payload_at = p;
+      end
+    end
+    for (int p = 1; p + 64 <= n && !found; p++) begin
+      bit same = 1'b1;
+      for (int i = 0; i < 64 && same; i++)
+        same = (dropped[p + i] === expected[i]);
+      if (same) begin
+        found = 1'b1;
+        drop_at = p;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      first_dropped[63 - i] = dropped[i];
+      first_payload[63 - i] = expected[i];
+    end
+    if (!found) begin
+      fail($sformatf("model: the dropped bits of tributary %0d (from %h) do not overlap its payload (from %h)",
+                     t, first_dropped, first_payload));
+      return;
+    end
+    if (t == 0)
+      $display("model: tributary 0 aligned at dropped bit %0d and payload bit %0d", drop_at, payload_at);
+    for (int i = 0; drop_at + i < n && payload_at + i < m; i++)
+      if (dropped[drop_at + i] !== expected[payload_at + i]) begin
+        fail($sformatf("model: tributary %0d dropped bit %0d differs from payload bit %0d",
+                       t, drop_at + i, payload_at + i));
+        return;
+      end
+    if (drop_at > 0)
+      fail($sformatf("model: tributary %0d dropped %0d bits ahead of the model's payload", t, drop_at));
+  endfunction
+
+endmodule
