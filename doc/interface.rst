@@ -245,11 +245,11 @@ included. The mapper sends:
 An add enable written by APB takes effect at the tributary's next V1 byte
 on the lane, so a TU is never partly replaced within a multiframe. Requests
 for the tributary start when the enable is written. When its add store holds
-fewer than 48 bits at that V1 byte, the payload starts with filler bits that
-make the store up to 48, followed by the framer bank's bits in order, and no
-``ADD_SLIP`` is counted. An enable written 40 us or more before that V1
-byte, with the framer bank answering every request for which it holds a
-byte, starts without filler.
+fewer than ``STORE_BITS`` - 16 bits (80) at that V1 byte, the payload starts
+with filler bits that make the store up to 80, followed by the framer bank's
+bits in order, and no ``ADD_SLIP`` is counted. An enable written 60 us or
+more before that V1 byte, with the framer bank answering every request for
+which it holds a byte, starts without filler.
 
 Tributary ports
 ---------------
@@ -311,7 +311,7 @@ rate. Nothing is
 dropped for a tributary in AIS or LOP, or while the lane has no multiframe
 phase.
 
-An elastic store of ``STORE_BITS`` (64) bits per tributary sits between the
+An elastic store of ``STORE_BITS`` (96) bits per tributary sits between the
 demapper and the drop bus. When it would overflow or underflow, the
 tributary's store is re-centred, which loses or repeats bits once, and the
 multiframe counts into ``DROP_SLIP``.
@@ -332,9 +332,9 @@ An answer with ``trib_add_valid`` high is discarded and the multiframe
 counts into ``WRONG_NUM`` when its number differs from the request's, or
 when no request was made D cycles before. A request is made only while the
 add store has room, so it can't overflow. When a byte is due and the add
-store holds too few bits, the mapper moves its read position back to 48
-bits before the write position, so those bits are sent again once, and the
-multiframe counts into ``ADD_SLIP``.
+store holds too few bits, the mapper moves its read position back to
+``STORE_BITS`` - 16 bits (80) before the write position, so those bits are
+sent again once, and the multiframe counts into ``ADD_SLIP``.
 
 Test ports
 ----------

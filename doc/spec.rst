@@ -34,7 +34,7 @@ Levels
    * - Resets
      - ``rst_core_n``, ``presetn``, and one soft reset per lane
    * - Store depth
-     - ``STORE_BITS`` = 64, within the workable range 58 to 96
+     - ``STORE_BITS`` = 96, within the workable range 58 to 96
 
 Partition ports
 ---------------

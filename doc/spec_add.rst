@@ -402,10 +402,10 @@ most one bit per multiframe off the lane's demand. A tributary that
 started nearly empty would stay nearly empty for tens of multiframes, and
 underflow there whenever the framer bank had no byte at a visit.
 
-At 64 bits the store needs six answered requests for ``STORE_BITS`` - 16
+At 96 bits the store needs ten answered requests for ``STORE_BITS`` - 16
 bits. The framer bank answers at most once per calendar round (3.2 us
 TU-12, 4.3 us VT1.5), and without bytes in hand only at its tributary's
-rate (48 bits in 23.4 us for E1, 31.1 us for DS1). An enable written 40
+rate (80 bits in 39.1 us for E1, 51.8 us for DS1). An enable written 60
 us or more before the tributary's V1 byte, with the framer bank answering
 each request for which it holds a byte, therefore starts without filler.
 

@@ -444,8 +444,8 @@ with fewer than 8 bits, so C must be at least 35 and STORE_BITS at least
 C + 18. Two more bits are kept on each side for the cases that the model
 did not sample, so C >= 37 and STORE_BITS >= C + 20. C is set to
 STORE_BITS / 2 + 8 (rounded down), which gives the floor STORE_BITS = 58.
-At the default of 64, C is 40 and the margins are 5 bits below and 6 bits
-above. TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
+At the chosen 96, C is 56 and the margins are 21 bits below and 22 bits
+above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
 set STORE_BITS to any value from 58 to 96. At 56 the margins would shrink to
 1 bit below and 2 bits above, less than the cases the model left out may
 need. Above 64 bits, store word 0 of

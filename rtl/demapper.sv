@@ -1,7 +1,7 @@
 // Demapper
 
 module demapper #(
-    parameter int STORE_BITS = 64
+    parameter int STORE_BITS = 96
 ) (
     input  logic        clk_core,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Lane partition
 
 module map_lane #(
-    parameter int STORE_BITS = 64
+    parameter int STORE_BITS = 96
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,

@@ -1,7 +1,7 @@
 // Mapper add bus side
 
 module mapper_add_side #(
-    parameter int STORE_BITS = 64,
+    parameter int STORE_BITS = 96,
     parameter int POINTER_BITS = $clog2(STORE_BITS) + 1
 ) (
     input  logic                    clk,

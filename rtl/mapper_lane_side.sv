@@ -1,7 +1,7 @@
 // Mapper lane side
 
 module mapper_lane_side #(
-    parameter int STORE_BITS = 64,
+    parameter int STORE_BITS = 96,
     parameter int POINTER_BITS = $clog2(STORE_BITS) + 1,
     parameter int LANE_FIELD_BITS = POINTER_BITS + 8
 ) (
