@@ -20,7 +20,8 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
-	@echo "         bench early model-test floorplan-check ci signoff versions clean"
+	@echo "         bench early model-test floorplan-check scan-check xprop-check hold-share"
+	@echo "         ci signoff versions clean"
 
 versions:
 	@echo "$(TOOL_VERSIONS)"
@@ -126,9 +127,40 @@ model-test:
 
 floorplan-check: $(FLOORPLAN_CHECK)
 
+# own checks: scan shift, four states from reset, hold-buffer share
+CHECKS := $(BUILD)/checks
+
+scan-check: scan-check-map_lane scan-check-asarum_map
+
+scan-check-map_lane: gds-map_lane
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan/map_lane \
+	  tests/scan/run_scan.sh map_lane $(BUILD)/map_lane/final.v
+
+scan-check-map_lane-placed: place-map_lane
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan/map_lane_placed \
+	  tests/scan/run_scan.sh map_lane $(LANE_PLACED_NETLIST)
+
+scan-check-asarum_map: gds-map_lane gds-asarum_map
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan/asarum_map \
+	  tests/scan/run_scan.sh asarum_map $(BUILD)/asarum_map/final.v $(BUILD)/map_lane/final.v
+
+xprop-check: $(TOP_RTL)
+	SIM_RUN='$(SIM_RUN)' XPROP_WORK=$(CHECKS)/xprop tests/xprop/run_xprop.sh
+
+hold-share: hold-share-map_lane hold-share-asarum_map
+
+hold-share-map_lane: gds-map_lane
+	$(PYTHON) scripts/hold_buffers.py $(BUILD)/map_lane/final.def
+
+hold-share-asarum_map: gds-asarum_map
+	$(PYTHON) scripts/hold_buffers.py $(BUILD)/asarum_map/final.def
+
+.PHONY: scan-check scan-check-map_lane scan-check-map_lane-placed scan-check-asarum_map \
+  xprop-check hold-share hold-share-map_lane hold-share-asarum_map
+
 # Whole sign-off runs, one level at a time, partition first, each on its
 # finished layout
-signoff: signoff-map_lane signoff-asarum_map
+signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share
 
 signoff-map_lane: gds-map_lane
 	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/map_lane
@@ -137,8 +169,8 @@ signoff-asarum_map: gds-asarum_map
 	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
-CI_STEPS := lock bench-map_lane bench-asarum_map place-map_lane equiv-map_lane \
-  early-map_lane early-asarum_map floorplan-check
+CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check place-map_lane equiv-map_lane \
+  scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check
 
 ci:
 	@passed=0; failed=0; \
