@@ -7,13 +7,13 @@ partitions between a north strip and a south band. The flow derives every
 size below from the netlist and the settings of each level
 (``flow/map_lane/settings.tcl``, ``flow/asarum_map/settings.tcl``), so the
 numbers change with the RTL. The figures quoted here come from run
-``route-4`` (see ``runs/runs.csv``), whose partition netlist holds about
-8,000 placed cells against the 15,000 planned.
+``route-5`` (see ``runs/runs.csv``), whose partition netlist holds about
+9,300 placed cells against the 15,000 planned.
 
 .. image:: layout_map_lane.png
    :alt: map_lane after detailed routing
 
-The picture shows ``map_lane`` of run ``route-4`` after detailed routing and
+The picture shows ``map_lane`` of run ``route-5`` after detailed routing and
 fill, with the supply straps left out. It is drawn by
 ``scripts/layout_image.py`` (``make layout-image``, and ``make
 layout-image-asarum_map`` for the top).
@@ -40,27 +40,28 @@ held at placement, where the floorplan check runs.
    * - Quantity
      - Value
    * - Cell area, flops as scan flops
-     - 144,379 um2
+     - 169,741 um2
    * - Cell area with the placement allowance
-     - 153,764 um2
+     - 180,774 um2
    * - Four SRAMs, 784.48 x 118.78 um each
      - 372,722 um2
    * - Core
-     - 850.56 x 1190.70 um (height / width 1.400)
+     - 872.16 x 1220.94 um (height / width 1.400)
    * - Die
-     - 858.24 x 1198.26 um
+     - 879.84 x 1228.50 um
    * - Utilization after placement
-     - 52.23%
+     - 52.16%
    * - Utilization after routing, fill excluded
-     - 53.63%
+     - 53.59%
 
 SRAMs and bands
 ~~~~~~~~~~~~~~~
 
 The SRAMs end flush with the east core edge. Each pair faces its logic
 band, so every pin row looks at the registers that use it. The drop store
-and the add context stand back to back without a gap, since neither has
-pins on the shared edge.
+and the add context stand back to back, one row (3.78 um) apart, since
+neither has pins on the facing edges. Abutted, they broke the kit's rules
+M2.b and NW.b1 along the shared edge (``route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +75,17 @@ pins on the shared edge.
      - ``u_drop_context``
      - R0
      - south, into the drop band
-     - 1075.70 um
+     - 1105.94 um
    * - Drop store
      - ``u_drop_store``
      - MX
      - north, into the drop band
-     - 601.60 um
+     - 616.72 um
    * - Add context
      - ``u_mapper.u_context``
      - R0
      - south, into the add band
-     - 482.82 um
+     - 494.16 um
    * - Add store
      - ``u_mapper.u_store``
      - MX
@@ -92,11 +93,12 @@ pins on the shared edge.
      - 73.78 um
 
 The south strip below the add store is fixed at 70 um, for the output
-registers and the routes to the south pins. The remaining height is shared
-55% to the drop band (demapper and desynchronizer, 355.32 um) and 45% to
-the add band (mapper, 290.26 um). The west column, which carries the
+registers and the routes to the south pins. The height that remains after
+the SRAMs and the row between the middle pair is shared
+55% to the drop band (demapper and desynchronizer, 370.44 um) and 45% to
+the add band (mapper, 301.60 um). The west column, which carries the
 sequencer and the routes between the bands, is whatever the core width
-leaves beside the SRAMs: 66.08 um in ``route-4``. It reaches the planned
+leaves beside the SRAMs: 87.68 um in ``route-5``. It reaches the planned
 width of about 180 um only when the cell area approaches the 330,000 um2
 that the outline was planned for.
 
@@ -177,16 +179,16 @@ clock are ordered in a serpentine through horizontal strips 30 um high,
 north to south, and the order is cut into chains whose lengths differ by
 one at most. A chain never ends on the first stage of a synchronizer, and
 its last flop drives ``scan_out`` through a buffer. ``map_lane`` has four
-chains on ``clk_core`` (383, 383, 384 and 384 flops in ``route-4``).
+chains on ``clk_core`` (449, 449, 449 and 450 flops in ``route-5``).
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
 
 The tree of ``clk_core`` is built from the port with a sink cluster of 8
 at most, because the kit's fanout limit of 8 holds on clock nets too. Its
-clock gates (about 210 ``sg13g2_slgcp_1``) are balanced against the free
-branches. In ``route-4`` it has 633 buffers in up to seven levels, and the
-registers see 1.12 ns to 1.26 ns of latency at the slow corner.
+clock gates (237 ``sg13g2_slgcp_1`` in ``route-5``) are balanced against
+the free branches. In ``route-5`` it has 755 buffers, and the registers
+see 1.18 ns to 1.31 ns of latency at the slow corner.
 
 The four SRAM clock pins are taken off the clock net before the tree is
 built, so that the tree does not balance them to the registers. Once the
@@ -204,17 +206,17 @@ and the SRAM data and mask inputs need that much less hold from buffers.
      - Ahead of the registers, slow corner
      - Ahead of the registers, fast corner
    * - ``u_drop_context``
-     - 0.499 ns
-     - 0.209 ns
+     - 0.480 ns
+     - 0.224 ns
    * - ``u_drop_store``
-     - 0.518 ns
-     - 0.226 ns
+     - 0.501 ns
+     - 0.242 ns
    * - ``u_mapper.u_context``
-     - 0.484 ns
-     - 0.195 ns
+     - 0.466 ns
+     - 0.210 ns
    * - ``u_mapper.u_store``
-     - 0.470 ns
-     - 0.182 ns
+     - 0.451 ns
+     - 0.196 ns
 
 The constraints model the offset before the tree as an ideal latency of
 -0.5 ns on the SRAM clock pins. The layout tool would keep timing those
@@ -243,9 +245,10 @@ remain and routes the nets named in the violation report anew.
 The electrical repair stage then extracts the routed wires and gives each
 cell that drives a pin over its slew or load limit the next stronger cell
 with the same pins, as long as hold still holds, and routes the changed
-nets again. The SRAM outputs (``A_DOUT``) are left out of that repair,
-because the SRAM's Liberty gives them a load limit of ``6.4e-14`` in its
-own unit, which no wire meets. Each read register sits beside its pin.
+nets again. The SRAM outputs (``A_DOUT``) are left out of that repair.
+The SRAM's Liberty writes their load limit as ``"6.4e-14"``, which the
+layout tool reads as picofarads and no wire meets, while the sign-off timer
+reads 64 fF and passes them. Each read register sits beside its pin.
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -269,8 +272,8 @@ Top outline
 The four partitions stand in a row, lane 0 at the west, all R0, with
 channels of 39.84 um between them. The core adds a side margin of
 20.16 um at the west and east, a south band of 249.48 um and a north strip
-of 41.58 um, each rounded to the site or row. In ``route-4`` this gives a
-core of 3592.80 x 1489.32 um and a die of 3600.48 x 1496.88 um. The
+of 41.58 um, each rounded to the site or row. In ``route-5`` this gives a
+core of 3679.20 x 1519.56 um and a die of 3686.88 x 1527.12 um. The
 planned die of about 4.1 x 1.7 mm follows from the planned partition size.
 
 .. image:: layout_asarum_map.png
@@ -332,25 +335,25 @@ Top clock tree and routing
 
 The tree builder reads each partition's insertion delay from its timing
 view and reaches the partitions' clock pins that much earlier than the
-top's registers. In ``route-4`` the partitions' pins are 1.45 ns to
-1.50 ns ahead of the mean arrival at the top's registers at the slow
-corner, against 1.24 ns of mean latency inside the partition, so the
-registers on both sides of a partition port are within about 0.25 ns.
-Each counter SRAM gets its own branch, tapped as in the partition, 0.47 ns
-and 0.51 ns ahead of the registers at the slow corner.
+top's registers. In ``route-5`` the partitions' pins are 1.33 ns to
+1.41 ns ahead of the mean arrival at the top's registers at the slow
+corner, against 1.32 ns of mean latency inside the partition, so the
+registers on both sides of a partition port are within about 0.1 ns.
+Each counter SRAM gets its own branch, tapped as in the partition, 0.45 ns
+and 0.48 ns ahead of the registers at the slow corner.
 
 The partition's abstract carries no antenna values that the top can check
 across its edge. Before global routing the top therefore places an
 ``sg13g2_antennanp`` beside every input pin of each partition, just outside
 its edge, and beside every gate that a partition drives (721 diodes in
-``route-4``).
+``route-5``).
 
 The south band is 130 um high between the counter SRAMs' pins and the
 partitions and carries every bus of the top along the die, so the top
-keeps more routing capacity than the partition: 30% of Metal2, 15% of
-Metal3 and 10% of Metal4 and TopMetal1 in reserve, and none on the
-horizontal Metal5 and TopMetal2. With the partition's reserves the band
-overflowed in 70 gcells (``top-1``). Design repair is not run on the top's
+keeps more routing capacity than the partition: 30% of Metal2 and 10% of
+Metal4 and TopMetal1 in reserve, and none on the horizontal Metal3, Metal5
+and TopMetal2. With the partition's reserves the band overflowed in 70
+gcells (``top-1``). Design repair is not run on the top's
 global routes, because there it strung slew buffers along the
 ``test_mode`` net and lost 1.3 ns of setup on it (``top-2``).
 
@@ -373,29 +376,29 @@ against the cell area without fill.
      - ``map_lane``
      - ``asarum_map``
    * - Cells (without SRAMs, partitions and fill)
-     - 9,065
-     - 7,522
+     - 10,613
+     - 7,585
    * - Cell area
-     - 170,372 um2
-     - 158,675 um2
+     - 197,935 um2
+     - 159,087 um2
    * - Utilization
-     - 53.63%
-     - 83.33% (partitions counted as macros)
+     - 53.59%
+     - 83.51% (partitions counted as macros)
    * - Worst setup slack, slow
-     - +1.547 ns
-     - +0.551 ns
+     - +1.385 ns
+     - +0.184 ns
    * - Worst setup slack, fast
-     - +3.153 ns
-     - +2.511 ns
+     - +3.042 ns
+     - +2.448 ns
    * - Worst hold slack, slow
-     - +0.178 ns
-     - +0.174 ns
+     - +0.111 ns
+     - +0.333 ns
    * - Worst hold slack, fast
-     - +0.077 ns
-     - +0.061 ns
+     - +0.051 ns
+     - +0.099 ns
    * - Hold cells, share of cell area
-     - 466, 3.38%
-     - 460, 3.62%
+     - 473, 2.98%
+     - 456, 3.38%
    * - Global route overflow
      - 0
      - 0
@@ -406,9 +409,12 @@ against the cell area without fill.
      - 0
      - 0
    * - Wire length
-     - 539,510 um
-     - 1,242,928 um
+     - 618,754 um
+     - 1,281,042 um
 
-Not run in ``route-4``: IR drop, metal fill for density, and the sign-off
-checks of the top. The kit's DRC and LVS decks on the partition are
-reported in the run record.
+The top's worst setup path runs from ``test_mode`` into ``u_lane3``, a
+path that exists only while the flow leaves ``test_mode`` free.
+
+Not run in ``route-5``: IR drop, metal fill for density, and the sign-off
+checks of the top. The sign-off checks of the partition are reported in
+the run record.

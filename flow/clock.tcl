@@ -149,6 +149,8 @@ proc tap_clock_branch {clock buffer macro_pins target max_fanout {trials 6}} {
     if {$arrival eq ""} {
       continue
     }
+    # Count a net 100 um further away as 0.03 ns off, roughly what its wire
+    # to the buffer adds.
     lassign [$driver_inst getLocation] x y
     set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]
     lappend candidates [list [expr {abs($arrival - $wanted) + 0.0003 * $distance}] $net]

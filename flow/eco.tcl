@@ -1,4 +1,4 @@
-# Electrical repair on a routed database
+# Repairs on a routed database
 
 # Pins that break a slew or capacitance limit, from the timer's report
 proc electrical_violators {} {
@@ -98,4 +98,33 @@ proc reroute_after_swaps {nets fill_cells} {
   global_route -end_incremental
   filler_placement $fill_cells
   connect_supplies
+}
+
+# Signal nets named in a router's violation report
+proc drc_nets {file} {
+  set stream [open $file]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $stream]]]
+  close $stream
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Take the wires off the nets and route them again globally, so that the
+# next detailed route lays them anew.
+proc reroute_nets {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    puts "reroute: [$net getName]"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
 }

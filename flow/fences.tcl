@@ -1,4 +1,4 @@
-# Fences of the top
+# Fences and partition edges of the top
 
 # Cells that repair, the tree and stitching add belong to no fence. Each joins
 # the fence that it was put in, or else the one fence that all the cells it

@@ -9,9 +9,10 @@ proc read_checked_sdc {file} {
   }
 }
 
-# Input ports that drive nothing are left out, since the design does not read
-# them (the two low APB address bits and the enable at the top), and the
-# timer lists them once port delays refer to a clock pin.
+# Fail on an unconstrained endpoint, an unclocked register or a loop. Input
+# ports that drive nothing are passed over, since the design does not read
+# them (the two low APB address bits and the enable at the top) and the timer
+# lists them once port delays refer to a clock pin.
 proc check_constrained {} {
   tee -variable ::setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
   set problems 0
@@ -256,33 +257,4 @@ proc drc_count {file} {
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
   return $count
-}
-
-# Signal nets named in a router's violation report
-proc drc_nets {file} {
-  set stream [open $file]
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $stream]]]
-  close $stream
-  set nets {}
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Take the wires off the nets and route them again globally, so that the
-# next detailed route lays them anew.
-proc reroute_nets {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    puts "reroute: [$net getName]"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
 }

@@ -118,5 +118,5 @@ layout-image: $(MAP_LANE_DIR)/8_finish.odb
 	$(PYTHON) scripts/layout_image.py $(MAP_LANE_DIR)/final.def doc/layout_map_lane.png
 
 layout-image-asarum_map: $(ASARUM_MAP_DIR)/8_finish.odb
-	$(PYTHON) scripts/layout_image.py $(ASARUM_MAP_DIR)/final.def doc/layout_asarum_map.png \
+	$(PYTHON) scripts/layout_image.py $(ASARUM_MAP_DIR)/final.def doc/layout_asarum_map.png --width 1000 \
 		--lef $(MAP_LANE_DIR)/views/map_lane.lef

@@ -29,3 +29,7 @@ route-3,2026-12-20,uncommitted,asarum_map,6_route failed,,,,3,not run,,,,,,,51
 route-4,2026-12-20,uncommitted,map_lane,8_finish,1.547,0.000,0.178,0,0,170372,53.63,9065,3.153,0.077,3.38,90
 route-4,2026-12-20,uncommitted,asarum_map,4_place,1.243,0.000,-0.199,0,not run,147672,83.12,6167,,,,90
 route-4,2026-12-20,uncommitted,asarum_map,8_finish,0.551,0.000,0.174,0,0,158675,83.33,7522,2.511,0.061,3.62,90
+route-5,2026-12-20,uncommitted,map_lane,8_finish,1.385,0.000,0.111,0,0,197935,53.59,10613,3.042,0.051,2.98,66
+route-5,2026-12-20,uncommitted,asarum_map,6_route failed,,,,1,not run,,,,,,,66
+route-5,2026-12-20,uncommitted,asarum_map,8_finish,0.184,0.000,0.333,0,0,159087,83.51,7585,2.448,0.099,3.38,56
+route-5,2026-12-20,uncommitted,map_lane,signoff layout timing drc lvs,1.375,,0.057,,0,197935,53.59,10613,,,,2230

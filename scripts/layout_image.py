@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed layout."""
+"""Picture of a placed or routed layout."""
 
 import argparse
 import os

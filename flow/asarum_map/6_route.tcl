@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../reports.tcl
 source [file dirname [info script]]/../clock.tcl
+source [file dirname [info script]]/../eco.tcl
 source [file dirname [info script]]/../fences.tcl
 
 read_corner_libraries

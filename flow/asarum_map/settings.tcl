@@ -83,10 +83,10 @@ set top_layer TopMetal2
 # The south band between the counter SRAMs' pins and the partitions is 130 um
 # high and carries every bus of the top along the die, so it keeps more of
 # its capacity than the partition does, and all of it on the horizontal
-# Metal5 and TopMetal2.
+# layers.
 set layer_adjustments {
   Metal2    0.3
-  Metal3    0.15
+  Metal3    0
   Metal4    0.1
   Metal5    0
   TopMetal1 0.1

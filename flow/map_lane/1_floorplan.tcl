@@ -70,7 +70,7 @@ foreach {role pattern orient} $sram_roles {
   dict set role_inst $role [lindex $matches 0]
 }
 
-# stack the SRAMs on the east edge in two facing pairs
+# stack the SRAMs on the east edge in two facing pairs, the middle two one gap apart
 set core [[ord::get_db_block] getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]
 set core_lly [expr {double([$core yMin]) / $dbu}]
@@ -79,15 +79,15 @@ set core_ury [expr {double([$core yMax]) / $dbu}]
 set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
-set band_total [expr {$core_height - 4 * $sram_height - $south_strip}]
+set band_total [expr {$core_height - 4 * $sram_height - $south_strip - $sram_pair_gap}]
 set drop_band [expr {$row_height * round($drop_band_share * $band_total / $row_height)}]
 set add_band [expr {$band_total - $drop_band}]
 set sram_x [expr {$core_urx - $sram_width}]
 set sram_y [dict create \
   drop_context [expr {$core_ury - $sram_height}] \
   drop_store   [expr {$core_ury - 2 * $sram_height - $drop_band}] \
-  add_context  [expr {$core_ury - 3 * $sram_height - $drop_band}] \
-  add_store    [expr {$core_ury - 4 * $sram_height - $drop_band - $add_band}]]
+  add_context  [expr {$core_ury - 3 * $sram_height - $drop_band - $sram_pair_gap}] \
+  add_store    [expr {$core_ury - 4 * $sram_height - $drop_band - $add_band - $sram_pair_gap}]]
 foreach {role pattern orient} $sram_roles {
   set inst [dict get $role_inst $role]
   set y [dict get $sram_y $role]

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../reports.tcl
 source [file dirname [info script]]/../clock.tcl
+source [file dirname [info script]]/../eco.tcl
 
 read_corner_libraries
 read_db $build_dir/5_cts.odb

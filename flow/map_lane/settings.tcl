@@ -20,6 +20,10 @@ set die_margin_x 3.84
 set die_margin_y 3.78
 set macro_halo 10.0
 set south_strip 70.0
+
+# The drop store and the add context stand one row apart. Abutted, their
+# Metal2 and n-well shapes broke rules M2.b and NW.b1 along the shared edge.
+set sram_pair_gap 3.78
 set drop_band_share 0.55
 
 # SRAM roles by instance name, north to south
