@@ -21,7 +21,8 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check hold-share"
-	@echo "         ci signoff versions clean"
+	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
+	@echo "         equiv-map_lane-final ci signoff versions clean"
 
 versions:
 	@echo "$(TOOL_VERSIONS)"
@@ -94,6 +95,10 @@ $(BUILD)/map_lane/equiv/passed: $(BUILD)/map_lane/equiv.sha
 
 equiv-map_lane: $(BUILD)/map_lane/equiv/passed
 
+# equivalence of the routed partition
+equiv-map_lane-final: gds-map_lane
+	$(EQUIV_RUN) map_lane $(BUILD)/map_lane/final.v $(BUILD)/map_lane/hints $(BUILD)/map_lane/equiv_final $(LANE_RTL)
+
 # equivalence of the synthesized netlists, the top with map_lane as a box
 equiv-map_lane-synth: $(BUILD)/map_lane/synth.v
 	$(EQUIV_RUN) map_lane $< $(BUILD)/map_lane/hints $(BUILD)/map_lane/equiv_synth $(LANE_RTL)
@@ -140,7 +145,7 @@ scan-check-map_lane-placed: place-map_lane
 	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan/map_lane_placed \
 	  tests/scan/run_scan.sh map_lane $(LANE_PLACED_NETLIST)
 
-scan-check-asarum_map: gds-map_lane gds-asarum_map
+scan-check-asarum_map: layout-asarum_map
 	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan/asarum_map \
 	  tests/scan/run_scan.sh asarum_map $(BUILD)/asarum_map/final.v $(BUILD)/map_lane/final.v
 
@@ -152,7 +157,7 @@ hold-share: hold-share-map_lane hold-share-asarum_map
 hold-share-map_lane: gds-map_lane
 	$(PYTHON) scripts/hold_buffers.py $(BUILD)/map_lane/final.def
 
-hold-share-asarum_map: gds-asarum_map
+hold-share-asarum_map: layout-asarum_map
 	$(PYTHON) scripts/hold_buffers.py $(BUILD)/asarum_map/final.def
 
 .PHONY: scan-check scan-check-map_lane scan-check-map_lane-placed scan-check-asarum_map \
@@ -162,10 +167,15 @@ hold-share-asarum_map: gds-asarum_map
 # finished layout
 signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share
 
-signoff-map_lane: gds-map_lane
+signoff-map_lane: abstract-map_lane
 	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/map_lane
 
-signoff-asarum_map: gds-asarum_map
+# The top's synthesis reads the partition's slow view, which the first
+# pass of make can't see, so the top is made in a second pass.
+layout-asarum_map: abstract-map_lane
+	$(MAKE) --no-print-directory gds-asarum_map
+
+signoff-asarum_map: layout-asarum_map
 	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
@@ -193,4 +203,4 @@ clean:
 .PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
   equiv-asarum_map equiv-asarum_map-synth \
   bench early early-map_lane early-asarum_map lock model-test floorplan-check \
-  signoff signoff-map_lane signoff-asarum_map ci clean
+  signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean
