@@ -63,17 +63,17 @@ lies between 0 and ``STORE_BITS``. Bit positions below are for P = 7.
      - 1
      - lane side
      - The tributary is replaced
-   * - 20
+   * - 21:20
      - ``epoch``
-     - 1
+     - 2
      - lane side
      - Lane enable epoch in which ``active`` was written
-   * - 21
+   * - 22
      - ``wrong_seen``
      - 1
      - lane side
      - Copy of ``wrong_toggle`` taken at the last V1 byte
-   * - 22
+   * - 23
      - ``slip``
      - 1
      - lane side
@@ -83,12 +83,16 @@ The mapper keeps no byte position in the context. Its TU pointer is fixed
 at 0, so the role of a byte follows from the sequencer's frame and index
 alone.
 
-The lane enable epoch is a one-bit register that is inverted each time
-``cfg_lane_enable`` rises. A tributary counts as active only while its
-``epoch`` equals the register, so after the lane enable falls and rises
-every tributary waits for its next V1 byte, including one whose bytes did
-not pass while the lane was disabled. Two rises within one visit of a
-tributary (about 70 slots) can let it resume early.
+The lane enable epoch is a two-bit count of the rises of
+``cfg_lane_enable``. A rise counts from the first cycle in which the
+enable is high, before the count register steps in the next cycle, so
+both sides compare with the new epoch even when the rise meets the
+activity decision of phase 4 or the request decision of phase 3. A
+tributary counts as active only while its ``epoch`` equals the count, so
+after the lane enable falls and rises every tributary waits for its next
+V1 byte, including one whose bytes did not pass while the lane was
+disabled. Four rises between two bytes of a tributary (about 70 slots)
+can let it resume early.
 
 Slot schedule
 ~~~~~~~~~~~~~

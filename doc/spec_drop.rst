@@ -346,7 +346,7 @@ of the VC that the new pointer cuts is still checked.
 A tributary is dropped (``active`` set) from a V1 byte at which its state is
 NORM and ``cfg_lane_enable`` is high. It stays dropped while the state stays
 NORM, the enable stays high and ``epoch`` equals the lane's enable epoch,
-a two-bit count of the rising edges of ``cfg_lane_enable``. The epoch
+a two-bit count of the rising edges of ``cfg_lane_enable`` that counts a rise from its own cycle. The epoch
 stops a tributary whose bytes did not pass while the enable was low from
 carrying on after the enable rises again. Payload bits are written only
 while ``synced`` is set as well, so no bit is dropped before the first V5

@@ -50,6 +50,7 @@ module demapper #(
 
     logic        job;
     logic        enable_last;
+    logic [1:0]  epoch_count;
 
     // word A fields
     logic [63:0] word_a;
@@ -161,14 +162,16 @@ module demapper #(
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             enable_last <= 1'b0;
-            lane_epoch <= 2'd0;
+            epoch_count <= 2'd0;
         end else begin
             enable_last <= cfg_lane_enable;
-            if (cfg_lane_enable && !enable_last) begin
-                lane_epoch <= lane_epoch + 2'd1;
-            end
+            epoch_count <= lane_epoch;
         end
     end
+
+    // Count a rise of the enable from its own cycle, so that no byte sees
+    // the enable high with the epoch of before the rise.
+    assign lane_epoch = epoch_count + {1'b0, cfg_lane_enable & ~enable_last};
 
     // take the byte at phase 2
     always_ff @(posedge clk_core or negedge rst_n) begin

@@ -32,14 +32,16 @@ module mapper #(
 
     localparam int POINTER_BITS = $clog2(STORE_BITS) + 1;
     localparam int ADD_FIELD_BITS = POINTER_BITS + 1;
-    localparam int LANE_FIELD_BITS = POINTER_BITS + 8;
+    localparam int LANE_FIELD_BITS = POINTER_BITS + 9;
     localparam int USED_BITS = ADD_FIELD_BITS + LANE_FIELD_BITS;
 
     logic                       sweep_done;
     logic                       sweeping;
     logic [7:0]                 sweep_address;
     logic                       enable_last;
-    logic                       epoch;
+    logic                       enable_rise;
+    logic [1:0]                 epoch;
+    logic [1:0]                 epoch_now;
     logic [127:0]               add_enable_padded;
     logic [6:0]                 add_enable_index;
     logic                       add_enable_bit;
@@ -82,14 +84,17 @@ module mapper #(
     assign sweeping = ~sweep_done;
     assign map_ready = sweep_done;
 
-    // count lane enable epochs
+    // count lane enable rises, a rise already in its own cycle
+    assign enable_rise = cfg_lane_enable & ~enable_last;
+    assign epoch_now = epoch + {1'b0, enable_rise};
+
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             enable_last <= 1'b0;
-            epoch <= 1'b0;
+            epoch <= 2'd0;
         end else begin
             enable_last <= cfg_lane_enable;
-            epoch <= epoch ^ (cfg_lane_enable & ~enable_last);
+            epoch <= epoch_now;
         end
     end
 
@@ -105,7 +110,7 @@ module mapper #(
         .rst_n             (rst_n),
         .phase             (phase),
         .ready             (sweep_done),
-        .epoch             (epoch),
+        .epoch             (epoch_now),
         .seq_tu            (seq_tu),
         .seq_trib          (seq_trib),
         .seq_frame         (seq_frame),
@@ -132,7 +137,7 @@ module mapper #(
         .rst_n             (rst_n),
         .phase             (phase),
         .ready             (sweep_done),
-        .epoch             (epoch),
+        .epoch             (epoch_now),
         .cal_trib          (cal_trib),
         .cal_valid         (cal_valid),
         .add_enable_bit    (add_enable_bit),

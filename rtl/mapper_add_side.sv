@@ -8,7 +8,7 @@ module mapper_add_side #(
     input  logic                    rst_n,
     input  logic [2:0]              phase,
     input  logic                    ready,
-    input  logic                    epoch,
+    input  logic [1:0]              epoch,
     input  logic [6:0]              cal_trib,
     input  logic                    cal_valid,
     input  logic                    add_enable_bit,
@@ -117,7 +117,7 @@ module mapper_add_side #(
     // decide the request from the context read of phase 1
     assign write_pointer = context_read_data[WRITE_POINTER +: POINTER_BITS];
     assign read_pointer = context_read_data[READ_POINTER +: POINTER_BITS];
-    assign active_now = context_read_data[ACTIVE] & (context_read_data[EPOCH] == epoch);
+    assign active_now = context_read_data[ACTIVE] & (context_read_data[EPOCH +: 2] == epoch);
     assign request = visit_valid & (visit_enable_bit | active_now) & (pointer_sub(write_pointer, read_pointer) <= ROOM_LIMIT);
 
     always_ff @(posedge clk or negedge rst_n) begin

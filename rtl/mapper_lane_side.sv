@@ -3,13 +3,13 @@
 module mapper_lane_side #(
     parameter int STORE_BITS = 96,
     parameter int POINTER_BITS = $clog2(STORE_BITS) + 1,
-    parameter int LANE_FIELD_BITS = POINTER_BITS + 8
+    parameter int LANE_FIELD_BITS = POINTER_BITS + 9
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
     input  logic [2:0]                 phase,
     input  logic                       ready,
-    input  logic                       epoch,
+    input  logic [1:0]                 epoch,
     input  logic                       seq_tu,
     input  logic [6:0]                 seq_trib,
     input  logic [1:0]                 seq_frame,
@@ -44,8 +44,8 @@ module mapper_lane_side #(
     localparam int BIP = 2 * POINTER_BITS + 3;
     localparam int ACTIVE = 2 * POINTER_BITS + 5;
     localparam int EPOCH = 2 * POINTER_BITS + 6;
-    localparam int WRONG_SEEN = 2 * POINTER_BITS + 7;
-    localparam int SLIP = 2 * POINTER_BITS + 8;
+    localparam int WRONG_SEEN = 2 * POINTER_BITS + 8;
+    localparam int SLIP = 2 * POINTER_BITS + 9;
 
     function automatic logic [POINTER_BITS-1:0] pointer_add(
         input logic [POINTER_BITS-1:0] pointer,
@@ -141,7 +141,7 @@ module mapper_lane_side #(
     logic [1:0]              decision_next;
     logic [1:0]              bip_next;
     logic                    active_field;
-    logic                    epoch_field;
+    logic [1:0]              epoch_field;
     logic                    wrong_seen_next;
     logic                    slip_next;
 
@@ -189,7 +189,7 @@ module mapper_lane_side #(
     assign fewer = decision[1];
 
     // change activity at V1, or at once when the lane is disabled
-    assign active_now = context_read_data[ACTIVE] & (context_read_data[EPOCH] == epoch) & cfg_lane_enable;
+    assign active_now = context_read_data[ACTIVE] & (context_read_data[EPOCH +: 2] == epoch) & cfg_lane_enable;
     assign active_next = role_v1 ? (lane_enable_bit & cfg_lane_enable) : active_now;
 
     // count the payload bits of the byte
@@ -277,7 +277,7 @@ module mapper_lane_side #(
         if (!rst_n) begin
             decision_next <= 2'b00;
             active_field <= 1'b0;
-            epoch_field <= 1'b0;
+            epoch_field <= 2'd0;
             wrong_seen_next <= 1'b0;
             slip_next <= 1'b0;
         end else if (phase == 3'd4 && lane_valid) begin
