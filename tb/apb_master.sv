@@ -24,6 +24,9 @@ module apb_master (
   bit  busy = 1'b0;
   bit  aborted = 1'b0;
 
+  // High from the first access cycle until the answer is taken
+  bit  in_access = 1'b0;
+
   initial begin
     paddr = '0;
     psel = 1'b0;
@@ -48,6 +51,7 @@ module apb_master (
     penable <= 1'b0;
     @(posedge pclk);
     penable <= 1'b1;
+    in_access = 1'b1;
     start = $realtime;
     wait_cycles = 0;
     rdata = 'x;
@@ -70,6 +74,7 @@ module apb_master (
         break;
       end
     end
+    in_access = 1'b0;
     if (!aborted && $realtime - start > longest_ns)
       longest_ns = $realtime - start;
     psel <= 1'b0;

@@ -5,6 +5,7 @@ module sdh_sink (
   input  logic        rst_n,
   input  logic        mode,
   input  logic [83:0] added,
+  input  logic        unsure,
   input  logic [7:0]  data,
   input  logic        spe,
   input  logic        j1,
@@ -227,6 +228,12 @@ module sdh_sink (
 
     if (track[tributary] == IDLE)
       return;
+
+    // A byte that may or may not be replaced ends the check until the next V1
+    if (unsure === 1'b1) begin
+      track[tributary] = WAITING;
+      return;
+    end
 
     // Check V1 to V4
     if (tu_byte == 0) begin

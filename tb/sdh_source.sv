@@ -47,6 +47,7 @@ module sdh_source #(
   localparam int K_NEWPTR  = 7;
   localparam int K_FAST    = 8;
   localparam int K_SLOW    = 9;
+  localparam int K_RUSH    = 10;
 
   // Settings per tributary, loaded by the bench
   int          ppm [84];
@@ -54,7 +55,7 @@ module sdh_source #(
   int          kind [84];
 
   // Multiframe actions
-  typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD} action_t;
+  typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD, A_EARLY} action_t;
 
   // Receiver states
   typedef enum int {RX_NORM, RX_AIS, RX_LOP} rx_state_t;
@@ -247,6 +248,8 @@ module sdh_source #(
     if (events_on) begin
       case (kind[t])
         K_INCDEC: if (k % 8 == 3) action[t] = A_INC; else if (k % 8 == 7) action[t] = A_DEC;
+        // An increment word two multiframes after an increment, which the receiver ignores
+        K_RUSH:   if (k % 8 == 3) action[t] = A_INC; else if (k % 8 == 5) action[t] = A_EARLY;
         K_NDF:    if (k % 8 == 2 || k % 8 == 6) action[t] = A_NDF;
         K_AIS:    if (k % 12 <= 3) action[t] = A_AIS;
         K_LOP:    if (k % 16 <= 8) action[t] = A_BAD;
@@ -261,6 +264,7 @@ module sdh_source #(
     word = 10'(p);
     case (action[t])
       A_INC: word = 10'(p) ^ 10'h2AA;
+      A_EARLY: word = 10'(p) ^ 10'h2AA;
       A_DEC: word = 10'(p) ^ 10'h155;
       A_NDF: begin
         new_value[t] = (p == pointer_start[t]) ? (p + vc_size() / 2) % vc_size() : pointer_start[t];

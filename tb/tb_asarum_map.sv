@@ -19,6 +19,7 @@ module tb_asarum_map;
   localparam int K_NEWPTR  = 7;
   localparam int K_FAST    = 8;
   localparam int K_SLOW    = 9;
+  localparam int K_RUSH    = 10;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -182,8 +183,7 @@ module tb_asarum_map;
   logic [83:0] add_eff [4];
   logic [83:0] gap_allowed [4];
   logic        loose [4];
-  longint      dc_from [4];
-  longint      dc_to [4];
+  logic        lane_stopping [4];
   int          low_run [4];
   longint      interleave_at [4];
   longint      released_at [4];
@@ -192,6 +192,34 @@ module tb_asarum_map;
   logic [83:0] add_open [4];
   longint      core_release;
   logic        core_in_reset;
+
+  // The last lane register write: the lane's state before and after it,
+  // the tributaries replaced when it began, the first cycle that sees its
+  // access and the last cycle before its answer
+  int          w_lane = -1;
+  logic        w_busy = 1'b0;
+  longint      w_from = -1;
+  longint      w_to = -1;
+  logic        w_stop;
+  logic [83:0] w_old_add;
+  logic        w_old_enable;
+  logic        w_old_soft;
+  logic        w_old_ready;
+  logic        w_old_phase [3];
+  logic [83:0] w_new_add;
+  logic        w_new_enable;
+  logic        w_new_soft;
+  logic [83:0] w_eff;
+  logic [83:0] fr_enabled [4];
+
+  // What the sinks see: each output byte one cycle later, with the bench's view
+  logic [31:0] sink_data = '0;
+  logic [3:0]  sink_spe = '0;
+  logic [3:0]  sink_j1 = '0;
+  logic [3:0]  sink_v1 = '0;
+  logic        sink_strobe = 1'b0;
+  logic [83:0] sink_added [4];
+  logic [3:0]  sink_unsure = '0;
 
   // Source outputs
   logic [7:0]  src_data [4];
@@ -282,7 +310,7 @@ module tb_asarum_map;
       .clk           (clk_core),
       .rst_n         (framer_rst_n),
       .mode          (dut_mode[k]),
-      .enabled       (add_en_reg[k] | add_eff[k]),
+      .enabled       (fr_enabled[k]),
       .ppm_even      (fr_even[k]),
       .ppm_odd       (fr_odd[k]),
       .wrong_num     (fr_wrong[k]),
@@ -299,17 +327,20 @@ module tb_asarum_map;
       .clk               (clk_core),
       .rst_n             (sink_rst_n),
       .mode              (dut_mode[k]),
-      .added             (add_eff[k]),
-      .data              (sdh_out_data[8*k+:8]),
-      .spe               (sdh_out_spe[k]),
-      .j1                (sdh_out_j1[k]),
-      .v1                (sdh_out_v1[k]),
-      .strobe            (sdh_out_strobe),
+      .added             (sink_added[k]),
+      .unsure            (sink_unsure[k]),
+      .data              (sink_data[8*k+:8]),
+      .spe               (sink_spe[k]),
+      .j1                (sink_j1[k]),
+      .v1                (sink_v1[k]),
+      .strobe            (sink_strobe),
       .checked_bits      (sink_bits[k]),
       .bit_errors        (sink_errors[k]),
       .format_errors     (sink_format[k]),
       .added_multiframes (sink_mf[k])
     );
+
+    assign fr_enabled[k] = add_en_reg[k] | add_eff[k] | add_open[k] | (w_busy && w_lane == k ? w_new_add : '0);
 
     drop_checker #(.LANE(k)) u_drop (
       .clk          (clk_core),
@@ -356,13 +387,15 @@ module tb_asarum_map;
   int          hist_trib [16][4];
   int          hist_frame [16][4];
   int          hist_index [16][4];
+  logic [3:0]  hist_tv1 [16];
+  logic [3:0]  hist_mode [16];
   logic [3:0]  hist_replace [16];
   logic [3:0]  hist_maybe [16];
   int          meta_trib [4];
   int          meta_frame [4];
   int          meta_index [4];
-  logic [3:0]  meta_replace;
-  logic [3:0]  meta_maybe;
+  logic [3:0]  meta_tv1;
+  logic [3:0]  meta_mode;
 
   // Figures
   longint      measure_from = -1;
@@ -380,6 +413,7 @@ module tb_asarum_map;
   longint      slip_seen [4][84];
   longint      add_slip_seen [4][84];
   longint      wrong_seen [4][84];
+  longint      read_at [4][84];
 
   // Lane activity seen on the tributary buses
   longint      last_activity [4];
@@ -411,11 +445,17 @@ module tb_asarum_map;
 
   // Drive the lanes, record their bytes and check what leaves
   always @(posedge clk_core) begin
-    int h;
-    int hin;
+    int   h;
+    int   hin;
+    logic judged;
     cycle++;
 
+    if (w_busy && w_from < 0 && u_apb.in_access)
+      w_from = cycle;
+
     // Record the byte of the cycle that ends now
+    if (traffic_on && sdh_in_strobe === 1'b1)
+      note_bytes();
     h = int'(cycle % 16);
     hist_data[h] = sdh_in_data;
     hist_spe[h] = sdh_in_spe;
@@ -428,21 +468,34 @@ module tb_asarum_map;
       hist_frame[h][k] = meta_frame[k];
       hist_index[h][k] = meta_index[k];
     end
-    hist_replace[h] = sdh_in_strobe ? meta_replace : 4'b0;
-    hist_maybe[h] = sdh_in_strobe ? meta_maybe : 4'b0;
+    hist_tv1[h] = meta_tv1;
+    hist_mode[h] = meta_mode;
     if (sdh_in_strobe && measure_from >= 0 && cycle >= measure_from && cycle < measure_to)
       for (int k = 0; k < 4; k++)
         bytes_in[k]++;
 
     // Compare with the byte that entered ten cycles ago
     hin = int'((cycle + 6) % 16);
+    judged = 1'b0;
     if (rst_core_n !== 1'b1) begin
       if (cycle > 2 && core_in_reset && ({sdh_out_data, sdh_out_spe, sdh_out_j1, sdh_out_v1, sdh_out_strobe} !== '0
           || trib_drop_valid !== 4'b0 || trib_add_req !== 4'b0))
         fail("sdh_out, trib_drop_valid or trib_add_req not zero during the core reset");
     end else if (hist_valid[hin] && cycle > core_release + 14) begin
+      judge_bytes(hin);
+      judged = 1'b1;
       check_output(hin);
     end
+
+    // Pass the output byte to the sinks
+    sink_data <= sdh_out_data;
+    sink_spe <= sdh_out_spe;
+    sink_j1 <= sdh_out_j1;
+    sink_v1 <= sdh_out_v1;
+    sink_strobe <= sdh_out_strobe;
+    sink_added <= add_eff;
+    for (int k = 0; k < 4; k++)
+      sink_unsure[k] <= judged && hist_maybe[hin][k];
 
     update_rx();
 
@@ -464,14 +517,13 @@ module tb_asarum_map;
     source_step <= traffic_on && slot_phase == 5;
   end
 
-  // Put the next lane bytes on the pins and note what must happen to them
+  // Put the next lane bytes on the pins
   function automatic void drive_byte();
     logic [31:0] d;
     logic [3:0]  s;
     logic [3:0]  j;
     logic [3:0]  v;
     for (int k = 0; k < 4; k++) begin
-      int t;
       if (model_on && k == 0) begin
         logic [11:0] w;
         w = (model_line < 77760) ? model_words[model_line] : 12'h000;
@@ -480,57 +532,16 @@ module tb_asarum_map;
         s[0] = w[9];
         j[0] = w[10];
         v[0] = w[11];
-        meta_trib[0] = -1;
-        meta_replace[0] = 1'b0;
-        meta_maybe[0] = 1'b0;
         continue;
       end
       d[8*k+:8] = src_data[k];
       s[k] = src_spe[k];
       j[k] = src_j1[k];
       v[k] = src_v1[k];
-      t = src_trib[k];
 
       if (trace_lane == k && src_j1[k])
         $display("[%0t] TRACE lane %0d J1 v1=%b pos %0d %0d %0d ready %b soft %b mode %b/%b", $time, k, src_v1[k],
                  src_mf_pos[k][0], src_mf_pos[k][1], src_mf_pos[k][2], lane_ready[k], lane_soft[k], dut_mode[k], src_mode[k]);
-
-      // Follow the runs of nine overhead bytes that give the STS-1 interleave
-      if (!src_spe[k])
-        low_run[k]++;
-      else begin
-        if (low_run[k] == 9)
-          interleave_at[k] = cycle;
-        low_run[k] = 0;
-      end
-
-      // The lane learns its multiframe phase at a v1 marker once it is ready.
-      // In VT1.5 mode the marker only counts once a run of nine overhead bytes
-      // has named the STS-1s, and a run between the release and READY may or
-      // may not have been seen, so that multiframe is left open.
-      if (src_j1[k] && src_v1[k] && lane_ready[k] && !lane_soft[k]) begin
-        for (int x = 0; x < 3; x++)
-          if (src_mf_pos[k][x] == 0) begin
-            phase_open[k][x] = 1'b0;
-            if (!src_mode[k] || interleave_at[k] > ready_at[k])
-              lane_phase[k][x] = 1'b1;
-            else if (interleave_at[k] > released_at[k])
-              phase_open[k][x] = 1'b1;
-          end
-      end
-
-      // Add enables take effect at each tributary's V1 byte
-      if (t >= 0 && src_trib_v1[k]) begin
-        add_eff[k][t] = add_en_reg[k][t] && lane_enable[k] && lane_ready[k] && !lane_soft[k]
-                        && lane_phase[k][src_mode[k] ? t / 28 : 0] && dut_mode[k] == src_mode[k];
-        add_open[k][t] = add_en_reg[k][t] && !add_eff[k][t] && phase_open[k][src_mode[k] ? t / 28 : 0];
-      end
-      meta_trib[k] = t;
-      meta_frame[k] = src_tu_frame[k];
-      meta_index[k] = src_tu_index[k];
-      meta_replace[k] = t >= 0 && add_eff[k][t];
-      meta_maybe[k] = t >= 0 && ((add_eff[k][t] || add_en_reg[k][t])
-                      && cycle + 1 >= dc_from[k] - 12 && cycle + 1 <= dc_to[k] || add_open[k][t]);
 
       // Follow the receiver states that the source expects
       if (src_rx_normal[k] != last_rx_normal[k]) begin
@@ -559,6 +570,97 @@ module tb_asarum_map;
     sdh_in_spe <= s;
     sdh_in_j1 <= j;
     sdh_in_v1 <= v;
+  endfunction
+
+  // Note the lane bytes sampled at this edge and learn the multiframe phase
+  function automatic void note_bytes();
+    for (int k = 0; k < 4; k++) begin
+      if (model_on && k == 0) begin
+        meta_trib[0] = -1;
+        continue;
+      end
+      meta_trib[k] = src_trib[k];
+      meta_frame[k] = src_tu_frame[k];
+      meta_index[k] = src_tu_index[k];
+      meta_tv1[k] = src_trib_v1[k];
+      meta_mode[k] = src_mode[k];
+
+      // Follow the runs of nine overhead bytes that give the STS-1 interleave
+      if (!src_spe[k])
+        low_run[k]++;
+      else begin
+        if (low_run[k] == 9)
+          interleave_at[k] = cycle;
+        low_run[k] = 0;
+      end
+
+      // The lane learns its multiframe phase at a v1 marker once it is ready.
+      // In VT1.5 mode the marker only counts once a run of nine overhead bytes
+      // has named the STS-1s, and a run between the release and READY may or
+      // may not have been seen, so that multiframe is left open. So is one
+      // whose marker passes between the release and the READY read.
+      if (src_j1[k] && src_v1[k] && !lane_soft[k]) begin
+        for (int x = 0; x < 3; x++)
+          if (src_mf_pos[k][x] == 0) begin
+            phase_open[k][x] = 1'b0;
+            if (!lane_ready[k])
+              phase_open[k][x] = !core_in_reset;
+            else if (!src_mode[k] || interleave_at[k] > ready_at[k])
+              lane_phase[k][x] = 1'b1;
+            else if (interleave_at[k] > released_at[k])
+              phase_open[k][x] = 1'b1;
+          end
+      end
+    end
+  endfunction
+
+  // Whether a V1 byte starts a replaced multiframe in a given lane state
+  function automatic logic add_effect(int k, logic mode, logic add, logic enable, logic reset_bit, logic ready,
+                                      logic phase);
+    return add && enable && ready && !reset_bit && phase && dut_mode[k] == mode;
+  endfunction
+
+  // A byte that was in the lane while a write of its registers could take
+  // effect, from the write's first access cycle until its answer
+  function automatic logic window_open(int k);
+    return w_lane == k && w_from >= 0 && cycle >= w_from && (w_busy || cycle - 10 <= w_to);
+  endfunction
+
+  // Decide what must happen to a byte as it leaves. Add enables take effect
+  // at each tributary's V1 byte, and a lane that stops keeps its old state
+  // until the write's answer.
+  function automatic void judge_bytes(int hin);
+    for (int k = 0; k < 4; k++) begin
+      int   t;
+      int   x;
+      logic open;
+      t = hist_trib[hin][k];
+      hist_replace[hin][k] = 1'b0;
+      hist_maybe[hin][k] = 1'b0;
+      if (t < 0)
+        continue;
+      x = hist_mode[hin][k] ? t / 28 : 0;
+      open = window_open(k);
+      if (hist_tv1[hin][k]) begin
+        logic old_eff;
+        logic new_eff;
+        if (open) begin
+          old_eff = add_effect(k, hist_mode[hin][k], w_old_add[t], w_old_enable, w_old_soft, w_old_ready, w_old_phase[x]);
+          new_eff = add_effect(k, hist_mode[hin][k], w_new_add[t], w_new_enable, w_new_soft, lane_ready[k], lane_phase[k][x]);
+        end else begin
+          old_eff = add_effect(k, hist_mode[hin][k], add_en_reg[k][t], lane_enable[k], lane_soft[k], lane_ready[k],
+                               lane_phase[k][x]);
+          new_eff = old_eff;
+        end
+        add_eff[k][t] = old_eff && (new_eff || w_busy && w_stop && open);
+        add_open[k][t] = !add_eff[k][t] && (old_eff != new_eff && !(open && w_stop)
+                         || (add_en_reg[k][t] || open && w_new_add[t]) && phase_open[k][x]);
+        if (open && w_stop)
+          w_eff[t] |= old_eff;
+      end
+      hist_replace[hin][k] = add_eff[k][t];
+      hist_maybe[hin][k] = open && w_stop && w_eff[t] || add_open[k][t];
+    end
   endfunction
 
   // One output cycle against the input cycle ten cycles before
@@ -748,8 +850,33 @@ module tb_asarum_map;
 
   function automatic void update_rx();
     for (int k = 0; k < 4; k++)
-      rx_active[k] = lane_ready[k] && lane_enable[k] && !lane_soft[k] && !core_in_reset && dut_mode[k] == src_mode[k];
+      rx_active[k] = lane_ready[k] && lane_enable[k] && !lane_soft[k] && !lane_stopping[k] && !core_in_reset
+                     && dut_mode[k] == src_mode[k];
   endfunction
+
+  // Open the window of a lane register write once the last one has closed
+  task automatic window_start(int k, logic [83:0] add, logic enable, logic reset_bit, logic stopping);
+    wait_until_cycle(w_to + 11);
+    w_lane = k;
+    w_from = -1;
+    w_to = -1;
+    w_stop = stopping;
+    w_old_add = add_en_reg[k];
+    w_old_enable = lane_enable[k];
+    w_old_soft = lane_soft[k];
+    w_old_ready = lane_ready[k];
+    w_old_phase = lane_phase[k];
+    w_new_add = add;
+    w_new_enable = enable;
+    w_new_soft = reset_bit;
+    w_eff = add_eff[k];
+    w_busy = 1'b1;
+  endtask
+
+  task automatic window_end();
+    w_busy = 1'b0;
+    w_to = cycle;
+  endtask
 
   // Write LANE_CTRL and keep the bench's view in step
   task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable);
@@ -757,18 +884,16 @@ module tb_asarum_map;
     longint started;
     started = cycle;
     stopping = reset_bit || !enable;
-    if (stopping || !lane_enable[k]) begin
-      dc_from[k] = cycle;
-      dc_to[k] = 64'h7FFF_FFFF_FFFF;
-    end
     if (stopping) begin
       lane_blocked[k] = 1'b1;
       lane_block_from[k] = 64'h7FFF_FFFF_FFFF;
-      lane_enable[k] = enable;
-      lane_soft[k] = reset_bit;
+      lane_stopping[k] = 1'b1;
       update_rx();
     end
+    window_start(k, add_en_reg[k], enable, reset_bit, stopping);
     apb_write(a_lane_ctrl(k), {29'h0, enable, mode, reset_bit});
+    window_end();
+    lane_stopping[k] = 1'b0;
     dut_mode[k] = mode;
     lane_enable[k] = enable;
     if (reset_bit) begin
@@ -791,21 +916,22 @@ module tb_asarum_map;
       lane_blocked[k] = 1'b0;
       lane_block_from[k] = cycle;
     end
-    if (dc_to[k] > cycle)
-      dc_to[k] = cycle + 14;
     update_rx();
   endtask
 
   task automatic write_add_en(int k, logic [83:0] value);
     for (int w = 0; w < 3; w++) begin
       logic [31:0] word;
+      logic [83:0] add;
       word = value[32*w+:32] & (w == 2 ? 32'h000F_FFFF : 32'hFFFF_FFFF);
-
-      // Let the framer answer for new tributaries before the write can take effect
-      add_en_reg[k][32*w+:32] |= word;
+      add = add_en_reg[k];
+      for (int i = 0; i < 32 && 32 * w + i < 84; i++)
+        add[32*w+i] = word[i];
+      window_start(k, add, lane_enable[k], lane_soft[k], 1'b0);
       apb_write(a_add_en(k, w), word);
+      window_end();
+      add_en_reg[k] = add;
     end
-    add_en_reg[k] = value;
   endtask
 
   // Read one counter word and add it to the observed totals
@@ -816,6 +942,18 @@ module tb_asarum_map;
     apb_read(a_evt_cnt(k, t), low);
     apb_read(A_CNT_HIGH, high);
     word = {high, low};
+
+    // Each field counts at most once per multiframe, BIP twice
+    if (!core_in_reset) begin
+      longint closed;
+      closed = (cycle - read_at[k][t]) / MF + 2;
+      if (word[11:0] > 2 * closed || word[19:12] > closed || word[27:20] > closed || word[35:28] > closed
+          || word[39:36] > closed || word[43:40] > closed || word[51:44] > closed || word[57:52] > closed
+          || word[63:58] > closed)
+        fail($sformatf("lane %0d tributary %0d: counter word %016h counts more than %0d multiframes allow",
+                       k, t, word, closed));
+    end
+    read_at[k][t] = cycle;
     slip_seen[k][t] += word[51:44];
     add_slip_seen[k][t] += word[57:52];
     wrong_seen[k][t] += word[63:58];
@@ -1154,11 +1292,13 @@ module tb_asarum_map;
     sdh_in_j1 = '0;
     sdh_in_v1 = '0;
     sdh_in_strobe = 1'b0;
-    meta_replace = '0;
-    meta_maybe = '0;
+    meta_tv1 = '0;
+    meta_mode = '0;
     for (int h = 0; h < 16; h++) begin
       hist_valid[h] = 1'b0;
       hist_strobe[h] = 1'b0;
+      hist_replace[h] = '0;
+      hist_maybe[h] = '0;
     end
     for (int t = 0; t < 63; t++)
       model_count[t] = 0;
@@ -1183,8 +1323,7 @@ module tb_asarum_map;
       add_eff[k] = '0;
       gap_allowed[k] = '0;
       loose[k] = 1'b0;
-      dc_from[k] = -100;
-      dc_to[k] = -100;
+      lane_stopping[k] = 1'b0;
       low_run[k] = 0;
       interleave_at[k] = -1;
       released_at[k] = 0;
@@ -1209,6 +1348,7 @@ module tb_asarum_map;
         slip_seen[k][t] = 0;
         add_slip_seen[k][t] = 0;
         wrong_seen[k][t] = 0;
+        read_at[k][t] = 0;
         for (int f = 0; f < 6; f++)
           exp_cnt[k][t][f] = 0;
         for (int f = 0; f < 9; f++)
@@ -1303,7 +1443,7 @@ module tb_asarum_map;
     for (int k = 0; k < 4; k++) begin
       spread(k, 300);
       for (int t = 0; t < 84; t++)
-        cfg_kind[k][t] = kinds[t % 8];
+        cfg_kind[k][t] = (t % 16 == 15) ? K_RUSH : kinds[t % 8];
       cfg_ptr[k][1] = 0;
       cfg_ptr[k][9] = max_pointer(cfg_mode[k]);
       cfg_ptr[k][17] = max_pointer(cfg_mode[k]);
@@ -1404,7 +1544,7 @@ module tb_asarum_map;
     presetn_in_flight(0, 10);
     progress("presetn checked");
 
-    wait_until_cycle(start + 6 * MF + MF / 2);
+    wait_until_cycle(start + 6 * MF);
     rules[0] = rules_clean();
     rules[2] = rules_clean();
     rules[1] = rules_clean();
@@ -1512,6 +1652,18 @@ module tb_asarum_map;
         drop_slips += slip_seen[k][t];
       progress($sformatf("lane %0d: %0d DROP_SLIP multiframes counted", k, drop_slips));
     end
+
+    // ENABLE of each lane dropped for a few slots and raised again: tributaries
+    // that the lane did not visit meanwhile are replaced again only from their
+    // next V1 byte
+    for (int k = 0; k < 4; k++) begin
+      loose[k] = 1'b1;
+      gap_allowed[k] = '1;
+      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b0);
+      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b1);
+    end
+    progress("each lane disabled and enabled again");
+    wait_cycles(MF / 16);
     final_checks(4'hF, 4'b1010, 4'hF);
   endtask
 
@@ -1569,7 +1721,7 @@ module tb_asarum_map;
     wait_until_cycle(start + 2 * MF + MF / 2);
     cfg_bip[0] = 1'b1;
     clear_counters(4'h1);
-    wait_until_cycle(start + 5 * MF);
+    wait_until_cycle(start + 4 * MF);
     wait_quiet(4'hF, 3000);
     progress("core reset with a counter read in flight");
 
@@ -1626,8 +1778,6 @@ module tb_asarum_map;
     final_checks(4'hF, 4'hF, 4'hF);
   endtask
 
-  // What the bench assumes once rst_core_n has fallen
-
   // Lane soft reset, mode change, ADD_EN and ENABLE in mid-traffic
   task automatic run_soft_reset();
     logic [83:0]    adds [4];
@@ -1636,7 +1786,7 @@ module tb_asarum_map;
     longint         release_at;
     logic [31:0]    value;
     watchdog_cycles = 12 * MF;
-    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(0, 1'b1, 0, 200, 400);
     set_lane(1, 1'b0, 300, 0, 0);
     set_lane(2, 1'b1, 700, 700, 0);
     set_lane(3, 1'b0, 100, 0, 0);
@@ -1646,7 +1796,7 @@ module tb_asarum_map;
       cfg_kind[1][t] = K_BIP2;
       cfg_kind[2][t] = K_BIP1;
     end
-    adds[0] = every(0, 2, 63);
+    adds[0] = every(0, 2, 84);
     adds[1] = every(0, 1, 63);
     adds[2] = every(0, 1, 84);
     adds[3] = every(0, 1, 63);
@@ -1662,7 +1812,7 @@ module tb_asarum_map;
     progress("counters cleared");
 
     // Soft reset of lane 1 alone
-    wait_until_cycle(start + 5 * MF);
+    wait_until_cycle(start + 4 * MF);
     wait_quiet(4'h2, 3000);
     write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
     apb_read(A_STATUS, value);
@@ -1693,9 +1843,9 @@ module tb_asarum_map;
     progress("lane 1 out of soft reset in VT1.5 mode");
 
     // ADD_EN of lane 0 and ENABLE of lane 3 in mid-multiframe
-    wait_until_cycle(start + 6 * MF + MF / 4);
+    wait_until_cycle(start + 5 * MF + MF / 4);
     wait_quiet(4'h1, 1000);
-    write_add_en(0, every(0, 1, 63));
+    write_add_en(0, every(0, 1, 84));
     progress("lane 0 odd tributaries add-enabled in mid-multiframe");
     loose[3] = 1'b1;
     gap_allowed[3] = '1;
@@ -1714,8 +1864,6 @@ module tb_asarum_map;
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
   endtask
-
-  // Lane 0 plays the reference model's stream
 
   // Lane 0 plays the reference model's stream
   task automatic run_model();
