@@ -22,7 +22,7 @@ help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check hold-share"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
-	@echo "         equiv-map_lane-final ci signoff versions clean"
+	@echo "         equiv-map_lane-final flat-timing target-check ci signoff versions clean"
 
 versions:
 	@echo "$(TOOL_VERSIONS)"
@@ -109,11 +109,11 @@ equiv-asarum_map-synth: $(BUILD)/asarum_map/synth.v
 
 equiv-asarum_map: equiv-asarum_map-synth
 
-# sign-off on sources alone: design and bench at each level
+# sign-off on sources alone: design, bench and mutants at each level
 bench: bench-map_lane bench-asarum_map
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.bench
 
 # constraints and taps before routing
 early: early-map_lane early-asarum_map
@@ -163,9 +163,24 @@ hold-share-asarum_map: layout-asarum_map
 .PHONY: scan-check scan-check-map_lane scan-check-map_lane-placed scan-check-asarum_map \
   xprop-check hold-share hold-share-map_lane hold-share-asarum_map
 
+# own checks: the targets that sign-off does not measure, and flat timing
+FLAT := $(BUILD)/flat
+
+flat-timing: layout-asarum_map
+	FLAT_TOP_DIR=$(BUILD)/asarum_map FLAT_LANE_DIR=$(BUILD)/map_lane FLAT_WORK=$(FLAT) \
+	  tests/flat_timing.sh
+
+target-check: place-map_lane layout-asarum_map flat-timing
+	$(PYTHON) scripts/check_targets.py --lane-placed $(LANE_PLACED_DEF) \
+	  --lane-routed $(BUILD)/map_lane/final.def --top-routed $(BUILD)/asarum_map/final.def \
+	  --lane-lef $(BUILD)/map_lane/views/map_lane.lef --flat $(FLAT) --signoff $(BUILD)/signoff
+
+.PHONY: flat-timing target-check
+
 # Whole sign-off runs, one level at a time, partition first, each on its
 # finished layout
-signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share
+signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share flat-timing
+	$(MAKE) --no-print-directory target-check
 
 signoff-map_lane: abstract-map_lane
 	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/map_lane

@@ -163,3 +163,293 @@ Each check was seen to fail once, on private copies in
      - ``map_lane`` DEF with 2,000 extra ``sg13g2_dlygate4sd3_1`` named
        ``hold900001`` on
      - ``FAIL: hold buffers take 16.72%, above the 10% limit``
+
+Targets
+-------
+
+``scripts/check_targets.py`` measures the targets of the specification that
+the sign-off command leaves out, and prints one line for each with its
+figure, its limit and ``PASS`` or ``FAIL``. It exits non-zero on a failure,
+and a target whose input is missing or can't be read fails with the reason.
+From the repository's root::
+
+  python3 scripts/check_targets.py
+
+It reads the files of ``build/`` by default, and ``--lane-placed``,
+``--lane-routed``, ``--top-routed``, ``--lane-lef``, ``--flat``,
+``--signoff``, ``--limits`` and ``--bench-report`` name others. ``--only``
+takes a comma-separated list of the names below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Target
+     - How it is measured
+   * - ``utilization``
+     - 52% in the partition
+     - ``scripts/check_floorplan.py --only utilization`` on the placed DEF
+       (``4_place.def``), within 1 point. The routed DEF's figure is
+       printed as ``INFO``.
+   * - ``outline``
+     - 1:1.4, long side north-south
+     - ``scripts/check_floorplan.py --only aspect`` on the placed DEF, and
+       the die of the routed DEF must be taller than it is wide.
+   * - ``channels``
+     - at most 40 um between partitions
+     - The gaps between the four ``map_lane`` instances of the top's routed
+       DEF, west to east, with the partition's LEF for their size.
+   * - ``layers``
+     - partition Metal1 to TopMetal1, top up to TopMetal2
+     - The layers of every signal wire and supply strap in each level's
+       routed DEF, judged by the layer item of the floorplan check.
+   * - ``latency``
+     - at most 12 cycles, equal for every byte
+     - ``bench_pass_latency_cycles`` and its lowest and highest value in a
+       sign-off report, the first found of the top's and the partition's
+       whole and bench runs, and every ``FIGURE pass_latency_cycles`` line
+       of the bench logs beside it. A log that reports bytes with another
+       latency fails the target, and so does a report whose RTL, testbench
+       or design files differ from those of the work tree.
+   * - ``port-clocks``
+     - The allowance of 0.30 ns between the top's and the partition's clock
+       arrival (Partition budgets, Port budgets)
+     - From the flat timing below, at the slow and the fast corner in
+       functional mode. For the worst setup path through each partition
+       pin, the clock arrival at its capturing register minus that at its
+       launching register, midway between early and late. The line also
+       gives each partition's clock pin arrival, its insertion delay to its
+       port registers, the mean arrival of the port registers on each side
+       and their spread.
+   * - ``ir-drop``
+     - 2.5% per rail, shared between the levels
+     - The ``[limits] ir_drop_pct`` of both limits files must add up to
+       2.5% at most. The ``ir_drop_pct`` figures of
+       ``build/signoff/map_lane/report.json`` and
+       ``build/signoff/asarum_map/report.json`` must each stay within their
+       level's share and add up to 2.5% at most. A report that is missing,
+       has no drop, or judged another DEF than the one checked here fails
+       as ``not run``.
+
+Flat timing
+-----------
+
+``tests/flat_timing.sh`` times ``asarum_map`` flat, with each partition copy
+as its routed netlist and parasitics, and exits non-zero when a session
+fails or any slack is negative::
+
+  tests/flat_timing.sh
+
+It works in three steps, in ``build/flat`` (``FLAT_WORK`` changes it):
+
+* ``openroad`` extracts each level's ``final.def`` with the platform's
+  extraction rules (``scripts/flat_timing.tcl``), the top with the
+  partition's LEF. The slow corner takes the nominal capacitance times
+  1.12 and the fast corner times 0.88, as the sign-off command's max and
+  min RC do. An extraction newer than its DEF and the script is kept.
+* ``sta`` reads the corner's Liberty, the top's and the partition's
+  ``final.v``, links ``asarum_map``, reads the top's SPEF and the
+  partition's SPEF once for each ``u_laneN`` with ``-path``, and then
+  ``constraints/asarum_map.sdc`` with the tree marked as built and the
+  clocks propagated. The ideal latency of the SRAM clock pins is taken off,
+  as the flow does after the tree. Each mode (``SIGNOFF_MODE`` func and
+  shift) and corner (slow, fast) runs in a session of its own with four
+  threads.
+* Each session writes ``MODE_CORNER/figures.txt`` (setup and hold WNS and
+  TNS, the worst paths into and out of the partitions, the clock arrivals
+  that ``port-clocks`` reads), the worst paths of each group, the five worst
+  paths through the partitions' input and output pins, and
+  ``port_clocks.rpt`` with the clocks of every port path.
+
+``FLAT_TOP_DIR`` and ``FLAT_LANE_DIR`` name other layout folders,
+``FLAT_SDC`` another constraints file, and ``FLAT_MODES`` and
+``FLAT_CORNERS`` a part of the runs. The partition's own constraints are
+not read, because its ports are inner nets here. In the flat session the
+port budgets of the top count from the register nearest the mean arrival
+of every register, partitions included, so paths at the top's ports are
+not timed exactly as in the top's own run.
+
+Target and flat timing results
+------------------------------
+
+Run ``route-5``: the routed netlists and DEFs that it left in ``build/``
+(the same files as in the results above, ``final.def`` of ``map_lane``
+begins ``f734fdc7dd71``, that of the top ``6f96eb0fb003``), copied to
+``build/targets/route-5`` and checked on 2026-12-20 between 02:00 and
+02:15 UTC on commit ``2fbeaa7`` with an uncommitted work tree. The
+partition's placed DEF is make's placement of the same netlist at 01:49
+UTC, with route-5's figures (9,320 cells, 52.16%). The commands were::
+
+  S=build/targets/route-5
+  FLAT_TOP_DIR=$S/asarum_map FLAT_LANE_DIR=$S/map_lane FLAT_WORK=build/flat/route-5 \
+    tests/flat_timing.sh
+  python3 scripts/check_targets.py --lane-placed $S/map_lane/4_place.def \
+    --lane-routed $S/map_lane/final.def --top-routed $S/asarum_map/final.def \
+    --lane-lef $S/map_lane/views/map_lane.lef --flat build/flat/route-5
+
+``build/targets/logs/route-5.log`` and ``build/flat/route-5.log`` hold the
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Verdict
+   * - Partition utilization
+     - 52.16% placed, 53.59% routed (fill excluded)
+     - PASS
+   * - Partition outline
+     - core 872.16 x 1220.94 um (1:1.400), die 879.84 x 1228.50 um, long
+       side north-south
+     - PASS
+   * - Channels between partitions
+     - 39.84 um, all three
+     - PASS
+   * - Routing layers
+     - ``map_lane`` signals and supply on Metal1 to TopMetal1,
+       ``asarum_map`` on Metal1 to TopMetal2
+     - PASS
+   * - Pass-through latency
+     - 10 cycles for every byte, lowest and highest 10, from the bench run
+       of ``signoff/map_lane.toml`` (``build/signoff/map_lane.bench``, the
+       top's testbench, 2026-12-19 23:49 UTC), whose RTL and testbench
+       differ from the work tree in 11 files
+     - FAIL
+   * - Clocks at the partition ports, slow
+     - up to +0.630 ns (``u_lane1/drop_valid``, the top's register later),
+       and -0.534 ns into ``u_lane3/cfg_add_en[59]``
+     - FAIL
+   * - Clocks at the partition ports, fast
+     - up to +0.203 ns (``u_lane3/evt_trib[6]``)
+     - PASS
+   * - IR-drop split
+     - partition 1.5% and top 1.0%, 2.5% together
+     - PASS
+   * - IR drop
+     - not run: neither level has a whole sign-off report
+     - FAIL
+
+The port clocks fail at the slow corner. The top reaches each partition's
+clock pin at 0.64 ns to 0.74 ns, and the partition adds 1.22 ns to 1.23 ns
+to its port registers, so they see 1.87 ns to 1.96 ns on average. The top's
+registers on the same paths see 2.16 ns to 2.22 ns, 0.23 ns to 0.32 ns
+later, and the spread over both sides of one partition is 0.55 ns to
+0.69 ns. At the fast corner the difference of the means is 0.04 ns to
+0.11 ns. Every port path still meets setup and hold flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, TNS (ns)
+     - Hold WNS, TNS (ns)
+   * - func, slow
+     - +0.457, 0
+     - +0.073, 0
+   * - func, fast
+     - +2.464, 0
+     - +0.006, 0
+   * - shift, slow
+     - +5.901, 0
+     - +0.073, 0
+   * - shift, fast
+     - +6.814, 0
+     - +0.006, 0
+
+The worst setup path at the slow corner runs inside the top, from
+``u_register_file.address[0]`` to the clock gate of
+``u_register_file.g_lane[3].g_word[0]``. The worst hold path, at both
+corners and in both modes, runs from ``scan_in[17]`` to
+``u_tributary_bus3.answer_num[22]``, a port of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across the boundary
+     - Worst path
+     - func slow (ns)
+     - func fast (ns)
+   * - Setup, into a partition
+     - ``scan_in[15]`` to ``SCD`` of
+       ``u_lane3/u_mapper.u_add_side.record_pointer[2][3]``
+     - +0.696
+     - +3.014
+   * - Setup, out of a partition
+     - ``u_lane3/u_demapper.record_lop`` to ``scan_out[13]``
+     - +1.241
+     - +3.183
+   * - Hold, into a partition
+     - ``u_lane_input2.lane_data[7]`` to ``u_lane2/pass[7]``
+     - +0.651
+     - +0.176
+   * - Hold, out of a partition
+     - ``u_lane0/lane_out_data[4]`` to ``u_lane_output0.sdh_data[4]``
+     - +0.387
+     - +0.148
+
+In shift mode the same paths are worst for hold (+0.651 and +0.387 slow,
++0.176 and +0.148 fast) and have 28 ns to 31 ns of setup slack. Each
+session found 159 drivers without parasitics, all without a load: the unread
+``apb_paddr[1:0]`` and ``apb_penable`` and bits 25 to 63 of ``A_DOUT`` of
+each partition's add-context SRAM. A session took one to three minutes beside other jobs.
+
+The latency fails only because no bench has run on the sources as they
+stand. Not run: the testbench on the RTL of ``route-5``, the typical
+corner, capture modes, the ``ir-drop`` target with figures (no whole
+sign-off run of either level exists for this layout), and a comparison of
+the flat figures with the top's sign-off timing, which has not run either.
+
+Target and flat timing failure cases
+------------------------------------
+
+Each target and the flat timing were seen to fail once, on private copies
+in ``build/targets/bad/`` (logs in ``build/targets/logs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``utilization``
+     - placed partition DEF with 4,000 extra ``sg13g2_sdfrbpq_1``
+     - ``FAIL utilization 76.01% placed (limit 52% +- 1)``
+   * - ``outline``
+     - placed partition DEF with every row and the die 1.6 times as wide
+     - ``FAIL outline core 1:0.875 (1395.36 x 1220.94 um), die 1:0.873
+       ... the long side runs east-west``
+   * - ``channels``
+     - top DEF with ``u_lane3`` 10 um further east
+     - ``FAIL channels 49.84 um (limit 40 um) ... 39.84, 39.84, 49.84 um``
+   * - ``layers``
+     - routed partition DEF with one signal wire moved from TopMetal1 to
+       TopMetal2
+     - ``FAIL layers map_lane signals on Metal1 ... TopMetal1 TopMetal2
+       ... signal shapes on TopMetal2``
+   * - ``latency``
+     - bench report with a highest latency of 11, and a log with
+       ``FIGURE pass_latency_cycles 11`` and bytes of another latency
+     - ``FAIL pass latency 10 to 11 cycles ... unequal bytes in
+       run.test=pointers.log`` (and the sources differ, as above)
+   * - ``latency``
+     - no sign-off folder
+     - ``FAIL latency not measured ... not run: no sign-off report with
+       bench_pass_latency_cycles``
+   * - ``port-clocks``
+     - the run above at the slow corner, and a missing flat folder
+     - ``FAIL port skew slow +0.630 ns``; ``not run: .../func_slow/figures.txt
+       is missing``
+   * - ``ir-drop``
+     - limits copy with 2.0% for the partition
+     - ``FAIL ir drop split partition 2% + top 1% = 3% (limit 2.5% per
+       rail)``
+   * - ``ir-drop``
+     - reports with drops of 1.2% and 1.4%, and one that judged another DEF
+     - ``FAIL ir drop partition 1.200% + top 1.400% = 2.600%``; ``judged
+       another layout``
+   * - Flat timing
+     - ``constraints/asarum_map.sdc`` with ``clk_core`` at 6.0 ns
+       (``FLAT_SDC``, func at the slow corner)
+     - ``FAIL func slow -0.8913 -27.2423 0.0729 0.0000`` (setup WNS and
+       TNS, hold WNS and TNS), ``flat_timing: FAIL``, exit 1
