@@ -1076,8 +1076,18 @@ module tb_asarum_map;
 
   // Bring the design out of reset
   task automatic power_on_reset();
-    rst_core_n = 1'b0;
-    presetn = 1'b0;
+    // Pulse both resets twice before holding them, because a netlist from a
+    // random start sees an asynchronous reset only on its falling edge. The
+    // first pulse clears the soft resets, so the second reaches every
+    // register behind the lane reset registers too.
+    repeat (2) begin
+      rst_core_n = 1'b1;
+      presetn = 1'b1;
+      #100;
+      rst_core_n = 1'b0;
+      presetn = 1'b0;
+      #100;
+    end
     core_in_reset = 1'b1;
     wait_cycles(40);
 
