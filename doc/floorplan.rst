@@ -357,6 +357,17 @@ gcells (``top-1``). Design repair is not run on the top's
 global routes, because there it strung slew buffers along the
 ``test_mode`` net and lost 1.3 ns of setup on it (``top-2``).
 
+The top's electrical repair judges slew and load as sign-off times the slow
+corner. It gives the cuts the technology LEF's resistance back, which the
+platform's ``setRC.tcl`` lowers tenfold, and counts a pin as over its limit
+when its slow slew or load times 1.12 is over, since sign-off extracts the
+slow corner with 12% more capacitance than the rules give. Judged on the
+rules' capacitance alone, the repair left three ``A_DIN`` pins of the
+counter SRAMs over their limit of 0.595 ns, the worst at 0.642 ns, driven by
+hold buffers of ``sg13g2_buf_1`` (``signoff-3``). The partition's repair
+still judges on the rules' capacitance; its worst pin read 0.251 ns against
+0.595 ns in ``signoff-2``.
+
 The top's GDS takes the partition's own GDS for each ``map_lane``
 instance.
 

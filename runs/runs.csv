@@ -33,3 +33,9 @@ route-5,2026-12-20,uncommitted,map_lane,8_finish,1.385,0.000,0.111,0,0,197935,53
 route-5,2026-12-20,uncommitted,asarum_map,6_route failed,,,,1,not run,,,,,,,66
 route-5,2026-12-20,uncommitted,asarum_map,8_finish,0.184,0.000,0.333,0,0,159087,83.51,7585,2.448,0.099,3.38,56
 route-5,2026-12-20,uncommitted,map_lane,signoff layout timing drc lvs,1.375,,0.057,,0,197935,53.59,10613,,,,2230
+signoff-2,2026-12-20,uncommitted,map_lane,8_finish,1.367,0.000,0.186,,0,197454,53.57,10484,3.106,0.078,2.93,
+signoff-2,2026-12-20,uncommitted,map_lane,signoff whole,1.231,,0.069,,0,197454,53.57,10484,3.148,0.069,,3208
+signoff-3,2026-12-20,uncommitted,map_lane,8_finish,1.507,0.000,0.162,0,0,197623,53.56,10600,3.105,0.072,3.02,
+signoff-3,2026-12-20,uncommitted,asarum_map,4_place,-0.196,-0.390,-0.199,0,not run,147915,83.31,6280,,,,
+signoff-3,2026-12-20,uncommitted,asarum_map,8_finish,-0.255,-0.398,0.167,0,0,166192,83.64,8194,2.365,0.025,6.94,
+signoff-3,2026-12-20,uncommitted,asarum_map,signoff whole (partial),-0.233,-0.453,,,,166192,83.64,8194,,,,

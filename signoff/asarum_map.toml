@@ -14,6 +14,13 @@ sdc = ["constraints/asarum_map.sdc"]
 name = "shift"
 sdc = ["constraints/asarum_map.sdc"]
 
+# The top holds about 50,000 cells with its partitions, on 5.6 mm2. Its DRC
+# runs the kit's main rules, as a release run does above 10,000 cells; with
+# the extra rules a die of this size takes over an hour ('signoff help
+# decks', Large IHP dies). Each partition's own run checks the extra rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

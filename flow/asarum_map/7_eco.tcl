@@ -8,10 +8,31 @@ source [file dirname [info script]]/../eco.tcl
 read_corner_libraries
 read_db $build_dir/6_route.odb
 source $rc_script
+
+# Give the cuts the technology LEF's resistance back, which setRC.tcl lowers
+# tenfold. Sign-off extracts with the LEF's values.
+foreach {layer ohms} $lef_cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/7_eco.spef
 read_spef $build_dir/7_eco.spef
 read_tree_constraints $sdc_file
+
+# Sign-off times the slow corner with the rules' capacitance times 1.12, so a
+# pin counts as over its limit when its slow slew or load times that is over.
+proc electrical_violators {} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance \
+    -max_count 100000 -digits 4 -corner slow}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit value]
+        && $value * $::signoff_slow_cap_scale > $limit} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
 
 # strengthen the drivers of pins over their slew or load limit
 set nets [repair_drivers $stronger_cells]

@@ -94,3 +94,15 @@ set layer_adjustments {
 }
 set antenna_margin 10
 set route_repair_rounds 3
+
+# electrical repair, judged as sign-off times the slow corner
+set signoff_slow_cap_scale 1.12
+set lef_cut_resistance {
+  Cont    22.0
+  Via1    20.0
+  Via2    20.0
+  Via3    20.0
+  Via4    20.0
+  TopVia1 4.0
+  TopVia2 2.2
+}
