@@ -38,4 +38,4 @@ signoff-2,2026-12-20,uncommitted,map_lane,signoff whole,1.231,,0.069,,0,197454,5
 signoff-3,2026-12-20,uncommitted,map_lane,8_finish,1.507,0.000,0.162,0,0,197623,53.56,10600,3.105,0.072,3.02,
 signoff-3,2026-12-20,uncommitted,asarum_map,4_place,-0.196,-0.390,-0.199,0,not run,147915,83.31,6280,,,,
 signoff-3,2026-12-20,uncommitted,asarum_map,8_finish,-0.255,-0.398,0.167,0,0,166192,83.64,8194,2.365,0.025,6.94,
-signoff-3,2026-12-20,uncommitted,asarum_map,signoff whole (partial),-0.233,-0.453,,,,166192,83.64,8194,,,,
+signoff-3,2026-12-20,uncommitted,asarum_map,signoff whole (stopped),-0.233,-0.453,,,,166192,83.64,8194,,,,2400

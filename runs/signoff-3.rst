@@ -5,19 +5,20 @@ signoff-3: whole sign-off of asarum_map
 demapper change of ``5bf1ec6`` made the partition's synthesis, layout and
 views, and then the top's synthesis and layout, run again. The make then ran
 the sign-off command whole on the top, with ``-j 4`` and ``--record``, from
-03:02 UTC. Its bench pulses both resets at power-on (``91bfa53``). At 03:27 UTC, 25 minutes in, the run
-had failed three checks, which alone make its verdict
-FAIL (none of them was on the pending list when it started)::
+03:02 UTC. Its bench pulses both resets at power-on (``91bfa53``). The run
+was stopped at 03:42 UTC, 40 minutes in, for the write-up, so it gave no
+verdict line. By then it had failed three checks, which alone make a verdict
+of FAIL (none of them was on the pending list when it started)::
 
   FAIL  electrical   9 of 19 items passed, 497 s
   FAIL  slack        41 of 42 items passed, 498 s
   ERROR lvs          11 of 12 items passed, 573 s
 
-Its DRC had run for 17 minutes in four sessions of KLayout, and
-crossings, antenna, macros, rtl, coverage, gatesim (26 of 56 runs done, all
-passed), mutants, ir, drc, levels, goals, faults and record were still to
-report. ``build/signoff/asarum_map/report.json`` holds the verdict line once
-the run ends.
+Its DRC had run for 32 minutes in four sessions of KLayout, with two
+parts of the deck still to start, and crossings, antenna, macros, rtl,
+coverage, gatesim (26 of 56 runs done, all passed), mutants, ir, drc,
+levels, goals, faults and record had not reported. Nothing was recorded in
+``runs/signoff.csv`` for the top.
 
 Before the whole run, checks ran with ``--only`` on two earlier layouts of
 the top, each in its own folder under ``build/signoff``. The top's decks now
@@ -90,7 +91,7 @@ The whole run
      - 573
    * - crossings, antenna, macros, rtl, coverage, gatesim, mutants, ir,
        drc, levels, goals, faults, record
-     - not yet reported
+     - not reported when the run was stopped
      -
 
 Failing items
