@@ -183,7 +183,7 @@ signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share f
 	$(MAKE) --no-print-directory target-check
 
 signoff-map_lane: abstract-map_lane
-	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/map_lane
+	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane
 
 # The top's synthesis reads the partition's slow view, which the first
 # pass of make can't see, so the top is made in a second pass.
@@ -191,7 +191,7 @@ layout-asarum_map: abstract-map_lane
 	$(MAKE) --no-print-directory gds-asarum_map
 
 signoff-asarum_map: layout-asarum_map
-	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/asarum_map
+	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
 CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check place-map_lane equiv-map_lane \
