@@ -46,7 +46,10 @@ def main():
         print("stream: FAIL, no layout for %d cells, such as %s" % (len(empty), ", ".join(sorted(empty)[:5])))
         return 1
 
-    layout.write(args.out)
+    # Leave the time stamps out, so that the same DEF always gives the same GDS.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print("stream: %s written, top cell %s, %d cells" % (args.out, top.name, layout.cells()))
     return 0
 
