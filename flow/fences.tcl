@@ -110,3 +110,47 @@ proc add_diode {net master x y} {
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
+
+# Hold repair can leave a buffer far from the pins it serves (once 1.45 mm,
+# beside the other counter SRAM), so that its driver crosses the band twice.
+# Move each hold buffer that stands more than reach (um) from the middle of
+# the other pins on its nets to that middle, ahead of legalization.
+proc recentre_hold_buffers {{reach 150}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        set box [$other getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr pins
+      }
+    }
+    if {$pins == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $pins}]
+    set y [expr {$sum_y / $pins}]
+    lassign [$inst getLocation] at_x at_y
+    if {abs($x - $at_x) + abs($y - $at_y) > $reach * $units} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "hold: $moved hold buffers moved to the middle of their nets"
+}

@@ -47,6 +47,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+recentre_hold_buffers
 add_to_fences
 detailed_placement
 optimize_mirroring

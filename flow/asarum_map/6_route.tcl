@@ -36,6 +36,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+recentre_hold_buffers
 add_to_fences
 detailed_placement
 global_route -end_incremental
