@@ -7,7 +7,7 @@ MAP_LANE_SDC ?= constraints/map_lane.sdc
 ASARUM_MAP_SDC ?= constraints/asarum_map.sdc
 PYTHON ?= python3
 
-LAYOUT_COMMON := flow/kit.tcl flow/scan.tcl flow/reports.tcl flow/clock.tcl flow/fences.tcl flow/eco.tcl
+LAYOUT_COMMON := flow/kit.tcl flow/scan.tcl flow/reports.tcl flow/clock.tcl flow/fences.tcl flow/eco.tcl flow/route.tcl
 MAP_LANE_DIR := build/map_lane
 ASARUM_MAP_DIR := build/asarum_map
 

@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../reports.tcl
 source [file dirname [info script]]/../clock.tcl
 source [file dirname [info script]]/../eco.tcl
+source [file dirname [info script]]/../route.tcl
 
 read_corner_libraries
 read_db $build_dir/5_cts.odb
@@ -34,40 +35,4 @@ global_route -end_incremental
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement -verbose
 
-# Fill the rows before detailed routing. Only plain fill cells are used,
-# because the kit's decap cells break rule M1.b.
-filler_placement $fill_cells
-check_placement -verbose
-connect_supplies
-
-set drc_file $build_dir/6_route.drc.rpt
-detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set markers [drc_count $drc_file]
-set antennas [check_antennas]
-
-# Repair what the first route left, a few rounds at most, so that a route
-# that does not close stops here.
-for {set round 1} {$round <= $route_repair_rounds && ($markers > 0 || $antennas > 0)} {incr round} {
-  puts "detailed route: round $round, $markers violations, $antennas antenna violations"
-  if {$antennas > 0} {
-    repair_antennas $diode_cell -ratio_margin $antenna_margin
-    connect_supplies
-  }
-  if {$markers > 0} {
-    reroute_nets [drc_nets $drc_file]
-  }
-  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  set markers [drc_count $drc_file]
-  set antennas [check_antennas]
-}
-check_antennas -report_file $build_dir/6_route.antenna.rpt
-puts "detailed route: $markers violations, $antennas antenna violations"
-
-checkpoint 6_route
-estimate_parasitics -global_routing
-report_stage_figures $design $build_dir/6_route
-set stream [open $build_dir/6_route.figures a]
-puts $stream "overflow $overflow"
-puts $stream "drc $markers"
-puts $stream "antenna $antennas"
-close $stream
+route_in_detail $overflow
