@@ -26,7 +26,7 @@ Clocks and resets
    * - ``pclk``
      - APB clock, 50 MHz, asynchronous to ``clk_core``.
    * - ``presetn``
-     - Active low, resets the APB interface only.
+     - Active low. Resets the bus side of the APB interface only.
 
 A reset must be held for at least 16 cycles of its clock, and ``clk_core``
 must run during ``rst_core_n``.
@@ -224,7 +224,9 @@ V5 bits 1 and 2 carry BIP-2: even parity over bits 1, 3, 5, 7 and over bits
 ITU-T G.707, clause 9.3.2.1. V1, V2 and V4 are excluded. V3 is included only
 in a multiframe with a decrement, where it carries a VC byte, and the stuff
 byte after V3 of an increment is excluded. The number of the two bits that
-differ (0 to 2) counts into ``BIP``.
+differ (0 to 2) counts into ``BIP``. A decrement can put two V5 bytes
+between two V1 bytes (TU-12 pointer 105 to 104, VT1.5 pointer 78 to 77), so
+a multiframe can count up to 4.
 
 Added tributaries
 ~~~~~~~~~~~~~~~~~
@@ -427,7 +429,7 @@ Counter word
      - Counts
    * - 11:0
      - ``BIP``
-     - BIP-2 errors, 0 to 2 per multiframe
+     - BIP-2 errors, 0 to 4 per multiframe
    * - 19:12
      - ``PTR_INC``
      - pointer increments
@@ -480,20 +482,28 @@ Resets and their effect
        ``COUNTERS_READY`` is set, and no byte is dropped, requested or
        replaced until ``STATUS.READY`` is set.
    * - ``presetn``
-     - Resets the APB interface. An access in progress may or may not have
-       been carried out, and the next one waits until the ``clk_core``
-       side has finished it. Lanes and counters are not affected.
+     - Clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and starts
+       a flush. An access that had already passed to the ``clk_core`` side
+       is carried out once and its answer is discarded, so a counter read
+       in flight may clear its counter or not. Until that access has
+       finished, a new access waits with ``apb_pready`` low, so the first
+       access after the reset can take up to twice the usual time. Every
+       later access is carried out exactly once with its own answer, after
+       a ``presetn`` pulse of any length. Lanes, registers and counters are
+       not affected.
    * - ``LANE_CTRL[k].SOFT_RESET``
      - Lane k resets its processing and sweeps its contexts after release.
        It passes bytes unchanged with latency L throughout, drops, requests
        and replaces nothing, and ignores answers. Its counters keep their
        values. ``STATUS.READY[k]`` is low until the sweep ends.
 
-While ``rst_core_n`` is low, and from its release until ``COUNTERS_READY``
-rises, every APB access ends in its first access cycle with
-``apb_pslverr`` high, and an access that was waiting for the ``clk_core``
-side ends the same way. Such an access has no lasting effect, because the
-core reset clears every register and counter that it could have changed.
+From at most three ``pclk`` cycles after ``rst_core_n`` falls until
+``COUNTERS_READY`` rises, every APB access ends in its first access cycle
+with ``apb_pslverr`` high, and an access that was waiting for the
+``clk_core`` side ends the same way. Such an access has no lasting effect,
+because the core reset clears every register and counter that it could have
+changed. An access whose answer was already on its way to ``pclk`` when the
+core reset came may still end without error, with its true read data.
 Otherwise each access is carried out exactly once, and ``apb_pslverr`` low
 says so.
 

@@ -47,7 +47,8 @@ Run the self-tests from the repository root::
 
 Every test prints what it checks. The tests cover round trips in both modes
 at 0, +50, -50, +900 and -900 ppm, pointer moves, BIP-2 detection, the
-pointer interpreter, the structure tables, the store floor and the
+BIP-2 sum of two checks in one multiframe, one slip record per multiframe,
+the pointer interpreter, the structure tables, the store floor and the
 committed vectors. They take about 10 s.
 
 Regenerate the vectors with::
@@ -80,7 +81,8 @@ previous VC-4 and carry no ``j1``.
    * - Item
      - Setting
    * - TU pointers
-     - round(139 t / 62) for tributary t, so 0 to 139
+     - round(139 t / 62) for tributary t, so 0 to 139, except tributary 33,
+       which starts at 105
    * - Rate offsets
      - 59 values spread over -50 to +50 ppm, and +900, -900, +900, -900 ppm,
        shuffled over the tributaries
@@ -88,7 +90,9 @@ previous VC-4 and carry no ``j1``.
      - PRBS-15 (x^15 + x^14 + 1), seed (t + 1) x 0x2F1D mod 0x7FFF
    * - BIP-2 errors
      - tributaries 3, 30 and 50 (one bit), 17 and 44 (two bits), in the R
-       byte at VC position 34 of the VC whose V5 passes in multiframe 4
+       byte at VC position 34 of the VC whose V5 passes in multiframe 4, and
+       tributary 33 (two bits in each of the two VCs checked in multiframe
+       5, 4 errors in all)
    * - Increments, decrements
      - tributaries 5, 26, 47 and 12, 33, 61, in multiframe 5
    * - New pointers

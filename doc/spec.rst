@@ -108,7 +108,7 @@ its own registers anywhere within a partition's width.
        ``evt_ptr_dec``, ``evt_ndf``, ``evt_lop``, ``evt_ais``,
        ``evt_drop_slip``, ``evt_add_slip``, ``evt_wrong_num``
      - out
-     - 1, 7, 2, 1 each
+     - 1, 7, 3, 1 each
      - south
      - Event record of one tributary's last multiframe, in slot phase 3
        only

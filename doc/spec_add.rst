@@ -40,7 +40,7 @@ lies between 0 and ``STORE_BITS``. Bit positions below are for P = 7.
      - ``wrong_toggle``
      - 1
      - tributary side
-     - Inverted at every discarded answer
+     - Set to the inverse of ``wrong_seen`` at every discarded answer
    * - 14:8
      - ``read_pointer``
      - P
@@ -144,19 +144,20 @@ SRAM are taken.
 
 The request leaves in phase 4 and its answer reaches the mapper in phase
 4 two slots later. The add bus is registered in that phase. The write
-pointer and ``wrong_toggle`` that the answer needs are carried from the
-request's own context read in phase 1, together with the requested
-number, so the answer needs no read of its own. Three such request records
-are held, because a record lives from phase 3 of one slot to phase 5 two
-slots later.
+pointer, ``wrong_toggle`` and ``wrong_seen`` that the answer needs are
+carried from the request's own context read in phase 1, together with the
+requested number, so the answer needs no read of its own. Three such
+request records are held, because a record lives from phase 3 of one slot
+to phase 5 two slots later.
 
 Tributaries that meet
 ~~~~~~~~~~~~~~~~~~~~~
 
 The calendar and the lane step one tributary per slot each, so T_c, T_a
-and T_s are often equal. No forwarding register is needed, because of
-the order of the accesses in the slot and because each side writes only
-its own fields.
+and T_s are often equal. The order of the accesses in the slot and the
+rule that each side writes only its own fields make forwarding unneeded,
+except for ``wrong_seen``, which the lane side writes and the answer
+reads.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +180,27 @@ its own fields.
      - Nothing but the answer writes the write pointer and
        ``wrong_toggle``, so the values carried from the request are
        current.
+   * - T_a equals T_s of a V1 byte in slot s, s + 1 or s + 2, where s is
+       the slot of the request
+     - The lane side rewrites ``wrong_seen`` after the request read it.
+       The answer takes the lane side's new value, as described below.
 
 The design relies on the calendar never naming a tributary twice within
 three slots, which holds while it steps through 0 to N-1.
+
+A request record of slot s holds ``wrong_seen`` as read in phase 1 of slot
+s. The lane bytes of slots s, s + 1 and s + 2 read the context in phase 2,
+after that read and before the answer's write in phase 6 of slot s + 2. At
+a V1 byte the lane side has its new ``wrong_seen`` from phase 5 of the same
+slot. In phase 5 of every slot the two younger records take it when their
+tributary equals T_s, and the answer checked in that phase uses it in place
+of its record's copy. The rewrite of slot s + 2 reaches the SRAM only in
+phase 0 of slot s + 3, after the answer's write, but its V1 read has
+already closed the multiframe, so the answer must take the new value to be
+counted in the next multiframe. Because only answers write
+``wrong_toggle``, and the calendar names no tributary twice within three
+slots, the forwarded value always equals the ``wrong_toggle`` in the
+record.
 
 Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
@@ -204,10 +223,11 @@ dry.
      - ``add_data`` is written at the write pointer (bit 7 first), and
        the write pointer advances by 8.
    * - ``add_valid`` high, ``add_num`` differs or no request was made
-     - Discarded, and ``wrong_toggle`` of T_a is inverted.
+     - Discarded, and ``wrong_toggle`` of T_a is set to the inverse of its
+       ``wrong_seen``.
    * - ``add_valid`` high in any phase but 4
      - Discarded, and ``wrong_toggle`` of T_a of the next answer phase is
-       inverted.
+       set to the inverse of its ``wrong_seen``.
 
 A discarded answer is counted only when the calendar visited T_a two
 slots before, that is when a tributary exists to charge it to. Answers are
@@ -435,6 +455,9 @@ reports it in phase 2 of the next slot, for one cycle:
 At every V1 byte, active or not, ``slip`` is cleared and ``wrong_seen``
 takes the value of ``wrong_toggle`` read in phase 2. A discarded answer
 whose write comes after that read is counted in the next multiframe.
+Because a discarded answer sets ``wrong_toggle`` rather than inverting it,
+any number of discarded answers in one multiframe count exactly one
+errored multiframe, and a lasting fault counts every multiframe.
 Answers discarded in the multiframe before a tributary becomes active
 are reported at the V1 byte that activates it, and earlier ones are not
 counted. A multiframe that ends while

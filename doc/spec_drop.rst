@@ -87,8 +87,8 @@ Drop context
 
 The drop context SRAM holds word A of tributary t at address t and word B
 at address 128 + t. Word A belongs to the demapper. In word B the demapper
-owns the write pointer and the activity fields, and the desynchronizer
-owns the rest. Each side writes only its own fields through the bit mask.
+owns the write pointer, the activity fields and ``slip_seen``, and the
+desynchronizer owns the rest. Each side writes only its own fields through the bit mask.
 After reset every bit is 0, which is the start state of every field.
 
 .. list-table:: Word A
@@ -157,30 +157,27 @@ After reset every bit is 0, which is the start state of every field.
    * - 54:53
      - ``epoch``
      - Lane enable epoch at the V1 byte that set ``active``
-   * - 56:55
+   * - 57:55
      - ``event_bip``
-     - BIP-2 errors of the last check
-   * - 57
+     - BIP-2 errors of every check since the last event record, up to 7
+   * - 58
      - ``event_increment``
      - Pointer increment
-   * - 58
+   * - 59
      - ``event_decrement``
      - Pointer decrement
-   * - 59
+   * - 60
      - ``event_ndf``
      - New pointer by NDF
-   * - 60
+   * - 61
      - ``event_lop``
      - LOP entry
-   * - 61
+   * - 62
      - ``event_ais``
      - AIS entry
-   * - 62
+   * - 63
      - ``event_overflow``
      - The drop store overflowed
-   * - 63
-     - ``slip_seen``
-     - Copy of ``slip_toggle`` at the last event record
 
 .. list-table:: Word B
    :header-rows: 1
@@ -216,7 +213,11 @@ After reset every bit is 0, which is the start state of every field.
    * - 40
      - ``slip_toggle``
      - desynchronizer
-     - Changed at each underflow
+     - Set to the inverse of ``slip_seen`` at each underflow
+   * - 41
+     - ``slip_seen``
+     - demapper
+     - Copy of ``slip_toggle`` at the last event record
 
 The pointers count modulo 2 x STORE_BITS, so the fill (write pointer minus
 read pointer, modulo 2 x STORE_BITS) tells a full store from an empty one.
@@ -278,7 +279,9 @@ visit of T_c(k) and finishes it in slot k + 1.
 The lane side thus reads in phases 2 and 3 and writes in phases 0 and 1 of
 the next slot. It classifies the pointer word in phase 4 and decides in
 phase 5, sets the VC position in phase 6 and assembles word A in phase 0,
-so no path carries more than one of these steps. The tributary side reads
+so no path carries more than one of these steps. The BIP-2 sum for
+``event_bip`` is formed and limited in phase 5 as well, so the assembly
+only selects it. The tributary side reads
 word B in phase 5 and writes it in phase 4 of the next slot. One tributary never has two lane bytes within 63
 slots, and the calendar never repeats within N slots, so neither side meets
 itself. The two sides meet whenever T_s and T_c are equal, which happens in
@@ -287,8 +290,9 @@ accesses are then served in the order lane side of slot k, tributary side
 of slot k, lane side of slot k + 1, and two forwarding paths make the order
 exact:
 
-* The desynchronizer takes ``write_pointer``, ``active`` and ``epoch`` from
-  the demapper's word B write register when T_s(k) = T_c(k). It reads them
+* The desynchronizer takes ``write_pointer``, ``active``, ``epoch`` and
+  ``slip_seen`` from the demapper's word B write register when T_s(k) =
+  T_c(k). It reads them
   in phase 0 of slot k + 1, the cycle in which that register is written.
 * The demapper takes ``read_pointer`` and ``slip_toggle`` from the
   desynchronizer's word B write register when T_c(k - 1) = T_s(k). It reads
@@ -336,8 +340,12 @@ read of the store.
 
 The BIP-2 accumulator covers every VC byte from one V5 to the byte before
 the next, V3 included when a decrement fills it with VC data. At V5 the
-demapper compares the accumulator with bits 1 and 2 of V5 and counts the bits that differ into ``event_bip``, when ``synced`` is
-set. V5 then starts the next accumulation and sets ``synced``. A V2 byte
+demapper compares the accumulator with bits 1 and 2 of V5 and adds the
+number of bits that differ to ``event_bip``, when ``synced`` is set. The
+sum holds at 7. A tributary can pass two V5 bytes between two event
+records, when a decrement puts 141 VC bytes between two V1 bytes (TU-12
+pointer 105 to 104, or VT1.5 pointer 78 to 77), so a record carries at
+most 4 errors. V5 then starts the next accumulation and sets ``synced``. A V2 byte
 that leaves the state other than NORM, or that finds it other than NORM,
 clears ``synced``, and so does a byte while the lane is disabled. A new
 pointer in NORM (by NDF or by three equal values) keeps it, so the BIP-2
@@ -381,8 +389,8 @@ T_c and acts on the fill.
        bits are taken from ``credit``.
    * - Byte due, fill below 8
      - Underflow: the read pointer is set to the write pointer minus C, so
-       bits are repeated once, ``slip_toggle`` changes, and the byte is
-       sent from there
+       bits are repeated once, ``slip_toggle`` is set to the inverse of
+       ``slip_seen``, and the byte is sent from there
 
 The leak accumulator is a first-order loop around the fill. At every visit
 
@@ -459,8 +467,8 @@ At every V1 byte of T_s with ``cfg_ready`` high the partition sends one
 event record, in phase 3 of the following slot only. The drop-side fields
 come from word A and word B of the V1 byte's reads and describe the
 multiframe that the V1 byte closes. The demapper clears the event fields
-of word A and copies ``slip_toggle`` into ``slip_seen`` in the same word A
-write. The add-side fields come from ``map_evt_*`` in phase 2 of the same
+in its word A write and copies ``slip_toggle`` into ``slip_seen`` in its
+word B write of the same byte. The add-side fields come from ``map_evt_*`` in phase 2 of the same
 slot.
 
 .. list-table::
@@ -481,9 +489,14 @@ slot.
      - ``map_evt_slip`` and ``map_evt_wrong``, when ``map_evt_valid`` is
        high
 
-An underflow in the visit that shares a slot with the V1 byte is
-reported in the next record. No event is lost or reported twice, because
-the toggle keeps its difference until a record has taken it.
+The underflow flag keeps the name ``slip_toggle``, but an underflow sets
+it to the inverse of ``slip_seen`` and never inverts it. Any number of
+underflows between two records thus leave the two fields different and
+count one errored multiframe, and in a lasting fault every multiframe is
+counted. An underflow in the visit that shares a slot with the V1 byte is
+reported in the next record, because that visit reads the new
+``slip_seen`` through the forwarding path. No event is lost or reported
+twice, because the difference stays until a record has taken it.
 
 Sweep
 ~~~~~

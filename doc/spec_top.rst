@@ -76,12 +76,8 @@ Resets
      - ``u_lanek`` through its ``rst_core_n`` port
    * - APB reset
      - ``presetn`` through a ``reset_sync`` on ``pclk``
-     - The APB interface, except the two synchronizers that follow the
-       ``clk_core`` side
-   * - Core reset on ``pclk``
-     - ``rst_core_n`` through a second ``reset_sync`` on ``pclk``
-     - The acknowledge and ``COUNTERS_READY`` synchronizers of the APB
-       interface
+     - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and the flush flag
+       of the APB interface
 
 Every reset is asserted asynchronously and released on two edges of its own
 clock. A lane reset is released one cycle after the core reset, and in the
@@ -96,9 +92,11 @@ all zero while ``rst_core_n`` is low.
 Lane data and markers in the input registers and the data and numbers of
 the tributary buses are plain pipeline registers without a reset. Every
 strobe, valid and request bit is reset. The APB hold registers, the
-register file's copy of them, the counter units' record fields and their
-write data register have no reset either, because they are read only in
-cycles that a reset register qualifies.
+register file's copy of them, its read data and error registers, the
+counter units' record fields and their write data register have no reset
+either, because they are read only in cycles that a reset register
+qualifies. The APB request and the two ``pclk`` synchronizers of the
+handshake have no reset for the reasons given under APB handshake.
 
 Lane registers and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,12 +174,13 @@ four-phase request and acknowledge handshake. Each direction has one
    * - 1
      - ``pclk``
      - At the end of the setup phase, or of a later cycle of the access if
-       the synchronized acknowledge was still high, load the address, write
-       data and direction into the hold registers and raise the request.
+       the synchronized acknowledge or the flush was still pending, raise
+       the request.
    * - 2
      - ``clk_core``
-     - When the synchronized request is high and the register file is idle
-       with its acknowledge low, copy the hold registers.
+     - When the synchronized request is high, ``COUNTERS_READY`` is set and
+       the register file is idle with its acknowledge low, copy the hold
+       registers.
    * - 3
      - ``clk_core``
      - Decode and carry out the access, one cycle for a register, up to
@@ -190,43 +189,78 @@ four-phase request and acknowledge handshake. Each direction has one
    * - 4
      - ``pclk``
      - When the synchronized acknowledge is high while the request is up,
-       take the read data and error into the output registers, drive
-       ``apb_pready`` high for one cycle and drop the request.
+       drop the request. Unless a flush is pending, also take the read data
+       and error into the output registers and drive ``apb_pready`` high
+       for one cycle.
    * - 5
      - ``clk_core``
      - When the synchronized request is low, drop the acknowledge.
 
-The hold registers change only while the request is low, and the read data
-and error registers only while the acknowledge is low, so the side that
-samples them always finds them stable. The read data, ``apb_pready`` and
-``apb_pslverr`` are driven from ``pclk`` registers.
+The hold registers load the address, write data and direction from the bus
+at every ``pclk`` edge while the request is low, so the edge that raises the
+request also captures its access. They change only while the request is
+low, and the read data and error registers only while the acknowledge is
+low, so the side that samples them always finds them stable. The read data,
+``apb_pready`` and ``apb_pslverr`` are driven from ``pclk`` registers.
 
 A new request is raised only while the synchronized acknowledge is low, so
 an access waits until the ``clk_core`` side has finished the one before it.
-The acknowledge synchronizer is reset by the core reset, not by
-``presetn``. After ``presetn`` alone it still shows the acknowledge of an
-access that the ``clk_core`` side is finishing, and the next access waits
-for it. This relies on ``presetn`` lasting the 16 ``pclk`` cycles that
-Asarum-MAP interface, section Clocks and resets, asks for. An access that
-``presetn`` cuts off is finished by the ``clk_core`` side within 12
-``clk_core`` cycles, and its acknowledge reaches the ``pclk`` side two edges
-later, well inside that time.
-
 Counting the ``clk_core`` edge that first samples the request as the first,
 the acknowledge is raised at the 4th edge for a register access and at the
 12th edge at the latest for a counter read. ``apb_penable`` is not used,
 because every access starts from ``apb_psel`` and ``apb_pready`` comes from
 a register.
 
+The request register and the two synchronizers have no reset. The request
+falls with its acknowledge, or at the first edge at which the core-in-reset
+flag below is low, so only a core reset can end a handshake early. A reset
+on either synchronizer would change its output inside the setup window of
+``pclk`` registers that are not in that reset. Their inputs are reset
+asynchronously on ``clk_core``, which is where the asynchronous capture
+takes place. At power-on, with both resets held, the synchronizers settle
+at the second ``pclk`` edge and the request is low from the third.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` resets ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and a
+flush flag, and nothing else. While the flush flag is low no request is
+raised and no answer is taken. The flag is set at the first edge at which
+both the request and the synchronized acknowledge are low. A request that
+was up at the reset therefore stays up until its acknowledge arrives, the
+``clk_core`` side carries that access out once, and its answer is
+discarded. Every later access waits with ``apb_pready`` low until the flag
+is set, and is then carried out exactly once with its own answer. This
+holds for a ``presetn`` pulse of any length, even one ``pclk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` asserted
+     - Access in flight
+   * - before the edge that raises the request
+     - Not carried out
+   * - while the request is up
+     - Carried out once, its answer discarded, so a counter read clears its
+       counter without returning it
+   * - after the answer was taken
+     - Carried out and answered
+
+A ``presetn`` assertion inside the setup window of the edge that would raise
+a request can leave the request either way. Because the hold registers load
+at that same edge, a request that rises always carries the address and data
+that were on the bus then.
+
 Core-in-reset flag
 ~~~~~~~~~~~~~~~~~~
 
-The APB interface keeps a ready flag on ``pclk`` that is the synchronized
-``COUNTERS_READY``. Its ``sync_2ff`` is reset by ``rst_core_n`` through a
-``reset_sync`` on ``pclk``, so the flag falls as soon as ``rst_core_n`` is
-asserted and rises only two ``pclk`` edges after ``COUNTERS_READY``, which
-itself rises only after the core reset has ended and both counter sweeps
-are done. The flag is stored as "core ready" so that it resets to zero.
+The APB interface uses the core's ready state only as ``COUNTERS_READY``
+through its ``sync_2ff`` on ``pclk``. ``COUNTERS_READY`` is cleared
+asynchronously by the core reset and rises only after both counter sweeps
+are done, so the flag falls two or three ``pclk`` edges after ``rst_core_n``
+is asserted, and rises two or three edges after ``COUNTERS_READY``. Every
+``pclk`` register sees the flag change in the same cycle. The flag means
+"core ready", so it is low whenever ``COUNTERS_READY`` is held in reset.
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +270,24 @@ are done. The flag is stored as "core ready" so that it resets to zero.
    * - the edge that ends the setup phase
      - No request is raised. ``apb_pready`` and ``apb_pslverr`` are high
        in the first access cycle.
-   * - an edge while the request is up
+   * - an edge while the request is up and the synchronized acknowledge
+       is low
      - The request is dropped and the access ends in the next cycle with
        ``apb_pslverr``.
+   * - an edge at which the synchronized acknowledge is high
+     - The access ends normally, with its own read data and error.
 
-A dropped request can't be carried out later, because the register file
-accepts nothing while it is in reset and the flag stays low for the whole
-sweep that follows, far longer than the two ``pclk`` edges that take the
-request down. An access that the register file had finished before the
-reset ends with ``apb_pslverr`` too, and the core reset has undone its
-effect. A lane's soft reset does not touch the flag, so you can clear
-``SOFT_RESET`` through APB.
+A dropped request can't be carried out later. The register file copies a
+request only while ``COUNTERS_READY`` is set, which after a core reset is
+at least 256 ``clk_core`` cycles (about 94 ``pclk`` cycles) after the
+release, long after the request has fallen. An access that the register
+file had finished before the reset, but whose acknowledge the reset cleared
+before the ``pclk`` side saw it, ends with ``apb_pslverr``, and the core
+reset has undone its effect. An acknowledge that was already in the
+synchronizer when the reset came is still taken, and the access ends
+without error with its true read data, because the read data and error
+registers of the register file have no reset. A lane's soft reset does not
+touch the flag, so you can clear ``SOFT_RESET`` through APB.
 
 Register file
 ~~~~~~~~~~~~~

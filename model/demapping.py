@@ -15,7 +15,9 @@ class Demapper:
 
     Payload bits go to ``bits``. Counted events go to ``events`` as
     (multiframe, name, amount), the multiframe being the lane multiframe
-    in which the deciding byte passed.
+    in which the deciding byte passed. That multiframe runs from one V1
+    byte of the tributary to the next, the interval of one event record,
+    so a multiframe with two V5 bytes adds the errors of both checks.
     """
 
     def __init__(self, mode):

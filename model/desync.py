@@ -115,6 +115,9 @@ class DropStore:
     the fill range seen in the last multiframe. Steering the middle rather
     than the fill at V1 keeps the swing centred whatever the VC phase, and
     a justification or pointer step is spread over several multiframes.
+
+    A slip marks its multiframe, and each multiframe boundary turns the mark
+    into one slip record, however many slips the multiframe held.
     """
 
     def __init__(self, mode, tributary, store_bits, rate):
@@ -133,11 +136,14 @@ class DropStore:
         self.highest = 0
         self.overflows = 0
         self.underflows = 0
+        self.slipped = False
+        self.slip_records = 0
 
     def write(self, bits):
         self.fill += bits
         if self.counting:
             self.overflows += self.fill > self.store_bits
+            self.slipped |= self.fill > self.store_bits
             self.highest = max(self.highest, self.fill)
         if not self.running and self.fill >= self.centre:
             self.running = True
@@ -149,6 +155,8 @@ class DropStore:
             self.window = (min(low, self.fill), max(high, self.fill))
 
     def multiframe(self):
+        self.slip_records += self.slipped
+        self.slipped = False
         if self.running and self.window:
             middle = sum(self.window) / 2
             budget = self.nominal + (middle - self.centre) / LEAK_MULTIFRAMES
@@ -163,6 +171,7 @@ class DropStore:
             return
         if self.fill < 8:
             self.underflows += self.counting
+            self.slipped |= self.counting
             return
         self.due -= 8
         self.fill -= 8

@@ -125,6 +125,22 @@ class Bip2(unittest.TestCase):
                 with self.subTest(mode=mode, mask=mask):
                     self.assertEqual(found, expected)
 
+    def test_two_checks_in_one_multiframe(self):
+        print("BIP-2: two V5 bytes in one multiframe (decrement at pointer 105 or 78) give 4 errors")
+        for mode, pointer in ((TU12, 105), (VT15, 78)):
+            events = {8: "dec"}
+            mapper, demapper = run(mode, pointer, 0, multiframes=12, events=events)
+            checks = [key for key in demapper.v5_keys if key[0] == 8]
+            self.assertEqual(len(checks), 2, demapper.v5_keys)
+            vcs = [i for i, (key, _) in enumerate(mapper.vc_starts) if key in checks]
+            corrupt = {mapper.slot_of[(vc - 1, 5)]: 0xC0 for vc in vcs}
+            _, demapper = run(mode, pointer, 0, multiframes=12, events=events,
+                              corrupt=corrupt)
+            with self.subTest(mode=mode):
+                self.assertEqual(demapper.totals({8}), {"bip": 4, "inc": 0, "dec": 1,
+                                                        "ndf": 0, "lop": 0, "ais": 0})
+                self.assertEqual(demapper.totals(set(range(13)) - {8})["bip"], 0)
+
     def test_first_multiframe_not_checked(self):
         print("BIP-2: the VC multiframe in progress when NORM is entered is not checked")
         mapper, _ = run(TU12, 40, 0, multiframes=8)
@@ -290,6 +306,19 @@ class StoreFloor(unittest.TestCase):
             self.assertEqual((deep.overflows, deep.underflows), (0, 0))
             shallow = desync.simulate_drop(TU12, 10, 1, ppm, 40, events=moves)
             self.assertGreater(shallow.overflows + shallow.underflows, 0)
+
+
+    def test_one_slip_record_per_multiframe(self):
+        print("store: slips give one record per multiframe, and every multiframe of a lasting fault")
+        multiframes = 40 - desync.WARM_UP_MULTIFRAMES - 1
+        lasting = desync.simulate_drop(TU12, 10, 1, -900, 16)
+        self.assertEqual(lasting.slip_records, multiframes)
+        self.assertGreater(lasting.underflows, multiframes)
+        moves = {20: "inc", 30: "dec"}
+        sparse = desync.simulate_drop(TU12, 10, 1, -50, 40, events=moves)
+        slips = sparse.overflows + sparse.underflows
+        self.assertTrue(0 < sparse.slip_records < min(slips, multiframes),
+                        (sparse.slip_records, slips))
 
 
 class Vectors(unittest.TestCase):

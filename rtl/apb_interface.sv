@@ -3,7 +3,6 @@
 module apb_interface (
     input  logic        pclk,
     input  logic        presetn,
-    input  logic        rst_core_n,
     input  logic        test_mode,
     input  logic        scan_en,
 
@@ -27,9 +26,9 @@ module apb_interface (
 );
 
     logic apb_rst_n;
-    logic core_rst_n;
     logic acknowledge_synced;
-    logic core_ready;
+    logic core_ok;
+    logic flushed;
     logic raise;
     logic answer;
     logic refuse;
@@ -44,52 +43,61 @@ module apb_interface (
         .rst_out_n (apb_rst_n)
     );
 
-    // The core reset clears the acknowledge and ready synchronizers at once.
-    // presetn leaves them alone, so that after it the next access still
-    // waits for the acknowledge of the one in flight.
-    reset_sync u_core_reset (
-        .clk       (pclk),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_rst_n)
-    );
-
+    // These two synchronizers have no reset, because a reset from either
+    // domain would change their outputs inside the setup window of pclk
+    // registers outside that reset. Their inputs are reset on clk_core, and
+    // they settle two edges after power-on while both resets are held.
     sync_2ff u_acknowledge_sync (
         .clk      (pclk),
-        .rst_n    (core_rst_n),
+        .rst_n    (1'b1),
         .data_in  (acknowledge),
         .data_out (acknowledge_synced)
     );
 
     sync_2ff u_ready_sync (
         .clk      (pclk),
-        .rst_n    (core_rst_n),
+        .rst_n    (1'b1),
         .data_in  (counters_ready),
-        .data_out (core_ready)
+        .data_out (core_ok)
     );
 
     // Start, answer or refuse the access. PENABLE is not needed, because
     // every access starts from PSEL and PREADY comes from a register.
-    assign raise = apb_psel & ~apb_pready & ~request & ~acknowledge_synced & core_ready;
-    assign answer = request & acknowledge_synced;
-    assign refuse = apb_psel & ~apb_pready & ~core_ready;
+    assign raise = apb_psel & ~apb_pready & ~request & ~acknowledge_synced & core_ok & flushed;
+    assign answer = request & acknowledge_synced & flushed;
+    assign refuse = apb_psel & ~apb_pready & ~core_ok;
+
+    // The request has no reset, so that presetn never breaks a handshake
+    // under way. It falls with its acknowledge, or two edges into a core
+    // reset, and is low three edges after power-on.
+    always_ff @(posedge pclk) begin
+        request <= raise | (request & ~acknowledge_synced & core_ok);
+    end
+
+    // wait out the access in flight at presetn
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            flushed <= 1'b0;
+        end else if (!request && !acknowledge_synced) begin
+            flushed <= 1'b1;
+        end
+    end
 
     always_ff @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
-            request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
-            request <= raise | (request & ~acknowledge_synced & core_ready);
             apb_pready <= answer | refuse;
             apb_pslverr <= refuse | (answer & core_error);
         end
     end
 
-    // hold the access while the request is up
+    // Follow the bus while the request is low. The gate takes no term that
+    // presetn resets, so the request never rises without its access held.
     clock_gate u_hold_gate (
         .clk       (pclk),
-        .enable    (raise),
+        .enable    (~request),
         .scan_en   (scan_en),
         .gated_clk (hold_clk)
     );

@@ -73,7 +73,7 @@ module asarum_map (
 
     logic [3:0]   evt_valid;
     logic [27:0]  evt_trib;
-    logic [7:0]   evt_bip;
+    logic [11:0]  evt_bip;
     logic [3:0]   evt_ptr_inc;
     logic [3:0]   evt_ptr_dec;
     logic [3:0]   evt_ndf;
@@ -162,7 +162,7 @@ module asarum_map (
         .cfg_ready       (lane_ready[0]),
         .evt_valid       (evt_valid[0]),
         .evt_trib        (evt_trib[6:0]),
-        .evt_bip         (evt_bip[1:0]),
+        .evt_bip         (evt_bip[2:0]),
         .evt_ptr_inc     (evt_ptr_inc[0]),
         .evt_ptr_dec     (evt_ptr_dec[0]),
         .evt_ndf         (evt_ndf[0]),
@@ -264,7 +264,7 @@ module asarum_map (
         .cfg_ready       (lane_ready[1]),
         .evt_valid       (evt_valid[1]),
         .evt_trib        (evt_trib[13:7]),
-        .evt_bip         (evt_bip[3:2]),
+        .evt_bip         (evt_bip[5:3]),
         .evt_ptr_inc     (evt_ptr_inc[1]),
         .evt_ptr_dec     (evt_ptr_dec[1]),
         .evt_ndf         (evt_ndf[1]),
@@ -366,7 +366,7 @@ module asarum_map (
         .cfg_ready       (lane_ready[2]),
         .evt_valid       (evt_valid[2]),
         .evt_trib        (evt_trib[20:14]),
-        .evt_bip         (evt_bip[5:4]),
+        .evt_bip         (evt_bip[8:6]),
         .evt_ptr_inc     (evt_ptr_inc[2]),
         .evt_ptr_dec     (evt_ptr_dec[2]),
         .evt_ndf         (evt_ndf[2]),
@@ -468,7 +468,7 @@ module asarum_map (
         .cfg_ready       (lane_ready[3]),
         .evt_valid       (evt_valid[3]),
         .evt_trib        (evt_trib[27:21]),
-        .evt_bip         (evt_bip[7:6]),
+        .evt_bip         (evt_bip[11:9]),
         .evt_ptr_inc     (evt_ptr_inc[3]),
         .evt_ptr_dec     (evt_ptr_dec[3]),
         .evt_ndf         (evt_ndf[3]),
@@ -535,7 +535,7 @@ module asarum_map (
         .lane_strobe     (lane_in_strobe[0]),
         .evt_valid       (evt_valid[1:0]),
         .evt_trib        (evt_trib[13:0]),
-        .evt_bip         (evt_bip[3:0]),
+        .evt_bip         (evt_bip[5:0]),
         .evt_ptr_inc     (evt_ptr_inc[1:0]),
         .evt_ptr_dec     (evt_ptr_dec[1:0]),
         .evt_ndf         (evt_ndf[1:0]),
@@ -559,7 +559,7 @@ module asarum_map (
         .lane_strobe     (lane_in_strobe[2]),
         .evt_valid       (evt_valid[3:2]),
         .evt_trib        (evt_trib[27:14]),
-        .evt_bip         (evt_bip[7:4]),
+        .evt_bip         (evt_bip[11:6]),
         .evt_ptr_inc     (evt_ptr_inc[3:2]),
         .evt_ptr_dec     (evt_ptr_dec[3:2]),
         .evt_ndf         (evt_ndf[3:2]),
@@ -609,7 +609,6 @@ module asarum_map (
     apb_interface u_apb_interface (
         .pclk            (pclk),
         .presetn         (presetn),
-        .rst_core_n      (rst_core_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .apb_paddr       (apb_paddr),

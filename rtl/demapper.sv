@@ -32,10 +32,10 @@ module demapper #(
     output logic [1:0]  lane_epoch,
     output logic        lane_write_valid,
     output logic [6:0]  lane_write_trib,
-    output logic [10:0] lane_write_fields,
+    output logic [11:0] lane_write_fields,
     output logic        record_valid,
     output logic [6:0]  record_trib,
-    output logic [1:0]  record_bip,
+    output logic [2:0]  record_bip,
     output logic        record_ptr_inc,
     output logic        record_ptr_dec,
     output logic        record_ndf,
@@ -62,14 +62,13 @@ module demapper #(
     logic [2:0]  a_c2_votes;
     logic        a_active;
     logic [1:0]  a_epoch;
-    logic [1:0]  a_event_bip;
+    logic [2:0]  a_event_bip;
     logic        a_event_increment;
     logic        a_event_decrement;
     logic        a_event_ndf;
     logic        a_event_lop;
     logic        a_event_ais;
     logic        a_event_overflow;
-    logic        a_slip_seen;
 
     // byte roles, decided in phase 4
     logic [1:0]  read_subframe;
@@ -95,11 +94,12 @@ module demapper #(
     logic [7:0]  write_pointer;
     logic [7:0]  read_pointer;
     logic        slip_toggle;
+    logic        slip_seen;
     logic [7:0]  fill;
     logic [6:0]  write_position;
     logic [3:0]  payload_count;
     logic [7:0]  payload_bits;
-    logic [1:0]  bip_errors;
+    logic [2:0]  bip_total;
     logic        dropping;
     logic        collecting;
     logic [7:0]  forward_read_pointer;
@@ -109,6 +109,7 @@ module demapper #(
     logic        c2_zero;
     logic [1:0]  fold;
     logic [1:0]  bip_difference;
+    logic [3:0]  bip_sum;
 
     // pointer interpreter results, registered in phase 5
     logic [1:0]  pointer_state;
@@ -156,7 +157,7 @@ module demapper #(
     logic [127:0] store_mask;
     logic        store_pending;
     logic [63:0] context_a_data;
-    logic [10:0] context_b_data;
+    logic [11:0] context_b_data;
 
     // lane enable epoch
     always_ff @(posedge clk_core or negedge rst_n) begin
@@ -191,14 +192,13 @@ module demapper #(
     assign a_c2_votes = word_a[51:49];
     assign a_active = word_a[52];
     assign a_epoch = word_a[54:53];
-    assign a_event_bip = word_a[56:55];
-    assign a_event_increment = word_a[57];
-    assign a_event_decrement = word_a[58];
-    assign a_event_ndf = word_a[59];
-    assign a_event_lop = word_a[60];
-    assign a_event_ais = word_a[61];
-    assign a_event_overflow = word_a[62];
-    assign a_slip_seen = word_a[63];
+    assign a_event_bip = word_a[57:55];
+    assign a_event_increment = word_a[58];
+    assign a_event_decrement = word_a[59];
+    assign a_event_ndf = word_a[60];
+    assign a_event_lop = word_a[61];
+    assign a_event_ais = word_a[62];
+    assign a_event_overflow = word_a[63];
 
     // decode the byte's role from the VC position
     assign read_subframe = context_read_data[37:36];
@@ -260,6 +260,9 @@ module demapper #(
     assign fold = {seq_data[7] ^ seq_data[5] ^ seq_data[3] ^ seq_data[1], seq_data[6] ^ seq_data[4] ^ seq_data[2] ^ seq_data[0]};
     assign bip_difference = {seq_data[7], seq_data[6]} ^ a_bip;
 
+    // errors of every check since the last record
+    assign bip_sum = {1'b0, a_event_bip} + 4'(bip_difference[0]) + 4'(bip_difference[1]);
+
     // classify the pointer in phase 4 from the read register, decide in phase 5
     pointer_interpreter u_pointer_interpreter (
         .clk_core             (clk_core),
@@ -298,6 +301,7 @@ module demapper #(
             write_pointer <= context_read_data[7:0];
             read_pointer <= forward_read_pointer;
             slip_toggle <= forward_toggle;
+            slip_seen <= context_read_data[41];
             if (fill_difference[8]) begin
                 fill <= fill_difference[7:0] + 8'(POINTER_LIMIT);
             end else begin
@@ -311,7 +315,7 @@ module demapper #(
             // write bits only once a V5 has confirmed the pointer, so a drop starts at a whole VC
             dropping <= a_active && a_synced && cfg_lane_enable && (a_epoch == lane_epoch) && (a_state == NORM);
             collecting <= cfg_lane_enable && (a_state == NORM);
-            bip_errors <= 2'(bip_difference[0]) + 2'(bip_difference[1]);
+            bip_total <= bip_sum[3] ? 3'd7 : bip_sum[2:0];
             if (role_data) begin
                 payload_count <= 4'd8;
                 payload_bits <= seq_data;
@@ -429,8 +433,7 @@ module demapper #(
             word_a_next[15:14] = seq_data[1:0];
             word_a_next[16] = (seq_data == 8'hFF);
             word_a_next[54:53] = lane_epoch;
-            word_a_next[62:55] = 8'd0;
-            word_a_next[63] = slip_toggle;
+            word_a_next[63:55] = 9'd0;
         end
         if (is_v2) begin
             word_a_next[1:0] = pointer_state;
@@ -446,11 +449,11 @@ module demapper #(
                 word_a_next[46] = 1'b0;
             end
             if (cfg_lane_enable) begin
-                word_a_next[57] = a_event_increment | increment_next;
-                word_a_next[58] = a_event_decrement | decrement_next;
-                word_a_next[59] = a_event_ndf | event_ndf;
-                word_a_next[60] = a_event_lop | event_lop;
-                word_a_next[61] = a_event_ais | event_ais;
+                word_a_next[58] = a_event_increment | increment_next;
+                word_a_next[59] = a_event_decrement | decrement_next;
+                word_a_next[60] = a_event_ndf | event_ndf;
+                word_a_next[61] = a_event_lop | event_lop;
+                word_a_next[62] = a_event_ais | event_ais;
             end
         end
         if (is_v2 && pointer_state == NORM) begin
@@ -468,7 +471,7 @@ module demapper #(
                 word_a_next[45:44] = fold;
                 word_a_next[46] = 1'b1;
                 if (a_synced) begin
-                    word_a_next[56:55] = bip_errors;
+                    word_a_next[57:55] = bip_total;
                 end
             end else begin
                 word_a_next[45:44] = a_bip ^ fold;
@@ -490,14 +493,16 @@ module demapper #(
             end
         end
         if (overflow) begin
-            word_a_next[62] = 1'b1;
+            word_a_next[63] = 1'b1;
         end
     end
 
-    // write registers: word B and the store for phase 0, word A for phase 1
+    // write registers: word B and the store for phase 0, word A for phase 1.
+    // Word B carries slip_seen back unchanged except at V1, where it takes
+    // the forwarded slip_toggle of the record.
     always_ff @(posedge clk_core) begin
         if (phase == 3'd6) begin
-            context_b_data <= {lane_epoch, active_next, write_pointer_next};
+            context_b_data <= {is_v1 ? slip_toggle : slip_seen, lane_epoch, active_next, write_pointer_next};
             store_data <= padded_data;
             store_mask <= padded_mask;
         end
@@ -522,7 +527,7 @@ module demapper #(
         if (!rst_n) begin
             record_valid <= 1'b0;
             record_trib <= 7'd0;
-            record_bip <= 2'd0;
+            record_bip <= 3'd0;
             record_ptr_inc <= 1'b0;
             record_ptr_dec <= 1'b0;
             record_ndf <= 1'b0;
@@ -538,7 +543,7 @@ module demapper #(
             record_ndf <= a_event_ndf;
             record_lop <= a_event_lop;
             record_ais <= a_event_ais;
-            record_drop_slip <= a_event_overflow || (slip_toggle != a_slip_seen);
+            record_drop_slip <= a_event_overflow || (slip_toggle != slip_seen);
         end
     end
 
@@ -554,8 +559,8 @@ module demapper #(
                 context_enable = job;
                 context_write = job;
                 context_address = {1'b1, seq_trib};
-                context_write_data = {53'd0, context_b_data};
-                context_write_mask = {53'd0, {11{job}}};
+                context_write_data = {22'd0, context_b_data[11], 30'd0, context_b_data[10:0]};
+                context_write_mask = {22'd0, job, 30'd0, {11{job}}};
             end
             3'd1: begin
                 context_enable = job;

@@ -13,7 +13,7 @@ module desynchronizer #(
     input  logic [1:0]  lane_epoch,
     input  logic        lane_write_valid,
     input  logic [6:0]  lane_write_trib,
-    input  logic [10:0] lane_write_fields,
+    input  logic [11:0] lane_write_fields,
     input  logic [63:0] context_read_data,
     input  logic [63:0] store_read_data,
     output logic        context_enable,
@@ -42,7 +42,7 @@ module desynchronizer #(
 
     // phase 0 fields
     logic        forward;
-    logic [10:0] lane_fields;
+    logic [11:0] lane_fields;
     logic [8:0]  fill_difference;
     logic        dropped;
     logic [7:0]  write_pointer;
@@ -51,6 +51,7 @@ module desynchronizer #(
     logic [20:0] credit_base;
     logic        running;
     logic        slip_toggle;
+    logic        slip_seen;
 
     // phase 1 fields
     logic [8:0]  centred_difference;
@@ -96,7 +97,7 @@ module desynchronizer #(
 
     // phase 0: word B, with the demapper's fields forwarded from its write register
     assign forward = lane_write_valid && (lane_write_trib == visit_trib);
-    assign lane_fields = forward ? lane_write_fields : context_read_data[10:0];
+    assign lane_fields = forward ? lane_write_fields : {context_read_data[41], context_read_data[10:0]};
     assign fill_difference = {1'b0, lane_fields[7:0]} - {1'b0, context_read_data[18:11]};
 
     always_ff @(posedge clk_core) begin
@@ -106,6 +107,7 @@ module desynchronizer #(
             credit_base <= {1'b0, context_read_data[38:19]} + {1'b0, nominal};
             running <= context_read_data[39];
             slip_toggle <= context_read_data[40];
+            slip_seen <= lane_fields[11];
             dropped <= lane_fields[8] && (lane_fields[10:9] == lane_epoch);
             if (fill_difference[8]) begin
                 fill <= fill_difference[7:0] + 8'(POINTER_LIMIT);
@@ -174,11 +176,13 @@ module desynchronizer #(
                 running_next <= 1'b1;
                 toggle_next <= slip_toggle;
             end else if (!has_byte) begin
-                // underflow: send from the re-centred pointer
+                // Underflow: send from the re-centred pointer. Set the flag
+                // against slip_seen rather than inverting it, so a second
+                // underflow before the record cannot cancel the first.
                 send_pointer <= centred_pointer;
                 credit_next <= {1'b0, credit_limited[18:0]};
                 running_next <= 1'b1;
-                toggle_next <= !slip_toggle;
+                toggle_next <= !slip_seen;
             end else begin
                 send_pointer <= read_pointer;
                 credit_next <= {1'b0, credit_limited[18:0]};

@@ -8,7 +8,7 @@ module event_counter_unit (
 
     input  logic [1:0]  evt_valid,
     input  logic [13:0] evt_trib,
-    input  logic [3:0]  evt_bip,
+    input  logic [5:0]  evt_bip,
     input  logic [1:0]  evt_ptr_inc,
     input  logic [1:0]  evt_ptr_dec,
     input  logic [1:0]  evt_ndf,
@@ -28,8 +28,8 @@ module event_counter_unit (
     logic [2:0]  phase;
     logic [1:0]  record_valid;
     logic [1:0] [6:0] record_trib;
-    logic [1:0] [9:0] record_events;
-    logic [9:0]  increment;
+    logic [1:0] [10:0] record_events;
+    logic [10:0] increment;
     logic [63:0] read_data;
     logic [63:0] sum;
     logic [63:0] write_data;
@@ -67,7 +67,7 @@ module event_counter_unit (
         for (int i = 0; i < 2; i++) begin
             if (phase == 3'd3 && evt_valid[i]) begin
                 record_trib[i] <= evt_trib[7*i +: 7];
-                record_events[i] <= {evt_bip[2*i +: 2], evt_ptr_inc[i], evt_ptr_dec[i], evt_ndf[i],
+                record_events[i] <= {evt_bip[3*i +: 3], evt_ptr_inc[i], evt_ptr_dec[i], evt_ndf[i],
                                      evt_lop[i], evt_ais[i], evt_drop_slip[i], evt_add_slip[i],
                                      evt_wrong_num[i]};
             end
@@ -88,9 +88,9 @@ module event_counter_unit (
         end
     end
 
-    counter_field_adder #(.WIDTH(12), .INCREMENT_WIDTH(2)) u_bip (
+    counter_field_adder #(.WIDTH(12), .INCREMENT_WIDTH(3)) u_bip (
         .value     (read_data[11:0]),
-        .increment (increment[9:8]),
+        .increment (increment[10:8]),
         .result    (sum[11:0])
     );
 

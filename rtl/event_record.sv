@@ -6,7 +6,7 @@ module event_record (
     input  logic [2:0] phase,
     input  logic       record_valid,
     input  logic [6:0] record_trib,
-    input  logic [1:0] record_bip,
+    input  logic [2:0] record_bip,
     input  logic       record_ptr_inc,
     input  logic       record_ptr_dec,
     input  logic       record_ndf,
@@ -18,7 +18,7 @@ module event_record (
     input  logic       map_evt_wrong,
     output logic       evt_valid,
     output logic [6:0] evt_trib,
-    output logic [1:0] evt_bip,
+    output logic [2:0] evt_bip,
     output logic       evt_ptr_inc,
     output logic       evt_ptr_dec,
     output logic       evt_ndf,
@@ -34,7 +34,7 @@ module event_record (
         if (!rst_n) begin
             evt_valid <= 1'b0;
             evt_trib <= 7'd0;
-            evt_bip <= 2'd0;
+            evt_bip <= 3'd0;
             evt_ptr_inc <= 1'b0;
             evt_ptr_dec <= 1'b0;
             evt_ndf <= 1'b0;
@@ -46,7 +46,7 @@ module event_record (
         end else if (phase == 3'd2) begin
             evt_valid <= record_valid | map_evt_valid;
             evt_trib <= record_trib;
-            evt_bip <= record_valid ? record_bip : 2'd0;
+            evt_bip <= record_valid ? record_bip : 3'd0;
             evt_ptr_inc <= record_valid & record_ptr_inc;
             evt_ptr_dec <= record_valid & record_ptr_dec;
             evt_ndf <= record_valid & record_ndf;

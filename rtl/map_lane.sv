@@ -29,7 +29,7 @@ module map_lane #(
     output logic        cfg_ready,
     output logic        evt_valid,
     output logic [6:0]  evt_trib,
-    output logic [1:0]  evt_bip,
+    output logic [2:0]  evt_bip,
     output logic        evt_ptr_inc,
     output logic        evt_ptr_dec,
     output logic        evt_ndf,
@@ -69,14 +69,14 @@ module map_lane #(
     logic [1:0]  lane_epoch;
     logic        lane_write_valid;
     logic [6:0]  lane_write_trib;
-    logic [10:0] lane_write_fields;
+    logic [11:0] lane_write_fields;
     logic        cal_write_valid;
     logic [6:0]  cal_write_trib;
     logic [7:0]  cal_write_read_pointer;
     logic        cal_write_toggle;
     logic        record_valid;
     logic [6:0]  record_trib;
-    logic [1:0]  record_bip;
+    logic [2:0]  record_bip;
     logic        record_ptr_inc;
     logic        record_ptr_dec;
     logic        record_ndf;

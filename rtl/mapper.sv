@@ -49,6 +49,8 @@ module mapper #(
     logic                       lane_valid;
     logic [6:0]                 lane_trib;
     logic [LANE_FIELD_BITS-1:0] lane_fields;
+    logic                       lane_v1;
+    logic                       lane_seen;
     logic [6:0]                 answer_trib;
     logic [ADD_FIELD_BITS-1:0]  add_fields;
     logic                       context_write_pending;
@@ -123,6 +125,8 @@ module mapper #(
         .lane_valid        (lane_valid),
         .lane_trib         (lane_trib),
         .lane_fields       (lane_fields),
+        .lane_v1           (lane_v1),
+        .lane_seen         (lane_seen),
         .map_hit           (map_hit),
         .map_byte          (map_byte),
         .map_evt_valid     (map_evt_valid),
@@ -142,6 +146,9 @@ module mapper #(
         .cal_valid         (cal_valid),
         .add_enable_bit    (add_enable_bit),
         .context_read_data (context_read_data),
+        .lane_v1           (lane_v1),
+        .lane_trib         (lane_trib),
+        .lane_seen         (lane_seen),
         .add_valid         (add_valid),
         .add_num           (add_num),
         .add_data          (add_data),

@@ -13,6 +13,9 @@ module mapper_add_side #(
     input  logic                    cal_valid,
     input  logic                    add_enable_bit,
     input  logic [63:0]             context_read_data,
+    input  logic                    lane_v1,
+    input  logic [6:0]              lane_trib,
+    input  logic                    lane_seen,
     input  logic                    add_valid,
     input  logic [6:0]              add_num,
     input  logic [7:0]              add_data,
@@ -37,6 +40,7 @@ module mapper_add_side #(
     localparam int READ_POINTER = POINTER_BITS + 1;
     localparam int ACTIVE = 2 * POINTER_BITS + 5;
     localparam int EPOCH = 2 * POINTER_BITS + 6;
+    localparam int WRONG_SEEN = 2 * POINTER_BITS + 8;
 
     function automatic logic [POINTER_BITS-1:0] pointer_add(
         input logic [POINTER_BITS-1:0] pointer,
@@ -87,6 +91,9 @@ module mapper_add_side #(
     logic [6:0]              record_trib [1:2];
     logic [POINTER_BITS-1:0] record_pointer [0:2];
     logic [2:0]              record_toggle;
+    logic [2:0]              record_seen;
+    logic [2:0]              seen_forward;
+    logic                    answer_seen;
 
     logic                    answer_valid;
     logic [6:0]              answer_num;
@@ -151,6 +158,23 @@ module mapper_add_side #(
         end
     end
 
+    // The lane side rewrites wrong_seen at a V1 byte after the record's
+    // context read. Take its value in phase 5 of each of the three slots
+    // that the record lives through, the last one straight into the answer.
+    assign seen_forward[0] = lane_v1 & (lane_trib == add_req_num);
+    assign seen_forward[1] = lane_v1 & (lane_trib == record_trib[1]);
+    assign seen_forward[2] = lane_v1 & (lane_trib == record_trib[2]);
+    assign answer_seen = seen_forward[2] ? lane_seen : record_seen[2];
+
+    always_ff @(posedge clk) begin
+        if (phase == 3'd3) begin
+            record_seen <= {record_seen[1:0], context_read_data[WRONG_SEEN]};
+        end else if (phase == 3'd5) begin
+            record_seen[0] <= seen_forward[0] ? lane_seen : record_seen[0];
+            record_seen[1] <= seen_forward[1] ? lane_seen : record_seen[1];
+        end
+    end
+
     assign answer_trib = record_trib[2];
 
     // register the answer in its phase
@@ -204,7 +228,7 @@ module mapper_add_side #(
         if (!rst_n) begin
             add_fields <= '0;
         end else if (phase == 3'd5 && (match || wrong)) begin
-            add_fields[WRONG_TOGGLE] <= record_toggle[2] ^ wrong;
+            add_fields[WRONG_TOGGLE] <= wrong ? ~answer_seen : record_toggle[2];
             add_fields[WRITE_POINTER +: POINTER_BITS] <= match ? pointer_add(record_pointer[2], 4'd8) : record_pointer[2];
         end
     end

@@ -22,6 +22,8 @@ module mapper_lane_side #(
     output logic                       lane_valid,
     output logic [6:0]                 lane_trib,
     output logic [LANE_FIELD_BITS-1:0] lane_fields,
+    output logic                       lane_v1,
+    output logic                       lane_seen,
     output logic                       map_hit,
     output logic [7:0]                 map_byte,
     output logic                       map_evt_valid,
@@ -377,6 +379,10 @@ module mapper_lane_side #(
     end
 
     assign lane_fields = {slip_next, wrong_seen_next, epoch_field, active_field, bip_next, decision_next, read_pointer_next};
+
+    // offer the V1 rewrite of wrong_seen to the tributary side from phase 5
+    assign lane_v1 = lane_valid & role_v1;
+    assign lane_seen = wrong_seen_next;
 
     // report the closed multiframe in phase 2
     always_ff @(posedge clk or negedge rst_n) begin

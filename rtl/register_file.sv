@@ -75,8 +75,11 @@ module register_file (
         .data_out (request_synced)
     );
 
-    // copy the held access once per request
-    assign capture = request_synced & ~busy & ~acknowledge;
+    // Copy the held access once per request, and only with the counters
+    // ready. A short core reset can end before the APB side drops the
+    // request of an access that the reset cut off, and that access must not
+    // start again.
+    assign capture = request_synced & ~busy & ~acknowledge & counters_ready;
 
     clock_gate u_capture_gate (
         .clk       (clk),
@@ -123,7 +126,6 @@ module register_file (
         if (!rst_n) begin
             busy <= 1'b0;
             acknowledge <= 1'b0;
-            error <= 1'b0;
         end else begin
             if (capture) begin
                 busy <= 1'b1;
@@ -132,7 +134,6 @@ module register_file (
             end
             if (finish) begin
                 acknowledge <= 1'b1;
-                error <= access_error;
             end else if (!request_synced) begin
                 acknowledge <= 1'b0;
             end
@@ -165,7 +166,8 @@ module register_file (
 
     assign next_read_data = counter_read ? counter_word[31:0] : register_value;
 
-    // load read data only when an access finishes
+    // The answer registers have no reset, so an acknowledge already on its
+    // way to pclk at a core reset still brings the access's own data and error.
     clock_gate u_read_gate (
         .clk       (clk),
         .enable    (finish),
@@ -173,12 +175,9 @@ module register_file (
         .gated_clk (read_clk)
     );
 
-    always_ff @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= 32'd0;
-        end else begin
-            read_data <= next_read_data;
-        end
+    always_ff @(posedge read_clk) begin
+        read_data <= next_read_data;
+        error <= access_error;
     end
 
     // keep the upper half of the last counter word
