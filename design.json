@@ -75,7 +75,9 @@
       "+test=slips",
       "+test=core_reset",
       "+test=soft_reset",
-      "+test=model"
+      "+test=model",
+      "+test=review_apb",
+      "+test=review_events"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,9 @@
       "+test=slips",
       "+test=core_reset",
       "+test=soft_reset",
-      "+test=model"
+      "+test=model",
+      "+test=review_apb",
+      "+test=review_events"
     ],
     "instance": "dut.u_lane0"
   },

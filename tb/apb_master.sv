@@ -23,6 +23,9 @@ module apb_master (
   real longest_ns = 0.0;
   bit  busy = 1'b0;
   bit  aborted = 1'b0;
+  bit  reset_seen = 1'b0;
+  bit  first_after_reset = 1'b0;
+  real first_after_reset_ns = 0.0;
 
   // High from the first access cycle until the answer is taken
   bit  in_access = 1'b0;
@@ -35,6 +38,15 @@ module apb_master (
     pwdata = '0;
   end
 
+  // Leave the bus at once when presetn falls, as a master in reset does
+  always @(negedge presetn) begin
+    reset_seen = 1'b1;
+    first_after_reset = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  end
+
   // Run one transfer; wait_cycles counts the access cycles, 1 when the slave answers at once
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output logic error, output int wait_cycles);
@@ -44,6 +56,9 @@ module apb_master (
     busy = 1'b1;
     aborted = 1'b0;
     @(posedge pclk);
+    while (presetn !== 1'b1)
+      @(posedge pclk);
+    reset_seen = 1'b0;
     paddr <= address;
     pwrite <= write;
     pwdata <= write ? wdata : 32'h0;
@@ -59,7 +74,7 @@ module apb_master (
     forever begin
       @(posedge pclk);
       wait_cycles++;
-      if (presetn !== 1'b1) begin
+      if (presetn !== 1'b1 || reset_seen) begin
         aborted = 1'b1;
         break;
       end
@@ -75,7 +90,13 @@ module apb_master (
       end
     end
     in_access = 1'b0;
-    if (!aborted && $realtime - start > longest_ns)
+
+    // The first access after presetn also waits for the one that the reset cut
+    if (!aborted && first_after_reset) begin
+      first_after_reset = 1'b0;
+      if ($realtime - start > first_after_reset_ns)
+        first_after_reset_ns = $realtime - start;
+    end else if (!aborted && $realtime - start > longest_ns)
       longest_ns = $realtime - start;
     psel <= 1'b0;
     penable <= 1'b0;

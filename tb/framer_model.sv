@@ -8,13 +8,16 @@ module framer_model (
   input  var int      ppm_even,
   input  var int      ppm_odd,
   input  logic        wrong_num,
+  input  var int      wrong_trib,
+  input  var int      wrong_orders,
   input  var real     clk_period_ns,
   input  logic        add_req,
   input  logic [6:0]  add_req_num,
   output logic        add_valid,
   output logic [6:0]  add_num,
   output logic [7:0]  add_data,
-  output int          wrong_answers
+  output int          wrong_answers,
+  output int          wrong_given
 );
 
   // Requests sampled at one edge are answered five edges later, which puts the
@@ -108,6 +111,7 @@ module framer_model (
       add_num <= '0;
       add_data <= '0;
       wrong_answers <= 0;
+      wrong_given <= 0;
     end else begin
       cycle++;
 
@@ -123,7 +127,16 @@ module framer_model (
           $error("%m: clk_period_ns is %f, so no tributary produces bits", clk_period_ns);
           period_reported = 1'b1;
         end
-        if (requested < 84) begin
+        // Answer the bench's chosen tributary with another number while it
+        // has orders left. Its stream keeps its credit, as for a refusal.
+        if (requested < 84 && requested == wrong_trib && wrong_given < wrong_orders) begin
+          advance(requested);
+          answer_number = 7'((requested + 1) % tributary_count);
+          answer_data = WRONG_DATA;
+          answer_valid = 1'b1;
+          wrong_given <= wrong_given + 1;
+          wrong_answers <= wrong_answers + 1;
+        end else if (requested < 84) begin
           advance(requested);
           if (credit[requested] >= 8.0) begin
             credit[requested] -= 8.0;

@@ -48,6 +48,7 @@ module sdh_source #(
   localparam int K_FAST    = 8;
   localparam int K_SLOW    = 9;
   localparam int K_RUSH    = 10;
+  localparam int K_DECBIP  = 11;
 
   // Settings per tributary, loaded by the bench
   int          ppm [84];
@@ -256,6 +257,8 @@ module sdh_source #(
         K_NEWPTR: if (k % 12 >= 2 && k % 12 <= 4) action[t] = A_NEW;
         K_FAST:   if (k % 4 == 3) action[t] = A_DEC;
         K_SLOW:   if (k % 4 == 3) action[t] = A_INC;
+        // From a pointer at the first byte after V1, a decrement puts two V5 bytes in one record
+        K_DECBIP: if (k % 8 == 3) action[t] = A_DEC;
         default:  ;
       endcase
     end
@@ -455,7 +458,7 @@ module sdh_source #(
       start_vc(t);
       bip = bip_acc[t];
       if (bip_on && !quiet && rx_state[t] == RX_NORM && rx_normal_age[t] >= 2 && known(t)) begin
-        if (kind[t] == K_BIP2) begin
+        if (kind[t] == K_BIP2 || kind[t] == K_DECBIP) begin
           bip = ~bip;
         end else if (kind[t] == K_BIP1) begin
           bip[1] = ~bip[1];

@@ -20,6 +20,7 @@ module tb_asarum_map;
   localparam int K_FAST    = 8;
   localparam int K_SLOW    = 9;
   localparam int K_RUSH    = 10;
+  localparam int K_DECBIP  = 11;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -168,6 +169,9 @@ module tb_asarum_map;
   int          fr_even [4];
   int          fr_odd [4];
   logic        fr_wrong [4];
+  int          fr_wrong_trib [4];
+  int          fr_wrong_orders [4];
+  int          fr_wrong_given [4];
   logic        framer_rst_n;
   logic        sink_rst_n;
   logic [83:0] rate_check [4];
@@ -245,6 +249,15 @@ module tb_asarum_map;
 
   // Checker outputs
   int          fr_wrong_answers [4];
+  int          marker_count [4][3];
+  int          rec_bip_max [4][84];
+  int          wrong_seen_given [4];
+  int          wrong_last_marker [4];
+  int          wrong_multiframes [4];
+  logic        wrong_spaced [4];
+  int          watch_lane = -1;
+  int          watch_trib = -1;
+  int          watch_v1_replaced = 0;
   int          sink_bits [4];
   int          sink_errors [4];
   int          sink_format [4];
@@ -314,13 +327,16 @@ module tb_asarum_map;
       .ppm_even      (fr_even[k]),
       .ppm_odd       (fr_odd[k]),
       .wrong_num     (fr_wrong[k]),
+      .wrong_trib    (fr_wrong_trib[k]),
+      .wrong_orders  (fr_wrong_orders[k]),
       .clk_period_ns (period_ns),
       .add_req       (trib_add_req[k]),
       .add_req_num   (trib_add_req_num[7*k+:7]),
       .add_valid     (trib_add_valid[k]),
       .add_num       (trib_add_num[7*k+:7]),
       .add_data      (trib_add_data[8*k+:8]),
-      .wrong_answers (fr_wrong_answers[k])
+      .wrong_answers (fr_wrong_answers[k]),
+      .wrong_given   (fr_wrong_given[k])
     );
 
     sdh_sink u_sink (
@@ -555,8 +571,14 @@ module tb_asarum_map;
       end
       gap_allowed[k] |= src_gap[k];
 
+      for (int x = 0; x < 3; x++)
+        if (src_mf_pos[k][x] == 0)
+          marker_count[k][x]++;
+
       // Collect the events that the closing multiframe will count
       if (rec_valid[k]) begin
+        if (rec_bip[k] > rec_bip_max[k][rec_trib[k]])
+          rec_bip_max[k][rec_trib[k]] = rec_bip[k];
         exp_cnt[k][rec_trib[k]][0] += rec_bip[k];
         exp_cnt[k][rec_trib[k]][1] += rec_inc[k];
         exp_cnt[k][rec_trib[k]][2] += rec_dec[k];
@@ -693,6 +715,8 @@ module tb_asarum_map;
         continue;
       if (hist_replace[hin][k]) begin
         bytes_replaced++;
+        if (k == watch_lane && hist_trib[hin][k] == watch_trib && hist_index[hin][k] == 0 && hist_frame[hin][k] == 0)
+          watch_v1_replaced++;
         if (hist_index[hin][k] == 0) begin
           logic [7:0] v;
           v = 8'h00;
@@ -739,6 +763,26 @@ module tb_asarum_map;
         else if (origin != request_origin[k])
           fail($sformatf("lane %0d requests tributary %0d off its calendar slot", k, t));
       end
+    end
+  end
+
+  // Note the multiframe of each wrong answer that the bench ordered
+  always @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      int x;
+      int pos;
+      if (fr_wrong_given[k] == wrong_seen_given[k])
+        continue;
+      wrong_seen_given[k] = fr_wrong_given[k];
+      x = dut_mode[k] ? fr_wrong_trib[k] / 28 : 0;
+      pos = src_mf_pos[k][x];
+      if (wrong_last_marker[k] != marker_count[k][x]) begin
+        wrong_multiframes[k]++;
+        wrong_last_marker[k] = marker_count[k][x];
+      end
+      if (wrong_spaced[k] && (pos < 400 || pos > MF_BYTES - 400))
+        fail($sformatf("lane %0d: wrong answer for tributary %0d at multiframe byte %0d, too near its V1 byte",
+                       k, fr_wrong_trib[k], pos));
     end
   end
 
@@ -1239,6 +1283,9 @@ module tb_asarum_map;
       fail($sformatf("%0d APB accesses without PREADY", u_apb.timeouts));
     if (u_apb.longest_ns > 12.0 * 20.0 + 12.0 * period_ns)
       fail($sformatf("an APB access took %.1f ns, more than 12 pclk plus 12 clk_core cycles", u_apb.longest_ns));
+    if (u_apb.first_after_reset_ns > 2.0 * (12.0 * 20.0 + 12.0 * period_ns))
+      fail($sformatf("the first APB access after presetn took %.1f ns, more than twice 12 pclk plus 12 clk_core cycles",
+                     u_apb.first_after_reset_ns));
     $display("[%0t] %0d lane bytes compared, %0d replaced, %0d APB accesses, longest %.1f ns",
              $time, bytes_compared, bytes_replaced, u_apb.accesses, u_apb.longest_ns);
   endtask
@@ -1323,6 +1370,14 @@ module tb_asarum_map;
       fr_even[k] = 50;
       fr_odd[k] = -50;
       fr_wrong[k] = 1'b0;
+      fr_wrong_trib[k] = -1;
+      fr_wrong_orders[k] = 0;
+      wrong_seen_given[k] = 0;
+      wrong_last_marker[k] = -1;
+      wrong_multiframes[k] = 0;
+      wrong_spaced[k] = 1'b1;
+      for (int x = 0; x < 3; x++)
+        marker_count[k][x] = 0;
       rate_check[k] = '0;
       drop_restart[k] = 1'b1;
       dut_mode[k] = 1'b0;
@@ -1359,6 +1414,7 @@ module tb_asarum_map;
         add_slip_seen[k][t] = 0;
         wrong_seen[k][t] = 0;
         read_at[k][t] = 0;
+        rec_bip_max[k][t] = 0;
         for (int f = 0; f < 6; f++)
           exp_cnt[k][t][f] = 0;
         for (int f = 0; f < 9; f++)
@@ -1390,6 +1446,8 @@ module tb_asarum_map;
       "core_reset": run_core_reset();
       "soft_reset": run_soft_reset();
       "model":      run_model();
+      "review_apb": run_review_apb();
+      "review_events": run_review_events();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -1873,6 +1931,288 @@ module tb_asarum_map;
     rules[3].exact = 1'b0;
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Read every counter word of every lane and expect zero
+  task automatic expect_counters_zero(string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          nonzero = 0;
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 84; t++) begin
+        apb_read(a_evt_cnt(k, t), low);
+        apb_read(A_CNT_HIGH, high);
+        read_at[k][t] = cycle;
+        if ({high, low} !== 64'h0) begin
+          nonzero++;
+          fail($sformatf("%s: counter of lane %0d tributary %0d reads %h, expected zero", when, k, t, {high, low}));
+        end
+      end
+    progress($sformatf("%s: 336 counter words read, %0d not zero", when, nonzero));
+  endtask
+
+  // presetn low for one pclk cycle while a counter read waits, then a write
+  // and a read back of ADD_EN[1][2] at once. Lane 1 is TU-12, so the word
+  // names no tributary of its traffic.
+  task automatic presetn_pulse(int k, int t, int after, int offset_ns, logic [19:0] pattern, inout int cut);
+    logic [31:0] first;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    logic        error;
+    logic        was_cut;
+    int          waits;
+    longint      unread [6];
+    for (int f = 0; f < 6; f++)
+      unread[f] = longint'(exp_cnt[k][t][f]) - obs_cnt[k][t][f];
+
+    // Cut the counter read
+    fork
+      u_apb.transfer(1'b0, a_evt_cnt(k, t), 32'h0, first, error, waits);
+      begin
+        wait (u_apb.in_access);
+        repeat (after) @(posedge pclk);
+        #(offset_ns) presetn = 1'b0;
+        @(posedge pclk);
+        #(offset_ns) presetn = 1'b1;
+      end
+    join
+    was_cut = u_apb.aborted;
+    if (was_cut)
+      cut++;
+
+    // Write and read back at once
+    u_apb.transfer(1'b1, a_add_en(1, 2), {12'h0, pattern}, value, error, waits);
+    if (error !== 1'b0)
+      fail($sformatf("write of ADD_EN[1][2] right after a presetn pulse ended with PSLVERR %b", error));
+    add_en_reg[1][83:64] = pattern;
+    apb_read(a_add_en(1, 2), value);
+    if (value !== {12'h0, pattern})
+      fail($sformatf("ADD_EN[1][2] reads %08h right after a presetn pulse, %05h was written", value, pattern));
+
+    // The cut read was carried out once or not at all
+    apb_read(a_evt_cnt(k, t), low);
+    apb_read(A_CNT_HIGH, high);
+    read_at[k][t] = cycle;
+    if ({high, low} == 64'h0 && unread[0] != 0)
+      $display("[%0t] presetn %0d pclk into the read, +%0d ns: the read was carried out", $time, after, offset_ns);
+    else if ({high, low} !== {unread[5][3:0], unread[4][3:0], unread[3][7:0], unread[2][7:0], unread[1][7:0], unread[0][11:0]})
+      fail($sformatf("counter of lane %0d tributary %0d reads %h after a presetn pulse, expected zero or the unread count",
+                     k, t, {high, low}));
+    else
+      $display("[%0t] presetn %0d pclk into the read, +%0d ns: the read was %s", $time, after, offset_ns,
+               was_cut ? "not carried out" : "answered before the pulse");
+    for (int f = 0; f < 6; f++)
+      obs_cnt[k][t][f] = exp_cnt[k][t][f];
+  endtask
+
+  // presetn alone, ADD_EN written in a lane soft reset, counters after every core reset
+  task automatic run_review_apb();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    longint         events;
+    int             cut = 0;
+    watchdog_cycles = 9 * MF;
+    set_lane(0, 1'b0, 120, 0, 0);
+    set_lane(1, 1'b0, 500, 0, 0);
+    set_lane(2, 1'b1, 10, 250, 500);
+    set_lane(3, 1'b1, 300, 0, 600);
+    for (int k = 0; k < 4; k++)
+      spread(k, 300);
+    for (int t = 0; t < 84; t++)
+      cfg_kind[0][t] = K_BIP2;
+    adds[0] = every(0, 1, 63);
+    adds[1] = every(0, 1, 63);
+    adds[1][5] = 1'b0;
+    adds[2] = every(0, 2, 84);
+    adds[3] = every(1, 2, 84);
+
+    // Counters after the power-on reset
+    power_on_reset();
+    expect_counters_zero("after the power-on reset");
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(17);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    cfg_bip[0] = 1'b1;
+    clear_counters(4'h1);
+    progress("BIP-2 errors on lane 0, counters cleared");
+
+    // presetn pulses from the first access cycle of a counter read to beyond
+    // its answer, at six offsets within the pclk cycle
+    for (int i = 0; i < 60; i++) begin
+      wait_quiet(4'h1, 2500);
+      presetn_pulse(0, 2 + i, i / 6, 1 + 3 * (i % 6), 20'h5A5A5 ^ 20'(i * 20'h01111), cut);
+    end
+    if (cut < 30)
+      fail($sformatf("only %0d of 60 presetn pulses met a counter read in flight", cut));
+    progress($sformatf("60 presetn pulses checked, %0d met a read in flight", cut));
+
+    // ADD_EN of tributary 5 written while lane 1 is in soft reset
+    wait_quiet(4'h2, 3000);
+    write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
+    drop_restart[1] = 1'b1;
+    adds[1][5] = 1'b1;
+    write_add_en(1, adds[1]);
+    apb_expect(a_add_en(1, 0), adds[1][31:0]);
+    write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
+    apb_expect(a_lane_ctrl(1), 32'h5);
+    progress("lane 1 in soft reset, tributary 5 add-enabled");
+    wait_cycles(7 * 600);
+    watch_lane = 1;
+    watch_trib = 5;
+    write_lane_ctrl(1, 1'b0, 1'b0, 1'b1);
+    drop_restart[1] = 1'b0;
+    wait_ready(4'h2, 1'b0);
+    progress("lane 1 out of soft reset");
+    wait_cycles(MF + MF / 2);
+    if (watch_v1_replaced == 0)
+      fail("lane 1 tributary 5, add-enabled in soft reset, had no V1 byte replaced since the release");
+    progress($sformatf("lane 1 tributary 5: %0d V1 bytes replaced since the release", watch_v1_replaced));
+
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    check_counters(4'hF, rules, test);
+    final_checks(4'b1101, 4'hF, 4'b1101);
+
+    // Counts since the last read are lost in a core reset
+    wait_cycles(MF / 2);
+    wait_quiet(4'h1, 3000);
+    events = 0;
+    for (int t = 0; t < 63; t++)
+      events += longint'(exp_cnt[0][t][0]) - obs_cnt[0][t][0];
+    if (events == 0)
+      fail("lane 0 has no BIP count to lose in the core reset");
+    progress($sformatf("core reset with %0d BIP errors counted and unread", events));
+    @(posedge pclk);
+    #7 rst_core_n = 1'b0;
+    core_reset_taken();
+    wait_cycles(60);
+    @(posedge pclk);
+    #2 rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release = cycle;
+    for (int k = 0; k < 4; k++)
+      released_at[k] = cycle;
+    wait_ready(4'hF, 1'b1);
+    expect_counters_zero("after the core reset");
+  endtask
+
+  // Start wrong answers for a lane's chosen tributary at a byte of its multiframe
+  task automatic order_wrong(int k, int pos, int n);
+    int x;
+    x = dut_mode[k] ? fr_wrong_trib[k] / 28 : 0;
+    while (src_mf_pos[k][x] != pos)
+      @(posedge clk_core);
+    fr_wrong_orders[k] += n;
+  endtask
+
+  // Several wrong answers in each of three multiframes of lane 1 tributary 9
+  task automatic wrong_spaced_answers();
+    order_wrong(1, 1500, 1);
+    order_wrong(1, 5000, 1);
+    order_wrong(1, 1500, 1);
+    order_wrong(1, 4000, 1);
+    order_wrong(1, 7000, 1);
+    order_wrong(1, 3000, 2);
+  endtask
+
+  // A lasting fault: every visit of lane 3 tributary 20 answered wrongly
+  // from byte 1500 of one multiframe to byte 1500 three multiframes later
+  task automatic wrong_lasting_answers();
+    wrong_spaced[3] = 1'b0;
+    order_wrong(3, 1500, 1000000);
+    for (int m = 0; m < 3; m++) begin
+      wait_cycles(7 * 2000);
+      order_wrong(3, 1500, 0);
+    end
+    fr_wrong_orders[3] = fr_wrong_given[3];
+  endtask
+
+  // Two events of one kind in one multiframe, and two V5 bytes in one record
+  task automatic run_review_events();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    int             doubles [4];
+    watchdog_cycles = 10 * MF;
+    set_lane(0, 1'b0, 200, 0, 0);
+    set_lane(1, 1'b0, 0, 0, 0);
+    set_lane(2, 1'b1, 50, 400, 700);
+    set_lane(3, 1'b1, 100, 100, 100);
+    for (int k = 0; k < 4; k++)
+      spread(k, 300);
+
+    // V5 at the first byte after V1 (TU-12 105, VT1.5 78), then one decrement
+    for (int k = 0; k < 4; k += 2)
+      for (int t = 0; t < 84; t++) begin
+        cfg_kind[k][t] = (t % 3 == 1) ? K_DECBIP : K_BIP2;
+        if (t % 3 == 1)
+          cfg_ptr[k][t] = cfg_mode[k] ? 78 : 105;
+      end
+    adds[0] = every(0, 2, 63);
+    adds[1] = every(0, 1, 63);
+    adds[2] = '0;
+    adds[3] = every(0, 1, 84);
+    fr_wrong_trib[1] = 9;
+    fr_wrong_trib[3] = 20;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    for (int k = 0; k < 4; k += 2) begin
+      cfg_events[k] = 1'b1;
+      cfg_bip[k] = 1'b1;
+    end
+    clear_counters(4'hF);
+    progress("BIP-2 errors and decrements on lanes 0 and 2, counters cleared");
+
+    fork
+      wrong_spaced_answers();
+      wrong_lasting_answers();
+    join
+    progress($sformatf("wrong answers given: lane 1 %0d in %0d multiframes, lane 3 %0d in %0d multiframes",
+                       fr_wrong_given[1], wrong_multiframes[1], fr_wrong_given[3], wrong_multiframes[3]));
+    if (wrong_multiframes[1] != 3 || fr_wrong_given[1] != 7)
+      fail("lane 1: the framer did not give seven wrong answers in three multiframes");
+    if (wrong_multiframes[3] != 4)
+      fail("lane 3: the lasting fault did not span four multiframes");
+
+    wait_until_cycle(start + 7 * MF + MF / 4);
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    rules[1].wrong_zero = 1'b0;
+    rules[3].wrong_zero = 1'b0;
+    rules[3].add_slip_zero = 1'b0;
+    check_counters(4'hF, rules, test);
+
+    // WRONG_NUM counts each multiframe with wrong answers once
+    for (int k = 1; k < 4; k += 2)
+      for (int t = 0; t < tributaries(k); t++) begin
+        longint expected;
+        expected = (t == fr_wrong_trib[k]) ? wrong_multiframes[k] : 0;
+        if (obs_cnt[k][t][8] != expected)
+          fail($sformatf("lane %0d tributary %0d counts %0d WRONG_NUM, expected %0d", k, t, obs_cnt[k][t][8], expected));
+        if (t != fr_wrong_trib[k] && obs_cnt[k][t][7] != 0)
+          fail($sformatf("lane %0d tributary %0d counts %0d ADD_SLIP with its framer inside the mapping range",
+                         k, t, obs_cnt[k][t][7]));
+      end
+
+    // Records with four BIP-2 errors were made and counted
+    for (int k = 0; k < 4; k += 2) begin
+      doubles[k] = 0;
+      for (int t = 0; t < tributaries(k); t++)
+        if (rec_bip_max[k][t] >= 4)
+          doubles[k]++;
+      if (doubles[k] == 0)
+        fail($sformatf("lane %0d: no record with two V5 bytes", k));
+      progress($sformatf("lane %0d: %0d tributaries had a record of four BIP-2 errors", k, doubles[k]));
+    end
+    final_checks(4'hF, 4'b0111, 4'hF);
   endtask
 
   // Lane 0 plays the reference model's stream
