@@ -20,7 +20,7 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
-	@echo "         bench early model-test floorplan-check scan-check xprop-check hold-share"
+	@echo "         bench early model-test floorplan-check scan-check xprop-check reset-check hold-share"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
 	@echo "         equiv-map_lane-final flat-timing target-check ci signoff versions clean"
 
@@ -163,6 +163,15 @@ hold-share-asarum_map: layout-asarum_map
 .PHONY: scan-check scan-check-map_lane scan-check-map_lane-placed scan-check-asarum_map \
   xprop-check hold-share hold-share-map_lane hold-share-asarum_map
 
+# reset-domain crossings in the RTL, and the check's own test
+reset-check: $(TOP_RTL) design.json
+	$(PYTHON) scripts/reset_crossings.py --design design.json --work $(CHECKS)/reset
+
+reset-check-test:
+	RESET_WORK=$(CHECKS)/reset/test tests/reset_crossings/run.sh
+
+.PHONY: reset-check reset-check-test
+
 # own checks: the targets that sign-off does not measure, and flat timing
 FLAT := $(BUILD)/flat
 
@@ -179,7 +188,7 @@ target-check: place-map_lane layout-asarum_map flat-timing
 
 # Whole sign-off runs, one level at a time, partition first, each on its
 # finished layout
-signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check hold-share flat-timing
+signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check hold-share flat-timing
 	$(MAKE) --no-print-directory target-check
 
 signoff-map_lane: abstract-map_lane
@@ -194,8 +203,8 @@ signoff-asarum_map: layout-asarum_map
 	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
-CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check place-map_lane equiv-map_lane \
-  scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check
+CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check reset-check reset-check-test \
+  place-map_lane equiv-map_lane scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check
 
 ci:
 	@passed=0; failed=0; \

@@ -1,18 +1,19 @@
 Own checks
 ==========
 
-Three checks that the sign-off command does not make: a scan shift through
-every chain of a level's netlist, a four-state simulation of the RTL from
-reset, and the share of hold buffers in each level's cell area. Each ends
-with a line ``N passed, N failed`` or a verdict, and exits non-zero on a
-failure or when it can't run.
+The project's own checks cover what the sign-off command does not judge: a
+scan shift through every chain of a level's netlist, a four-state
+simulation of the RTL from reset, the share of hold buffers in each level's
+cell area, the targets of the specification that the command does not
+measure, flat timing across the levels, and reset-domain crossings in the
+RTL. Each ends with a line ``N passed, N failed`` or a verdict, and exits
+non-zero on a failure or when it can't run. ``make signoff`` runs them all.
 
 The two simulations take the simulator from ``SIM_RUN`` in the
 environment, which the make rules pass from ``tools/tools.mk``. Without it,
-or without ``PDK_ROOT``, they fail and say so. The proposed make targets are
-``make scan-check``, ``make xprop-check`` and ``make hold-share``; until the
-``Makefile`` has them, you set ``SIM_RUN`` to what ``tools/tools.mk`` gives
-and run the scripts below from the repository's root.
+or without ``PDK_ROOT``, they fail and say so. The make targets are ``make
+scan-check``, ``make xprop-check``, ``make hold-share``, ``make
+target-check``, ``make flat-timing`` and ``make reset-check``.
 
 Scan shift
 ----------
@@ -453,3 +454,131 @@ in ``build/targets/bad/`` (logs in ``build/targets/logs/``):
        (``FLAT_SDC``, func at the slow corner)
      - ``FAIL func slow -0.8913 -27.2423 0.0729 0.0000`` (setup WNS and
        TNS, hold WNS and TNS), ``flat_timing: FAIL``, exit 1
+
+Reset-domain crossings
+----------------------
+
+The sign-off command judges clock-domain crossings but leaves reset-domain
+crossings to the bench, and RTL simulation can't show them. Take two
+registers F and G on the same clock, where G has an asynchronous reset or
+set and G's D input or enable logic reads F's output through logic alone.
+When a reset that clears F asynchronously does not also reset G, its
+assertion changes F's output at any moment, possibly inside G's setup
+window while G keeps running. Two registers like G can then take different
+values. ``scripts/reset_crossings.py`` therefore requires that every reset
+port that can reset F asynchronously also resets G.
+
+The reset ports are the ``reset`` and ``more_resets`` entries of
+``design.json`` (``rst_core_n`` and ``presetn``). A register's resets are
+traced from its asynchronous pins back through logic to these ports. The
+trace passes through the asynchronous pins of the registers that generate a
+reset (the reset synchronizers and the lane resets) and through both inputs
+of every ``test_mode`` mux. A clock gate's output counts as its input clock,
+and its enable belongs to the enable logic of the registers that it clocks.
+The following are not judged:
+
+* registers without an asynchronous reset, as G (their number is printed as
+  a note),
+* paths into or out of the first stage of a ``sync_2ff``,
+* paths between different clocks, which the sign-off command judges.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+From the repository's root, you run::
+
+  make reset-check
+
+or ``python3 scripts/reset_crossings.py --work build/checks/reset``. The
+script takes the top and the RTL files from ``design.json`` (``--design``
+names another description), elaborates them with yosys (``read_slang``)
+into ``netlist.json`` in the work folder, and reads that netlist in Python.
+The kit's clock gate and SRAM are declared as black boxes with their ports
+only.
+
+Every crossing is printed as a line::
+
+  VIOLATION F -> G on CLOCK: F reset by {...}, G by {...}, missing {...}
+
+The check exits with 0 when it passes and with 1 on any violation. It exits
+with 2 when it can't judge the design. This happens when the elaboration
+fails, a clock does not trace through buffers, inverters and clock gates to
+a clock port of ``design.json``, a reset comes from a black box or an
+undriven net, the logic has a combinational loop, or an allow-list entry has
+no reason.
+
+``--allow FILE`` names an allow-list. Each line holds an F pattern, a G
+pattern (shell wildcards on the register names that the check prints) and
+the reason. A crossing that matches is printed as ``ALLOWED, NOT VERIFIED``
+with its reason and does not fail the check. The project has no allow-list.
+
+Test
+~~~~
+
+``tests/reset_crossings/run.sh`` (``make reset-check-test``) runs the check
+on small fixtures and on the RTL of commit ``647f666``, which it extracts
+with ``git archive``. That RTL had the hazard in its APB interface. It prints each run and ends with ``N passed, N failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - ``bad``
+     - ``apb_pready`` and ``apb_pslverr`` on ``presetn`` read a ``sync_2ff``
+       that ``rst_core_n`` resets through a ``pclk`` reset synchronizer
+     - exit 1, both named
+   * - ``good``
+     - the same with the ready synchronizer unreset, a ``rst_core_n`` flag
+       taken into ``presetn`` by a ``sync_2ff``, a register reset by both
+       ports, a clock gate and an unreset register
+     - exit 0
+   * - ``head``
+     - the RTL of ``647f666``
+     - exit 1, with ``apb_pready`` or ``apb_pslverr`` as G
+   * - ``untraced``
+     - a register on a clock divided by a register
+     - exit 2
+   * - ``gate_enable``
+     - ``good`` with the clock gate's enable reading the ``rst_core_n`` flag
+     - exit 1, ``core_seen -> apb_prdata``
+   * - ``first_stage_unmarked``
+     - ``good`` with ``sync_2ff`` renamed, so its first stage is judged
+     - exit 1, ``core_seen -> u_seen_sync.first_stage``
+   * - ``allowed``
+     - ``bad`` with both crossings allowed
+     - exit 0, both printed as not verified
+   * - ``allow_without_reason``
+     - an allow-list entry without a reason
+     - exit 2
+
+Results
+~~~~~~~
+
+The test passed with ``8 passed, 0 failed`` on commit ``e0ae9f4`` (the RTL is
+that of ``1918047``). On that RTL, 1,207 registers were traced (1,192 on
+``clk_core``, 15 on ``pclk``). 590 are reset by ``rst_core_n``, 6 by
+``presetn``, and 611 have no asynchronous reset. Seven crossings were
+reported, all in the APB interface, and the check took 2.6 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - F (reset by ``rst_core_n``)
+     - G (reset by ``presetn``)
+   * - ``u_apb_interface.u_ready_sync.data_out``
+     - ``apb_pready``, ``apb_pslverr``, ``request``
+   * - ``u_apb_interface.u_acknowledge_sync.data_out``
+     - ``apb_pready``, ``apb_pslverr``, ``request``, ``apb_prdata``
+
+Limits
+~~~~~~
+
+The check compares sets of reset ports and does not time anything. The lane
+soft resets come from a ``clk_core`` register, so their assertion follows a
+``clk_core`` edge. They add no port and are not judged here. Word-level cells such as adders are taken as if every output bit
+depended on every input bit, so a crossing can be reported that the bits do
+not have. Only the RTL is read, and gate netlists are not checked. The
+elaboration keeps the hierarchy with ``read_slang --keep-hierarchy``, which
+yosys documents as experimental. A crash there ends the check with exit 2.
