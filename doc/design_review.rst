@@ -53,7 +53,7 @@ test does not exist yet, or fails, says so.
      - Wrapping event fields undercount unbounded events.
      - serious
      - Bounded events are counted exactly, unbounded ones as errored
-       multiframes through a one-bit toggle flag.
+       multiframes through a one-bit flag (see R14).
      - Testbench ``+test=errors``: BIP-2 errors on every tributary of every lane at two per multiframe and wrong-number answers, with every counter compared against the bench's own count. Saturation of a field is not reached by any run.
    * - R6
      - A store of 48 bits overflows, and above 64 bits a byte straddles
@@ -88,4 +88,90 @@ test does not exist yet, or fails, says so.
        two sides is normal traffic.
      - note
      - The specification says so and gives the forwarding paths.
-     - Testbench ``+test=workload`` (framer at +-50 and +-900 ppm leaving requests unanswered, no slip allowed), ``+test=errors`` (wrong-number answers counted in ``WRONG_NUM``) and ``+test=slips``.0
+     - Testbench ``+test=workload`` (framer at +-50 and +-900 ppm leaving requests unanswered, no slip allowed), ``+test=errors`` (wrong-number answers counted in ``WRONG_NUM``) and ``+test=slips``
+
+Second review
+-------------
+
+A second reading of the plan and the requirements worked six more cases
+through the design. Each case below held for the plan. The last column
+names the test that shows it, and the result of that test on the RTL before
+the fix (commit ``647f666``) and after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A one-cycle ``presetn`` cleared the request of an access still
+       waiting in ``clk_core``. A write started at once could then take
+       the old access's acknowledge as its own answer and end without
+       being written.
+     - serious
+     - ``presetn`` leaves the request handshake alone. The answer of the
+       access in flight is dropped, and no access starts until its
+       acknowledge has fallen.
+     - Testbench ``+test=review_apb`` (60 one-cycle pulses across a
+       counter read, each followed by a write and its read-back). It
+       passed on the old RTL, where the two-cycle release of the
+       ``presetn`` synchronizer covered the access by a few nanoseconds.
+       It fails there once that release is taken out, and passes on the
+       new RTL either way (``runs/review-2.rst``).
+   * - R12
+     - The core-in-reset flag was set asynchronously, so ``apb_pready``
+       and ``apb_pslverr`` could take different values of it at one edge
+       and end a discarded write without error.
+     - serious
+     - The APB logic reads the core's ready state and acknowledge only
+       through two-flop synchronizers without reset. The core's answer
+       registers have no reset.
+     - The reset-domain crossing check of the project's own (``make
+       reset-check``): seven crossings on the old RTL, none on the new.
+       RTL simulation can't show the case.
+   * - R13
+     - Tributary configuration written during a lane soft reset could be
+       lost although the write was answered as done.
+     - minor
+     - None needed. The add enables are held in the top's register file,
+       which only the core reset clears, and take effect at the
+       tributary's first V1 byte after the lane is ready.
+     - Testbench ``+test=review_apb``: an ``ADD_EN`` write during soft
+       reset replaces tributary 5 from its first V1 byte after the
+       release. It passes on both RTLs.
+   * - R14
+     - A toggled event flag lost every even number of events in one
+       multiframe, so a lasting fault counted about two multiframes in
+       seven.
+     - serious
+     - A discarded answer and a drop store underflow set their flag to
+       the inverse of the other side's copy, which now stands in the
+       same context word and is forwarded with it.
+     - Testbench ``+test=review_events`` (7 wrong answers in 3 multiframes
+       count 3, a lasting fault counts every multiframe). It fails on the
+       old RTL. No legal input forces two drop slips in one multiframe, so
+       the drop side rests on the specification's forwarding argument and
+       the model's self-test.
+   * - R15
+     - A decrement can bring two V5 checks and up to four BIP-2 errors
+       into one record, which a 2-bit field could not hold.
+     - serious
+     - ``event_bip`` and ``evt_bip`` are 3 bits and add every check since
+       the last record. The counter adds up to 4 per record.
+     - Testbench ``+test=review_events`` (TU-12 pointer 105 and VT1.5
+       pointer 78 with a decrement) and ``+test=model`` (tributary 33).
+       Both fail on the old RTL.
+   * - R16
+     - The counter SRAMs were never cleared after power-up, so the first
+       read returned random counts.
+     - serious
+     - None needed. Each counter unit writes zero to all 256 words after
+       every core reset, before ``COUNTERS_READY`` rises, and counts do
+       not survive a core reset.
+     - Testbench ``+test=review_apb``, which reads all 336 counter words
+       after power-up and after a core reset. With the SRAM models started
+       from random contents it passes on both RTLs.

@@ -39,3 +39,9 @@ signoff-3,2026-12-20,uncommitted,map_lane,8_finish,1.507,0.000,0.162,0,0,197623,
 signoff-3,2026-12-20,uncommitted,asarum_map,4_place,-0.196,-0.390,-0.199,0,not run,147915,83.31,6280,,,,
 signoff-3,2026-12-20,uncommitted,asarum_map,8_finish,-0.255,-0.398,0.167,0,0,166192,83.64,8194,2.365,0.025,6.94,
 signoff-3,2026-12-20,uncommitted,asarum_map,signoff whole (stopped),-0.233,-0.453,,,,166192,83.64,8194,,,,2400
+top-3,2026-12-20,e0ae9f4,asarum_map,4_place,-0.196,-0.390,-0.199,0,not run,147915,83.31,6280,,,,
+top-3,2026-12-20,e0ae9f4,asarum_map,8_finish,-0.237,-3.245,0.146,0,0,164619,83.61,8061,2.367,0.021,6.04,
+route-6,2026-12-20,767ebb3,map_lane,4_place,1.741,0.000,-0.163,0,not run,184682,52.10,9408,,,,
+route-6,2026-12-20,767ebb3,map_lane,8_finish,1.522,0.000,0.156,0,0,199853,53.52,10639,3.143,0.065,2.65,
+route-6,2026-12-20,767ebb3,asarum_map,4_place,-0.272,-0.543,-0.199,0,not run,150544,83.39,6582,,,,
+route-6,2026-12-20,767ebb3,asarum_map,8_finish,0.220,0.000,0.304,0,0,163135,83.61,8078,2.394,0.102,3.90,
