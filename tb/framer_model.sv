@@ -10,6 +10,9 @@ module framer_model (
   input  logic        wrong_num,
   input  var int      wrong_trib,
   input  var int      wrong_orders,
+  input  logic        place,
+  input  logic        place_valid,
+  input  logic [6:0]  place_num,
   input  var real     clk_period_ns,
   input  logic        add_req,
   input  logic [6:0]  add_req_num,
@@ -119,7 +122,14 @@ module framer_model (
       answer_valid = 1'b0;
       answer_number = '0;
       answer_data = '0;
-      if (stage_req[STAGES-1]) begin
+
+      // Put the bench's own answer on the bus instead of this cycle's. A request
+      // due now is left unanswered, and its stream keeps its credit.
+      if (place === 1'b1) begin
+        answer_valid = place_valid;
+        answer_number = place_num;
+        answer_data = WRONG_DATA;
+      end else if (stage_req[STAGES-1]) begin
         requested = int'(stage_num[STAGES-1]);
         answer_number = stage_num[STAGES-1];
         tributary_count = (mode === 1'b1) ? 84 : 63;

@@ -172,6 +172,9 @@ module tb_asarum_map;
   int          fr_wrong_trib [4];
   int          fr_wrong_orders [4];
   int          fr_wrong_given [4];
+  logic        fr_place [4];
+  logic        fr_place_valid [4];
+  logic [6:0]  fr_place_num [4];
   logic        framer_rst_n;
   logic        sink_rst_n;
   logic [83:0] rate_check [4];
@@ -329,6 +332,9 @@ module tb_asarum_map;
       .wrong_num     (fr_wrong[k]),
       .wrong_trib    (fr_wrong_trib[k]),
       .wrong_orders  (fr_wrong_orders[k]),
+      .place         (fr_place[k]),
+      .place_valid   (fr_place_valid[k]),
+      .place_num     (fr_place_num[k]),
       .clk_period_ns (period_ns),
       .add_req       (trib_add_req[k]),
       .add_req_num   (trib_add_req_num[7*k+:7]),
@@ -431,6 +437,44 @@ module tb_asarum_map;
   longint      wrong_seen [4][84];
   longint      read_at [4][84];
 
+  // Answers that the bench places on the add bus itself: the cycle in which
+  // the design samples each, and the multiframes that its discards must count
+  typedef struct {
+    int     lane;
+    longint at;
+    logic   valid;
+    int     num;
+    int     unrequested;
+    longint deadline;
+  } placement_t;
+
+  typedef struct {
+    int     lane;
+    int     trib;
+    longint slot;
+  } discard_t;
+
+  typedef struct {
+    int     lane;
+    int     trib;
+    string  what;
+    int     expected;
+    longint visit;
+    bit     requested;
+  } wrong_case_t;
+
+  placement_t  placements [$];
+  longint      placement_due = -1;
+  discard_t    discards [$];
+  wrong_case_t wrong_cases [$];
+  longint      strobe_at = -1;
+  longint      cal_origin [4];
+  longint      req_at [4][84];
+  longint      v1_at [4][84];
+  longint      v1_planned [4][84];
+  int          exp_wrong [4][84];
+  int          placed [4];
+
   // Lane activity seen on the tributary buses
   longint      last_activity [4];
   longint      request_origin [4];
@@ -514,6 +558,7 @@ module tb_asarum_map;
       sink_unsure[k] <= judged && hist_maybe[hin][k];
 
     update_rx();
+    follow_answers();
 
     // Drive the next cycle
     if (traffic_on) begin
@@ -786,6 +831,128 @@ module tb_asarum_map;
     end
   end
 
+  function automatic longint modulo(longint a, longint n);
+    return ((a % n) + n) % n;
+  endfunction
+
+  // Follow requests, V1 bytes and the bench's own answers, once per cycle
+  function automatic void follow_answers();
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      if (trib_add_req[k] === 1'b1) begin
+        t = int'(trib_add_req_num[7*k+:7]);
+        if (t < 84) begin
+          req_at[k][t] = cycle;
+          cal_origin[k] = modulo(cycle - 7 * t, 7 * tributaries(k));
+          foreach (wrong_cases[i])
+            if (wrong_cases[i].lane == k && wrong_cases[i].trib == t && wrong_cases[i].visit == cycle)
+              wrong_cases[i].requested = 1'b1;
+        end
+      end
+    end
+
+    // Close the multiframes of a tributary's discards at its V1 byte
+    if (traffic_on && sdh_in_strobe === 1'b1) begin
+      strobe_at = cycle;
+      for (int k = 0; k < 4; k++)
+        if (meta_trib[k] >= 0 && meta_tv1[k])
+          close_discards(k, meta_trib[k]);
+    end
+
+    // Hand the framers the answers due two cycles from now
+    for (int k = 0; k < 4; k++)
+      fr_place[k] <= 1'b0;
+    if (placement_due < 0 || placement_due > cycle + 2)
+      return;
+    for (int i = placements.size() - 1; i >= 0; i--) begin
+      placement_t p;
+      int         k;
+      p = placements[i];
+      if (p.at != cycle + 2)
+        continue;
+      placements.delete(i);
+      k = p.lane;
+
+      // Move a placement that needs a visit without a request on to the next visit
+      if (p.unrequested >= 0 && req_at[k][p.unrequested] == p.at - 6) begin
+        p.at += 7 * tributaries(k);
+        if (p.at > p.deadline)
+          fail($sformatf("lane %0d: no visit of tributary %0d without a request was found", k, p.unrequested));
+        else
+          placements.push_back(p);
+        continue;
+      end
+      fr_place[k] <= 1'b1;
+      fr_place_valid[k] <= p.valid;
+      fr_place_num[k] <= 7'(p.num);
+      if (p.valid) begin
+        placed[k]++;
+        note_discard(k, p.at);
+      end
+    end
+    find_due();
+  endfunction
+
+  function automatic void find_due();
+    placement_due = -1;
+    foreach (placements[i])
+      if (placement_due < 0 || placements[i].at < placement_due)
+        placement_due = placements[i].at;
+  endfunction
+
+  // Charge a discarded answer to the tributary of the next answer phase. A
+  // pin cycle p is partition cycle p + 4, whose slot phase counts from the
+  // cycle after a lane strobe.
+  function automatic void note_discard(int k, longint at);
+    longint phase;
+    longint answer_at;
+    longint visit;
+    int     t;
+    phase = modulo(at + 3 - strobe_at, 7);
+    answer_at = at + modulo(4 - phase, 7);
+    visit = answer_at - 6;
+    if (strobe_at < 0 || cal_origin[k] < 0 || modulo(visit - cal_origin[k], 7) != 0) begin
+      fail($sformatf("lane %0d: the bench can't place the answer of cycle %0d in its calendar", k, at));
+      return;
+    end
+    t = int'(modulo(visit - cal_origin[k], 7 * tributaries(k)) / 7);
+    discards.push_back('{k, t, answer_at - 1});
+  endfunction
+
+  function automatic void close_discards(int k, int t);
+    bit counted = 1'b0;
+    if (v1_planned[k][t] >= 0 && cycle >= v1_planned[k][t]) begin
+      if (cycle != v1_planned[k][t])
+        fail($sformatf("lane %0d tributary %0d: V1 byte at cycle %0d, the bench planned on %0d",
+                       k, t, cycle, v1_planned[k][t]));
+      v1_planned[k][t] = -1;
+    end
+    v1_at[k][t] = cycle;
+    for (int i = discards.size() - 1; i >= 0; i--)
+      if (discards[i].lane == k && discards[i].trib == t && discards[i].slot < cycle) begin
+        discards.delete(i);
+        counted = 1'b1;
+      end
+    if (counted && add_en_reg[k][t])
+      exp_wrong[k][t]++;
+  endfunction
+
+  // Queue an answer for a lane's framer
+  task automatic place_answer(int k, longint at, logic valid, int num, int unrequested = -1, longint deadline = 0);
+    foreach (placements[i])
+      if (placements[i].lane == k && placements[i].at == at)
+        fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
+    if (at <= cycle + 3)
+      fail($sformatf("lane %0d: answer placed in cycle %0d, too late at cycle %0d", k, at, cycle));
+    placements.push_back('{k, at, valid, num, unrequested, deadline});
+    find_due();
+  endtask
+
+  // The cycle of the last request of a tributary's visits at or before a cycle
+  function automatic longint visit_before(int k, int t, longint c);
+    return c - modulo(c - cal_origin[k] - 7 * t, 7 * tributaries(k));
+  endfunction
+
   // Register access with the outcome that the interface requires
   task automatic apb_write(logic [11:0] address, logic [31:0] value, logic expect_error = 1'b0);
     logic [31:0] rdata;
@@ -1026,6 +1193,7 @@ module tb_asarum_map;
           exp_cnt[k][t][f] = 0;
         for (int f = 0; f < 9; f++)
           obs_cnt[k][t][f] = 0;
+        exp_wrong[k][t] = 0;
       end
     end
   endtask
@@ -1376,6 +1544,11 @@ module tb_asarum_map;
       wrong_last_marker[k] = -1;
       wrong_multiframes[k] = 0;
       wrong_spaced[k] = 1'b1;
+      fr_place[k] = 1'b0;
+      fr_place_valid[k] = 1'b0;
+      fr_place_num[k] = '0;
+      cal_origin[k] = -1;
+      placed[k] = 0;
       for (int x = 0; x < 3; x++)
         marker_count[k][x] = 0;
       rate_check[k] = '0;
@@ -1414,6 +1587,10 @@ module tb_asarum_map;
         add_slip_seen[k][t] = 0;
         wrong_seen[k][t] = 0;
         read_at[k][t] = 0;
+        req_at[k][t] = -1;
+        v1_at[k][t] = -1;
+        v1_planned[k][t] = -1;
+        exp_wrong[k][t] = 0;
         rec_bip_max[k][t] = 0;
         for (int f = 0; f < 6; f++)
           exp_cnt[k][t][f] = 0;
@@ -2130,6 +2307,154 @@ module tb_asarum_map;
     fr_wrong_orders[3] = fr_wrong_given[3];
   endtask
 
+  function automatic void add_case(int k, int t, string what, int expected, longint visit);
+    wrong_case_t c;
+    c.lane = k;
+    c.trib = t;
+    c.what = what;
+    c.expected = expected;
+    c.visit = visit;
+    c.requested = 1'b0;
+    wrong_cases.push_back(c);
+  endfunction
+
+  // Wrong answers a quarter multiframe before the V1 byte that closes
+  // multiframe m and at the visit d slots before that V1 byte. The second is
+  // counted in m + 1 when its answer phase is at or after the V1 byte (d up
+  // to 2), through the forwarding of wrong_seen for d = 0 to 2.
+  task automatic wrong_around_v1(int k, int d, longint earliest, longint latest, inout logic [83:0] used,
+                                 output bit found);
+    int n;
+    n = tributaries(k);
+    found = 1'b0;
+    for (int j = 1; j < 8; j++)
+      for (int t = 0; t < n; t++) begin
+        longint closing;
+        longint visit;
+        if (used[t] || v1_at[k][t] < 0)
+          continue;
+        closing = v1_at[k][t] + j * 7 * MF_BYTES;
+        visit = closing - 7 * d + 9;
+        if (closing < earliest || closing > latest || modulo(visit - cal_origin[k] - 7 * t, 7 * n) != 0)
+          continue;
+        used[t] = 1'b1;
+        v1_planned[k][t] = closing;
+        place_answer(k, visit_before(k, t, closing - 7 * MF_BYTES / 4) + 6, 1'b1, (t + 1) % n);
+        place_answer(k, visit + 6, 1'b1, (t + 1) % n);
+        add_case(k, t, $sformatf("a wrong answer inside a multiframe and one %0d slots before its V1 byte", d),
+                 (d <= 2) ? 2 : 1, visit);
+        progress($sformatf("lane %0d tributary %0d: wrong answers planned, the second %0d slots before its V1 byte",
+                           k, t, d));
+        found = 1'b1;
+        return;
+      end
+    progress($sformatf("lane %0d: no tributary has a visit %0d slots before a V1 byte in the run", k, d));
+  endtask
+
+  // An answer in the answer phase of a visit that made no request, with the
+  // tributary's own number
+  task automatic wrong_unrequested(int k, longint first, longint deadline, inout logic [83:0] used);
+    for (int t = 0; t < tributaries(k); t++) begin
+      if (used[t])
+        continue;
+      used[t] = 1'b1;
+      place_answer(k, visit_before(k, t, first) + 7 * tributaries(k) + 6, 1'b1, t, t, deadline);
+      add_case(k, t, "an answer without a request", 1, -1);
+      return;
+    end
+  endtask
+
+  // An answer offset from the answer phase of a visit of t, whose own answer
+  // is withheld. It is charged to the next answer phase: t for an early
+  // offset, t + 1 for a late one.
+  task automatic wrong_off_phase(int k, int offset, longint first, inout logic [83:0] used);
+    int     n;
+    n = tributaries(k);
+    for (int t = 0; t < n; t++) begin
+      longint answer;
+      int     charged;
+      if (used[t] || used[(t + 1) % n])
+        continue;
+      used[t] = 1'b1;
+      used[(t + 1) % n] = 1'b1;
+      answer = visit_before(k, t, first) + 7 * n + 6;
+      charged = (offset < 0) ? t : (t + 1) % n;
+      place_answer(k, answer + offset, 1'b1, charged);
+      place_answer(k, (offset < 0) ? answer : answer + 7, 1'b0, 0);
+      add_case(k, charged, $sformatf("an answer %0d cycles off the answer phase of tributary %0d", offset, t),
+               1, -1);
+      return;
+    end
+  endtask
+
+  // Discards around V1 bytes, answers without a request and answers out of
+  // phase on lanes 1 and 3, and one answer to a tributary that lane 0 does not add
+  task automatic wrong_placed_answers(longint start);
+    logic [83:0] used [4];
+    longint      first;
+    longint      latest;
+    first = cycle + 7 * 600;
+    latest = start + 6 * MF;
+    for (int k = 1; k < 4; k += 2) begin
+      int forwarded = 0;
+      used[k] = '0;
+      used[k][fr_wrong_trib[k]] = 1'b1;
+      for (int d = -1; d <= 3; d++) begin
+        bit found;
+        wrong_around_v1(k, d, first + 7 * MF_BYTES / 4, latest, used[k], found);
+        if (found && d >= 0 && d <= 2)
+          forwarded++;
+        if (!found && k == 3)
+          fail($sformatf("lane 3: no wrong answer %0d slots before a V1 byte", d));
+      end
+      if (forwarded == 0)
+        fail($sformatf("lane %0d: no wrong answer whose V1 byte falls between request and answer", k));
+      wrong_unrequested(k, first, latest, used[k]);
+    end
+
+    // Every phase but the answer phase, on one lane or the other
+    wrong_off_phase(1, -6, first, used[1]);
+    wrong_off_phase(1, -4, first + 7 * 2000, used[1]);
+    wrong_off_phase(1, -1, first + 7 * 4000, used[1]);
+    wrong_off_phase(1, 1, first + 7 * 6000, used[1]);
+    wrong_off_phase(1, 2, first + 7 * 8000, used[1]);
+    wrong_off_phase(3, -5, first, used[3]);
+    wrong_off_phase(3, -3, first + 7 * 3000, used[3]);
+    wrong_off_phase(3, -2, first + 7 * 6000, used[3]);
+
+    place_answer(0, visit_before(0, 7, first) + 7 * 63 + 6, 1'b1, 7);
+    add_case(0, 7, "an answer to a tributary that is not added", 0, -1);
+    progress($sformatf("%0d answers placed or planned on the add buses", placements.size()));
+  endtask
+
+  // WRONG_NUM of the placed cases against the rule for each
+  task automatic check_placed_answers();
+    int requested = 0;
+    foreach (wrong_cases[i]) begin
+      wrong_case_t c;
+      string       visit;
+      c = wrong_cases[i];
+      visit = "";
+      if (c.visit >= 0)
+        visit = c.requested ? ", requested" : ", not requested";
+      progress($sformatf("lane %0d tributary %0d, %s%s: WRONG_NUM %0d, expected %0d", c.lane, c.trib, c.what,
+                         visit, obs_cnt[c.lane][c.trib][8], c.expected));
+      if (obs_cnt[c.lane][c.trib][8] != c.expected)
+        fail($sformatf("lane %0d tributary %0d counts %0d WRONG_NUM after %s, expected %0d",
+                       c.lane, c.trib, obs_cnt[c.lane][c.trib][8], c.what, c.expected));
+      if (exp_wrong[c.lane][c.trib] != c.expected)
+        fail($sformatf("lane %0d tributary %0d: the bench's count of %0d multiframes differs from the case's %0d",
+                       c.lane, c.trib, exp_wrong[c.lane][c.trib], c.expected));
+      if (c.requested)
+        requested++;
+    end
+    if (placements.size() != 0 || discards.size() != 0)
+      fail($sformatf("%0d placed answers not given and %0d discards not closed at the counter read",
+                     placements.size(), discards.size()));
+    progress($sformatf("%0d placed cases checked, %0d answers placed, %0d visits near V1 had a request",
+                       wrong_cases.size(), placed[0] + placed[1] + placed[3], requested));
+  endtask
+
   // Two events of one kind in one multiframe, and two V5 bytes in one record
   task automatic run_review_events();
     logic [83:0]    adds [4];
@@ -2171,6 +2496,7 @@ module tb_asarum_map;
     clear_counters(4'hF);
     progress("BIP-2 errors and decrements on lanes 0 and 2, counters cleared");
 
+    wrong_placed_answers(start);
     fork
       wrong_spaced_answers();
       wrong_lasting_answers();
@@ -2191,10 +2517,11 @@ module tb_asarum_map;
     check_counters(4'hF, rules, test);
 
     // WRONG_NUM counts each multiframe with wrong answers once
-    for (int k = 1; k < 4; k += 2)
+    check_placed_answers();
+    for (int k = 0; k < 4; k++)
       for (int t = 0; t < tributaries(k); t++) begin
         longint expected;
-        expected = (t == fr_wrong_trib[k]) ? wrong_multiframes[k] : 0;
+        expected = (t == fr_wrong_trib[k]) ? wrong_multiframes[k] : exp_wrong[k][t];
         if (obs_cnt[k][t][8] != expected)
           fail($sformatf("lane %0d tributary %0d counts %0d WRONG_NUM, expected %0d", k, t, obs_cnt[k][t][8], expected));
         if (t != fr_wrong_trib[k] && obs_cnt[k][t][7] != 0)
