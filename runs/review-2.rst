@@ -66,15 +66,22 @@ Not covered
 * Two drop store underflows in one multiframe need a rate error of about
   47,000 ppm, which no legal input gives. The drop side of R14 rests on the
   specification's forwarding argument and the model's self-test.
-* No run makes a discarded answer whose tributary passes a V1 byte between
-  the request and the answer, so the forwarding of ``wrong_seen`` into
-  younger requests and into the answer of slot s + 2 is not exercised. Two
-  copies of the mapper without those paths passed ``review_events``.
-* Only wrong-number answers are generated. Answers without a request are
-  not.
 * The new handshake has a residual hazard that no simulation shows: if
   ``presetn`` falls within the setup window of the edge that raises a
   request, the request may settle either way within the cycle. The access
   is then carried out once or not at all. The hold registers follow the
   bus whenever the request is low, so a raised request always carries the
   address and data of that edge.
+
+Later bench change
+------------------
+
+The bench of ``4f8bab9`` places add answers at exact slots: wrong answers
+one to three slots around a tributary's V1 byte, answers without a
+request, and answers off the answer phase. Copies of the mapper without the
+``wrong_seen`` forwarding into the answer or into the younger request
+records, without the request check, or ignoring off-phase answers, each
+fail ``review_events`` (for example ``lane 3 tributary 22 counts 1
+WRONG_NUM after a wrong answer inside a multiframe and one 2 slots before
+its V1 byte, expected 2``). The RTL of ``368e8e4`` passes it, and all nine
+runs pass the sign-off's bench check.
