@@ -231,7 +231,9 @@ dry.
 
 A discarded answer is counted only when the calendar visited T_a two
 slots before, that is when a tributary exists to charge it to. Answers are
-ignored until ``map_ready`` is set.
+ignored until ``map_ready`` is set. The rows combine: when an answer off
+phase 4 is followed by a matching answer in the next answer phase, the
+byte is written and the flag is set, so that multiframe is counted.
 
 Because a request is made only with room for its byte, and only the lane
 side moves the read pointer, the add store never overflows. The tributary
