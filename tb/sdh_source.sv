@@ -49,11 +49,18 @@ module sdh_source #(
   localparam int K_SLOW    = 9;
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
+  localparam int K_JUMP    = 12;
 
   // Settings per tributary, loaded by the bench
   int          ppm [84];
   int          pointer_start [84];
   int          kind [84];
+  int          jump_step [84];
+
+  // SPE held back after a new AU-4 or STS-1 pointer: whole rows of lane
+  // bytes with spe low before the J1 byte of the VC frame named
+  int          hold_frame [3];
+  int          hold_rows [3];
 
   // Multiframe actions
   typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD, A_EARLY} action_t;
@@ -69,6 +76,7 @@ module sdh_source #(
   int          vc_frame [3];
   longint      lane_byte;
   longint      v1_byte_at [3];
+  int          held_bytes [3];
   logic [31:0] noise;
 
   // Tributary mapper
@@ -229,6 +237,7 @@ module sdh_source #(
       vc_pos[v] = ((mode_now ? 783 : 2349) - first) % (mode_now ? 783 : 2349);
       vc_frame[v] = -1;
       v1_byte_at[v] = -1;
+      held_bytes[v] = 0;
     end
     for (int v = 0; v < 3; v++)
       rx_phase_known[v] = 1'b0;
@@ -252,6 +261,7 @@ module sdh_source #(
         // An increment word two multiframes after an increment, which the receiver ignores
         K_RUSH:   if (k % 8 == 3) action[t] = A_INC; else if (k % 8 == 5) action[t] = A_EARLY;
         K_NDF:    if (k % 8 == 2 || k % 8 == 6) action[t] = A_NDF;
+        K_JUMP:   if (k % 8 == 2 || k % 8 == 6) action[t] = A_NDF;
         K_AIS:    if (k % 12 <= 3) action[t] = A_AIS;
         K_LOP:    if (k % 16 <= 8) action[t] = A_BAD;
         K_NEWPTR: if (k % 12 >= 2 && k % 12 <= 4) action[t] = A_NEW;
@@ -271,6 +281,8 @@ module sdh_source #(
       A_DEC: word = 10'(p) ^ 10'h155;
       A_NDF: begin
         new_value[t] = (p == pointer_start[t]) ? (p + vc_size() / 2) % vc_size() : pointer_start[t];
+        if (kind[t] == K_JUMP)
+          new_value[t] = (p == pointer_start[t]) ? (p + jump_step[t] + vc_size()) % vc_size() : pointer_start[t];
         word = 10'(new_value[t]);
         ndf = (k % 3 == 0) ? 4'b1011 : 4'b1001;
       end
@@ -623,40 +635,61 @@ module sdh_source #(
       columns = mode_now ? 87 : 261;
       size = mode_now ? 783 : 2349;
       pos = vc_pos[v];
-      vc_pos[v] = (pos + 1) % size;
-      if (pos == 0)
-        vc_frame[v]++;
-      phase = vc_frame[v] % 4;
-      if (vc_frame[v] < 0) begin
+
+      // Start the held stretch where the J1 byte was due
+      if (pos == 0 && held_bytes[v] == 0 && vc_frame[v] >= 0 && vc_frame[v] + 1 == hold_frame[v]) begin
+        held_bytes[v] = 270 * hold_rows[v];
+        hold_frame[v] = -1;
+        $display("[%0t] source lane %0d: SPE %0d held back %0d rows before VC frame %0d", $time, LANE, v,
+                 hold_rows[v], vc_frame[v] + 1);
+      end
+
+      if (held_bytes[v] > 0) begin
+        spe = 1'b0;
         data = filler();
-      end else if (pos % columns == 0) begin
-        data = filler();
-        if (pos == 0) begin
-          j1 = 1'b1;
-          v1 = (phase == 0);
-          if (v1) begin
-            v1_byte_at[v] = lane_byte;
-            if (rx_active)
-              rx_phase_known[v] = 1'b1;
-          end
-        end else if (pos / columns == 5) begin
-          data = {6'b111111, 2'((phase + (h4_error[v] ? 2 : 1)) % 4)};
-        end
       end else begin
-        if (mode_now)
-          vt15_position(v, pos / columns, pos % columns, t, b);
-        else
-          tu12_position(pos / columns, pos % columns, t, b);
-        if (t < 0)
+        vc_pos[v] = (pos + 1) % size;
+        if (pos == 0)
+          vc_frame[v]++;
+        phase = vc_frame[v] % 4;
+        if (vc_frame[v] < 0) begin
           data = filler();
-        else begin
-          data = tu_byte(t, phase, b);
-          trib = t;
-          tu_frame = phase;
-          tu_index = b;
+        end else if (pos % columns == 0) begin
+          data = filler();
+          if (pos == 0) begin
+            j1 = 1'b1;
+            v1 = (phase == 0);
+            if (v1) begin
+              v1_byte_at[v] = lane_byte;
+              if (rx_active)
+                rx_phase_known[v] = 1'b1;
+            end
+          end else if (pos / columns == 5) begin
+            data = {6'b111111, 2'((phase + (h4_error[v] ? 2 : 1)) % 4)};
+          end
+        end else begin
+          if (mode_now)
+            vt15_position(v, pos / columns, pos % columns, t, b);
+          else
+            tu12_position(pos / columns, pos % columns, t, b);
+          if (t < 0)
+            data = filler();
+          else begin
+            data = tu_byte(t, phase, b);
+            trib = t;
+            tu_frame = phase;
+            tu_index = b;
+          end
         end
       end
     end
+
+    // Keep the multiframe position still while the SPE is held
+    for (int i = 0; i < 3; i++)
+      if (held_bytes[i] > 0) begin
+        held_bytes[i]--;
+        v1_byte_at[i]++;
+      end
 
     for (int i = 0; i < 3; i++)
       mf_pos[i] = (v1_byte_at[i] < 0) ? -1 : int'((lane_byte - v1_byte_at[i]) % 9720);
@@ -683,8 +716,14 @@ module sdh_source #(
     record_valid = 1'b0;
     rx_normal = '0;
     mode_now = 1'b0;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 3; i++) begin
       mf_pos[i] = -1;
+      hold_frame[i] = -1;
+      hold_rows[i] = 0;
+      held_bytes[i] = 0;
+    end
+    for (int t = 0; t < 84; t++)
+      jump_step[t] = 0;
   end
 
   assign current_mode = mode_now;

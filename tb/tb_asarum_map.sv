@@ -21,6 +21,7 @@ module tb_asarum_map;
   localparam int K_SLOW    = 9;
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
+  localparam int K_JUMP    = 12;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -161,6 +162,9 @@ module tb_asarum_map;
   int          cfg_ppm [4][84];
   int          cfg_ptr [4][84];
   int          cfg_kind [4][84];
+  int          cfg_jump [4][84];
+  int          cfg_hold_frame [4][3];
+  int          cfg_hold_rows [4][3];
   logic        cfg_events [4];
   logic        cfg_bip [4];
   logic        cfg_c_noise [4];
@@ -386,7 +390,12 @@ module tb_asarum_map;
         u_source.ppm[t] = cfg_ppm[k][t];
         u_source.pointer_start[t] = cfg_ptr[k][t];
         u_source.kind[t] = cfg_kind[k][t];
+        u_source.jump_step[t] = cfg_jump[k][t];
         u_drop.ppm[t] = cfg_ppm[k][t];
+      end
+      for (int x = 0; x < 3; x++) begin
+        u_source.hold_frame[x] = cfg_hold_frame[k][x];
+        u_source.hold_rows[x] = cfg_hold_rows[k][x];
       end
     end
 
@@ -431,6 +440,7 @@ module tb_asarum_map;
 
   // Expected and observed counters
   int          exp_cnt [4][84][6];
+  int          exp_drop_slip [4][84];
   longint      obs_cnt [4][84][9];
   longint      slip_seen [4][84];
   longint      add_slip_seen [4][84];
@@ -1000,6 +1010,12 @@ module tb_asarum_map;
       @(posedge clk_core);
   endtask
 
+  // Wait until a VC of a lane has passed n multiframe markers
+  task automatic wait_markers(int k, int x, int n);
+    while (marker_count[k][x] < n)
+      @(posedge clk_core);
+  endtask
+
   // Wait for a stretch of the multiframe where no lane counts events
   task automatic wait_quiet(logic [3:0] lanes, int bytes_needed);
     forever begin
@@ -1193,6 +1209,7 @@ module tb_asarum_map;
           exp_cnt[k][t][f] = 0;
         for (int f = 0; f < 9; f++)
           obs_cnt[k][t][f] = 0;
+        exp_drop_slip[k][t] = 0;
         exp_wrong[k][t] = 0;
       end
     end
@@ -1205,6 +1222,7 @@ module tb_asarum_map;
     bit add_slip_odd;
     bit wrong_zero;
     bit wrong_some;
+    bit drop_slip_exact;
   } counter_rules_t;
 
   task automatic check_counters(logic [3:0] lanes, counter_rules_t rules [4], string label);
@@ -1227,6 +1245,11 @@ module tb_asarum_map;
                              label, k, t, obs_cnt[k][t][f], names[f], exp_cnt[k][t][f], cfg_kind[k][t]));
             end
           end
+        if (rules[k].drop_slip_exact && obs_cnt[k][t][6] != longint'(exp_drop_slip[k][t])) begin
+          mismatches++;
+          fail($sformatf("%s: lane %0d tributary %0d counts %0d DROP_SLIP, the bench expects %0d (kind %0d)",
+                         label, k, t, obs_cnt[k][t][6], exp_drop_slip[k][t], cfg_kind[k][t]));
+        end
         if (add_en_reg[k][t] && rules[k].add_slip_zero && obs_cnt[k][t][7] != 0)
           fail($sformatf("%s: lane %0d tributary %0d counts %0d ADD_SLIP with its framer inside the mapping range",
                          label, k, t, obs_cnt[k][t][7]));
@@ -1497,6 +1520,7 @@ module tb_asarum_map;
     r.add_slip_odd = 1'b0;
     r.wrong_zero = 1'b1;
     r.wrong_some = 1'b0;
+    r.drop_slip_exact = 1'b0;
     return r;
   endfunction
 
@@ -1596,6 +1620,12 @@ module tb_asarum_map;
           exp_cnt[k][t][f] = 0;
         for (int f = 0; f < 9; f++)
           obs_cnt[k][t][f] = 0;
+        exp_drop_slip[k][t] = 0;
+        cfg_jump[k][t] = 0;
+      end
+      for (int x = 0; x < 3; x++) begin
+        cfg_hold_frame[k][x] = -1;
+        cfg_hold_rows[k][x] = 0;
       end
     end
   end
@@ -1863,6 +1893,34 @@ module tb_asarum_map;
             cfg_ppm[k][t] = -5000;
           end
         end
+    end
+
+    // Hold the VC-4 of lane 1 and STS-1 1 of lane 3 back by 8 rows (a new
+    // AU-4 or STS-1 pointer 696 steps on) before VC frame 18, so that every
+    // dropped tributary there underflows in multiframe 4
+    cfg_hold_frame[1][0] = 18;
+    cfg_hold_rows[1][0] = 8;
+    cfg_hold_frame[3][1] = 18;
+    cfg_hold_rows[3][1] = 8;
+
+    // Set new TU pointers by NDF that join the longest runs of bytes without
+    // payload (forward) or of data bytes (backward), which must not slip
+    for (int i = 0; i < 2; i++) begin
+      cfg_kind[1][4 + 20 * i] = K_JUMP;
+      cfg_ptr[1][4 + 20 * i] = 103;
+      cfg_jump[1][4 + 20 * i] = 3;
+      cfg_kind[1][13 + 20 * i] = K_JUMP;
+      cfg_ptr[1][13 + 20 * i] = 106;
+      cfg_jump[1][13 + 20 * i] = -3;
+      cfg_kind[3][6 + 56 * i] = K_JUMP;
+      cfg_ptr[3][6 + 56 * i] = 76;
+      cfg_jump[3][6 + 56 * i] = 2;
+      cfg_kind[3][15 + 56 * i] = K_JUMP;
+      cfg_ptr[3][15 + 56 * i] = 78;
+      cfg_jump[3][15 + 56 * i] = -2;
+    end
+
+    for (int k = 0; k < 4; k++) begin
       rate_check[k] = '0;
       for (int t = 0; t < 84; t++)
         rate_check[k][t] = cfg_kind[k][t] == K_STATIC;
@@ -1884,12 +1942,33 @@ module tb_asarum_map;
       cfg_events[k] = 1'b1;
     clear_counters(4'hF);
     progress("rates beyond the mapping range on, counters cleared");
-    wait_until_cycle(start + 7 * MF);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
     rules[0].add_slip_zero = 1'b0;
     rules[0].add_slip_odd = 1'b1;
     rules[2] = rules[0];
+
+    // Read the held lanes in multiframe 4 before the hold, with no slip yet
+    wait_markers(1, 0, 5);
+    wait_markers(3, 1, 5);
+    check_counters(4'b1010, rules, "slips before the held SPEs");
+    rate_check[1] = '0;
+    for (int t = 28; t < 56; t++)
+      rate_check[3][t] = 1'b0;
+
+    // Expect one DROP_SLIP on every held tributary, read in multiframe 5
+    wait_markers(1, 0, 6);
+    wait_markers(3, 1, 6);
+    for (int t = 0; t < 63; t++)
+      exp_drop_slip[1][t] = 1;
+    for (int t = 28; t < 56; t++)
+      exp_drop_slip[3][t] = 1;
+    check_counters(4'b1010, rules, "slips after the held SPEs");
+    progress("held SPEs counted");
+
+    wait_until_cycle(start + 7 * MF);
     check_counters(4'hF, rules, test);
     for (int k = 0; k < 4; k++) begin
       longint drop_slips = 0;
