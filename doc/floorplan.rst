@@ -7,13 +7,14 @@ partitions between a north strip and a south band. The flow derives every
 size below from the netlist and the settings of each level
 (``flow/map_lane/settings.tcl``, ``flow/asarum_map/settings.tcl``), so the
 numbers change with the RTL. The figures quoted here come from run
-``route-5`` (see ``runs/runs.csv``), whose partition netlist holds about
-9,300 placed cells against the 15,000 planned.
+``route-6`` (see ``runs/runs.csv``), on the frozen RTL of commit
+``368e8e4``, whose partition holds about 9,400 placed cells against the
+15,000 planned, unless a figure names another run.
 
 .. image:: layout_map_lane.png
    :alt: map_lane after detailed routing
 
-The picture shows ``map_lane`` of run ``route-5`` after detailed routing and
+The picture shows ``map_lane`` of run ``route-6`` after detailed routing and
 fill, with the supply straps left out. It is drawn by
 ``scripts/layout_image.py`` (``make layout-image``, and ``make
 layout-image-asarum_map`` for the top).
@@ -40,19 +41,19 @@ held at placement, where the floorplan check runs.
    * - Quantity
      - Value
    * - Cell area, flops as scan flops
-     - 169,741 um2
+     - 171,916 um2
    * - Cell area with the placement allowance
-     - 180,774 um2
+     - 183,091 um2
    * - Four SRAMs, 784.48 x 118.78 um each
      - 372,722 um2
    * - Core
-     - 872.16 x 1220.94 um (height / width 1.400)
+     - 873.60 x 1224.72 um (height / width 1.402)
    * - Die
-     - 879.84 x 1228.50 um
+     - 881.28 x 1232.28 um
    * - Utilization after placement
-     - 52.16%
+     - 52.10%
    * - Utilization after routing, fill excluded
-     - 53.59%
+     - 53.52%
 
 SRAMs and bands
 ~~~~~~~~~~~~~~~
@@ -75,17 +76,17 @@ M2.b and NW.b1 along the shared edge (``route-4``).
      - ``u_drop_context``
      - R0
      - south, into the drop band
-     - 1105.94 um
+     - 1109.72 um
    * - Drop store
      - ``u_drop_store``
      - MX
      - north, into the drop band
-     - 616.72 um
+     - 620.50 um
    * - Add context
      - ``u_mapper.u_context``
      - R0
      - south, into the add band
-     - 494.16 um
+     - 497.94 um
    * - Add store
      - ``u_mapper.u_store``
      - MX
@@ -96,9 +97,9 @@ The south strip below the add store is fixed at 70 um, for the output
 registers and the routes to the south pins. The height that remains after
 the SRAMs and the row between the middle pair is shared
 55% to the drop band (demapper and desynchronizer, 370.44 um) and 45% to
-the add band (mapper, 301.60 um). The west column, which carries the
+the add band (mapper, 305.38 um). The west column, which carries the
 sequencer and the routes between the bands, is whatever the core width
-leaves beside the SRAMs: 87.68 um in ``route-5``. It reaches the planned
+leaves beside the SRAMs: 89.12 um. It reaches the planned
 width of about 180 um only when the cell area approaches the 330,000 um2
 that the outline was planned for.
 
@@ -272,8 +273,8 @@ Top outline
 The four partitions stand in a row, lane 0 at the west, all R0, with
 channels of 39.84 um between them. The core adds a side margin of
 20.16 um at the west and east, a south band of 249.48 um and a north strip
-of 41.58 um, each rounded to the site or row. In ``route-5`` this gives a
-core of 3679.20 x 1519.56 um and a die of 3686.88 x 1527.12 um. The
+of 41.58 um, each rounded to the site or row. This gives a core of
+3684.96 x 1523.34 um and a die of 3692.64 x 1530.90 um. The
 planned die of about 4.1 x 1.7 mm follows from the planned partition size.
 
 .. image:: layout_asarum_map.png
@@ -387,29 +388,29 @@ against the cell area without fill.
      - ``map_lane``
      - ``asarum_map``
    * - Cells (without SRAMs, partitions and fill)
-     - 10,613
-     - 7,585
+     - 10,639
+     - 8,078
    * - Cell area
-     - 197,935 um2
-     - 159,087 um2
+     - 199,853 um2
+     - 163,135 um2
    * - Utilization
-     - 53.59%
-     - 83.51% (partitions counted as macros)
+     - 53.52%
+     - 83.61% (partitions counted as macros)
    * - Worst setup slack, slow
-     - +1.385 ns
-     - +0.184 ns
+     - +1.522 ns
+     - +0.220 ns
    * - Worst setup slack, fast
-     - +3.042 ns
-     - +2.448 ns
+     - +3.143 ns
+     - +2.394 ns
    * - Worst hold slack, slow
-     - +0.111 ns
-     - +0.333 ns
+     - +0.156 ns
+     - +0.304 ns
    * - Worst hold slack, fast
-     - +0.051 ns
-     - +0.099 ns
+     - +0.065 ns
+     - +0.102 ns
    * - Hold cells, share of cell area
-     - 473, 2.98%
-     - 456, 3.38%
+     - 398, 2.65%
+     - 512, 3.90%
    * - Global route overflow
      - 0
      - 0
@@ -419,13 +420,9 @@ against the cell area without fill.
    * - Antenna violations
      - 0
      - 0
-   * - Wire length
-     - 618,754 um
-     - 1,281,042 um
 
-The top's worst setup path runs from ``test_mode`` into ``u_lane3``, a
-path that exists only while the flow leaves ``test_mode`` free.
+At placement the top's worst setup paths start at ``test_mode`` and
+``scan_en``, paths that exist only while the flow leaves them free.
 
-Not run in ``route-5``: IR drop, metal fill for density, and the sign-off
-checks of the top. The sign-off checks of the partition are reported in
-the run record.
+Metal fill for density is not run. The sign-off checks of both levels
+are reported in the run records of their whole runs (``runs/``).

@@ -54,3 +54,37 @@ and at 96 (six pass, and ``soft_reset`` fails the same way at both), and the
 reference model had found three slips in 360 simulated E1 runs at 64 bits
 with its own leak rule and none at 72. At 96 the drop store keeps 21 bits
 of margin below its centre and 22 above, against 5 and 6 at 64.
+
+RTL of 368e8e4
+--------------
+
+The changes for the second review (wider BIP-2 fields, the set-against-copy
+event flags and the APB handshake) were synthesized in run ``route-6``, with
+the same script and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Of which buffers
+     - Registers
+     - Cell area, SRAMs excluded (um2)
+     - Worst slack at synthesis (ns)
+   * - map_lane
+     - 7,639
+     - 586
+     - 1,809
+     - 145,630
+     - +0.35
+   * - asarum_map, own logic
+     - 3,645
+     - 237
+     - 1,671
+     - not split out
+     - +1.08
+
+The partition grew by 139 cells and 12 registers over the 96-bit row above.
+The slack at synthesis is the synthesis tool's estimate of the layout, and
+the partition's routed layout of ``route-6`` met setup with +1.522 ns at the
+slow corner.
