@@ -1,6 +1,13 @@
 include = "signoff/asarum_map.limits.toml"
 design = "design.json"
 
+# The command counts the top's own 8,078 cells, not those inside the
+# partitions, so the kit's extra rules run here as on any block under 10,000
+# cells, over the whole flattened die of 5.6 mm2. On the partition (1.1 mm2)
+# their longest part took 53 minutes; on the top four parts had not ended
+# after 100 minutes (runs/signoff-6.rst). Every tool's time-out is raised.
+patience = 4
+
 [files]
 synth = "build/asarum_map/synth.v"
 def = "build/asarum_map/final.def"
@@ -13,13 +20,6 @@ sdc = ["constraints/asarum_map.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/asarum_map.sdc"]
-
-# The top holds about 50,000 cells with its partitions, on 5.6 mm2. Its DRC
-# runs the kit's main rules, as a release run does above 10,000 cells; with
-# the extra rules a die of this size takes over an hour ('signoff help
-# decks', Large IHP dies). Each partition's own run checks the extra rules.
-[decks]
-extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
