@@ -42,7 +42,8 @@ What the whole run judged
      - 846
    * - mutants
      - open, 25 of 30 against a bar of 26, the same five survivors as
-       before (``signoff/pending``); control 14 of 20 and more, passed
+       before (``signoff/pending``); the control draw passed (14 of 20
+       against a bar of 14 in the bench run of ``4f8bab9``)
      - 1,680
    * - drc
      - not ended
