@@ -10,8 +10,8 @@ partitions, so ``[decks] extra_rules = false`` has no effect below 10,000
 cells and the kit's extra rules run over the whole flattened die of
 5.6 mm2. On the partition alone (1.1 mm2, ``signoff-5``) the longest part of
 those rules took 53 minutes. On the top, four parts had run for 100 minutes
-without ending by 08:25 UTC, and the run could not end within the session,
-so it gave no verdict line. ``signoff/asarum_map.toml`` now raises every
+without ending by 08:25 UTC. The run was stopped before its DRC ended, so
+it gave no verdict line. ``signoff/asarum_map.toml`` now raises every
 time-out four times for the next whole run, and drops the key that had no
 effect.
 
