@@ -572,12 +572,18 @@ reported, all in the APB interface, and the check took 2.6 s:
    * - ``u_apb_interface.u_acknowledge_sync.data_out``
      - ``apb_pready``, ``apb_pslverr``, ``request``, ``apb_prdata``
 
+On the RTL of ``368e8e4``, whose APB interface reads the core's state only
+through synchronizers without reset, ``make reset-check`` passes: 1,218
+registers (14 on ``pclk``), 0 crossings, 3.4 s. The test passed again on
+``767ebb3`` with 8 passed, 0 failed, taking the older RTL from ``647f666``.
+
 Limits
 ~~~~~~
 
 The check compares sets of reset ports and does not time anything. The lane
 soft resets come from a ``clk_core`` register, so their assertion follows a
-``clk_core`` edge. They add no port and are not judged here. Word-level cells such as adders are taken as if every output bit
+``clk_core`` edge. They add no port and are not judged here. Word-level
+cells such as adders are taken as if every output bit
 depended on every input bit, so a crossing can be reported that the bits do
 not have. Only the RTL is read, and gate netlists are not checked. The
 elaboration keeps the hierarchy with ``read_slang --keep-hierarchy``, which
