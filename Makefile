@@ -172,6 +172,12 @@ reset-check-test:
 
 .PHONY: reset-check reset-check-test
 
+# saturation of every counter field, on the counter unit alone
+counter-check: rtl/event_counter_unit.sv rtl/counter_field_adder.sv rtl/sram_256x64.sv
+	SIM_RUN='$(SIM_RUN)' COUNTER_WORK=$(CHECKS)/counter tests/counter/run_counter.sh
+
+.PHONY: counter-check
+
 # own checks: the targets that sign-off does not measure, and flat timing
 FLAT := $(BUILD)/flat
 
@@ -188,7 +194,7 @@ target-check: place-map_lane layout-asarum_map flat-timing
 
 # Whole sign-off runs, one level at a time, partition first, each on its
 # finished layout
-signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check hold-share flat-timing
+signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check counter-check hold-share flat-timing
 	$(MAKE) --no-print-directory target-check
 
 signoff-map_lane: abstract-map_lane
@@ -203,7 +209,7 @@ signoff-asarum_map: layout-asarum_map
 	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
-CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check reset-check reset-check-test \
+CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check reset-check reset-check-test counter-check \
   place-map_lane equiv-map_lane scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check
 
 ci:

@@ -5,15 +5,16 @@ The project's own checks cover what the sign-off command does not judge: a
 scan shift through every chain of a level's netlist, a four-state
 simulation of the RTL from reset, the share of hold buffers in each level's
 cell area, the targets of the specification that the command does not
-measure, flat timing across the levels, and reset-domain crossings in the
-RTL. Each ends with a line ``N passed, N failed`` or a verdict, and exits
+measure, flat timing across the levels, reset-domain crossings in the RTL,
+and the saturation of the event counters. Each ends with a line ``N passed, N failed`` or a verdict, and exits
 non-zero on a failure or when it can't run. ``make signoff`` runs them all.
 
 The two simulations take the simulator from ``SIM_RUN`` in the
 environment, which the make rules pass from ``tools/tools.mk``. Without it,
 or without ``PDK_ROOT``, they fail and say so. The make targets are ``make
 scan-check``, ``make xprop-check``, ``make hold-share``, ``make
-target-check``, ``make flat-timing`` and ``make reset-check``.
+target-check``, ``make flat-timing``, ``make reset-check`` and ``make
+counter-check``.
 
 Scan shift
 ----------
@@ -588,3 +589,24 @@ depended on every input bit, so a crossing can be reported that the bits do
 not have. Only the RTL is read, and gate netlists are not checked. The
 elaboration keeps the hierarchy with ``read_slang --keep-hierarchy``, which
 yosys documents as experimental. A crash there ends the check with exit 2.
+
+Counter saturation
+------------------
+
+No testbench run fills a counter field, since the narrowest field needs 16
+AIS entries and the BIP-2 field over a thousand records. ``make
+counter-check`` (``tests/counter/run_counter.sh``) therefore runs the event
+counter unit alone. Its bench sends one record of lane 0, tributary 5,
+in phase 3 of every slot, with every event and four BIP-2 errors, and reads
+the counter word through the unit's read port. It checks the exact count
+after 10 records, that the read cleared the word, and that every field
+stands at all ones after 1,100 records. The script runs it twice: once on
+the design, where it must pass, and once with a copy of
+``rtl/counter_field_adder.sv`` whose sum wraps instead of holding, where it
+must fail. It ends with ``N passed, N failed``.
+
+On the RTL of ``368e8e4`` both runs gave the expected verdict (``2 passed,
+0 failed``). The wrapping copy read ``30c4ccc4c4c4c130`` after 1,100
+records, where the design read ``ffffffffffffffff``. The top's coverage does
+not count this run, because the sign-off command measures coverage on the
+top-level bench.
