@@ -103,6 +103,9 @@ functional bench never selects and the scan check uses.
 Not run
 -------
 
-The top's DRC has no verdict. A whole run of the top with the time to
-finish its DRC is the next step; with four parts at a time it is expected
-to take several hours.
+The top's DRC has no verdict. Its parts ``extra1`` and ``extra2`` ended
+after 110 and 116 minutes (10 and 16 on the partition alone), so the
+longest part, 53 minutes on the partition, is expected to take about ten
+hours here. The pending row ``asarum_map:drc:*`` says so, with a reason
+that starts with ``tool:``, because the setting that would leave the extra
+rules out is judged on the top's own cells only.
