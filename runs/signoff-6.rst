@@ -109,3 +109,13 @@ longest part, 53 minutes on the partition, is expected to take about ten
 hours here. The pending row ``asarum_map:drc:*`` says so, with a reason
 that starts with ``tool:``, because the setting that would leave the extra
 rules out is judged on the top's own cells only.
+
+Before the run was stopped at 09:47 UTC, five parts had written their
+reports. The wells part and the extra parts 1, 2 and 5 found nothing. The
+main rules' back-end part found 16,384 ``metal1_pin_Offgrid`` markers, the
+most that a report holds, and no other rule. Every marker lies inside the
+outline of one of the kit's SRAMs in the four partitions, for example at
+(3612.159, 1396.58), inside ``u_lane3``'s drop context SRAM. The command
+takes the kit's SRAMs as black boxes in the partition's own run, which
+passed, but checks their layout where they sit inside a partition at the
+top. The pending row gives this as its second reason.
