@@ -234,3 +234,24 @@ clean:
   equiv-asarum_map equiv-asarum_map-synth \
   bench early early-map_lane early-asarum_map lock model-test floorplan-check \
   signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean
+
+# Kit update: the updated platform, its test, and the banned-cell check of
+# the ECO layouts. The layout scripts take the platform through PLATFORM_DIR.
+KIT_UPDATE := $(BUILD)/kit
+KIT_BANNED := $(KIT_UPDATE)/banned_cells.txt
+BANNED_CELLS_LANE_DEF ?= $(BUILD)/map_lane/eco/final.def
+BANNED_CELLS_TOP_DEF ?= $(BUILD)/asarum_map/eco/final.def
+
+kit-update:
+	$(PYTHON) eco/kit_update.py --out $(KIT_UPDATE)
+
+$(KIT_BANNED): eco/kit_update.py
+	$(MAKE) --no-print-directory kit-update
+
+banned-cells-check: $(KIT_BANNED)
+	$(PYTHON) scripts/banned_cells.py --list $(KIT_BANNED) $(BANNED_CELLS_LANE_DEF) $(BANNED_CELLS_TOP_DEF)
+
+kit-update-test: kit-update
+	PNR_RUN='$(PNR_RUN)' KIT_WORK=$(KIT_UPDATE)/test tests/kit_update/run.sh
+
+.PHONY: kit-update banned-cells-check kit-update-test
