@@ -72,6 +72,9 @@ synth-asarum_map: $(BUILD)/asarum_map/synth.v
 # place-map_lane, gds-map_lane, gds-asarum_map and the placed database and
 # netlist named here.
 -include flow/stages.mk
+
+# The kit update's stages, on the frozen layouts
+include flow/eco/eco.mk
 LANE_PLACED_DEF ?= $(BUILD)/map_lane/4_place.def
 LANE_PLACED_NETLIST ?= $(BUILD)/map_lane/4_place.v
 FLOORPLAN_CHECK ?= floorplan-check-map_lane

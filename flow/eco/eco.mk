@@ -1,0 +1,94 @@
+# Kit update stages of map_lane and asarum_map
+
+# Each level starts from its frozen routed database, swaps the banned cells
+# and repairs on the updated kit, then runs the frozen flow's routing,
+# repair, finish and view stages again in a folder of its own.
+KIT_PLATFORM := build/kit/platform
+KIT_STAMP := build/kit/platform.sha
+MAP_LANE_ECO_DIR := build/map_lane/eco
+ASARUM_MAP_ECO_DIR := build/asarum_map/eco
+ECO_COMMON := flow/eco/settings.tcl flow/eco/kit_swap.tcl $(LAYOUT_COMMON) $(KIT_STAMP)
+
+map_lane_eco_dir = $(MAP_LANE_ECO_DIR)
+asarum_map_eco_dir = $(ASARUM_MAP_ECO_DIR)
+map_lane_eco_env = PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(MAP_LANE_SDC) \
+	BUILD_DIR=$(MAP_LANE_ECO_DIR) FROZEN_DIR=$(MAP_LANE_DIR)
+asarum_map_eco_env = PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(ASARUM_MAP_SDC) \
+	BUILD_DIR=$(ASARUM_MAP_ECO_DIR) LANE_DIR=$(MAP_LANE_ECO_DIR) FROZEN_DIR=$(ASARUM_MAP_DIR)
+
+# The kit's content, so that a rebuilt kit with the same files redoes nothing
+$(KIT_STAMP): FORCE build/kit/banned_cells.txt
+	@find -L $(KIT_PLATFORM) -type f \( -name '*.lib' -o -name '*.lef' -o -name '*.rules' -o -name '*.tcl' \) \
+		-exec sha256sum {} + | sort -k 2 > $@.new
+	@sha256sum build/kit/banned_cells.txt >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+# $(call eco_stage,LEVEL,STAGE,SCRIPT,INPUTS,PREVIOUS STAGE)
+define eco_stage
+$$($(1)_eco_dir)/$(2).hash: $(3) $(4) flow/$(1)/settings.tcl $(ECO_COMMON) \
+		$(if $(5),$$($(1)_eco_dir)/$(5).hash) layout_inputs
+	@mkdir -p $$(@D)
+	@cat $$(filter-out layout_inputs,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_eco_dir)/$(2).odb: $$($(1)_eco_dir)/$(2).hash $(if $(5),$$($(1)_eco_dir)/$(5).odb)
+	@test -n "$$(PNR_RUN)" || { echo "PNR_RUN is not set: the tools include defines it"; exit 1; }
+	@echo "kit update: $(1) $(2)"
+	@$$($(1)_eco_env) $$(PNR_RUN) $(3) > $$($(1)_eco_dir)/$(2).log 2>&1 \
+		|| { tail -30 $$($(1)_eco_dir)/$(2).log; echo "kit update: $(1) $(2) failed, see $$($(1)_eco_dir)/$(2).log"; exit 1; }
+	@touch $$@
+endef
+
+# partition
+$(eval $(call eco_stage,map_lane,5_cts,flow/eco/map_lane.tcl,$(MAP_LANE_SDC) $(MAP_LANE_DIR)/8_finish.hash,))
+$(MAP_LANE_ECO_DIR)/5_cts.odb: $(MAP_LANE_DIR)/8_finish.odb
+$(eval $(call eco_stage,map_lane,6_route,flow/map_lane/6_route.tcl,,5_cts))
+$(eval $(call eco_stage,map_lane,7_eco,flow/map_lane/7_eco.tcl,,6_route))
+$(eval $(call eco_stage,map_lane,8_finish,flow/map_lane/8_finish.tcl,flow/stream_gds.py,7_eco))
+
+# partition views, one session a corner
+$(MAP_LANE_ECO_DIR)/views/map_lane.lef: $(MAP_LANE_ECO_DIR)/8_finish.odb flow/map_lane/9_abstract.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		echo "kit update: map_lane abstract, $$corner corner"; \
+		$(map_lane_eco_env) CORNER=$$corner $(PNR_RUN) flow/map_lane/9_abstract.tcl \
+			> $(MAP_LANE_ECO_DIR)/9_abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(MAP_LANE_ECO_DIR)/9_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+LANE_ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(MAP_LANE_ECO_DIR)/views/map_lane_$(corner).lib)
+$(LANE_ECO_VIEWS): $(MAP_LANE_ECO_DIR)/views/map_lane.lef
+
+# top, on the partition's new views and layout
+ASARUM_MAP_ECO_INPUTS := $(ASARUM_MAP_SDC) $(ASARUM_MAP_DIR)/8_finish.hash \
+	$(MAP_LANE_ECO_DIR)/views/map_lane.lef $(LANE_ECO_VIEWS)
+$(eval $(call eco_stage,asarum_map,5_cts,flow/eco/asarum_map.tcl,$(ASARUM_MAP_ECO_INPUTS),))
+$(ASARUM_MAP_ECO_DIR)/5_cts.odb: $(ASARUM_MAP_DIR)/8_finish.odb $(MAP_LANE_ECO_DIR)/views/map_lane.lef
+$(eval $(call eco_stage,asarum_map,6_route,flow/asarum_map/6_route.tcl,,5_cts))
+$(eval $(call eco_stage,asarum_map,7_eco,flow/asarum_map/7_eco.tcl,,6_route))
+$(eval $(call eco_stage,asarum_map,8_finish,flow/asarum_map/8_finish.tcl,flow/stream_gds.py $(MAP_LANE_ECO_DIR)/final.gds,7_eco))
+
+$(ASARUM_MAP_ECO_DIR)/8_finish.odb: $(MAP_LANE_ECO_DIR)/8_finish.odb
+$(MAP_LANE_ECO_DIR)/final.gds $(MAP_LANE_ECO_DIR)/final.def: $(MAP_LANE_ECO_DIR)/8_finish.odb
+$(ASARUM_MAP_ECO_DIR)/final.gds $(ASARUM_MAP_ECO_DIR)/final.def: $(ASARUM_MAP_ECO_DIR)/8_finish.odb
+
+.PHONY: eco-map_lane eco-asarum_map eco
+eco-map_lane: $(MAP_LANE_ECO_DIR)/views/map_lane.lef
+eco-asarum_map: $(ASARUM_MAP_ECO_DIR)/8_finish.odb
+eco: eco-map_lane eco-asarum_map
+
+# own checks of the kit update: no banned cell, macros in their frozen place,
+# hold buffers under their share
+.PHONY: eco-check macro-places macro-places-test hold-share-eco
+eco-check: banned-cells-check macro-places hold-share-eco
+
+macro-places: eco macro-places-test
+	$(PYTHON) scripts/check_macro_places.py $(MAP_LANE_DIR)/final.def $(MAP_LANE_ECO_DIR)/final.def
+	$(PYTHON) scripts/check_macro_places.py $(ASARUM_MAP_DIR)/final.def $(ASARUM_MAP_ECO_DIR)/final.def
+
+macro-places-test:
+	tests/eco/macro_places.sh
+
+hold-share-eco: eco
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(MAP_LANE_ECO_DIR)/final.def
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(ASARUM_MAP_ECO_DIR)/final.def
