@@ -199,6 +199,7 @@ target-check: place-map_lane layout-asarum_map flat-timing
 # finished layout
 signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check counter-check hold-share flat-timing
 	$(MAKE) --no-print-directory target-check
+	$(MAKE) --no-print-directory signoff-eco
 
 signoff-map_lane: abstract-map_lane
 	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane
@@ -213,6 +214,7 @@ signoff-asarum_map: layout-asarum_map
 
 # continuous integration, step by step; see .ci/run
 CI_STEPS := lock bench-map_lane bench-asarum_map xprop-check reset-check reset-check-test counter-check \
+  kit-update-test macro-places-test \
   place-map_lane equiv-map_lane scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check
 
 ci:

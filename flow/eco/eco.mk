@@ -92,3 +92,25 @@ macro-places-test:
 hold-share-eco: eco
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(MAP_LANE_ECO_DIR)/final.def
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(ASARUM_MAP_ECO_DIR)/final.def
+
+# scan shift through the rebuilt chains, and flat timing on the updated kit
+.PHONY: scan-check-eco flat-timing-eco
+scan-check-eco: eco
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_eco/map_lane \
+	  tests/scan/run_scan.sh map_lane $(MAP_LANE_ECO_DIR)/final.v
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_eco/asarum_map \
+	  tests/scan/run_scan.sh asarum_map $(ASARUM_MAP_ECO_DIR)/final.v $(MAP_LANE_ECO_DIR)/final.v
+
+flat-timing-eco: eco
+	PLATFORM_DIR=$(KIT_PLATFORM) FLAT_TOP_DIR=$(ASARUM_MAP_ECO_DIR) FLAT_LANE_DIR=$(MAP_LANE_ECO_DIR) \
+	  FLAT_WORK=$(BUILD)/flat_eco tests/flat_timing.sh
+
+# whole sign-off runs of the kit update, partition first
+.PHONY: signoff-eco signoff-map_lane_eco signoff-asarum_map_eco
+signoff-eco: signoff-map_lane_eco signoff-asarum_map_eco scan-check-eco flat-timing-eco eco-check
+
+signoff-map_lane_eco: eco-map_lane
+	$(SIGNOFF) run signoff/map_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane_eco
+
+signoff-asarum_map_eco: eco-asarum_map
+	$(SIGNOFF) run signoff/asarum_map_eco.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map_eco

@@ -11,6 +11,7 @@ import sys
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
+MUX_CELL = re.compile(r"^sg13g2_mux2_")
 PORT_BIT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 ACTIVE_LOW = re.compile(r"(_n|resetn)$")
 
@@ -336,6 +337,42 @@ class Design:
         cell = self.cells.get(master)
         return cell is not None and "SCD" in cell.direction and "Q" in cell.direction
 
+    def muxed_flop(self, module, mux):
+        """The plain flop whose D a multiplexer alone drives, as a scan flop
+        built of a flop and a multiplexer is, or None."""
+        loads, _, pins = self.nets[module.name]
+        output = pins.get((mux.name, "X"))
+        for _ in range(64):
+            targets = loads.get(output, [])
+            if len(targets) != 1:
+                return None
+            target, pin = targets[0]
+            if BUFFER_CELL.match(target.master) and pin == "A":
+                output = pins.get((target.name, "X"))
+                continue
+            if pin != "D" or not self.is_plain_flop(target.master):
+                return None
+            return target
+        return None
+
+    def scan_mux(self, module, flop):
+        """The multiplexer in front of a plain flop that serves it as a scan
+        input, or None."""
+        _, drivers, pins = self.nets[module.name]
+        driver = drivers.get(pins.get((flop.name, "D")))
+        for _ in range(64):
+            if driver is None or driver[0] == "port" or driver[1] != "X":
+                return None
+            if not BUFFER_CELL.match(driver[0].master):
+                break
+            driver = drivers.get(pins.get((driver[0].name, "A")))
+        if not MUX_CELL.match(driver[0].master):
+            return None
+        mux = driver[0]
+        if self.muxed_flop(module, mux) is not flop:
+            return None
+        return mux
+
     def next_stops(self, module, net):
         """Scan stops a net reaches through buffers and inverters."""
         loads, _, pins = self.nets[module.name]
@@ -352,6 +389,8 @@ class Design:
                 master = instance.master
                 if pin == "SCD" and self.is_scan_flop(master):
                     stops.append(("flop", instance, inverted))
+                elif pin == "A1" and MUX_CELL.match(master) and self.muxed_flop(module, instance):
+                    stops.append(("flop", self.muxed_flop(module, instance), inverted))
                 elif BUFFER_CELL.match(master) and pin == "A":
                     queue.append((pins[(instance.name, "X")], inverted))
                 elif INVERTER_CELL.match(master) and pin == "A":
@@ -516,13 +555,15 @@ def main():
         for instance in module.instances:
             if design.is_scan_flop(instance.master):
                 yield prefix + instance.name
+            elif design.is_plain_flop(instance.master) and design.scan_mux(module, instance):
+                yield prefix + instance.name
             elif instance.master in design.modules:
                 yield from all_flops(design.modules[instance.master], f"{prefix}{instance.name}/")
     every_flop = set(all_flops(top, ""))
 
     def plain_flops(module, prefix):
         for instance in module.instances:
-            if design.is_plain_flop(instance.master):
+            if design.is_plain_flop(instance.master) and not design.scan_mux(module, instance):
                 yield prefix + instance.name
             elif instance.master in design.modules:
                 yield from plain_flops(design.modules[instance.master], f"{prefix}{instance.name}/")
