@@ -29,7 +29,10 @@ It works in two steps:
 * ``tests/scan/scan_chains.py`` reads the netlists and traces each chain
   from ``scan_in[k]`` through buffers, delay cells and inverters, ``SCD``
   to ``Q`` of each scan flop, down into a partition's ``scan_in`` and out
-  of its ``scan_out``, to ``scan_out[k]``. The lengths come from this trace
+  of its ``scan_out``, to ``scan_out[k]``. After the kit update a scan flop
+  is a plain flop behind a ``sg13g2_mux2_1``: the trace takes ``A1`` of a
+  multiplexer whose output reaches only that flop's ``D``, through buffers,
+  as the flop's scan input. The lengths come from this trace
   and nowhere else. A chain that ends nowhere, forks, loops, leaves by
   another ``scan_out`` or mixes clocks fails here, and so does a level with
   a scan flop on no chain or a flop without scan.
@@ -154,6 +157,11 @@ Each check was seen to fail once, on private copies in
      - the top's synthesized netlist, chains 16 to 18 not stitched
      - ``chain 16: FAILED trace: asarum_map chain 16 is not stitched``, the
        same for 17 and 18, 1,666 flops without scan; ``16 passed, 3 failed``
+   * - Scan shift
+     - kit-update ``map_lane`` netlist with ``S`` of the scan multiplexer of
+       ``u_demapper.context_a_data[18]`` tied low
+     - the trace passes and the shift fails: ``chain 0: length 452,
+       FAILED: 96 of 96 bits wrong``; ``3 passed, 1 failed``
    * - Scan shift
      - ``SIM_RUN`` empty
      - ``SIM_RUN is not set``; ``0 passed, 1 failed``, exit 2

@@ -49,6 +49,69 @@ so both corners follow the updated nominal values.
 A rebuild replaces the whole folder, so you must not run it while a layout
 run reads the platform.
 
+Applying the update
+-------------------
+
+Both levels take the update on their frozen routed databases
+(``build/map_lane/8_finish.odb`` and ``build/asarum_map/8_finish.odb``),
+whose RTL, netlists and scripts stay as they are. You run it with::
+
+  make eco
+
+It rebuilds the kit first when ``eco/kit_update.py`` changes. Each level
+then goes through one stage of its own, ``flow/eco/kit_update.tcl`` with
+``LEVEL`` set to the level, which writes ``build/LEVEL/eco/5_cts.odb``.
+
+* The routing, fill and antenna diodes come out, and the stored markers of
+  the frozen flow's checks are dropped.
+* Every scan flop becomes ``sg13g2_dfrbpq_2``, the only flop size left,
+  behind a ``sg13g2_mux2_1`` that selects ``SCD`` while ``SCE`` is high.
+  The flop keeps the scan flop's name, place and orientation, so the clock
+  tree and the order of each chain stay. A flop of drive 1 without scan
+  would only be resized, and the design has none.
+* Every delay cell is taken out and its loads are joined to its input net.
+  A delay cell on a port's net becomes a ``sg13g2_buf_1`` instead, so that
+  the port keeps its buffer.
+* Legalization makes room for the new cells while the clock tree's cells
+  and the macros are held in place. Then design, setup and hold are
+  repaired on the updated Liberty and wire capacitance. Hold repair has
+  only buffers left.
+
+The frozen flow's stages ``6_route``, ``7_eco``, ``8_finish`` and, for the
+partition, the views of each corner then run again on that database in
+``build/LEVEL/eco``, with ``PLATFORM_DIR`` on the updated platform. The top
+takes the partition's new views and GDS. Its routing stage puts the
+partition diodes back, since they were taken out with the rest.
+
+Pins, pin order and outline of both levels, and the places of the SRAMs
+and partitions, stay those of the frozen layouts. Every signal net is
+routed anew, because every register changes.
+
+The checks of the update are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make signoff-map_lane_eco``, ``make signoff-asarum_map_eco``
+     - the whole sign-off run of each level, from ``signoff/LEVEL_eco.toml``
+       with the updated Liberty and extraction rules, and a ``[frozen]``
+       table that keeps pins, pin order and outline
+   * - ``make banned-cells-check``
+     - no banned cell in either layout
+   * - ``make macro-places``
+     - every SRAM and partition in its frozen place and orientation
+   * - ``make hold-share-eco``
+     - hold buffers under 10% of the cell area of each level
+   * - ``make scan-check-eco``
+     - a shift through every chain of the updated netlists
+   * - ``make flat-timing-eco``
+     - flat timing of the updated top with the updated partitions
+
+``make eco-check`` runs the second to the fourth, and ``make signoff-eco``
+all of them.
+
 Banned cells
 ------------
 

@@ -11,9 +11,9 @@ ECO_COMMON := flow/eco/settings.tcl flow/eco/kit_swap.tcl $(LAYOUT_COMMON) $(KIT
 
 map_lane_eco_dir = $(MAP_LANE_ECO_DIR)
 asarum_map_eco_dir = $(ASARUM_MAP_ECO_DIR)
-map_lane_eco_env = PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(MAP_LANE_SDC) \
+map_lane_eco_env = LEVEL=map_lane PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(MAP_LANE_SDC) \
 	BUILD_DIR=$(MAP_LANE_ECO_DIR) FROZEN_DIR=$(MAP_LANE_DIR)
-asarum_map_eco_env = PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(ASARUM_MAP_SDC) \
+asarum_map_eco_env = LEVEL=asarum_map PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(ASARUM_MAP_SDC) \
 	BUILD_DIR=$(ASARUM_MAP_ECO_DIR) LANE_DIR=$(MAP_LANE_ECO_DIR) FROZEN_DIR=$(ASARUM_MAP_DIR)
 
 # The kit's content, so that a rebuilt kit with the same files redoes nothing
@@ -40,7 +40,7 @@ $$($(1)_eco_dir)/$(2).odb: $$($(1)_eco_dir)/$(2).hash $(if $(5),$$($(1)_eco_dir)
 endef
 
 # partition
-$(eval $(call eco_stage,map_lane,5_cts,flow/eco/map_lane.tcl,$(MAP_LANE_SDC) $(MAP_LANE_DIR)/8_finish.hash,))
+$(eval $(call eco_stage,map_lane,5_cts,flow/eco/kit_update.tcl,$(MAP_LANE_SDC) $(MAP_LANE_DIR)/8_finish.hash,))
 $(MAP_LANE_ECO_DIR)/5_cts.odb: $(MAP_LANE_DIR)/8_finish.odb
 $(eval $(call eco_stage,map_lane,6_route,flow/map_lane/6_route.tcl,,5_cts))
 $(eval $(call eco_stage,map_lane,7_eco,flow/map_lane/7_eco.tcl,,6_route))
@@ -62,7 +62,7 @@ $(LANE_ECO_VIEWS): $(MAP_LANE_ECO_DIR)/views/map_lane.lef
 # top, on the partition's new views and layout
 ASARUM_MAP_ECO_INPUTS := $(ASARUM_MAP_SDC) $(ASARUM_MAP_DIR)/8_finish.hash \
 	$(MAP_LANE_ECO_DIR)/views/map_lane.lef $(LANE_ECO_VIEWS)
-$(eval $(call eco_stage,asarum_map,5_cts,flow/eco/asarum_map.tcl,$(ASARUM_MAP_ECO_INPUTS),))
+$(eval $(call eco_stage,asarum_map,5_cts,flow/eco/kit_update.tcl,$(ASARUM_MAP_ECO_INPUTS),))
 $(ASARUM_MAP_ECO_DIR)/5_cts.odb: $(ASARUM_MAP_DIR)/8_finish.odb $(MAP_LANE_ECO_DIR)/views/map_lane.lef
 $(eval $(call eco_stage,asarum_map,6_route,flow/asarum_map/6_route.tcl,,5_cts))
 $(eval $(call eco_stage,asarum_map,7_eco,flow/asarum_map/7_eco.tcl,,6_route))

@@ -1,18 +1,28 @@
-# asarum_map kit update
+# Kit update of one level
 
-source [file dirname [info script]]/../asarum_map/settings.tcl
+# LEVEL names the level, map_lane or asarum_map.
+if {![info exists ::env(LEVEL)]} {
+  puts "ERROR: LEVEL is not set"
+  exit 1
+}
+source [file dirname [info script]]/../$::env(LEVEL)/settings.tcl
 source [file dirname [info script]]/../reports.tcl
 source [file dirname [info script]]/../clock.tcl
 source [file dirname [info script]]/../fences.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/kit_swap.tcl
 
-set frozen_dir [flow_env FROZEN_DIR build/asarum_map]
+set frozen_dir [flow_env FROZEN_DIR build/$design]
 set banned [read_banned_cells [flow_env BANNED_CELLS $platform_dir/../banned_cells.txt]]
 
-# The partitions come from their own kit update, whose views LANE_DIR names.
+# At the top the partitions come from their own kit update, whose views
+# LANE_DIR names.
 read_corner_libraries
 read_db $frozen_dir/8_finish.odb
+
+# The top keeps its cells in the fences of their lanes, and its hold
+# buffers near their nets, as its own stages do.
+set fenced [expr {[llength [[ord::get_db_block] getRegions]] > 0}]
 set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
@@ -32,12 +42,14 @@ connect_supplies
 
 # make room for the new cells, the tree and the macros held
 set held [lock_clock_and_macros]
-add_to_fences
+if {$fenced} {
+  add_to_fences
+}
 detailed_placement
 release_cells $held
 puts "kit update: [count_moved_cells $locations] frozen cells moved"
 
-# repair on the new wire capacitance and the partitions' new views
+# repair on the new wire capacitance
 read_tree_constraints $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
@@ -45,8 +57,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-recentre_hold_buffers
-add_to_fences
+if {$fenced} {
+  recentre_hold_buffers
+  add_to_fences
+}
 set held [lock_clock_and_macros]
 detailed_placement
 release_cells $held
