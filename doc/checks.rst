@@ -188,7 +188,10 @@ From the repository's root::
 It reads the files of ``build/`` by default, and ``--lane-placed``,
 ``--lane-routed``, ``--top-routed``, ``--lane-lef``, ``--flat``,
 ``--signoff``, ``--limits`` and ``--bench-report`` name others. ``--only``
-takes a comma-separated list of the names below.
+takes a comma-separated list of the names below. ``--run-suffix _eco``
+reads the kit update's sign-off runs, as ``make target-check-eco`` does. The
+IR drop of a level is taken only from a run whose inputs name the layout
+checked here, with the same content.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,19 @@
 name,figure,value
+asarum_map,bench_lane_mbps,155.53
+asarum_map,bench_pass_latency_cycles,10
+asarum_map,cell_area_um2,163135
+asarum_map,core_area_um2,5.61345e+06
+asarum_map,die_area_um2,5.65306e+06
+asarum_map,excepted_endpoints,336
+asarum_map,exceptions,12
+asarum_map,hold_slack_ns,0.104553
+asarum_map,max_delays_ns,7.348
+asarum_map,period_ns,7.348
+asarum_map,power_mw,91.4093
+asarum_map,setup_slack_ns,0.185662
+asarum_map,synth_cells,3639
+asarum_map,timed_endpoints,8893
+asarum_map,wire_length_um,1.23444e+06
 map_lane,bench_lane_mbps,155.53
 map_lane,bench_pass_latency_cycles,10
 map_lane,cell_area_um2,199853

@@ -197,9 +197,9 @@ def check_layers(results, args, cache):
 # pass-through latency from the testbench
 def check_latency(results, args, _cache):
     reports = args.bench_report or [
-        os.path.join(args.signoff, "asarum_map", "report.json"),
+        os.path.join(args.signoff, "asarum_map" + args.run_suffix, "report.json"),
         os.path.join(args.signoff, "asarum_map.bench", "report.json"),
-        os.path.join(args.signoff, "map_lane", "report.json"),
+        os.path.join(args.signoff, "map_lane" + args.run_suffix, "report.json"),
         os.path.join(args.signoff, "map_lane.bench", "report.json"),
     ]
     for path in reports:
@@ -317,14 +317,19 @@ def check_ir_drop(results, args, _cache):
     missing = []
     layouts = {"map_lane": args.lane_routed, "asarum_map": args.top_routed}
     for design in ("map_lane", "asarum_map"):
-        path = os.path.join(args.signoff, design, "report.json")
+        path = os.path.join(args.signoff, design + args.run_suffix, "report.json")
         if not os.path.isfile(path):
             missing.append(f"{design} not run ({path} is missing)")
             continue
         report = json.load(open(path))
         # Take the drop only from a run on the layout checked here.
-        judged = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"{design}/final.def")]
-        if judged and layouts[design] and os.path.isfile(layouts[design]) and judged[0] != file_digest(layouts[design]):
+        layout = os.path.normpath(layouts[design] or f"{design}/final.def")
+        judged = [digest for name, digest in report.get("inputs", {}).items()
+                  if os.path.normpath(name).endswith(layout)]
+        if not judged:
+            missing.append(f"{design}: {path} names no layout {layout}")
+            continue
+        if layouts[design] and os.path.isfile(layouts[design]) and judged[0] != file_digest(layouts[design]):
             missing.append(f"{design}: {path} judged another layout than {layouts[design]}")
             continue
         figures = report.get("figures", {})
@@ -365,6 +370,7 @@ def main():
     parser.add_argument("--flat", default="build/flat", help="folder of tests/flat_timing.sh")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--limits", default="signoff", help="folder of the limits files")
+    parser.add_argument("--run-suffix", default="", help="ending of the sign-off runs' names, _eco for the kit update")
     parser.add_argument("--bench-report", action="append", help="report.json with the bench figures")
     parser.add_argument("--only", help="comma-separated: " + ",".join(name for name, _ in CHECKS))
     args = parser.parse_args()

@@ -1,10 +1,9 @@
 include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml"]
 
-# The command counts the top's own 8,078 cells, not those inside the
-# partitions, so the kit's extra rules run here as on any block under 10,000
-# cells, over the whole flattened die of 5.6 mm2. On the partition (1.1 mm2)
-# their longest part took 53 minutes; on the top four parts had not ended
-# after 100 minutes (runs/signoff-6.rst). Every tool's time-out is raised.
+# With the partition's own run passed on the same GDS, DRC takes the
+# partitions and SRAMs as black boxes, and its longest part still took 95
+# minutes over the top's own shapes (runs/signoff-8.rst), so every tool's
+# time-out is raised.
 patience = 4
 
 [files]

@@ -1,4 +1,6 @@
 include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml"]
+
+# DRC of the top's own shapes takes over an hour, as in asarum_map.toml.
 patience = 4
 
 [files]

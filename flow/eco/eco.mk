@@ -105,9 +105,19 @@ flat-timing-eco: eco
 	PLATFORM_DIR=$(KIT_PLATFORM) FLAT_TOP_DIR=$(ASARUM_MAP_ECO_DIR) FLAT_LANE_DIR=$(MAP_LANE_ECO_DIR) \
 	  FLAT_WORK=$(BUILD)/flat_eco tests/flat_timing.sh
 
+# The targets on the updated layouts. The partition's utilization is that
+# of the frozen placement, whose outline the update keeps.
+.PHONY: target-check-eco
+target-check-eco: flat-timing-eco
+	$(PYTHON) scripts/check_targets.py --lane-placed $(LANE_PLACED_DEF) \
+	  --lane-routed $(MAP_LANE_ECO_DIR)/final.def --top-routed $(ASARUM_MAP_ECO_DIR)/final.def \
+	  --lane-lef $(MAP_LANE_ECO_DIR)/views/map_lane.lef --flat $(BUILD)/flat_eco \
+	  --signoff $(BUILD)/signoff --run-suffix _eco
+
 # whole sign-off runs of the kit update, partition first
 .PHONY: signoff-eco signoff-map_lane_eco signoff-asarum_map_eco
 signoff-eco: signoff-map_lane_eco signoff-asarum_map_eco scan-check-eco flat-timing-eco eco-check
+	$(MAKE) --no-print-directory target-check-eco
 
 signoff-map_lane_eco: eco-map_lane
 	$(SIGNOFF) run signoff/map_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane_eco
