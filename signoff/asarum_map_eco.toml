@@ -4,7 +4,7 @@ include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml"]
 patience = 4
 
 [files]
-synth = "build/asarum_map/synth.v"
+synth = "build/asarum_map/eco/synth.v"
 def = "build/asarum_map/eco/final.def"
 gds = "build/asarum_map/eco/final.gds"
 

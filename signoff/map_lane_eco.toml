@@ -1,7 +1,7 @@
 include = ["signoff/map_lane.limits.toml", "signoff/map_lane.common.toml"]
 
 [files]
-synth = "build/map_lane/synth.v"
+synth = "build/map_lane/eco/synth.v"
 def = "build/map_lane/eco/final.def"
 gds = "build/map_lane/eco/final.gds"
 

@@ -72,9 +72,20 @@ $(ASARUM_MAP_ECO_DIR)/8_finish.odb: $(MAP_LANE_ECO_DIR)/8_finish.odb
 $(MAP_LANE_ECO_DIR)/final.gds $(MAP_LANE_ECO_DIR)/final.def: $(MAP_LANE_ECO_DIR)/8_finish.odb
 $(ASARUM_MAP_ECO_DIR)/final.gds $(ASARUM_MAP_ECO_DIR)/final.def: $(ASARUM_MAP_ECO_DIR)/8_finish.odb
 
+# The synthesized netlists on the updated kit, which the sign-off runs
+# compare the layouts with: each flop of drive 1 becomes its twin of drive 2.
+ECO_SYNTH_MAP := --map sg13g2_dfrbpq_1=sg13g2_dfrbpq_2
+$(MAP_LANE_ECO_DIR)/synth.v: $(MAP_LANE_NETLIST) eco/synth_on_kit.py build/kit/banned_cells.txt
+	@mkdir -p $(@D)
+	$(PYTHON) eco/synth_on_kit.py $< --banned build/kit/banned_cells.txt $(ECO_SYNTH_MAP) -o $@
+
+$(ASARUM_MAP_ECO_DIR)/synth.v: $(ASARUM_MAP_NETLIST) eco/synth_on_kit.py build/kit/banned_cells.txt
+	@mkdir -p $(@D)
+	$(PYTHON) eco/synth_on_kit.py $< --banned build/kit/banned_cells.txt $(ECO_SYNTH_MAP) -o $@
+
 .PHONY: eco-map_lane eco-asarum_map eco
-eco-map_lane: $(MAP_LANE_ECO_DIR)/views/map_lane.lef
-eco-asarum_map: $(ASARUM_MAP_ECO_DIR)/8_finish.odb
+eco-map_lane: $(MAP_LANE_ECO_DIR)/views/map_lane.lef $(MAP_LANE_ECO_DIR)/synth.v
+eco-asarum_map: $(ASARUM_MAP_ECO_DIR)/8_finish.odb $(ASARUM_MAP_ECO_DIR)/synth.v
 eco: eco-map_lane eco-asarum_map
 
 # own checks of the kit update: no banned cell, macros in their frozen place,
