@@ -22,6 +22,7 @@ module sdh_source #(
   output logic        trib_v1,
   output int          tu_frame,
   output int          tu_index,
+  output int          trib_bits,
   output logic        current_mode,
   output int          mf_pos [3],
   output logic        record_valid,
@@ -143,8 +144,12 @@ module sdh_source #(
     return noise[7:0];
   endfunction
 
+  // Payload bits mapped into the lane byte being made
+  int          bits_made;
+
   function automatic logic next_bit(int t);
     logic b;
+    bits_made++;
     b = prbs[t][14] ^ prbs[t][13];
     prbs[t] = {prbs[t][13:0], b};
     return b;
@@ -675,10 +680,12 @@ module sdh_source #(
           if (t < 0)
             data = filler();
           else begin
+            bits_made = 0;
             data = tu_byte(t, phase, b);
             trib = t;
             tu_frame = phase;
             tu_index = b;
+            trib_bits = bits_made;
           end
         end
       end

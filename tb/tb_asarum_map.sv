@@ -241,6 +241,7 @@ module tb_asarum_map;
   logic        src_trib_v1 [4];
   int          src_tu_frame [4];
   int          src_tu_index [4];
+  int          src_trib_bits [4];
   logic        src_mode [4];
   int          src_mf_pos [4][3];
   logic        rec_valid [4];
@@ -312,6 +313,7 @@ module tb_asarum_map;
       .trib_v1       (src_trib_v1[k]),
       .tu_frame      (src_tu_frame[k]),
       .tu_index      (src_tu_index[k]),
+      .trib_bits     (src_trib_bits[k]),
       .current_mode  (src_mode[k]),
       .mf_pos        (src_mf_pos[k]),
       .record_valid  (rec_valid[k]),
@@ -569,6 +571,7 @@ module tb_asarum_map;
 
     update_rx();
     follow_answers();
+    follow_loop();
 
     // Drive the next cycle
     if (traffic_on) begin
@@ -659,6 +662,11 @@ module tb_asarum_map;
       meta_trib[k] = src_trib[k];
       meta_frame[k] = src_tu_frame[k];
       meta_index[k] = src_tu_index[k];
+      if (loop_on[k] && src_trib[k] >= 0) begin
+        loop_byte_at[k][cycle % 64] = cycle;
+        loop_byte_trib[k][cycle % 64] = src_trib[k];
+        loop_byte_bits[k][cycle % 64] = src_trib_bits[k];
+      end
       meta_tv1[k] = src_trib_v1[k];
       meta_mode[k] = src_mode[k];
 
@@ -785,6 +793,167 @@ module tb_asarum_map;
         fail($sformatf("lane %0d: byte %02h of tributary %0d leaves as %02h, expected unchanged",
                        k, i, hist_trib[hin][k], o));
       end
+    end
+  endfunction
+
+  // The desynchronizer's leak accumulator (doc/spec_drop.rst, Desynchronizer).
+  // At every visit of a dropped, running tributary
+  //   credit = credit + NOMINAL + (fill - C) x 2^12, limited to 0 and 2^20 - 1,
+  // and a byte is sent when credit reaches 2^19 (8 bits), which is then taken
+  // from it. The bench knows the fill up to a constant: the payload bits of
+  // the tributary's lane bytes that the visit has taken (the byte of its own
+  // slot included) less 8 per byte sent. The constant F0 (0 to STORE_BITS) and
+  // the credit at the first byte are unknown, so each F0 keeps the interval of
+  // credits that agrees with every send and every visit without one. A
+  // tributary fails when no F0 is left.
+  localparam int     LOOP_F0 = 97;
+  localparam int     LOOP_C = 56;
+  localparam longint LOOP_DUE = 64'd524288;
+  localparam longint LOOP_MAX = 64'd1048575;
+  // The visit of slot k takes the lane byte of slot k (forwarded from the
+  // demapper's write register) and its byte leaves in phase 6 of slot k + 1,
+  // four bus pipeline stages later: 18 cycles after that lane byte was
+  // sampled, 11 after the byte of slot k + 1. A byte counts at a visit whose
+  // drop cycle is at least LOOP_TAKEN cycles later.
+  localparam int     LOOP_TAKEN = 15;
+  logic        loop_on [4];
+  longint      loop_from [4];
+  longint      loop_base [4];
+  longint      loop_byte_at [4][64];
+  int          loop_byte_trib [4][64];
+  int          loop_byte_bits [4][64];
+  logic [83:0] loop_started [4];
+  logic [83:0] loop_failed [4];
+  int          loop_fill [4][84];
+  longint      loop_lo [4][84][LOOP_F0];
+  longint      loop_hi [4][84][LOOP_F0];
+  int          loop_f0 [4][84][LOOP_F0];
+  int          loop_visits [4];
+  int          loop_left [4][84];
+
+  function automatic longint loop_limit(longint c);
+    return (c < 0) ? 64'd0 : (c > LOOP_MAX) ? LOOP_MAX : c;
+  endfunction
+
+  // One visit of tributary t, with or without a byte sent
+  function automatic void loop_visit(int k, int t, logic sent);
+    longint nominal;
+    int     alive = 0;
+    nominal = dut_mode[k] ? 64'd437230 : 64'd434965;
+    if (!loop_started[k][t]) begin
+      if (!sent)
+        return;
+      loop_started[k][t] = 1'b1;
+      loop_fill[k][t] = 0;
+      loop_left[k][t] = LOOP_F0;
+      for (int h = 0; h < LOOP_F0; h++) begin
+        loop_f0[k][t][h] = h;
+        loop_lo[k][t][h] = 0;
+        loop_hi[k][t][h] = LOOP_MAX;
+      end
+    end
+    if (loop_failed[k][t])
+      return;
+    loop_visits[k]++;
+    for (int i = 0; i < loop_left[k][t]; i++) begin
+      int     fill;
+      longint d;
+      longint lo;
+      longint hi;
+      fill = loop_f0[k][t][i] + loop_fill[k][t];
+      d = nominal + longint'(fill - LOOP_C) * 4096;
+      lo = loop_limit(loop_lo[k][t][i] + d);
+      hi = loop_limit(loop_hi[k][t][i] + d);
+      if (sent) begin
+        if (lo < LOOP_DUE)
+          lo = LOOP_DUE;
+        lo -= LOOP_DUE;
+        hi -= LOOP_DUE;
+      end else if (hi >= LOOP_DUE)
+        hi = LOOP_DUE - 1;
+      if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+        loop_f0[k][t][alive] = loop_f0[k][t][i];
+        loop_lo[k][t][alive] = lo;
+        loop_hi[k][t][alive] = hi;
+        alive++;
+      end
+    end
+    if (sent)
+      loop_fill[k][t] -= 8;
+    loop_left[k][t] = alive;
+    if (alive == 0) begin
+      loop_failed[k][t] = 1'b1;
+      fail($sformatf("lane %0d tributary %0d: the drop bytes do not follow the leak accumulator of the drop specification",
+                     k, t));
+    end
+  endfunction
+
+  // Once per cycle: the lane bytes that visits now take, then the visit whose byte would leave now
+  function automatic void follow_loop();
+    for (int k = 0; k < 4; k++) begin
+      int     slot;
+      longint n;
+      if (!loop_on[k] || cycle < loop_from[k] || rst_core_n !== 1'b1)
+        continue;
+      slot = int'((cycle - LOOP_TAKEN) % 64);
+      if (loop_byte_at[k][slot] == cycle - LOOP_TAKEN && loop_started[k][loop_byte_trib[k][slot]])
+        loop_fill[k][loop_byte_trib[k][slot]] += loop_byte_bits[k][slot];
+      n = 7 * tributaries(k);
+      if (loop_base[k] < 0) begin
+        if (trib_drop_valid[k] === 1'b1)
+          loop_base[k] = cycle - 7 * longint'(trib_drop_num[7*k+:7]);
+        else
+          continue;
+      end
+      if (modulo(cycle - loop_base[k], 7) != 0) begin
+        if (trib_drop_valid[k] === 1'b1)
+          fail($sformatf("lane %0d: tributary %0d dropped off its calendar slot", k, trib_drop_num[7*k+:7]));
+        continue;
+      end
+      begin
+        int t;
+        t = int'(modulo(cycle - loop_base[k], n) / 7);
+        if (trib_drop_valid[k] === 1'b1 && int'(trib_drop_num[7*k+:7]) != t) begin
+          fail($sformatf("lane %0d: tributary %0d dropped in the calendar slot of %0d", k, trib_drop_num[7*k+:7], t));
+          loop_on[k] = 1'b0;
+          continue;
+        end
+        loop_visit(k, t, trib_drop_valid[k] === 1'b1);
+      end
+    end
+  endfunction
+
+  // Start following the leak accumulator of the lanes in the mask
+  function automatic void loop_start(logic [3:0] lanes, longint from);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k]) begin
+        loop_on[k] = 1'b1;
+        loop_from[k] = from;
+        loop_base[k] = -1;
+        loop_started[k] = '0;
+        loop_failed[k] = '0;
+        loop_visits[k] = 0;
+        for (int i = 0; i < 64; i++)
+          loop_byte_at[k][i] = -1;
+      end
+  endfunction
+
+  function automatic void loop_report();
+    for (int k = 0; k < 4; k++) begin
+      int started = 0;
+      int narrowed = 0;
+      if (!loop_on[k] && loop_visits[k] == 0)
+        continue;
+      for (int t = 0; t < tributaries(k); t++) begin
+        if (loop_started[k][t])
+          started++;
+        if (loop_started[k][t] && loop_left[k][t] == 1)
+          narrowed++;
+      end
+      $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d narrowed to one fill",
+               $time, k, loop_visits[k], started, tributaries(k), narrowed);
+      if (started < tributaries(k))
+        fail($sformatf("lane %0d: the leak accumulator was followed on only %0d tributaries", k, started));
     end
   endfunction
 
@@ -1573,6 +1742,8 @@ module tb_asarum_map;
       fr_place_num[k] = '0;
       cal_origin[k] = -1;
       placed[k] = 0;
+      loop_on[k] = 1'b0;
+      loop_visits[k] = 0;
       for (int x = 0; x < 3; x++)
         marker_count[k][x] = 0;
       rate_check[k] = '0;
@@ -1688,6 +1859,7 @@ module tb_asarum_map;
     start = cycle;
     measure_from = start + MF;
     measure_to = start + 6 * MF;
+    loop_start(4'hF, start + MF);
 
     wait_until_cycle(start + MF);
     progress("traffic running, measuring");
@@ -1700,6 +1872,7 @@ module tb_asarum_map;
     for (int k = 0; k < 4; k++)
       rules[k] = rules_clean();
     check_counters(4'hF, rules, test);
+    loop_report();
     final_checks(4'hF, 4'hF, 4'hF);
     report_figures();
   endtask
