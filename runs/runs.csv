@@ -45,3 +45,7 @@ route-6,2026-12-20,767ebb3,map_lane,4_place,1.741,0.000,-0.163,0,not run,184682,
 route-6,2026-12-20,767ebb3,map_lane,8_finish,1.522,0.000,0.156,0,0,199853,53.52,10639,3.143,0.065,2.65,
 route-6,2026-12-20,767ebb3,asarum_map,4_place,-0.272,-0.543,-0.199,0,not run,150544,83.39,6582,,,,
 route-6,2026-12-20,767ebb3,asarum_map,8_finish,0.220,0.000,0.304,0,0,163135,83.61,8078,2.394,0.102,3.90,
+eco-1,2026-12-20,7069f62,map_lane,5_cts,1.494,0.000,0.229,,not run,215828,55.01,13536,2.998,0.098,5.28,
+eco-1,2026-12-20,7069f62,map_lane,8_finish,1.491,0.000,0.180,0,0,217557,55.17,13779,3.080,0.074,5.39,
+eco-1,2026-12-20,7069f62,asarum_map,5_cts,-0.742,-1.579,0.207,,not run,168489,83.71,9407,1.272,0.068,5.76,
+eco-1,2026-12-20,7069f62,asarum_map,8_finish,0.487,0.000,0.075,0,0,178490,83.88,11015,2.436,0.022,9.04,

@@ -135,3 +135,8 @@ signoff-map_lane_eco: eco-map_lane
 
 signoff-asarum_map_eco: eco-asarum_map
 	$(SIGNOFF) run signoff/asarum_map_eco.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map_eco
+
+# picture of the updated partition for the documents
+.PHONY: layout-image-eco
+layout-image-eco: eco-map_lane
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/layout_image.py $(MAP_LANE_ECO_DIR)/final.def doc/layout_map_lane_eco.png
