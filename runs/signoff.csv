@@ -28,3 +28,17 @@ map_lane,setup_slack_ns,1.44443
 map_lane,synth_cells,7635
 map_lane,timed_endpoints,8830
 map_lane,wire_length_um,628366
+map_lane_eco,bench_lane_mbps,155.53
+map_lane_eco,bench_pass_latency_cycles,10
+map_lane_eco,cell_area_um2,217557
+map_lane_eco,core_area_um2,1.06992e+06
+map_lane_eco,die_area_um2,1.08598e+06
+map_lane_eco,excepted_endpoints,0
+map_lane_eco,exceptions,5
+map_lane_eco,hold_slack_ns,0.059454
+map_lane_eco,period_ns,7.348
+map_lane_eco,power_mw,21.467
+map_lane_eco,setup_slack_ns,1.38105
+map_lane_eco,synth_cells,7635
+map_lane_eco,timed_endpoints,5281
+map_lane_eco,wire_length_um,661727
