@@ -266,6 +266,11 @@ in a session of its own, with only that corner's libraries loaded and from
 a copy of the constraints without ``set_driving_cell``, because a view
 written with several corners loaded takes the slow clock-to-output, and
 the driving cell of the clock port would count into every arc.
+``make abstract-asarum_map`` writes the top's LEF and timing views for the
+chip the same way, with the partitions' views of each corner. The layout
+tool leaves the timing exceptions with ``-through`` or ``-to`` out of the
+top's views, and warns so in its log, so their paths are timed without
+them and the views are pessimistic there.
 
 Top outline
 ~~~~~~~~~~~

@@ -112,6 +112,14 @@ The checks of the update are:
 ``make eco-check`` runs the second to the fourth, and ``make signoff-eco``
 all of them.
 
+Hand-off
+--------
+
+The hand-off views are those of the updated layouts. ``make handoff``
+copies them into ``build/handoff/LEVEL``: the GDS, DEF, netlist and SPEF,
+the LEF and the slow, typical and fast timing views, and the constraints,
+with ``SHA256SUMS`` over all of them.
+
 Banned cells
 ------------
 

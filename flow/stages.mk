@@ -82,13 +82,23 @@ $(eval $(call layout_stage,asarum_map,8_finish,flow/stream_gds.py $(MAP_LANE_DIR
 
 $(ASARUM_MAP_DIR)/final.gds $(ASARUM_MAP_DIR)/final.def: $(ASARUM_MAP_DIR)/8_finish.odb
 
+# the top's abstract for the chip, one session a corner
+$(ASARUM_MAP_DIR)/views/asarum_map.lef: $(ASARUM_MAP_DIR)/8_finish.odb flow/asarum_map/9_abstract.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		echo "layout: asarum_map abstract, $$corner corner"; \
+		$(asarum_map_env) CORNER=$$corner $(PNR_RUN) flow/asarum_map/9_abstract.tcl \
+			> $(ASARUM_MAP_DIR)/9_abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(ASARUM_MAP_DIR)/9_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 # names that the project's make file reads
 LANE_PLACED_DEF := $(MAP_LANE_DIR)/4_place.def
 LANE_PLACED_NETLIST := $(MAP_LANE_DIR)/4_place.v
 FLOORPLAN_CHECK := floorplan-check-map_lane
 
 .PHONY: place-map_lane cts-map_lane route-map_lane eco-map_lane gds-map_lane abstract-map_lane
-.PHONY: place-asarum_map cts-asarum_map route-asarum_map eco-asarum_map gds-asarum_map
+.PHONY: place-asarum_map cts-asarum_map route-asarum_map eco-asarum_map gds-asarum_map abstract-asarum_map
 .PHONY: layout-image layout-image-asarum_map
 .PHONY: floorplan-check-map_lane floorplan-check-asarum_map floorplan-check-test
 place-map_lane: $(MAP_LANE_DIR)/4_place.odb
@@ -102,6 +112,7 @@ cts-asarum_map: $(ASARUM_MAP_DIR)/5_cts.odb
 route-asarum_map: $(ASARUM_MAP_DIR)/6_route.odb
 eco-asarum_map: $(ASARUM_MAP_DIR)/7_eco.odb
 gds-asarum_map: $(ASARUM_MAP_DIR)/8_finish.odb
+abstract-asarum_map: $(ASARUM_MAP_DIR)/views/asarum_map.lef
 
 $(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST): $(MAP_LANE_DIR)/4_place.odb
 

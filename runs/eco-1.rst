@@ -26,7 +26,7 @@ First try
 The first stage script left the stored congestion markers of the frozen
 flow's global route in the database. The routing stage read them back as
 its own and stopped on two overflowing gcells over ``u_mapper.u_store``,
-where the new route had none (the router's warning GRT-1279 said so). The
+where the new route had none, as a warning of the router said. The
 stage now drops every marker category first.
 
 A ``--only`` run of the sign-off command on that partition then failed

@@ -83,9 +83,19 @@ $(ASARUM_MAP_ECO_DIR)/synth.v: $(ASARUM_MAP_NETLIST) eco/synth_on_kit.py build/k
 	@mkdir -p $(@D)
 	$(PYTHON) eco/synth_on_kit.py $< --banned build/kit/banned_cells.txt $(ECO_SYNTH_MAP) -o $@
 
+# the top's views for the chip
+$(ASARUM_MAP_ECO_DIR)/views/asarum_map.lef: $(ASARUM_MAP_ECO_DIR)/8_finish.odb flow/asarum_map/9_abstract.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		echo "kit update: asarum_map abstract, $$corner corner"; \
+		$(asarum_map_eco_env) CORNER=$$corner $(PNR_RUN) flow/asarum_map/9_abstract.tcl \
+			> $(ASARUM_MAP_ECO_DIR)/9_abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(ASARUM_MAP_ECO_DIR)/9_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 .PHONY: eco-map_lane eco-asarum_map eco
 eco-map_lane: $(MAP_LANE_ECO_DIR)/views/map_lane.lef $(MAP_LANE_ECO_DIR)/synth.v
-eco-asarum_map: $(ASARUM_MAP_ECO_DIR)/8_finish.odb $(ASARUM_MAP_ECO_DIR)/synth.v
+eco-asarum_map: $(ASARUM_MAP_ECO_DIR)/views/asarum_map.lef $(ASARUM_MAP_ECO_DIR)/synth.v
 eco: eco-map_lane eco-asarum_map
 
 # own checks of the kit update: no banned cell, macros in their frozen place,
@@ -140,3 +150,18 @@ signoff-asarum_map_eco: eco-asarum_map
 .PHONY: layout-image-eco
 layout-image-eco: eco-map_lane
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/layout_image.py $(MAP_LANE_ECO_DIR)/final.def doc/layout_map_lane_eco.png
+
+# Hand-off of the updated design: per level the GDS, DEF, netlist, SPEF,
+# LEF, the timing views of each corner and the constraints.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: eco
+	@rm -rf $(HANDOFF)
+	@for level in map_lane asarum_map; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp build/$$level/eco/final.gds build/$$level/eco/final.def build/$$level/eco/final.v \
+			build/$$level/eco/final.spef build/$$level/eco/views/$$level.lef \
+			build/$$level/eco/views/$${level}_*.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF)"; cat $(HANDOFF)/SHA256SUMS
