@@ -458,6 +458,7 @@ module tb_asarum_map;
     int     num;
     int     unrequested;
     longint deadline;
+    bit     counted;
   } placement_t;
 
   typedef struct {
@@ -473,12 +474,21 @@ module tb_asarum_map;
     int     expected;
     longint visit;
     bit     requested;
+    bit     need_request;
   } wrong_case_t;
+
+  typedef struct {
+    int     lane;
+    int     trib;
+    longint at;
+  } kept_answer_t;
 
   placement_t  placements [$];
   longint      placement_due = -1;
   discard_t    discards [$];
   wrong_case_t wrong_cases [$];
+  kept_answer_t kept_answers [$];
+  int          kept_taken [4][84];
   longint      strobe_at = -1;
   longint      cal_origin [4];
   longint      req_at [4][84];
@@ -1028,6 +1038,12 @@ module tb_asarum_map;
               wrong_cases[i].requested = 1'b1;
         end
       end
+
+      // Note the framer's own answers that follow a stray answer
+      foreach (kept_answers[i])
+        if (kept_answers[i].lane == k && kept_answers[i].at == cycle && trib_add_valid[k] === 1'b1
+            && int'(trib_add_num[7*k+:7]) == kept_answers[i].trib)
+          kept_taken[k][kept_answers[i].trib]++;
     end
 
     // Close the multiframes of a tributary's discards at its V1 byte
@@ -1066,7 +1082,8 @@ module tb_asarum_map;
       fr_place_num[k] <= 7'(p.num);
       if (p.valid) begin
         placed[k]++;
-        note_discard(k, p.at);
+        if (p.counted)
+          note_discard(k, p.at);
       end
     end
     find_due();
@@ -1117,13 +1134,14 @@ module tb_asarum_map;
   endfunction
 
   // Queue an answer for a lane's framer
-  task automatic place_answer(int k, longint at, logic valid, int num, int unrequested = -1, longint deadline = 0);
+  task automatic place_answer(int k, longint at, logic valid, int num, int unrequested = -1, longint deadline = 0,
+                              bit counted = 1'b1);
     foreach (placements[i])
       if (placements[i].lane == k && placements[i].at == at)
         fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
     if (at <= cycle + 3)
       fail($sformatf("lane %0d: answer placed in cycle %0d, too late at cycle %0d", k, at, cycle));
-    placements.push_back('{k, at, valid, num, unrequested, deadline});
+    placements.push_back('{k, at, valid, num, unrequested, deadline, counted});
     find_due();
   endtask
 
@@ -1742,6 +1760,8 @@ module tb_asarum_map;
       fr_place_num[k] = '0;
       cal_origin[k] = -1;
       placed[k] = 0;
+      for (int t = 0; t < 84; t++)
+        kept_taken[k][t] = 0;
       loop_on[k] = 1'b0;
       loop_visits[k] = 0;
       for (int x = 0; x < 3; x++)
@@ -2441,6 +2461,7 @@ module tb_asarum_map;
     counter_rules_t rules [4];
     longint         start;
     longint         events;
+    logic [31:0]    status;
     int             cut = 0;
     watchdog_cycles = 9 * MF;
     set_lane(0, 1'b0, 120, 0, 0);
@@ -2488,11 +2509,20 @@ module tb_asarum_map;
     write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
     apb_expect(a_lane_ctrl(1), 32'h5);
     progress("lane 1 in soft reset, tributary 5 add-enabled");
+    answers_ignored(1, cycle + 7 * 100);
     wait_cycles(7 * 600);
     watch_lane = 1;
     watch_trib = 5;
     write_lane_ctrl(1, 1'b0, 1'b0, 1'b1);
     drop_restart[1] = 1'b0;
+
+    // Answers between the release and STATUS.READY
+    answers_ignored(1, cycle + 4);
+    wait_cycles(64);
+    apb_read(A_STATUS, status);
+    if (status[1] !== 1'b0)
+      fail("lane 1 was ready before the answers placed after its release had passed");
+    progress("answers placed in the soft reset and the sweep of lane 1");
     wait_ready(4'h2, 1'b0);
     progress("lane 1 out of soft reset");
     wait_cycles(MF + MF / 2);
@@ -2559,7 +2589,7 @@ module tb_asarum_map;
     fr_wrong_orders[3] = fr_wrong_given[3];
   endtask
 
-  function automatic void add_case(int k, int t, string what, int expected, longint visit);
+  function automatic void add_case(int k, int t, string what, int expected, longint visit, bit need_request = 1'b0);
     wrong_case_t c;
     c.lane = k;
     c.trib = t;
@@ -2567,6 +2597,7 @@ module tb_asarum_map;
     c.expected = expected;
     c.visit = visit;
     c.requested = 1'b0;
+    c.need_request = need_request;
     wrong_cases.push_back(c);
   endfunction
 
@@ -2639,6 +2670,64 @@ module tb_asarum_map;
     end
   endtask
 
+  // A stray answer before each of three answer phases of one tributary, whose
+  // own answers the framer gives. Offsets from 1 to 6 are taken as before the
+  // next answer phase. Keep the three visits away from the tributary's V1
+  // bytes, so that the multiframe counts once and the bytes the framer gives
+  // must all reach the sink.
+  task automatic stray_then_answer(int k, int offset, longint first, inout logic [83:0] used);
+    int n;
+    n = tributaries(k);
+    for (int t = 0; t < n; t++) begin
+      longint answer;
+      int     charged;
+      if (used[t] || used[(t + 1) % n])
+        continue;
+      used[t] = 1'b1;
+      used[(t + 1) % n] = 1'b1;
+      charged = (offset < 0) ? t : (t + 1) % n;
+      answer = visit_before(k, charged, first) + 7 * n + 6;
+      while (modulo(answer - v1_at[k][charged], 7 * MF_BYTES) < 7 * 500
+             || modulo(answer - v1_at[k][charged], 7 * MF_BYTES) > 7 * (MF_BYTES - 500) - 21 * n)
+        answer += 7 * n;
+      for (int i = 0; i < 3; i++) begin
+        place_answer(k, answer + 7 * n * i + ((offset < 0) ? offset : offset - 7), 1'b1, charged);
+        kept_answers.push_back('{k, charged, answer + 7 * n * i});
+      end
+      add_case(k, charged, $sformatf("stray answers %0d cycles off the answer phases of tributary %0d, its own answers kept",
+                                     offset, t), 1, -1);
+      return;
+    end
+  endtask
+
+  // Add-enable a tributary soon after its V1 byte and answer one of its
+  // requests wrongly before the next, which closes the multiframe before the
+  // tributary becomes active
+  task automatic wrong_before_active(int k, int t);
+    logic [83:0] add;
+    longint      closing;
+    longint      visit;
+    while (v1_at[k][t] < 0 || cycle - v1_at[k][t] < 7 * 300 || cycle - v1_at[k][t] > 7 * 2000)
+      @(posedge clk_core);
+    closing = v1_at[k][t] + 7 * MF_BYTES;
+    add = add_en_reg[k];
+    add[t] = 1'b1;
+    write_add_en(k, add);
+    visit = visit_before(k, t, cycle) + 14 * tributaries(k);
+    if (visit + 6 > closing - 7 * 500)
+      fail($sformatf("lane %0d tributary %0d: no visit left before its first active V1 byte", k, t));
+    v1_planned[k][t] = closing;
+    place_answer(k, visit + 6, 1'b1, (t + 1) % tributaries(k));
+    add_case(k, t, "a wrong answer after its add enable and before its first V1 byte", 1, visit, 1'b1);
+    progress($sformatf("lane %0d tributary %0d add-enabled, wrong answer planned before its first V1 byte", k, t));
+  endtask
+
+  // Answers in every phase of a slot, which a lane in soft reset or sweep must ignore
+  task automatic answers_ignored(int k, longint from);
+    for (int i = 0; i < 7; i++)
+      place_answer(k, from + 8 * i, 1'b1, i, -1, 0, 1'b0);
+  endtask
+
   // Discards around V1 bytes, answers without a request and answers out of
   // phase on lanes 1 and 3, and one answer to a tributary that lane 0 does not add
   task automatic wrong_placed_answers(longint start);
@@ -2673,6 +2762,16 @@ module tb_asarum_map;
     wrong_off_phase(3, -5, first, used[3]);
     wrong_off_phase(3, -3, first + 7 * 3000, used[3]);
     wrong_off_phase(3, -2, first + 7 * 6000, used[3]);
+    stray_then_answer(1, -3, first + 7 * 1000, used[1]);
+    stray_then_answer(1, 1, first + 7 * 5000, used[1]);
+
+    // Older request records on the TU-12 lane 0, where its calendar phase has them
+    used[0] = ~every(0, 2, 63);
+    used[0][9] = 1'b1;
+    for (int d = 1; d <= 2; d++) begin
+      bit found;
+      wrong_around_v1(0, d, first + 7 * MF_BYTES / 4, latest, used[0], found);
+    end
 
     place_answer(0, visit_before(0, 7, first) + 7 * 63 + 6, 1'b1, 7);
     add_case(0, 7, "an answer to a tributary that is not added", 0, -1);
@@ -2697,9 +2796,17 @@ module tb_asarum_map;
       if (exp_wrong[c.lane][c.trib] != c.expected)
         fail($sformatf("lane %0d tributary %0d: the bench's count of %0d multiframes differs from the case's %0d",
                        c.lane, c.trib, exp_wrong[c.lane][c.trib], c.expected));
+      if (c.need_request && !c.requested)
+        fail($sformatf("lane %0d tributary %0d: no request at the visit of %s", c.lane, c.trib, c.what));
       if (c.requested)
         requested++;
     end
+    foreach (kept_answers[i])
+      if (kept_taken[kept_answers[i].lane][kept_answers[i].trib] == 0) begin
+        fail($sformatf("lane %0d tributary %0d: the framer answered none of its visits that followed a stray answer",
+                       kept_answers[i].lane, kept_answers[i].trib));
+        kept_taken[kept_answers[i].lane][kept_answers[i].trib] = -1;
+      end
     if (placements.size() != 0 || discards.size() != 0)
       fail($sformatf("%0d placed answers not given and %0d discards not closed at the counter read",
                      placements.size(), discards.size()));
@@ -2752,6 +2859,7 @@ module tb_asarum_map;
     fork
       wrong_spaced_answers();
       wrong_lasting_answers();
+      wrong_before_active(0, 9);
     join
     progress($sformatf("wrong answers given: lane 1 %0d in %0d multiframes, lane 3 %0d in %0d multiframes",
                        fr_wrong_given[1], wrong_multiframes[1], fr_wrong_given[3], wrong_multiframes[3]));
@@ -2763,6 +2871,7 @@ module tb_asarum_map;
     wait_until_cycle(start + 7 * MF + MF / 4);
     for (int k = 0; k < 4; k++)
       rules[k] = rules_clean();
+    rules[0].wrong_zero = 1'b0;
     rules[1].wrong_zero = 1'b0;
     rules[3].wrong_zero = 1'b0;
     rules[3].add_slip_zero = 1'b0;
