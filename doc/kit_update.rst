@@ -77,8 +77,8 @@ then goes through one stage of its own, ``flow/eco/kit_update.tcl`` with
   repaired on the updated Liberty and wire capacitance. Hold repair has
   only buffers left.
 
-The frozen flow's stages ``6_route``, ``7_eco``, ``8_finish`` and, for the
-partition, the views of each corner then run again on that database in
+The frozen flow's stages ``6_route``, ``7_eco``, ``8_finish`` and the
+views of each corner then run again on that database in
 ``build/LEVEL/eco``, with ``PLATFORM_DIR`` on the updated platform. The top
 takes the partition's new views and GDS. Its routing stage puts the
 partition diodes back, since they were taken out with the rest.
@@ -97,7 +97,10 @@ The checks of the update are:
    * - ``make signoff-map_lane_eco``, ``make signoff-asarum_map_eco``
      - the whole sign-off run of each level, from ``signoff/LEVEL_eco.toml``
        with the updated Liberty and extraction rules, and a ``[frozen]``
-       table that keeps pins, pin order and outline
+       table that keeps pins, pin order and outline. Its synthesized
+       netlist is the frozen one with each ``sg13g2_dfrbpq_1`` as
+       ``sg13g2_dfrbpq_2`` (``eco/synth_on_kit.py``), since the updated
+       Liberty no longer has the first
    * - ``make banned-cells-check``
      - no banned cell in either layout
    * - ``make macro-places``
@@ -108,9 +111,12 @@ The checks of the update are:
      - a shift through every chain of the updated netlists
    * - ``make flat-timing-eco``
      - flat timing of the updated top with the updated partitions
+   * - ``make target-check-eco``
+     - the targets that the sign-off command does not measure, on the
+       updated layouts and their sign-off runs
 
-``make eco-check`` runs the second to the fourth, and ``make signoff-eco``
-all of them.
+``make eco-check`` runs the banned-cell, macro place and hold-buffer
+checks, and ``make signoff-eco`` all of them.
 
 Hand-off
 --------
