@@ -169,6 +169,20 @@ Each check was seen to fail once, on private copies in
      - ``rtl/asarum_map.sv`` with ``apb_pslverr`` assigned ``1'bx``
      - ``apb_pslverr: FAILED: x or z in 1000 cycles, first in cycle 0``;
        ``8 passed, 1 failed``
+   * - Macro places (``make macro-places``)
+     - updated ``map_lane`` DEF with ``u_mapper.u_store.u_macro`` 100 um
+       east; the test's small layouts with an SRAM moved, turned or missing
+     - ``FAIL macro_places  3 of 4 macros in their frozen place``; the test
+       gives ``5 passed, 0 failed`` with each bad layout failing
+   * - Synthesized netlist on the updated kit (``eco/synth_on_kit.py``)
+     - the partition's netlist without the map of ``sg13g2_dfrbpq_1``
+     - ``FAIL: 1805 instances of sg13g2_dfrbpq_1 have no replacement``,
+       exit 1
+   * - Targets, IR drop
+     - the updated partition's DEF checked against the frozen partition's
+       sign-off run
+     - ``FAIL ir drop  not run ... names no layout
+       build/map_lane/eco/final.def``
    * - Hold-buffer share
      - ``map_lane`` DEF with 2,000 extra ``sg13g2_dlygate4sd3_1`` named
        ``hold900001`` on
