@@ -79,7 +79,10 @@ then goes through one stage of its own, ``flow/eco/kit_update.tcl`` with
 
 The frozen flow's stages ``6_route``, ``7_eco``, ``8_finish`` and the
 views of each corner then run again on that database in
-``build/LEVEL/eco``, with ``PLATFORM_DIR`` on the updated platform. The top
+``build/LEVEL/eco``, with ``PLATFORM_DIR`` on the updated platform. The
+routing stage legalizes again after its repairs without holding the clock
+tree, so a few clock buffers move there (10 of 777 in the partition and 12
+of 561 in the top, in run ``eco-1``). The top
 takes the partition's new views and GDS. Its routing stage puts the
 partition diodes back, since they were taken out with the rest.
 
