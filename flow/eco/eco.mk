@@ -7,7 +7,7 @@ KIT_PLATFORM := build/kit/platform
 KIT_STAMP := build/kit/platform.sha
 MAP_LANE_ECO_DIR := build/map_lane/eco
 ASARUM_MAP_ECO_DIR := build/asarum_map/eco
-ECO_COMMON := flow/eco/settings.tcl flow/eco/kit_swap.tcl $(LAYOUT_COMMON) $(KIT_STAMP)
+ECO_COMMON := flow/eco/settings.tcl flow/eco/kit_swap.tcl flow/eco/clock_balance.tcl $(LAYOUT_COMMON) $(KIT_STAMP)
 
 map_lane_eco_dir = $(MAP_LANE_ECO_DIR)
 asarum_map_eco_dir = $(ASARUM_MAP_ECO_DIR)

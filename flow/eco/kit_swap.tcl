@@ -170,7 +170,7 @@ proc lock_clock_and_macros {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} {
+    if {[$master isBlock] || [$inst isFixed] || [$inst getName] in $::free_clock_cells} {
       continue
     }
     set clocked 0

@@ -11,6 +11,7 @@ source [file dirname [info script]]/../clock.tcl
 source [file dirname [info script]]/../fences.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/kit_swap.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 set frozen_dir [flow_env FROZEN_DIR build/$design]
 set banned [read_banned_cells [flow_env BANNED_CELLS $platform_dir/../banned_cells.txt]]
@@ -54,6 +55,18 @@ read_tree_constraints $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+
+# Move the top's clocks ahead of the repairs that they relieve. The
+# constraints are read again once the wires are estimated, so that the port
+# budgets' reference register is chosen on the arrivals that the repairs see.
+if {$design eq "asarum_map"} {
+  read_tree_constraints $sdc_file
+  estimate_parasitics -placement
+  advance_macro_clocks $macro_clock_buffers $macro_setup_floor $macro_hold_target
+  set resized [strengthen_port_clock_branches $lane_master $port_gate_pattern $strong_clock_buffer]
+  set free_clock_cells [lmap inst $resized { $inst getName }]
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
