@@ -163,8 +163,14 @@ hold-share-map_lane: gds-map_lane
 hold-share-asarum_map: layout-asarum_map
 	$(PYTHON) scripts/hold_buffers.py $(BUILD)/asarum_map/final.def
 
+# the top's hold buffer area by endpoint group, a report
+hold-groups: layout-asarum_map
+	@mkdir -p $(CHECKS)
+	HOLD_TOP_NETLIST=$(BUILD)/asarum_map/final.v HOLD_LANE_NETLIST=$(BUILD)/map_lane/final.v \
+	  HOLD_REPORT=$(CHECKS)/hold_groups.txt sta -no_init -no_splash -exit scripts/hold_groups.tcl
+
 .PHONY: scan-check scan-check-map_lane scan-check-map_lane-placed scan-check-asarum_map \
-  xprop-check hold-share hold-share-map_lane hold-share-asarum_map
+  xprop-check hold-share hold-share-map_lane hold-share-asarum_map hold-groups
 
 # reset-domain crossings in the RTL, and the check's own test
 reset-check: $(TOP_RTL) design.json

@@ -100,7 +100,7 @@ eco: eco-map_lane eco-asarum_map
 
 # own checks of the kit update: no banned cell, macros in their frozen place,
 # hold buffers under their share
-.PHONY: eco-check macro-places macro-places-test hold-share-eco
+.PHONY: eco-check macro-places macro-places-test hold-share-eco hold-groups-eco
 eco-check: banned-cells-check macro-places hold-share-eco
 
 macro-places: eco macro-places-test
@@ -113,6 +113,12 @@ macro-places-test:
 hold-share-eco: eco
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(MAP_LANE_ECO_DIR)/final.def
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(ASARUM_MAP_ECO_DIR)/final.def
+
+hold-groups-eco: eco
+	@mkdir -p $(CHECKS)
+	PLATFORM_DIR=$(KIT_PLATFORM) HOLD_TOP_NETLIST=$(ASARUM_MAP_ECO_DIR)/final.v \
+	  HOLD_LANE_NETLIST=$(MAP_LANE_ECO_DIR)/final.v HOLD_REPORT=$(CHECKS)/hold_groups_eco.txt \
+	  sta -no_init -no_splash -exit scripts/hold_groups.tcl
 
 # scan shift through the rebuilt chains, and flat timing on the updated kit
 .PHONY: scan-check-eco flat-timing-eco
