@@ -160,14 +160,44 @@ layout-image-eco: eco-map_lane
 # Hand-off of the updated design: per level the GDS, DEF, netlist, SPEF,
 # LEF, the timing views of each corner and the constraints.
 HANDOFF := $(BUILD)/handoff
+ECO_SCRIPTS := flow/eco/kit_update.tcl flow/eco/kit_swap.tcl flow/eco/clock_balance.tcl flow/eco/settings.tcl \
+  flow/eco/eco.mk eco/kit_update.py eco/synth_on_kit.py scripts/banned_cells.py
+
+# constraints of each mode, as timed on the updated layouts
+$(HANDOFF)/updated/map_lane/map_lane_%.sdc: eco scripts/write_mode_sdc.tcl $(MAP_LANE_SDC)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=$* SDC_DESIGN=map_lane SDC_NETLISTS=$(MAP_LANE_ECO_DIR)/final.v \
+	  SDC_SPEF=$(MAP_LANE_ECO_DIR)/final.spef SDC_FILE=$(MAP_LANE_SDC) SDC_OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(HANDOFF)/updated/asarum_map/asarum_map_%.sdc: eco scripts/write_mode_sdc.tcl $(ASARUM_MAP_SDC)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=$* SDC_DESIGN=asarum_map \
+	  SDC_NETLISTS="$(ASARUM_MAP_ECO_DIR)/final.v $(MAP_LANE_ECO_DIR)/final.v" \
+	  SDC_SPEF=$(ASARUM_MAP_ECO_DIR)/final.spef SDC_LANE_SPEF=$(MAP_LANE_ECO_DIR)/final.spef \
+	  SDC_FILE=$(ASARUM_MAP_SDC) SDC_OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+HANDOFF_SDC := $(foreach level,map_lane asarum_map,$(foreach mode,func shift,$(HANDOFF)/updated/$(level)/$(level)_$(mode).sdc))
+
+# Frozen closed databases, the kit update's scripts and the updated views,
+# with a manifest
 .PHONY: handoff
-handoff: eco
+handoff: eco layout-asarum_map
 	@rm -rf $(HANDOFF)
+	@$(MAKE) --no-print-directory $(HANDOFF_SDC)
+	@rm -f $(HANDOFF)/updated/*/*.sdc.log
 	@for level in map_lane asarum_map; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp build/$$level/eco/final.gds build/$$level/eco/final.def build/$$level/eco/final.v \
-			build/$$level/eco/final.spef build/$$level/eco/views/$$level.lef \
-			build/$$level/eco/views/$${level}_*.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+		mkdir -p $(HANDOFF)/frozen/$$level $(HANDOFF)/updated/$$level; \
+		cp build/$$level/8_finish.odb $(HANDOFF)/frozen/$$level/$$level.odb || exit 1; \
+		cp build/$$level/final.gds $(HANDOFF)/frozen/$$level/$$level.gds || exit 1; \
+		cp build/$$level/final.def $(HANDOFF)/frozen/$$level/$$level.def || exit 1; \
+		for kind in gds def v spef; do \
+			cp build/$$level/eco/final.$$kind $(HANDOFF)/updated/$$level/$$level.$$kind || exit 1; \
+		done; \
+		cp build/$$level/eco/views/$$level.lef build/$$level/eco/views/$${level}_*.lib \
+			$(HANDOFF)/updated/$$level/ || exit 1; \
 	done
-	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $(HANDOFF)"; cat $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(HANDOFF)/eco && cp $(ECO_SCRIPTS) $(HANDOFF)/eco/
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	@echo "handoff: $(HANDOFF)"; column -t $(HANDOFF)/MANIFEST.tsv | cut -c1-150
