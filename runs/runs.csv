@@ -49,3 +49,5 @@ eco-1,2026-12-20,7069f62,map_lane,5_cts,1.494,0.000,0.229,,not run,215828,55.01,
 eco-1,2026-12-20,7069f62,map_lane,8_finish,1.491,0.000,0.180,0,0,217557,55.17,13779,3.080,0.074,5.39,
 eco-1,2026-12-20,7069f62,asarum_map,5_cts,-0.742,-1.579,0.207,,not run,168489,83.71,9407,1.272,0.068,5.76,
 eco-1,2026-12-20,7069f62,asarum_map,8_finish,0.487,0.000,0.075,0,0,178490,83.88,11015,2.436,0.022,9.04,
+eco-2,2026-12-20,e116141,asarum_map,5_cts,-1.850,-24.826,0.158,,not run,169750,83.73,9245,1.125,0.093,3.74,
+eco-2,2026-12-20,e116141,asarum_map,8_finish,-0.776,-3.724,0.137,0,0,178967,83.89,10683,2.016,0.044,6.49,
