@@ -73,9 +73,20 @@ then goes through one stage of its own, ``flow/eco/kit_update.tcl`` with
   A delay cell on a port's net becomes a ``sg13g2_buf_1`` instead, so that
   the port keeps its buffer.
 * Legalization makes room for the new cells while the clock tree's cells
-  and the macros are held in place. Then design, setup and hold are
-  repaired on the updated Liberty and wire capacitance. Hold repair has
-  only buffers left.
+  and the macros are held in place.
+* At the top, the constraints are read again once the wires are estimated,
+  and two clock changes follow (``flow/eco/clock_balance.tcl``). Each
+  counter SRAM's clock buffer is fed from an earlier buffer of its own
+  branch, so that the SRAM takes its inputs earlier and their hold needs
+  fewer buffers. The climb stops once the fast corner's gain covers the
+  hold shortfall of the SRAM's inputs plus 0.1 ns, or before the setup
+  slack into the SRAM at the slow corner would fall under 0.45 ns. Every
+  ``sg13g2_buf_1``, ``buf_2`` and ``buf_4`` below a register file gate whose
+  registers drive a partition pin becomes ``sg13g2_buf_8``, so that those
+  registers stay within the port budgets' skew allowance of the partitions'
+  own port registers.
+* Design, setup and hold are then repaired on the updated Liberty and wire
+  capacitance. Hold repair has only buffers left.
 
 The frozen flow's stages ``6_route``, ``7_eco``, ``8_finish`` and the
 views of each corner then run again on that database in
@@ -110,6 +121,9 @@ The checks of the update are:
      - every SRAM and partition in its frozen place and orientation
    * - ``make hold-share-eco``
      - hold buffers under 10% of the cell area of each level
+   * - ``make hold-groups-eco``
+     - a report, not a check: the top's hold buffer area by the endpoints
+       that each buffer delays
    * - ``make scan-check-eco``
      - a shift through every chain of the updated netlists
    * - ``make flat-timing-eco``
@@ -125,9 +139,24 @@ Hand-off
 --------
 
 The hand-off views are those of the updated layouts. ``make handoff``
-copies them into ``build/handoff/LEVEL``: the GDS, DEF, netlist and SPEF,
-the LEF and the slow, typical and fast timing views, and the constraints,
-with ``SHA256SUMS`` over all of them.
+collects, in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``frozen/LEVEL``
+     - the frozen closed database (``8_finish``), GDS and DEF of each level
+   * - ``eco``
+     - the scripts of the kit update
+   * - ``updated/LEVEL``
+     - GDS, DEF, LEF, netlist, SPEF, the slow, typical and fast timing
+       views, and one SDC for each mode (``func``, ``shift``) written on the
+       routed layout by ``scripts/write_mode_sdc.tcl``
+
+``MANIFEST.tsv`` lists each file with the configuration and the commit
+that built it and its SHA-256 checksum (``scripts/handoff_manifest.py``).
 
 Banned cells
 ------------
