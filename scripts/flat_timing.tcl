@@ -1,15 +1,7 @@
 # Flat timing across the hierarchy
 
 source [file dirname [info script]]/../flow/kit.tcl
-
-# read a required setting from the environment
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "ERROR: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
+source [file dirname [info script]]/environment.tcl
 
 set step [need FLAT_STEP]
 set out_dir [need FLAT_OUT]

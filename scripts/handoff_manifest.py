@@ -2,10 +2,11 @@
 """Manifest of the hand-off folder."""
 
 import argparse
-import hashlib
 import os
 import subprocess
 import sys
+
+from check_targets import file_digest
 
 # folder of the hand-off, configuration that built it
 CONFIGURATIONS = {
@@ -16,13 +17,6 @@ CONFIGURATIONS = {
     "eco": "kit_update",
 }
 
-
-def digest(path):
-    hash_ = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hash_.update(block)
-    return hash_.hexdigest()
 
 
 def main():
@@ -53,7 +47,7 @@ def main():
             if os.path.getsize(path) == 0:
                 print(f"handoff_manifest: FAIL: {relative} is empty")
                 return 1
-            rows.append((relative, configuration, commit, digest(path)))
+            rows.append((relative, configuration, commit, file_digest(path)))
     if not rows:
         print(f"handoff_manifest: FAIL: {arguments.folder} holds no file")
         return 1

@@ -1,14 +1,7 @@
 # Hold buffer area by endpoint group
 
 source [file dirname [info script]]/../flow/kit.tcl
-
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "hold_groups: FAIL: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
+source [file dirname [info script]]/environment.tcl
 
 set top_netlist [need HOLD_TOP_NETLIST]
 set lane_netlist [need HOLD_LANE_NETLIST]

@@ -1,14 +1,7 @@
 # Constraints of one mode, as timed on the routed level
 
 source [file dirname [info script]]/../flow/kit.tcl
-
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "write_mode_sdc: FAIL: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
+source [file dirname [info script]]/environment.tcl
 
 set design [need SDC_DESIGN]
 set netlists [need SDC_NETLISTS]
