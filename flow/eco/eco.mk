@@ -132,6 +132,27 @@ flat-timing-eco: eco
 	PLATFORM_DIR=$(KIT_PLATFORM) FLAT_TOP_DIR=$(ASARUM_MAP_ECO_DIR) FLAT_LANE_DIR=$(MAP_LANE_ECO_DIR) \
 	  FLAT_WORK=$(BUILD)/flat_eco tests/flat_timing.sh
 
+# Clock insertion delay at the registers of the updated layouts, one
+# session a corner on the extractions of flat timing
+CLOCK_INSERTION = $(CHECKS)/clock_insertion_eco
+CLOCK_SPEF_DIR = $(BUILD)/flat_eco
+CLOCK_CORNERS := slow typ fast
+.PHONY: clock-insertion-eco
+clock-insertion-eco: flat-timing-eco
+	@test -n "$(CHECKS)" || { echo "CHECKS is not set"; exit 1; }
+	@rm -rf $(CLOCK_INSERTION) && mkdir -p $(CLOCK_INSERTION)
+	@for corner in $(CLOCK_CORNERS); do \
+		PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=func CLOCK_CORNER=$$corner \
+		  CLOCK_TOP_NETLIST=$(ASARUM_MAP_ECO_DIR)/final.v CLOCK_LANE_NETLIST=$(MAP_LANE_ECO_DIR)/final.v \
+		  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SDC=$(ASARUM_MAP_SDC) CLOCK_REPORT=$(CLOCK_INSERTION)/$$corner.txt \
+		  sta -no_init -no_splash -threads 4 -exit scripts/clock_insertion.tcl > $(CLOCK_INSERTION)/$$corner.log 2>&1; \
+		status=$$?; grep '^clock_insertion:' $(CLOCK_INSERTION)/$$corner.log; \
+		[ $$status -eq 0 ] && [ -s $(CLOCK_INSERTION)/$$corner.txt ] \
+		  || { tail -5 $(CLOCK_INSERTION)/$$corner.log; echo "clock_insertion: FAIL at the $$corner corner"; exit 1; }; \
+	done
+	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_INSERTION)/$(corner).txt) > $(CLOCK_INSERTION).txt
+	@echo "clock_insertion: wrote $(CLOCK_INSERTION).txt"
+
 # The targets on the updated layouts. The partition's utilization is that
 # of the frozen placement, whose outline the update keeps.
 .PHONY: target-check-eco
