@@ -140,7 +140,7 @@ CLOCK_CORNERS := slow typ fast
 .PHONY: clock-insertion-eco
 clock-insertion-eco: flat-timing-eco
 	@test -n "$(CHECKS)" || { echo "CHECKS is not set"; exit 1; }
-	@rm -rf $(CLOCK_INSERTION) && mkdir -p $(CLOCK_INSERTION)
+	@rm -rf $(CLOCK_INSERTION) $(CLOCK_INSERTION).txt && mkdir -p $(CLOCK_INSERTION)
 	@for corner in $(CLOCK_CORNERS); do \
 		PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=func CLOCK_CORNER=$$corner \
 		  CLOCK_TOP_NETLIST=$(ASARUM_MAP_ECO_DIR)/final.v CLOCK_LANE_NETLIST=$(MAP_LANE_ECO_DIR)/final.v \
