@@ -125,9 +125,12 @@ Hand-off
 --------
 
 The hand-off views are those of the updated layouts. ``make handoff``
-copies them into ``build/handoff/LEVEL``: the GDS, DEF, netlist and SPEF,
-the LEF and the slow, typical and fast timing views, and the constraints,
-with ``SHA256SUMS`` over all of them.
+copies them into ``build/handoff/updated/LEVEL``: the GDS, DEF, netlist and
+SPEF, the LEF, the slow, typical and fast timing views, and the constraints
+of each mode. Beside them go the frozen databases in
+``build/handoff/frozen/LEVEL`` and the kit update's scripts in
+``build/handoff/eco``, and ``MANIFEST.tsv`` gives each file's configuration,
+commit and SHA-256.
 
 Banned cells
 ------------
