@@ -1,15 +1,8 @@
 # Clock insertion delay of asarum_map
 
 source [file dirname [info script]]/../flow/kit.tcl
-
-# read a required setting from the environment
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "clock_insertion: FAIL: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
+source [file dirname [info script]]/environment.tcl
+source [file dirname [info script]]/flat_design.tcl
 
 proc fail {message} {
   puts "clock_insertion: FAIL: $message"
@@ -41,23 +34,8 @@ foreach file [list $top_netlist $lane_netlist $sdc_file $top_spef $lane_spef {*}
 
 # Read one corner a session. With several corners defined, read_spef -path
 # left most drivers of this design without parasitics.
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-read_verilog $top_netlist
-read_verilog $lane_netlist
-link_design asarum_map
-
-# Read the top's parasitics, then each partition copy's under its instance.
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == map_lane" *] { get_full_name $cell }]]
-if {[llength $lanes] != 4} {
-  fail "[llength $lanes] map_lane instances, not 4"
-}
 puts "clock_insertion: $corner corner, $top_spef and $lane_spef"
-read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
-}
+set lanes [read_flat_design $corner $top_netlist $lane_netlist $top_spef $lane_spef]
 
 # Only drivers without loads, such as unread ports and unused SRAM
 # outputs, may lack parasitics.

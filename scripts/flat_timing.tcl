@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/kit.tcl
 source [file dirname [info script]]/environment.tcl
+source [file dirname [info script]]/flat_design.tcl
 
 set step [need FLAT_STEP]
 set out_dir [need FLAT_OUT]
@@ -50,25 +51,9 @@ proc figure {name value} {
   puts "flat_timing: $name $value"
 }
 
-# read the corner's libraries and both netlists
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-read_verilog $top_netlist
-read_verilog $lane_netlist
-link_design asarum_map
-
-# Read the top's parasitics, then each partition copy's under its instance.
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == map_lane" *] { get_full_name $cell }]]
-if {[llength $lanes] != 4} {
-  puts "ERROR: [llength $lanes] map_lane instances, not 4"
-  exit 1
-}
+# Read the corner and both levels, each partition copy under its instance.
+set lanes [read_flat_design $corner $top_netlist $lane_netlist $top_spef $lane_spef]
 puts "flat_timing: $mode $corner, partitions [join $lanes { }]"
-read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
-}
 
 # Read the constraints as after the clock tree, with clocks propagated.
 set ::clock_tree_built 1
