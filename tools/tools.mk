@@ -15,6 +15,7 @@ PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -1)
 # simulator
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
 SIM_VERSION = $(shell $(SIM) --version 2>&1 | head -1)
 
 # equivalence
