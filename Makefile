@@ -21,6 +21,7 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check reset-check hold-share"
+	@echo "         bench-saturation"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
 	@echo "         equiv-map_lane-final flat-timing target-check ci signoff versions clean"
 
@@ -117,6 +118,28 @@ bench: bench-map_lane bench-asarum_map
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.bench
+
+# Long runs of the top's testbench, outside CI and the sign-off's list. Each
+# builds its own single-threaded Verilator model. LONG_RTL names another RTL
+# folder, such as a changed copy, and LONG_ARGS adds plusargs.
+LONG_WORK := $(BUILD)/long
+LONG_RTL := rtl
+LONG_ARGS :=
+LONG_LIMIT := 2h
+
+bench-saturation: LONG_TEST = saturation
+
+bench-saturation: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
+	@rm -rf $(LONG_WORK)/$(LONG_TEST)
+	@mkdir -p $(LONG_WORK)/$(LONG_TEST)
+	sed 's#^rtl/#$(LONG_RTL)/#' tb/tb_files.f > $(LONG_WORK)/$(LONG_TEST)/files.f
+	$(SIM_VERILATE) --binary --timing --threads 1 -j 2 -O3 -Wno-fatal --top-module tb_asarum_map \
+	  -Mdir $(LONG_WORK)/$(LONG_TEST)/obj -f $(LONG_WORK)/$(LONG_TEST)/files.f > $(LONG_WORK)/$(LONG_TEST)/build.log 2>&1
+	@start=$$(date +%s); \
+	timeout $(LONG_LIMIT) $(LONG_WORK)/$(LONG_TEST)/obj/Vtb_asarum_map +test=$(LONG_TEST) +period_ns=7.348 $(LONG_ARGS) \
+	  | grep -v '^drop_checker' | tee $(LONG_WORK)/$(LONG_TEST)/run.log; \
+	echo "$(LONG_TEST): $$(( $$(date +%s) - start )) s" | tee -a $(LONG_WORK)/$(LONG_TEST)/run.log
+	@grep -q '^BENCH PASS$$' $(LONG_WORK)/$(LONG_TEST)/run.log || { echo "$(LONG_TEST): no BENCH PASS"; false; }
 
 # constraints and taps before routing
 early: early-map_lane early-asarum_map
@@ -237,7 +260,7 @@ clean:
 
 .PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
   equiv-asarum_map equiv-asarum_map-synth \
-  bench early early-map_lane early-asarum_map lock model-test floorplan-check \
+  bench bench-saturation early early-map_lane early-asarum_map lock model-test floorplan-check \
   signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean
 
 # Kit update: the updated platform, its test, and the banned-cell check of

@@ -618,10 +618,12 @@ yosys documents as experimental. A crash there ends the check with exit 2.
 Counter saturation
 ------------------
 
-No testbench run fills a counter field, since the narrowest field needs 16
-AIS entries and the BIP-2 field over a thousand records. ``make
-counter-check`` (``tests/counter/run_counter.sh``) therefore runs the event
-counter unit alone. Its bench sends one record of lane 0, tributary 5,
+No run of the sign-off's list fills a counter field, since the narrowest
+field needs 16 AIS entries and the BIP-2 field over a thousand records. The
+long run ``make bench-saturation`` fills ``AIS``, ``LOP``, ``WRONG_NUM`` and
+``ADD_SLIP`` at the top (see Long testbench runs). ``make counter-check``
+(``tests/counter/run_counter.sh``) runs the event counter unit alone and
+fills every field. Its bench sends one record of lane 0, tributary 5,
 in phase 3 of every slot, with every event and four BIP-2 errors, and reads
 the counter word through the unit's read port. It checks the exact count
 after 10 records, that the read cleared the word, and that every field
@@ -635,3 +637,21 @@ On the RTL of ``368e8e4`` both runs gave the expected verdict (``2 passed,
 records, where the design read ``ffffffffffffffff``. The top's coverage does
 not count this run, because the sign-off command measures coverage on the
 top-level bench.
+
+Long testbench runs
+-------------------
+
+The long runs of the top-level testbench are not in CI nor in the
+sign-off's list. ``make bench-saturation`` builds the testbench and the RTL
+as a single-threaded Verilator model in ``build/long/saturation`` through
+``SIM_VERILATE``, runs it with ``+test=saturation`` and keeps ``build.log``
+and ``run.log`` there. The target fails when the build fails, when the run
+ends without ``BENCH PASS`` or when it exceeds its time limit
+(``LONG_LIMIT``, 2 hours). ``LONG_RTL=DIR`` builds the run on another RTL
+folder and ``LONG_ARGS`` adds plusargs. The runs themselves are described
+in the testbench's README (Long runs).
+
+``bench-saturation`` fills the 4-bit ``AIS`` and ``LOP`` fields on 19
+tributaries each and the 6-bit ``WRONG_NUM`` and ``ADD_SLIP`` fields on two,
+reads each field at all ones three events past saturation, and reads it
+again two events later for the clear.

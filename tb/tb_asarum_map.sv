@@ -1846,6 +1846,7 @@ module tb_asarum_map;
       "model":      run_model();
       "review_apb": run_review_apb();
       "review_events": run_review_events();
+      "saturation": run_saturation();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -3060,5 +3061,184 @@ module tb_asarum_map;
     if (drop_at > 0)
       fail($sformatf("model: tributary %0d dropped %0d bits ahead of the model's payload", t, drop_at));
   endfunction
+
+  // Saturation of the narrowest counter fields
+  localparam int SAT_MAX = 48;
+  localparam int SAT_LOP = 4;
+  localparam int SAT_AIS = 5;
+  localparam int SAT_ADD_SLIP = 7;
+  localparam int SAT_WRONG = 8;
+  int          sat_count = 0;
+  int          sat_lane [SAT_MAX];
+  int          sat_trib [SAT_MAX];
+  int          sat_field [SAT_MAX];
+  int          sat_stage [SAT_MAX];
+  int          sat_model [SAT_MAX][6];
+  int          sat_marker [SAT_MAX];
+
+  function automatic longint field_ones(int f);
+    int widths [9] = '{12, 8, 8, 8, 4, 4, 8, 6, 6};
+    return (64'd1 << widths[f]) - 1;
+  endfunction
+
+  function automatic void sat_add(int k, int t, int f);
+    if (sat_count == SAT_MAX) begin
+      fail("too many saturation targets");
+      return;
+    end
+    sat_lane[sat_count] = k;
+    sat_trib[sat_count] = t;
+    sat_field[sat_count] = f;
+    sat_stage[sat_count] = 0;
+    sat_count++;
+  endfunction
+
+  function automatic int sat_marker_now(int i);
+    int k;
+    k = sat_lane[i];
+    return marker_count[k][dut_mode[k] ? sat_trib[i] / 28 : 0];
+  endfunction
+
+  // Events of the target's field since its last read, by the bench's count
+  function automatic longint sat_events(int i);
+    if (sat_field[i] >= 6)
+      return longint'(sat_marker_now(i) - sat_marker[i]);
+    return longint'(exp_cnt[sat_lane[i]][sat_trib[i]][sat_field[i]] - sat_model[i][sat_field[i]]);
+  endfunction
+
+  function automatic void sat_mark(int i);
+    for (int f = 0; f < 6; f++)
+      sat_model[i][f] = exp_cnt[sat_lane[i]][sat_trib[i]][f];
+    sat_marker[i] = sat_marker_now(i);
+  endfunction
+
+  // Read a target's word and compare every field with the bench's count, held at all ones
+  task automatic sat_read(int i, string label);
+    string  names [9] = '{"BIP", "PTR_INC", "PTR_DEC", "NDF", "LOP", "AIS", "DROP_SLIP", "ADD_SLIP", "WRONG_NUM"};
+    int     k;
+    int     t;
+    longint earlier [9];
+    longint word [9];
+    longint expected [9];
+    k = sat_lane[i];
+    t = sat_trib[i];
+    for (int f = 0; f < 6; f++)
+      expected[f] = longint'(exp_cnt[k][t][f] - sat_model[i][f]);
+    expected[6] = 0;
+    expected[8] = (sat_field[i] == SAT_WRONG) ? longint'(sat_marker_now(i) - sat_marker[i]) : 0;
+
+    // With every answer discarded the add store is empty and slips in every multiframe
+    expected[7] = expected[8];
+    for (int f = 0; f < 9; f++) begin
+      if (expected[f] > field_ones(f))
+        expected[f] = field_ones(f);
+      earlier[f] = obs_cnt[k][t][f];
+    end
+    read_counter(k, t, 1'b1);
+    for (int f = 0; f < 9; f++)
+      word[f] = obs_cnt[k][t][f] - earlier[f];
+    $display("[%0t] %s: lane %0d tributary %0d reads %s %0d after %0d events, ADD_SLIP %0d",
+             $time, label, k, t, names[sat_field[i]], word[sat_field[i]], sat_events(i), word[SAT_ADD_SLIP]);
+    for (int f = 0; f < 9; f++) begin
+      // Drop slips are left out
+      if (f == 6)
+        continue;
+      if (word[f] != expected[f])
+        fail($sformatf("%s: lane %0d tributary %0d reads %0d %s, expected %0d",
+                       label, k, t, word[f], names[f], expected[f]));
+    end
+    for (int f = 0; f < 6; f++)
+      obs_cnt[k][t][f] = exp_cnt[k][t][f];
+    obs_cnt[k][t][SAT_WRONG] = 0;
+    obs_cnt[k][t][SAT_ADD_SLIP] = 0;
+    sat_mark(i);
+  endtask
+
+  // Fill AIS and LOP (4 bits) on lanes 0 and 2 and WRONG_NUM (6 bits) on
+  // lanes 1 and 3, read them held at all ones after three more events,
+  // then read again after two events to see the clear on read
+  task automatic run_saturation();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    int             done;
+    watchdog_cycles = 360 * MF;
+    set_lane(0, 1'b0, 120, 0, 0);
+    set_lane(1, 1'b0, 700, 0, 0);
+    set_lane(2, 1'b1, 30, 350, 650);
+    set_lane(3, 1'b1, 500, 200, 10);
+    for (int k = 0; k < 4; k++)
+      spread(k, 300);
+    for (int k = 0; k < 4; k += 2)
+      for (int t = 0; t < (cfg_mode[k] ? 84 : 63); t++)
+        if (t % 8 == 1 || t % 8 == 2) begin
+          cfg_kind[k][t] = (t % 8 == 1) ? K_AIS : K_LOP;
+          sat_add(k, t, (t % 8 == 1) ? SAT_AIS : SAT_LOP);
+        end
+    adds[0] = '0;
+    adds[1] = every(0, 1, 63);
+    adds[2] = '0;
+    adds[3] = every(0, 1, 84);
+    fr_wrong_trib[1] = 9;
+    fr_wrong_trib[3] = 20;
+    sat_add(1, 9, SAT_WRONG);
+    sat_add(3, 20, SAT_WRONG);
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(23);
+    start = cycle;
+
+    // Start the events, clear the counters and take the bench's counts from there
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[0] = 1'b1;
+    cfg_events[2] = 1'b1;
+    for (int k = 1; k < 4; k += 2) begin
+      wrong_spaced[k] = 1'b0;
+      fr_wrong_orders[k] = 1000000000;
+    end
+    clear_counters(4'hF);
+    for (int i = 0; i < sat_count; i++)
+      sat_mark(i);
+    progress($sformatf("AIS and LOP on lanes 0 and 2, every answer of lane 1 tributary 9 and lane 3 tributary 20 wrong, %0d fields followed",
+                       sat_count));
+
+    // Read each field three events past all ones, then two events later
+    done = 0;
+    while (done < sat_count) begin
+      wait_cycles(MF);
+      for (int k = 0; k < 4; k++) begin
+        logic due = 1'b0;
+        for (int i = 0; i < sat_count; i++)
+          if (sat_lane[i] == k && sat_stage[i] < 2
+              && sat_events(i) >= ((sat_stage[i] == 0) ? field_ones(sat_field[i]) + 3 : 2))
+            due = 1'b1;
+        if (!due)
+          continue;
+        wait_quiet(4'b1 << k, 1700);
+        for (int i = 0; i < sat_count; i++)
+          if (sat_lane[i] == k && sat_stage[i] < 2
+              && sat_events(i) >= ((sat_stage[i] == 0) ? field_ones(sat_field[i]) + 3 : 2)) begin
+            sat_read(i, (sat_stage[i] == 0) ? "saturated" : "after the clear");
+            sat_stage[i]++;
+            if (sat_stage[i] == 2)
+              done++;
+          end
+      end
+      progress($sformatf("%0d of %0d fields read saturated and cleared, counts since the last read: %0d LOP, %0d AIS, %0d WRONG_NUM",
+                         done, sat_count, sat_events(1), sat_events(0), sat_events(sat_count - 1)));
+    end
+
+    // Every other counter exact, and the faulted tributaries counted nowhere else
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    for (int k = 1; k < 4; k += 2) begin
+      rules[k].wrong_zero = 1'b0;
+      rules[k].add_slip_zero = 1'b0;
+    end
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'b0101, 4'hF);
+  endtask
 
 endmodule
