@@ -21,7 +21,7 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check reset-check hold-share"
-	@echo "         bench-saturation"
+	@echo "         bench-saturation bench-drop-rate"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
 	@echo "         equiv-map_lane-final flat-timing target-check ci signoff versions clean"
 
@@ -128,8 +128,9 @@ LONG_ARGS :=
 LONG_LIMIT := 2h
 
 bench-saturation: LONG_TEST = saturation
+bench-drop-rate: LONG_TEST = drop_rate
 
-bench-saturation: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
+bench-saturation bench-drop-rate: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
 	@rm -rf $(LONG_WORK)/$(LONG_TEST)
 	@mkdir -p $(LONG_WORK)/$(LONG_TEST)
 	sed 's#^rtl/#$(LONG_RTL)/#' tb/tb_files.f > $(LONG_WORK)/$(LONG_TEST)/files.f
@@ -140,6 +141,8 @@ bench-saturation: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
 	  | grep -v '^drop_checker' | tee $(LONG_WORK)/$(LONG_TEST)/run.log; \
 	echo "$(LONG_TEST): $$(( $$(date +%s) - start )) s" | tee -a $(LONG_WORK)/$(LONG_TEST)/run.log
 	@grep -q '^BENCH PASS$$' $(LONG_WORK)/$(LONG_TEST)/run.log || { echo "$(LONG_TEST): no BENCH PASS"; false; }
+
+bench-drop-rate: LONG_LIMIT = 1h
 
 # constraints and taps before routing
 early: early-map_lane early-asarum_map
@@ -260,7 +263,7 @@ clean:
 
 .PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
   equiv-asarum_map equiv-asarum_map-synth \
-  bench bench-saturation early early-map_lane early-asarum_map lock model-test floorplan-check \
+  bench bench-saturation bench-drop-rate early early-map_lane early-asarum_map lock model-test floorplan-check \
   signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean
 
 # Kit update: the updated platform, its test, and the banned-cell check of

@@ -641,17 +641,22 @@ top-level bench.
 Long testbench runs
 -------------------
 
-The long runs of the top-level testbench are not in CI nor in the
-sign-off's list. ``make bench-saturation`` builds the testbench and the RTL
-as a single-threaded Verilator model in ``build/long/saturation`` through
-``SIM_VERILATE``, runs it with ``+test=saturation`` and keeps ``build.log``
-and ``run.log`` there. The target fails when the build fails, when the run
-ends without ``BENCH PASS`` or when it exceeds its time limit
-(``LONG_LIMIT``, 2 hours). ``LONG_RTL=DIR`` builds the run on another RTL
-folder and ``LONG_ARGS`` adds plusargs. The runs themselves are described
-in the testbench's README (Long runs).
+Two runs of the top-level testbench are too long for CI and are not in the
+sign-off's list. ``make bench-saturation`` and ``make bench-drop-rate``
+build the testbench and the RTL as a single-threaded Verilator model in
+``build/long/NAME`` through ``SIM_VERILATE``, run it with
+``+test=saturation`` or ``+test=drop_rate`` and keep ``build.log`` and
+``run.log`` there. A target fails when the build fails, when the run ends
+without ``BENCH PASS`` or when it exceeds its time limit (``LONG_LIMIT``, 2
+hours and 1 hour). ``LONG_RTL=DIR`` builds the run on another RTL folder and
+``LONG_ARGS`` adds plusargs. The runs themselves are described in the
+testbench's README (Long runs).
 
 ``bench-saturation`` fills the 4-bit ``AIS`` and ``LOP`` fields on 19
 tributaries each and the 6-bit ``WRONG_NUM`` and ``ADD_SLIP`` fields on two,
 reads each field at all ones three events past saturation, and reads it
-again two events later for the clear.
+again two events later for the clear. ``bench-drop-rate`` follows the leak
+accumulator of every dropped tributary once for each NOMINAL offset from
+-4 to 4 units and fails when a tributary rejects NOMINAL or still allows
+another offset at the end.
+

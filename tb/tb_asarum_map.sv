@@ -1847,6 +1847,7 @@ module tb_asarum_map;
       "review_apb": run_review_apb();
       "review_events": run_review_events();
       "saturation": run_saturation();
+      "drop_rate":  run_drop_rate();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -3239,6 +3240,303 @@ module tb_asarum_map;
     end
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'b0101, 4'hF);
+  endtask
+
+  // NOMINAL of the leak accumulator, measured on the drop bus. The bench
+  // follows every visit as the workload check does, once for each NOMINAL
+  // offset from -RATE_SPAN to +RATE_SPAN units, and drops an offset when no
+  // starting fill and credit agree with it.
+  localparam int RATE_SPAN = 4;
+  localparam int RATE_N = 2 * RATE_SPAN + 1;
+  longint      rate_cycle = 0;
+  logic        rate_on [4];
+  longint      rate_from [4];
+  longint      rate_base [4];
+  logic [83:0] rate_started [4];
+  int          rate_fill [4][84];
+  longint      rate_bits_in [4][84];
+  longint      rate_bits_out [4][84];
+  longint      rate_visits [4][84];
+  int          rate_left [4][84][RATE_N];
+  longint      rate_gone [4][84][RATE_N];
+  int          rate_f0 [4][84][RATE_N][LOOP_F0];
+  longint      rate_lo [4][84][RATE_N][LOOP_F0];
+  longint      rate_hi [4][84][RATE_N][LOOP_F0];
+
+  initial
+    for (int k = 0; k < 4; k++)
+      rate_on[k] = 1'b0;
+
+  function automatic void rate_visit(int k, int t, logic sent);
+    if (!rate_started[k][t]) begin
+      if (!sent)
+        return;
+      rate_started[k][t] = 1'b1;
+      rate_fill[k][t] = 0;
+      rate_bits_in[k][t] = 0;
+      rate_bits_out[k][t] = 0;
+      rate_visits[k][t] = 0;
+      for (int j = 0; j < RATE_N; j++) begin
+        rate_left[k][t][j] = LOOP_F0;
+        rate_gone[k][t][j] = -1;
+        for (int h = 0; h < LOOP_F0; h++) begin
+          rate_f0[k][t][j][h] = h;
+          rate_lo[k][t][j][h] = 0;
+          rate_hi[k][t][j][h] = LOOP_MAX;
+        end
+      end
+    end
+    rate_visits[k][t]++;
+    for (int j = 0; j < RATE_N; j++) begin
+      longint nominal;
+      int     alive = 0;
+      if (rate_left[k][t][j] == 0)
+        continue;
+      nominal = (dut_mode[k] ? 64'd437230 : 64'd434965) + longint'(j - RATE_SPAN);
+      for (int i = 0; i < rate_left[k][t][j]; i++) begin
+        int     fill;
+        longint d;
+        longint lo;
+        longint hi;
+        fill = rate_f0[k][t][j][i] + rate_fill[k][t];
+        d = nominal + longint'(fill - LOOP_C) * 4096;
+        lo = loop_limit(rate_lo[k][t][j][i] + d);
+        hi = loop_limit(rate_hi[k][t][j][i] + d);
+        if (sent) begin
+          if (lo < LOOP_DUE)
+            lo = LOOP_DUE;
+          lo -= LOOP_DUE;
+          hi -= LOOP_DUE;
+        end else if (hi >= LOOP_DUE)
+          hi = LOOP_DUE - 1;
+        if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+          rate_f0[k][t][j][alive] = rate_f0[k][t][j][i];
+          rate_lo[k][t][j][alive] = lo;
+          rate_hi[k][t][j][alive] = hi;
+          alive++;
+        end
+      end
+      rate_left[k][t][j] = alive;
+      if (alive == 0)
+        rate_gone[k][t][j] = rate_visits[k][t];
+    end
+    if (sent) begin
+      rate_fill[k][t] -= 8;
+      rate_bits_out[k][t] += 8;
+    end
+  endfunction
+
+  // Follow the visits with the same timing as the workload check. The block
+  // counts its own cycles, so that it does not depend on the order in which
+  // the edge's blocks run.
+  always @(posedge clk_core) begin
+    rate_cycle++;
+    for (int k = 0; k < 4; k++) begin
+      int slot;
+      int t;
+      if (!rate_on[k] || rate_cycle < rate_from[k] || rst_core_n !== 1'b1)
+        continue;
+      slot = int'((rate_cycle - LOOP_TAKEN) % 64);
+      if (loop_byte_at[k][slot] == rate_cycle - LOOP_TAKEN && rate_started[k][loop_byte_trib[k][slot]]) begin
+        rate_fill[k][loop_byte_trib[k][slot]] += loop_byte_bits[k][slot];
+        rate_bits_in[k][loop_byte_trib[k][slot]] += loop_byte_bits[k][slot];
+      end
+      if (rate_base[k] < 0) begin
+        if (trib_drop_valid[k] !== 1'b1)
+          continue;
+        rate_base[k] = rate_cycle - 7 * longint'(trib_drop_num[7*k+:7]);
+      end
+      if (modulo(rate_cycle - rate_base[k], 7) != 0)
+        continue;
+      t = int'(modulo(rate_cycle - rate_base[k], 7 * tributaries(k)) / 7);
+      rate_visit(k, t, trib_drop_valid[k] === 1'b1);
+    end
+  end
+
+  always @(negedge clk_core)
+    if (rate_cycle != cycle)
+      fail($sformatf("the NOMINAL follower counts cycle %0d, the bench %0d", rate_cycle, cycle));
+
+  function automatic void rate_start(logic [3:0] lanes, longint from);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k]) begin
+        rate_on[k] = 1'b1;
+        rate_from[k] = from;
+        rate_base[k] = -1;
+        rate_started[k] = '0;
+      end
+  endfunction
+
+  // Widest NOMINAL offset that a tributary still allows, -1 when it allows none
+  function automatic int rate_widest(int k, int t);
+    int widest = -1;
+    for (int j = 0; j < RATE_N; j++) begin
+      int offset;
+      offset = (j >= RATE_SPAN) ? j - RATE_SPAN : RATE_SPAN - j;
+      if (rate_left[k][t][j] != 0 && offset > widest)
+        widest = offset;
+    end
+    return widest;
+  endfunction
+
+  function automatic void rate_progress();
+    for (int k = 0; k < 4; k++) begin
+      int     resolved = 0;
+      int     widest = 0;
+      longint visits = 0;
+      if (!rate_on[k])
+        continue;
+      for (int t = 0; t < tributaries(k); t++) begin
+        if (!rate_started[k][t]) begin
+          widest = RATE_SPAN;
+          continue;
+        end
+        visits = rate_visits[k][t];
+        if (rate_widest(k, t) == 0)
+          resolved++;
+        if (rate_widest(k, t) > widest)
+          widest = rate_widest(k, t);
+      end
+      $display("[%0t] lane %0d: %0d visits, %0d of %0d tributaries allow NOMINAL alone, widest offset allowed %0d",
+               $time, k, visits, resolved, tributaries(k), widest);
+    end
+  endfunction
+
+  // Fail a tributary that rejects NOMINAL or still allows an offset of
+  // resolve units or more, and give the offsets that each lane allows
+  function automatic void rate_report(int resolve);
+    int widest_all = 0;
+    for (int k = 0; k < 4; k++) begin
+      int     bad = 0;
+      int     loose_count = 0;
+      longint latest [RATE_SPAN + 1];
+      int     slowest [RATE_SPAN + 1];
+      logic   kept [RATE_SPAN + 1];
+      longint drift = 0;
+      longint bits = 0;
+      logic [RATE_N-1:0] allowed = '1;
+      for (int d = 0; d <= RATE_SPAN; d++) begin
+        latest[d] = 0;
+        slowest[d] = 0;
+        kept[d] = 1'b0;
+      end
+      for (int t = 0; t < tributaries(k); t++) begin
+        logic [RATE_N-1:0] here = '0;
+        if (!rate_started[k][t]) begin
+          fail($sformatf("lane %0d tributary %0d: no byte dropped, NOMINAL not measured", k, t));
+          widest_all = RATE_SPAN + 1;
+          continue;
+        end
+        for (int j = 0; j < RATE_N; j++)
+          here[j] = rate_left[k][t][j] != 0;
+        allowed &= here;
+        if (!here[RATE_SPAN]) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("lane %0d tributary %0d: the drop bytes reject NOMINAL, offsets allowed %b (-%0d to +%0d)",
+                           k, t, here, RATE_SPAN, RATE_SPAN));
+        end else if (rate_widest(k, t) >= resolve) begin
+          loose_count++;
+          if (loose_count <= 4)
+            fail($sformatf("lane %0d tributary %0d: still allows a NOMINAL offset of %0d units after %0d visits",
+                           k, t, rate_widest(k, t), rate_visits[k][t]));
+        end
+        if (rate_widest(k, t) > widest_all || rate_widest(k, t) < 0)
+          widest_all = (rate_widest(k, t) < 0) ? RATE_SPAN + 1 : rate_widest(k, t);
+        for (int j = 0; j < RATE_N; j++) begin
+          int offset;
+          offset = (j >= RATE_SPAN) ? j - RATE_SPAN : RATE_SPAN - j;
+          if (rate_gone[k][t][j] < 0)
+            kept[offset] = 1'b1;
+          else if (rate_gone[k][t][j] > latest[offset]) begin
+            latest[offset] = rate_gone[k][t][j];
+            slowest[offset] = t;
+          end
+        end
+        if (rate_bits_in[k][t] - rate_bits_out[k][t] > drift || rate_bits_out[k][t] - rate_bits_in[k][t] > drift)
+          drift = (rate_bits_in[k][t] > rate_bits_out[k][t]) ? rate_bits_in[k][t] - rate_bits_out[k][t]
+                                                               : rate_bits_out[k][t] - rate_bits_in[k][t];
+        bits += rate_bits_in[k][t];
+      end
+      if (bad > 4)
+        fail($sformatf("lane %0d: %0d tributaries in all reject NOMINAL", k, bad));
+      if (loose_count > 4)
+        fail($sformatf("lane %0d: %0d tributaries in all still allow an offset of %0d units", k, loose_count, resolve));
+      $display("[%0t] lane %0d: NOMINAL offsets allowed by every tributary %b (-%0d to +%0d)",
+               $time, k, allowed, RATE_SPAN, RATE_SPAN);
+      for (int d = 1; d <= RATE_SPAN; d++)
+        if (kept[d])
+          $display("[%0t] lane %0d: an offset of %0d units is still allowed", $time, k, d);
+        else
+          $display("[%0t] lane %0d: offsets of %0d units rejected by visit %0d at the latest (multiframe %.1f, tributary %0d at %0d ppm)",
+                   $time, k, d, latest[d], real'(latest[d]) * real'(tributaries(k)) / real'(MF_BYTES),
+                   slowest[d], cfg_ppm[k][slowest[d]]);
+      $display("[%0t] lane %0d: %0d payload bits in, bits out within %0d of them on every tributary",
+               $time, k, bits, drift);
+    end
+    $display("FIGURE drop_nominal_offset_allowed_units %0d", widest_all);
+  endfunction
+
+  // Long drop run: static tributaries at -900 to +900 ppm on all four lanes,
+  // NOMINAL measured on every dropped tributary
+  task automatic run_drop_rate();
+    logic [83:0]    adds [4];
+    counter_rules_t rules [4];
+    longint         start;
+    int             multiframes = 160;
+    int             resolve = 1;
+    void'($value$plusargs("multiframes=%d", multiframes));
+    void'($value$plusargs("resolve=%d", resolve));
+    watchdog_cycles = longint'(multiframes + 4) * MF;
+    set_lane(0, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, 782, 0, 0);
+    set_lane(2, 1'b1, 0, 391, 782);
+    set_lane(3, 1'b1, 100, 100, 100);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 900);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    // Pointer steps on three of every eight tributaries of lanes 1 and 3. The
+    // interface holds the drop timing to 32 bits only between pointer steps,
+    // so these are left out of the timing check.
+    for (int k = 1; k < 4; k += 2)
+      for (int t = 0; t < 84; t++) begin
+        case (t % 8)
+          1: cfg_kind[k][t] = K_INCDEC;
+          3: cfg_kind[k][t] = K_FAST;
+          5: cfg_kind[k][t] = K_SLOW;
+          default: ;
+        endcase
+        if (cfg_kind[k][t] != K_STATIC)
+          rate_check[k][t] = 1'b0;
+      end
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(13);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+    rate_start(4'hF, start + MF);
+    progress($sformatf("NOMINAL followed from multiframe 1 to %0d", multiframes));
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hA, 1000);
+    cfg_events[1] = 1'b1;
+    cfg_events[3] = 1'b1;
+    progress("pointer steps on lanes 1 and 3");
+    for (int m = 16; m < multiframes; m += 16) begin
+      wait_until_cycle(start + longint'(m) * MF);
+      rate_progress();
+    end
+    wait_until_cycle(start + longint'(multiframes) * MF);
+    rate_progress();
+    rate_report(resolve);
+    loop_report();
+    for (int k = 0; k < 4; k++)
+      rules[k] = rules_clean();
+    check_counters(4'hF, rules, test);
+    final_checks(4'hF, 4'hF, 4'hF);
   endtask
 
 endmodule
