@@ -138,7 +138,7 @@ bench-saturation bench-drop-rate: $(TOP_RTL) $(call json_list,design.json,d["ben
 	  -Mdir $(LONG_WORK)/$(LONG_TEST)/obj -f $(LONG_WORK)/$(LONG_TEST)/files.f > $(LONG_WORK)/$(LONG_TEST)/build.log 2>&1
 	@start=$$(date +%s); \
 	timeout $(LONG_LIMIT) $(LONG_WORK)/$(LONG_TEST)/obj/Vtb_asarum_map +test=$(LONG_TEST) +period_ns=7.348 $(LONG_ARGS) \
-	  | grep -v '^drop_checker' | tee $(LONG_WORK)/$(LONG_TEST)/run.log; \
+	  | grep --line-buffered -v '^drop_checker' | tee $(LONG_WORK)/$(LONG_TEST)/run.log; \
 	echo "$(LONG_TEST): $$(( $$(date +%s) - start )) s" | tee -a $(LONG_WORK)/$(LONG_TEST)/run.log
 	@grep -q '^BENCH PASS$$' $(LONG_WORK)/$(LONG_TEST)/run.log || { echo "$(LONG_TEST): no BENCH PASS"; false; }
 

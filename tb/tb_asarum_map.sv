@@ -3462,6 +3462,8 @@ module tb_asarum_map;
         fail($sformatf("lane %0d: %0d tributaries in all reject NOMINAL", k, bad));
       if (loose_count > 4)
         fail($sformatf("lane %0d: %0d tributaries in all still allow an offset of %0d units", k, loose_count, resolve));
+      $display("[%0t] lane %0d: %0d tributaries reject NOMINAL, %0d others still allow an offset of %0d units or more",
+               $time, k, bad, loose_count, resolve);
       $display("[%0t] lane %0d: NOMINAL offsets allowed by every tributary %b (-%0d to +%0d)",
                $time, k, allowed, RATE_SPAN, RATE_SPAN);
       for (int d = 1; d <= RATE_SPAN; d++)
