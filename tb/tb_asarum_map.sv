@@ -3239,7 +3239,13 @@ module tb_asarum_map;
       rules[k].add_slip_zero = 1'b0;
     end
     check_counters(4'hF, rules, test);
-    final_checks(4'hF, 4'b0101, 4'hF);
+
+    // The run may end in an AIS or LOP period, so only static tributaries must be locked there
+    final_checks(4'hF, 4'b0101, 4'b1010);
+    for (int k = 0; k < 4; k += 2)
+      for (int t = 0; t < tributaries(k); t++)
+        if (cfg_kind[k][t] == K_STATIC && !drop_lock[k][t])
+          fail($sformatf("lane %0d: static tributary %0d is not locked to its dropped PRBS at the end", k, t));
   endtask
 
   // NOMINAL of the leak accumulator, measured on the drop bus. The bench
