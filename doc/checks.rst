@@ -660,3 +660,66 @@ accumulator of every dropped tributary once for each NOMINAL offset from
 -4 to 4 units and fails when a tributary rejects NOMINAL or still allows
 another offset at the end.
 
+Results
+~~~~~~~
+
+On commit ``cb7ddbb``, each run single-threaded with two others beside it
+on a machine that another job also loaded. The failing copies are copies
+of ``rtl/`` outside the repository, built with ``LONG_RTL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+     - Time
+   * - ``make bench-saturation``
+     - ``rtl/``
+     - ``BENCH PASS`` after 316 multiframes. ``AIS`` and ``LOP`` read 15
+       on 19 tributaries each after 18 events, ``WRONG_NUM`` and
+       ``ADD_SLIP`` read 63 on both tributaries after 66 multiframes, and
+       all 40 fields read 2 two events after that read.
+     - 774 s
+   * - ``make bench-saturation``
+     - Copy whose ``counter_field_adder`` sum wraps
+     - ``BENCH FAIL`` (run on ``d826f8e``, whose saturation reads are the
+       same). All 40 fields read 2 where 15 or 63 was expected
+       (``saturated: lane 0 tributary 1 reads 2 AIS, expected 15``).
+     - 828 s
+   * - ``make bench-saturation``
+     - Copy whose ``event_counter_unit`` never clears a word after a read
+     - ``BENCH FAIL``. After the clear ``WRONG_NUM`` and ``ADD_SLIP`` read
+       63 and ``AIS`` 15 where 2 was expected (``after the clear: lane 1
+       tributary 9 reads 63 WRONG_NUM, expected 2``), and the error limit
+       hid the rest.
+     - 763 s
+   * - ``make bench-drop-rate``
+     - ``rtl/``
+     - ``BENCH PASS`` after 160 multiframes, NOMINAL alone allowed on all
+       294 tributaries (``FIGURE drop_nominal_offset_allowed_units 0``).
+       Offsets of 1 unit were rejected by multiframe 60.0 on lane 0
+       (tributary 61, 0 ppm), 25.3, 32.3 and 34.4 on lanes 1 to 3. The
+       bits sent stayed within 33 bits of the payload bits taken on every
+       tributary, about 10.1 million bits per lane.
+     - 383 s
+   * - ``make bench-drop-rate``
+     - Copy with NOMINAL 434,966 (E1) and 437,229 (DS1), 1 unit off
+     - ``BENCH FAIL``. Every tributary rejects NOMINAL, and the offsets
+       that every tributary allows are +1 on lanes 0 and 1 and -1 on lanes
+       2 and 3, the copy's own errors. The workload's accumulator check,
+       which the run also keeps, failed on the copy from multiframe 12.
+     - 376 s
+   * - ``make bench-drop-rate LONG_ARGS=+multiframes=24``
+     - ``rtl/``
+     - ``BENCH FAIL``. 79 tributaries still allow an offset of 1 unit
+       (``lane 3 tributary 4: still allows a NOMINAL offset of 1 units
+       after 2405 visits``).
+     - 55 s
+
+Not judged by these runs: ``DROP_SLIP`` of the AIS and LOP tributaries,
+the 8- and 12-bit fields at the top (``make counter-check`` fills them on
+the counter unit alone), the drop timing of tributaries with pointer steps,
+and a NOMINAL error on a run with added tributaries or with new pointers.
+The sign-off's coverage counts neither run.
+
