@@ -665,7 +665,9 @@ Results
 
 On commit ``cb7ddbb``, each run single-threaded with two others beside it
 on a machine that another job also loaded. The failing copies are copies
-of ``rtl/`` outside the repository, built with ``LONG_RTL``.
+of ``rtl/`` outside the repository, built with ``LONG_RTL``. On ``b740ed8``
+both targets passed again on ``rtl/`` with the same output, in 867 s and
+394 s.
 
 .. list-table::
    :header-rows: 1
