@@ -618,10 +618,12 @@ yosys documents as experimental. A crash there ends the check with exit 2.
 Counter saturation
 ------------------
 
-No testbench run fills a counter field, since the narrowest field needs 16
-AIS entries and the BIP-2 field over a thousand records. ``make
-counter-check`` (``tests/counter/run_counter.sh``) therefore runs the event
-counter unit alone. Its bench sends one record of lane 0, tributary 5,
+No run of the sign-off's list fills a counter field, since the narrowest
+field needs 16 AIS entries and the BIP-2 field over a thousand records. The
+long run ``make bench-saturation`` fills ``AIS``, ``LOP``, ``WRONG_NUM`` and
+``ADD_SLIP`` at the top (see Long testbench runs). ``make counter-check``
+(``tests/counter/run_counter.sh``) runs the event counter unit alone and
+fills every field. Its bench sends one record of lane 0, tributary 5,
 in phase 3 of every slot, with every event and four BIP-2 errors, and reads
 the counter word through the unit's read port. It checks the exact count
 after 10 records, that the read cleared the word, and that every field
@@ -635,3 +637,91 @@ On the RTL of ``368e8e4`` both runs gave the expected verdict (``2 passed,
 records, where the design read ``ffffffffffffffff``. The top's coverage does
 not count this run, because the sign-off command measures coverage on the
 top-level bench.
+
+Long testbench runs
+-------------------
+
+Two runs of the top-level testbench are too long for CI and are not in the
+sign-off's list. ``make bench-saturation`` and ``make bench-drop-rate``
+build the testbench and the RTL as a single-threaded Verilator model in
+``build/long/NAME`` through ``SIM_VERILATE``, run it with
+``+test=saturation`` or ``+test=drop_rate`` and keep ``build.log`` and
+``run.log`` there. A target fails when the build fails, when the run ends
+without ``BENCH PASS`` or when it exceeds its time limit (``LONG_LIMIT``, 2
+hours and 1 hour). ``LONG_RTL=DIR`` builds the run on another RTL folder and
+``LONG_ARGS`` adds plusargs. The runs themselves are described in the
+testbench's README (Long runs).
+
+``bench-saturation`` fills the 4-bit ``AIS`` and ``LOP`` fields on 19
+tributaries each and the 6-bit ``WRONG_NUM`` and ``ADD_SLIP`` fields on two,
+reads each field at all ones three events past saturation, and reads it
+again two events later for the clear. ``bench-drop-rate`` follows the leak
+accumulator of every dropped tributary once for each NOMINAL offset from
+-4 to 4 units and fails when a tributary rejects NOMINAL or still allows
+another offset at the end.
+
+Results
+~~~~~~~
+
+On commit ``cb7ddbb``, each run single-threaded with two others beside it
+on a machine that another job also loaded. The failing copies are copies
+of ``rtl/`` outside the repository, built with ``LONG_RTL``. On ``b740ed8``
+both targets passed again on ``rtl/`` with the same output, in 867 s and
+394 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+     - Time
+   * - ``make bench-saturation``
+     - ``rtl/``
+     - ``BENCH PASS`` after 316 multiframes. ``AIS`` and ``LOP`` read 15
+       on 19 tributaries each after 18 events, ``WRONG_NUM`` and
+       ``ADD_SLIP`` read 63 on both tributaries after 66 multiframes, and
+       all 40 fields read 2 two events after that read.
+     - 774 s
+   * - ``make bench-saturation``
+     - Copy whose ``counter_field_adder`` sum wraps
+     - ``BENCH FAIL`` (run on ``d826f8e``, whose saturation reads are the
+       same). All 40 fields read 2 where 15 or 63 was expected
+       (``saturated: lane 0 tributary 1 reads 2 AIS, expected 15``).
+     - 828 s
+   * - ``make bench-saturation``
+     - Copy whose ``event_counter_unit`` never clears a word after a read
+     - ``BENCH FAIL``. After the clear ``WRONG_NUM`` and ``ADD_SLIP`` read
+       63 and ``AIS`` 15 where 2 was expected (``after the clear: lane 1
+       tributary 9 reads 63 WRONG_NUM, expected 2``), and the error limit
+       hid the rest.
+     - 763 s
+   * - ``make bench-drop-rate``
+     - ``rtl/``
+     - ``BENCH PASS`` after 160 multiframes, NOMINAL alone allowed on all
+       294 tributaries (``FIGURE drop_nominal_offset_allowed_units 0``).
+       Offsets of 1 unit were rejected by multiframe 60.0 on lane 0
+       (tributary 61, 0 ppm), 25.3, 32.3 and 34.4 on lanes 1 to 3. The
+       bits sent stayed within 33 bits of the payload bits taken on every
+       tributary, about 10.1 million bits per lane.
+     - 383 s
+   * - ``make bench-drop-rate``
+     - Copy with NOMINAL 434,966 (E1) and 437,229 (DS1), 1 unit off
+     - ``BENCH FAIL``. Every tributary rejects NOMINAL, and the offsets
+       that every tributary allows are +1 on lanes 0 and 1 and -1 on lanes
+       2 and 3, the copy's own errors. The workload's accumulator check,
+       which the run also keeps, failed on the copy from multiframe 12.
+     - 376 s
+   * - ``make bench-drop-rate LONG_ARGS=+multiframes=24``
+     - ``rtl/``
+     - ``BENCH FAIL``. 79 tributaries still allow an offset of 1 unit
+       (``lane 3 tributary 4: still allows a NOMINAL offset of 1 units
+       after 2405 visits``).
+     - 55 s
+
+Not judged by these runs: ``DROP_SLIP`` of the AIS and LOP tributaries,
+the 8- and 12-bit fields at the top (``make counter-check`` fills them on
+the counter unit alone), the drop timing of tributaries with pointer steps,
+and a NOMINAL error on a run with added tributaries or with new pointers.
+The sign-off's coverage counts neither run.
+
