@@ -162,13 +162,14 @@ Open
 ----
 
 The ports of the tributary buses and lanes now hold the largest share of
-the hold buffers (4,882 um2, 42% of their area). In the flow the partitions
-are abstracts, so the port budgets count from the mean arrival of the top's
-own registers. Sign-off times the layout flat and counts from the mean of
-every register, the partitions' included, which lies about 0.2 ns earlier
-at the fast corner. On the ``eco-1`` layout flat timing gave
-``trib_drop_data[5]`` +0.527 ns of hold with 11 buffers on it, so most
-buffers at these ports are not needed by the sign-off's budgets. Lowering
-them needs the flow to count from the same reference, which was not tried.
+the hold buffers (4,882 um2, 42% of their area). Their budgets count from
+the mean arrival of the top's own registers, in the flow as in the
+sign-off run of the top, which names ``u_register_file.write_data[6]`` as
+its reference. On the ``eco-1`` layout the flow's own timing after
+``7_eco`` still gave ``trib_drop_data[5]`` +0.405 ns of hold at the fast
+corner, with 11 buffers on it, so most of them were not needed at the end.
+They were put in by the hold repairs of the update's stage and of
+``7_eco``, on the estimated wires. Why those repairs asked for so much
+more was not found, and no change was tried.
 
 This layout has not had a whole sign-off run yet.
