@@ -338,6 +338,16 @@ store holds too few bits, the mapper moves its read position back to
 ``STORE_BITS`` - 16 bits (80) before the write position, so those bits are
 sent again once, and the multiframe counts into ``ADD_SLIP``.
 
+A lane visits the calendar slots only while ``ENABLE`` is high and the lane
+is ready. An answer that comes when the lane made no visit two slots before
+is ignored: nothing is written and no tributary counts it. This applies to
+every answer while ``ENABLE`` is low, during a soft reset and until
+``STATUS.READY[k]`` is set after it. The answers to the visits of the last
+two slots before ``ENABLE`` falls still arrive after it and are taken or
+discarded as above. Such a discard counts into ``WRONG_NUM`` only when the
+tributary is add-enabled and ``ENABLE`` is high again at its next V1 byte,
+because a multiframe that ends while the lane is disabled is not counted.
+
 Test ports
 ----------
 
@@ -494,8 +504,9 @@ Resets and their effect
    * - ``LANE_CTRL[k].SOFT_RESET``
      - Lane k resets its processing and sweeps its contexts after release.
        It passes bytes unchanged with latency L throughout, drops, requests
-       and replaces nothing, and ignores answers. Its counters keep their
-       values. ``STATUS.READY[k]`` is low until the sweep ends.
+       and replaces nothing, and ignores answers until ``STATUS.READY[k]``
+       is set (see the add bus). Its counters keep their values.
+       ``STATUS.READY[k]`` is low until the sweep ends.
 
 From at most three ``pclk`` cycles after ``rst_core_n`` falls until
 ``COUNTERS_READY`` rises, every APB access ends in its first access cycle
@@ -527,6 +538,7 @@ Requests that meet
    * - ``LANE_CTRL`` write of ``ENABLE``
      - Takes effect at the next slot. A tributary's bytes are dropped and
        replaced only from its next V1 byte after ``ENABLE`` rises, and stop
-       at once when it falls.
+       at once when it falls. Answers while it is low are ignored (see the
+       add bus).
    * - APB access and any reset
      - See the resets.

@@ -1292,6 +1292,29 @@ module tb_asarum_map;
     w_to = cycle;
   endtask
 
+  // Answers while a lane is disabled: the tributary's own number in the
+  // answer phases of 14 slots, then one answer in each phase of a slot. The
+  // lane makes no visit, so none may count (Add bus). Place them after the
+  // lane's V1 bytes that pass before it is enabled again, so that an answer
+  // taken as a discard would count at its tributary's next V1 byte. The
+  // enable waits for the quiet part of the multiframe, so a V1 row less than
+  // 1,100 bytes after enable_after still passes while the lane is disabled.
+  task automatic answers_while_disabled(int k, longint enable_after);
+    longint row;
+    longint from;
+    int     n;
+    n = tributaries(k);
+    if (cal_origin[k] < 0 || src_mf_pos[k][0] < 0)
+      fail($sformatf("lane %0d: the bench can't place answers without its calendar and multiframe phase", k));
+    row = cycle + 7 * longint'(MF_BYTES - src_mf_pos[k][0]);
+    from = (row < enable_after + 7 * 1100) ? row + 7 * 100 : cycle + 7 * 10;
+    from += modulo(cal_origin[k] + 6 - from, 7);
+    for (int i = 0; i < 14; i++)
+      place_answer(k, from + 7 * i, 1'b1, int'(modulo(from + 7 * i - 6 - cal_origin[k], 7 * n) / 7), -1, 0, 1'b0);
+    answers_ignored(k, from + 7 * 14 + 3);
+    progress($sformatf("lane %0d disabled: 21 answers placed from cycle %0d, none may count", k, from));
+  endtask
+
   // Write LANE_CTRL and keep the bench's view in step
   task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable);
     logic   stopping;
@@ -2368,6 +2391,7 @@ module tb_asarum_map;
     gap_allowed[3] = '1;
     write_lane_ctrl(3, 1'b0, 1'b0, 1'b0);
     progress("lane 3 disabled");
+    answers_while_disabled(3, cycle + MF / 2);
     wait_cycles(MF / 2);
     wait_quiet(4'h8, 1000);
     write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
