@@ -460,6 +460,43 @@ need. Above 64 bits, store word 0 of
 tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
 rest.
 
+Overflow bound
+~~~~~~~~~~~~~~
+
+No input that a lane can carry fills the store beyond C + 37 bits, so at 96
+bits the demapper's overflow is never reached. Two facts bound the fill:
+
+* At a visit of a running tributary whose fill is C + 22 or more, the
+  accumulator gains at least NOMINAL + 22 x 2^12, which is 525,077 units for
+  E1 and 527,342 for DS1. That is more than the 2^19 units of a byte, and
+  ``credit`` is never negative, so a byte leaves at every such visit.
+* The bytes of one tributary are at least N lane bytes apart (TU-12 bytes
+  63 or 72, VT1.5 bytes 84 or more), and each carries at most 8 payload
+  bits, so at most 8 bits arrive between two visits of the tributary.
+
+A fill of C + 29 or less at one visit therefore leaves C + 21 or less after
+it and C + 29 or less at the next, and a write never takes the fill above
+C + 29. A tributary starts running at C to C + 8, and an underflow leaves
+C - 8, so the bound holds from the start. The rate offset, the C bits and
+the TU pointer steps only decide which of the bytes carry payload, and an
+SPE held back only lengthens a gap.
+
+Only an SPE that is cut short, by a ``j1`` byte that comes early (a new
+AU-4 or STS-1 pointer by NDF), brings two bytes of one tributary closer
+than N lane bytes. The second is the tributary's next V byte, which carries
+payload only as V3 in a multiframe with a decrement, so that interval
+brings at most 16 bits and the fill can reach C + 37 once. The fill then
+falls back below C + 22 within a few visits, long before the tributary's
+next decrement, which the pointer interpreter accepts only three
+multiframes later.
+
+At 96 bits the bound is 93 bits (85 without a cut SPE), so ``event_overflow``
+is never set and the testbench does not simulate it. The check is kept for
+the smaller depths that ``STORE_BITS`` allows. Below 89 bits a cut SPE
+before a decrement's V3 byte can exceed the store, and below 73 bits steady
+traffic can. There the check keeps the write pointer from overtaking the read
+pointer and counts the lost bits into ``DROP_SLIP``.
+
 Event record
 ~~~~~~~~~~~~
 
