@@ -58,10 +58,11 @@ module sdh_source #(
   int          kind [84];
   int          jump_step [84];
 
-  // SPE held back after a new AU-4 or STS-1 pointer: whole rows of lane
-  // bytes with spe low before the J1 byte of the VC frame named
+  // SPE held back after a new AU-4 or STS-1 pointer: whole rows and single
+  // lane bytes with spe low before the J1 byte of the VC frame named
   int          hold_frame [3];
   int          hold_rows [3];
+  int          hold_bytes [3];
 
   // Multiframe actions
   typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD, A_EARLY} action_t;
@@ -643,10 +644,10 @@ module sdh_source #(
 
       // Start the held stretch where the J1 byte was due
       if (pos == 0 && held_bytes[v] == 0 && vc_frame[v] >= 0 && vc_frame[v] + 1 == hold_frame[v]) begin
-        held_bytes[v] = 270 * hold_rows[v];
+        held_bytes[v] = 270 * hold_rows[v] + hold_bytes[v];
         hold_frame[v] = -1;
-        $display("[%0t] source lane %0d: SPE %0d held back %0d rows before VC frame %0d", $time, LANE, v,
-                 hold_rows[v], vc_frame[v] + 1);
+        $display("[%0t] source lane %0d: SPE %0d held back %0d rows and %0d bytes before VC frame %0d", $time, LANE,
+                 v, hold_rows[v], hold_bytes[v], vc_frame[v] + 1);
       end
 
       if (held_bytes[v] > 0) begin
@@ -727,6 +728,7 @@ module sdh_source #(
       mf_pos[i] = -1;
       hold_frame[i] = -1;
       hold_rows[i] = 0;
+      hold_bytes[i] = 0;
       held_bytes[i] = 0;
     end
     for (int t = 0; t < 84; t++)

@@ -165,6 +165,7 @@ module tb_asarum_map;
   int          cfg_jump [4][84];
   int          cfg_hold_frame [4][3];
   int          cfg_hold_rows [4][3];
+  int          cfg_hold_bytes [4][3];
   logic        cfg_events [4];
   logic        cfg_bip [4];
   logic        cfg_c_noise [4];
@@ -398,6 +399,7 @@ module tb_asarum_map;
       for (int x = 0; x < 3; x++) begin
         u_source.hold_frame[x] = cfg_hold_frame[k][x];
         u_source.hold_rows[x] = cfg_hold_rows[k][x];
+        u_source.hold_bytes[x] = cfg_hold_bytes[k][x];
       end
     end
 
@@ -1840,6 +1842,7 @@ module tb_asarum_map;
       for (int x = 0; x < 3; x++) begin
         cfg_hold_frame[k][x] = -1;
         cfg_hold_rows[k][x] = 0;
+        cfg_hold_bytes[k][x] = 0;
       end
     end
   end
@@ -2625,38 +2628,78 @@ module tb_asarum_map;
     wrong_cases.push_back(c);
   endfunction
 
+  // The first unused tributary with a visit d slots before a V1 byte that
+  // closes between earliest and latest. V1 bytes after moved_from come
+  // moved_bytes lane bytes later.
+  function automatic int find_v1_visit(int k, int d, longint earliest, longint latest, logic [83:0] used,
+                                       longint moved_from, int moved_bytes, output longint closing);
+    int n;
+    n = tributaries(k);
+    for (int j = 1; j < 8; j++)
+      for (int t = 0; t < n; t++) begin
+        longint visit;
+        if (used[t] || v1_at[k][t] < 0)
+          continue;
+        closing = v1_at[k][t] + j * 7 * MF_BYTES;
+        if (moved_from >= 0 && closing > moved_from)
+          closing += 7 * moved_bytes;
+        visit = closing - 7 * d + 9;
+        if (closing < earliest || closing > latest || modulo(visit - cal_origin[k] - 7 * t, 7 * n) != 0)
+          continue;
+        return t;
+      end
+    return -1;
+  endfunction
+
   // Wrong answers a quarter multiframe before the V1 byte that closes
   // multiframe m and at the visit d slots before that V1 byte. The second is
   // counted in m + 1 when its answer phase is at or after the V1 byte (d up
   // to 2), through the forwarding of wrong_seen for d = 0 to 2.
   task automatic wrong_around_v1(int k, int d, longint earliest, longint latest, inout logic [83:0] used,
-                                 output bit found);
-    int n;
+                                 output bit found, input longint moved_from = -1, input int moved_bytes = 0);
+    int     n;
+    int     t;
+    longint closing;
+    longint visit;
+    string  moved = "";
     n = tributaries(k);
-    found = 1'b0;
-    for (int j = 1; j < 8; j++)
-      for (int t = 0; t < n; t++) begin
-        longint closing;
-        longint visit;
-        if (used[t] || v1_at[k][t] < 0)
-          continue;
-        closing = v1_at[k][t] + j * 7 * MF_BYTES;
-        visit = closing - 7 * d + 9;
-        if (closing < earliest || closing > latest || modulo(visit - cal_origin[k] - 7 * t, 7 * n) != 0)
-          continue;
-        used[t] = 1'b1;
-        v1_planned[k][t] = closing;
-        place_answer(k, visit_before(k, t, closing - 7 * MF_BYTES / 4) + 6, 1'b1, (t + 1) % n);
-        place_answer(k, visit + 6, 1'b1, (t + 1) % n);
-        add_case(k, t, $sformatf("a wrong answer inside a multiframe and one %0d slots before its V1 byte", d),
-                 (d <= 2) ? 2 : 1, visit);
-        progress($sformatf("lane %0d tributary %0d: wrong answers planned, the second %0d slots before its V1 byte",
-                           k, t, d));
-        found = 1'b1;
-        return;
-      end
-    progress($sformatf("lane %0d: no tributary has a visit %0d slots before a V1 byte in the run", k, d));
+    t = find_v1_visit(k, d, earliest, latest, used, moved_from, moved_bytes, closing);
+    found = (t >= 0);
+    if (!found) begin
+      progress($sformatf("lane %0d: no tributary has a visit %0d slots before a V1 byte in the run", k, d));
+      return;
+    end
+    visit = closing - 7 * d + 9;
+    used[t] = 1'b1;
+    v1_planned[k][t] = closing;
+    place_answer(k, visit_before(k, t, closing - 7 * MF_BYTES / 4) + 6, 1'b1, (t + 1) % n);
+    place_answer(k, visit + 6, 1'b1, (t + 1) % n);
+    add_case(k, t, $sformatf("a wrong answer inside a multiframe and one %0d slots before its V1 byte", d),
+             (d <= 2) ? 2 : 1, visit);
+    if (moved_from >= 0 && closing > moved_from)
+      moved = ", after the VC-4 moved";
+    progress($sformatf("lane %0d tributary %0d: wrong answers planned, the second %0d slots before its V1 byte%s",
+                       k, t, d, moved));
   endtask
+
+  // The records that the search from d = -1 to 3 reaches on a lane, as a
+  // mask of d = 0 to 2, with the V1 bytes after moved_from moved by a number
+  // of bytes
+  function automatic logic [2:0] records_reached(int k, longint earliest, longint latest, logic [83:0] used,
+                                                 longint moved_from, int moved_bytes);
+    logic [2:0] reached = '0;
+    for (int d = -1; d <= 3; d++) begin
+      longint closing;
+      int     t;
+      t = find_v1_visit(k, d, earliest, latest, used, moved_from, moved_bytes, closing);
+      if (t < 0)
+        continue;
+      used[t] = 1'b1;
+      if (d >= 0 && d <= 2)
+        reached[d] = 1'b1;
+    end
+    return reached;
+  endfunction
 
   // An answer in the answer phase of a visit that made no request, with the
   // tributary's own number
@@ -2758,22 +2801,60 @@ module tb_asarum_map;
     logic [83:0] used [4];
     longint      first;
     longint      latest;
+    longint      latest_moved;
+    longint      moved_from;
+    int          moved_frame;
+    int          moved_bytes;
     first = cycle + 7 * 600;
     latest = start + 6 * MF;
+
+    // On a TU-12 lane the offset of a V1 byte from its tributary's visit moves
+    // by 18 slots per multiframe and by 20 per step of M - K, so modulo 9 it
+    // takes only five values, and one multiframe never has two that differ
+    // by 1 or 2. Hold the VC-4 of lane 1 back before VC frame 14, 18 or 22
+    // by the fewest bytes, in steps of 3 as a new AU-4 pointer does, with
+    // which the V1 bytes before and after the move reach d = 0, 1 and 2. Its
+    // V1 bytes may close up to multiframe 6, whose count is read at 7.25. At
+    // pointer 0 its VC-4 row 0 lies in one STM-1 row, so every later V1 byte
+    // comes exactly that many bytes later.
+    latest_moved = start + 6 * MF + MF / 8;
+    moved_from = -1;
+    moved_frame = 0;
+    moved_bytes = 0;
+    used[1] = '0;
+    used[1][fr_wrong_trib[1]] = 1'b1;
+    for (int h = 3; h <= 60 && moved_bytes == 0; h += 3)
+      for (int m = 3; m <= 5 && moved_bytes == 0; m++)
+        if (records_reached(1, first + 7 * MF_BYTES / 4, latest_moved, used[1], start + m * MF + MF / 2, h)
+            == 3'b111) begin
+          moved_bytes = h;
+          moved_frame = 4 * m + 2;
+          moved_from = start + m * MF + MF / 2;
+        end
+    if (moved_bytes == 0)
+      fail("lane 1: no move of its VC-4 up to 60 bytes reaches the records d = 0, 1 and 2");
+    cfg_hold_frame[1][0] = moved_frame;
+    cfg_hold_bytes[1][0] = moved_bytes;
+    -> load_settings;
+    progress($sformatf("lane 1: VC-4 held back %0d bytes before VC frame %0d", moved_bytes, moved_frame));
+
     for (int k = 1; k < 4; k += 2) begin
-      int forwarded = 0;
+      logic [2:0] forwarded = '0;
       used[k] = '0;
       used[k][fr_wrong_trib[k]] = 1'b1;
       for (int d = -1; d <= 3; d++) begin
         bit found;
-        wrong_around_v1(k, d, first + 7 * MF_BYTES / 4, latest, used[k], found);
+        if (k == 1)
+          wrong_around_v1(k, d, first + 7 * MF_BYTES / 4, latest_moved, used[k], found, moved_from, moved_bytes);
+        else
+          wrong_around_v1(k, d, first + 7 * MF_BYTES / 4, latest, used[k], found);
         if (found && d >= 0 && d <= 2)
-          forwarded++;
+          forwarded[d] = 1'b1;
         if (!found && k == 3)
           fail($sformatf("lane 3: no wrong answer %0d slots before a V1 byte", d));
       end
-      if (forwarded == 0)
-        fail($sformatf("lane %0d: no wrong answer whose V1 byte falls between request and answer", k));
+      if (forwarded != 3'b111)
+        fail($sformatf("lane %0d: wrong answers reach the request records d = 0 to 2 only as %b", k, forwarded));
       wrong_unrequested(k, first, latest, used[k]);
     end
 
