@@ -16,19 +16,19 @@ asarum_map,timed_endpoints,8893
 asarum_map,wire_length_um,1.23444e+06
 asarum_map_eco,bench_lane_mbps,155.53
 asarum_map_eco,bench_pass_latency_cycles,10
-asarum_map_eco,cell_area_um2,178490
+asarum_map_eco,cell_area_um2,178967
 asarum_map_eco,core_area_um2,5.61345e+06
 asarum_map_eco,die_area_um2,5.65306e+06
 asarum_map_eco,excepted_endpoints,178
 asarum_map_eco,exceptions,12
-asarum_map_eco,hold_slack_ns,0.009145
+asarum_map_eco,hold_slack_ns,0.0466
 asarum_map_eco,max_delays_ns,7.348
 asarum_map_eco,period_ns,7.348
-asarum_map_eco,power_mw,99.9968
-asarum_map_eco,setup_slack_ns,0.122128
+asarum_map_eco,power_mw,99.9181
+asarum_map_eco,setup_slack_ns,0.500205
 asarum_map_eco,synth_cells,3639
 asarum_map_eco,timed_endpoints,5555
-asarum_map_eco,wire_length_um,1.34303e+06
+asarum_map_eco,wire_length_um,1.27102e+06
 map_lane,bench_lane_mbps,155.53
 map_lane,bench_pass_latency_cycles,10
 map_lane,cell_area_um2,199853
