@@ -21,7 +21,7 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check reset-check hold-share"
-	@echo "         bench-saturation bench-drop-rate"
+	@echo "         bench-saturation bench-drop-rate bench-run"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
 	@echo "         equiv-map_lane-final flat-timing target-check ci signoff release handoff versions clean"
 
@@ -121,16 +121,21 @@ bench-%:
 
 # Long runs of the top's testbench, outside CI and the sign-off's list. Each
 # builds its own single-threaded Verilator model. LONG_RTL names another RTL
-# folder, such as a changed copy, and LONG_ARGS adds plusargs.
+# folder, such as a changed copy, and LONG_ARGS adds plusargs. bench-run runs
+# any one entry the same way, named by RUN (make bench-run RUN=slips).
 LONG_WORK := $(BUILD)/long
 LONG_RTL := rtl
 LONG_ARGS :=
 LONG_LIMIT := 2h
+RUN :=
 
 bench-saturation: LONG_TEST = saturation
 bench-drop-rate: LONG_TEST = drop_rate
+bench-run: LONG_TEST = $(RUN)
+bench-run: LONG_LIMIT = 20m
 
-bench-saturation bench-drop-rate: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
+bench-saturation bench-drop-rate bench-run: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
+	@test -n "$(LONG_TEST)" || { echo "bench-run: name the run with RUN=NAME"; false; }
 	@rm -rf $(LONG_WORK)/$(LONG_TEST)
 	@mkdir -p $(LONG_WORK)/$(LONG_TEST)
 	sed 's#^rtl/#$(LONG_RTL)/#' tb/tb_files.f > $(LONG_WORK)/$(LONG_TEST)/files.f
@@ -308,7 +313,7 @@ clean:
 
 .PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
   equiv-asarum_map equiv-asarum_map-synth \
-  bench bench-saturation bench-drop-rate early early-map_lane early-asarum_map lock model-test floorplan-check \
+  bench bench-saturation bench-drop-rate bench-run early early-map_lane early-asarum_map lock model-test floorplan-check \
   signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean release release-map_lane release-asarum_map \
   release-map_lane_eco release-asarum_map_eco
 
