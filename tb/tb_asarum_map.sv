@@ -53,9 +53,11 @@ module tb_asarum_map;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  localparam real PCLK_NS = 20.0;
+
   initial begin
     #3;
-    forever #10 pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
 
@@ -207,7 +209,8 @@ module tb_asarum_map;
 
   // The last lane register write: the lane's state before and after it,
   // the tributaries replaced when it began, the first cycle that sees its
-  // access and the last cycle before its answer
+  // access, the last cycle before its answer and, for a write aimed at a
+  // slot phase, the cycle from which the lane sees it
   int          w_lane = -1;
   logic        w_busy = 1'b0;
   longint      w_from = -1;
@@ -222,6 +225,7 @@ module tb_asarum_map;
   logic        w_new_enable;
   logic        w_new_soft;
   logic [83:0] w_eff;
+  longint      w_land = -1;
   logic [83:0] fr_enabled [4];
 
   // What the sinks see: each output byte one cycle later, with the bench's view
@@ -507,6 +511,50 @@ module tb_asarum_map;
   longint      lane_block_from [4];
   logic        lane_blocked [4];
 
+  // ENABLE writes aimed at a slot phase. The register file writes LANE_CTRL
+  // at the fourth clk_core edge that sees the request, counting the one that
+  // first samples it (APB handshake), and the partition registers the enable
+  // once more, so the lane sees it from the cycle LANDING_EDGES after the
+  // first edge. The visit of a slot shows as a request REQUEST_DELAY cycles
+  // after the slot's strobe (phase 4, four bus stages and the bench's edge)
+  // and as a drop DROP_DELAY cycles after it (phase 6 of the next slot).
+  localparam int LANDING_EDGES = 4;
+  localparam int REQUEST_DELAY = 9;
+  localparam int DROP_DELAY = 18;
+  localparam int AIM_ANY = 0;
+  localparam int AIM_REPLACED = 1;
+  localparam int AIM_V1 = 2;
+
+  typedef struct {
+    realtime setup_end;
+    longint  first;
+    longint  land;
+    int      phase;
+    longint  slot;
+    bit      clear;
+  } aim_t;
+
+  realtime     core_edge_at = 0.0;
+  realtime     pclk_edge_at = 0.0;
+  longint      ring_at [4][FRAME_BYTES];
+  int          ring_trib [4][FRAME_BYTES];
+  int          ring_frame [4][FRAME_BYTES];
+  int          ring_index [4][FRAME_BYTES];
+  longint      aim_byte_at [4];
+  int          aim_byte_trib [4];
+  int          aim_byte_frame [4];
+  int          aim_byte_index [4];
+  longint      aim_last_request [4];
+  longint      aim_first_request [4];
+  longint      aim_request_at [4];
+  int          aim_request_trib [4];
+  logic        aim_request_rise [4];
+  int          aim_falls [7];
+  int          aim_rises [7];
+
+  always @(posedge pclk)
+    pclk_edge_at = $realtime;
+
   // Model run
   logic        model_bits_on = 1'b0;
   logic [7:0]  model_bytes [63][1024];
@@ -533,6 +581,7 @@ module tb_asarum_map;
     int   hin;
     logic judged;
     cycle++;
+    core_edge_at = $realtime;
 
     if (w_busy && w_from < 0 && u_apb.in_access)
       w_from = cycle;
@@ -583,6 +632,7 @@ module tb_asarum_map;
 
     update_rx();
     follow_answers();
+    follow_aim();
     follow_loop();
 
     // Drive the next cycle
@@ -681,6 +731,7 @@ module tb_asarum_map;
       end
       meta_tv1[k] = src_trib_v1[k];
       meta_mode[k] = src_mode[k];
+      note_ring(k);
 
       // Follow the runs of nine overhead bytes that give the STS-1 interleave
       if (!src_spe[k])
@@ -711,6 +762,38 @@ module tb_asarum_map;
     end
   endfunction
 
+  // Keep the lane bytes of the last frame, and hold the byte of an aimed
+  // write's slot to what the bench foresaw
+  function automatic void note_ring(int k);
+    int r;
+    r = int'((cycle / 7) % FRAME_BYTES);
+    ring_at[k][r] = cycle;
+    ring_trib[k][r] = src_trib[k];
+    ring_frame[k][r] = src_tu_frame[k];
+    ring_index[k][r] = src_tu_index[k];
+    if (cycle == aim_byte_at[k] && (src_trib[k] != aim_byte_trib[k]
+        || src_trib[k] >= 0 && (src_tu_frame[k] != aim_byte_frame[k] || src_tu_index[k] != aim_byte_index[k])))
+      fail($sformatf("lane %0d: the byte of cycle %0d is tributary %0d, TU frame %0d, byte %0d, the bench foresaw %0d, %0d, %0d",
+                     k, cycle, src_trib[k], src_tu_frame[k], src_tu_index[k], aim_byte_trib[k], aim_byte_frame[k],
+                     aim_byte_index[k]));
+  endfunction
+
+  // The lane byte of the slot whose strobe is sampled at cycle s, within the
+  // next frame: the byte a frame before, one TU frame on
+  function automatic bit foresee(int k, longint s, output int trib, output int frame, output int index);
+    int r;
+    r = int'((s / 7) % FRAME_BYTES);
+    trib = -1;
+    frame = 0;
+    index = 0;
+    if (ring_at[k][r] != s - 7 * FRAME_BYTES)
+      return 1'b0;
+    trib = ring_trib[k][r];
+    frame = (ring_frame[k][r] + 1) % 4;
+    index = ring_index[k][r];
+    return 1'b1;
+  endfunction
+
   // Whether a V1 byte starts a replaced multiframe in a given lane state
   function automatic logic add_effect(int k, logic mode, logic add, logic enable, logic reset_bit, logic ready,
                                       logic phase);
@@ -725,12 +808,17 @@ module tb_asarum_map;
 
   // Decide what must happen to a byte as it leaves. Add enables take effect
   // at each tributary's V1 byte, and a lane that stops keeps its old state
-  // until the write's answer.
+  // until the write's answer. A write aimed at a slot phase is exact instead:
+  // a byte meets the new state when the activity decision of its slot, in
+  // phase 4 (cycle - 6 for the byte leaving now), comes at or after the
+  // cycle from which the lane sees the write.
   function automatic void judge_bytes(int hin);
     for (int k = 0; k < 4; k++) begin
       int   t;
       int   x;
       logic open;
+      logic exact;
+      logic late;
       t = hist_trib[hin][k];
       hist_replace[hin][k] = 1'b0;
       hist_maybe[hin][k] = 1'b0;
@@ -738,6 +826,8 @@ module tb_asarum_map;
         continue;
       x = hist_mode[hin][k] ? t / 28 : 0;
       open = window_open(k);
+      exact = open && w_land >= 0;
+      late = exact && cycle - 6 >= w_land;
       if (hist_tv1[hin][k]) begin
         logic old_eff;
         logic new_eff;
@@ -749,14 +839,21 @@ module tb_asarum_map;
                                lane_phase[k][x]);
           new_eff = old_eff;
         end
-        add_eff[k][t] = old_eff && (new_eff || w_busy && w_stop && open);
-        add_open[k][t] = !add_eff[k][t] && (old_eff != new_eff && !(open && w_stop)
-                         || (add_en_reg[k][t] || open && w_new_add[t]) && phase_open[k][x]);
+        if (exact) begin
+          add_eff[k][t] = late ? new_eff : old_eff;
+          add_open[k][t] = !add_eff[k][t] && (add_en_reg[k][t] || w_new_add[t]) && phase_open[k][x];
+        end else begin
+          add_eff[k][t] = old_eff && (new_eff || w_busy && w_stop && open);
+          add_open[k][t] = !add_eff[k][t] && (old_eff != new_eff && !(open && w_stop)
+                           || (add_en_reg[k][t] || open && w_new_add[t]) && phase_open[k][x]);
+        end
         if (open && w_stop)
           w_eff[t] |= old_eff;
       end
+      if (late && w_stop)
+        add_eff[k][t] = 1'b0;
       hist_replace[hin][k] = add_eff[k][t];
-      hist_maybe[hin][k] = open && w_stop && w_eff[t] || add_open[k][t];
+      hist_maybe[hin][k] = add_open[k][t] || open && !exact && w_stop && w_eff[t];
     end
   endfunction
 
@@ -1091,6 +1188,30 @@ module tb_asarum_map;
     find_due();
   endfunction
 
+  // Hold the tributary buses to the visits that an aimed ENABLE write
+  // allows, once per cycle: nothing from the slot after the last visit
+  // before a fall until the first visit after the rise, and a request at
+  // either visit where every visit requests
+  function automatic void follow_aim();
+    for (int k = 0; k < 4; k++) begin
+      if (aim_last_request[k] >= 0) begin
+        if (trib_add_req[k] === 1'b1 && cycle > aim_last_request[k] && cycle < aim_first_request[k])
+          fail($sformatf("lane %0d requests tributary %0d at cycle %0d, after its last visit before ENABLE fell (%0d) and before its first after ENABLE rose",
+                         k, trib_add_req_num[7*k+:7], cycle, aim_last_request[k]));
+        if (trib_drop_valid[k] === 1'b1 && cycle > aim_last_request[k] + DROP_DELAY - REQUEST_DELAY
+            && cycle < aim_first_request[k] + DROP_DELAY - REQUEST_DELAY)
+          fail($sformatf("lane %0d drops tributary %0d at cycle %0d, after the byte of its last visit before ENABLE fell",
+                         k, trib_drop_num[7*k+:7], cycle));
+      end
+      if (cycle == aim_request_at[k]) begin
+        if (trib_add_req[k] !== 1'b1 || int'(trib_add_req_num[7*k+:7]) != aim_request_trib[k])
+          fail($sformatf("lane %0d: no request for tributary %0d at cycle %0d, the %s visit that the aimed ENABLE write allows",
+                         k, aim_request_trib[k], cycle, aim_request_rise[k] ? "first" : "last"));
+        aim_request_at[k] = -1;
+      end
+    end
+  endfunction
+
   function automatic void find_due();
     placement_due = -1;
     foreach (placements[i])
@@ -1289,6 +1410,7 @@ module tb_asarum_map;
     w_new_enable = enable;
     w_new_soft = reset_bit;
     w_eff = add_eff[k];
+    w_land = -1;
     w_busy = 1'b1;
   endtask
 
@@ -1320,19 +1442,19 @@ module tb_asarum_map;
     progress($sformatf("lane %0d disabled: 21 answers placed from cycle %0d, none may count", k, from));
   endtask
 
-  // A fall of ENABLE among wrong answers. The framer's answers are withheld
-  // for seven visits of every tributary, so that the add stores drain and
-  // every visit up to the fall must request. Every visit from two slots
-  // before the LANE_CTRL write then gets an answer with the next
-  // tributary's number, and the last request marks the last slot that the
-  // lane visited. The discards of all these visits, the last two slots'
-  // included, count where ENABLE is high again at the tributary's next V1
-  // byte (expected 1) and not where that byte passes while the lane is
-  // disabled (expected 0).
+  // A fall of ENABLE among wrong answers, aimed at a slot phase. The
+  // framer's answers are withheld for seven visits of every tributary, so
+  // that the add stores drain and every visit up to the fall must request.
+  // Every visit from at least two slots before the slot in which the lane
+  // sees the write then gets an answer with the next tributary's number,
+  // and the last request marks the last slot that the lane visited. The
+  // discards of all these visits, the last two slots' included, count where
+  // ENABLE is high again at the tributary's next V1 byte (expected 1) and
+  // not where that byte passes while the lane is disabled (expected 0).
   localparam int WITHHELD_VISITS = 7;
   localparam int FALL_SLOTS = 24;
 
-  task automatic disable_among_answers(int k, int expected, inout logic [83:0] used);
+  task automatic disable_among_answers(int k, int expected, int phase, inout logic [83:0] used);
     int     n;
     longint first;
     longint wrong_from;
@@ -1340,6 +1462,7 @@ module tb_asarum_map;
     int     last = -1;
     int     gaps = 0;
     longint waited;
+    aim_t   aim;
     n = tributaries(k);
 
     // Wait for the calendar of the lane's requests
@@ -1378,9 +1501,9 @@ module tb_asarum_map;
     progress($sformatf("lane %0d: answers withheld from cycle %0d, wrong answers from the visit of cycle %0d",
                        k, first, wrong_from));
 
-    // Drop ENABLE two slots into the wrong answers
-    wait_until_cycle(wrong_from + 14);
-    write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b0);
+    // Drop ENABLE in a chosen slot phase, from two slots into the wrong answers
+    wait_until_cycle(wrong_from - 30);
+    aim_enable(k, 1'b0, phase, AIM_ANY, '0, 1'b1, wrong_from - REQUEST_DELAY + 14, aim);
     wait_until_cycle(wrong_from + 7 * FALL_SLOTS + 7);
 
     // Find the last visit, with a request at every visit before it
@@ -1395,6 +1518,9 @@ module tb_asarum_map;
                      k, last, FALL_SLOTS, gaps));
       return;
     end
+    if (wrong_from + 7 * last != aim.slot + REQUEST_DELAY)
+      fail($sformatf("lane %0d: the last visit before ENABLE fell is at cycle %0d, in slot phase %0d the bench foresaw %0d",
+                     k, wrong_from + 7 * last, aim.phase, aim.slot + REQUEST_DELAY));
     progress($sformatf("lane %0d: write from cycle %0d to %0d, last visit tributary %0d at cycle %0d, %0d visits requested",
                        k, w_from, w_to, trib[last], wrong_from + 7 * last, last + 1));
 
@@ -1411,8 +1537,11 @@ module tb_asarum_map;
       end
   endtask
 
-  // Write LANE_CTRL and keep the bench's view in step
-  task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable);
+  // Write LANE_CTRL and keep the bench's view in step. An aimed write ends
+  // its setup phase at a given pclk edge and is judged exactly from the
+  // cycle in which the lane sees it.
+  task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable, realtime setup_end = -1.0,
+                                 longint land = -1);
     logic   stopping;
     longint started;
     started = cycle;
@@ -1423,9 +1552,24 @@ module tb_asarum_map;
       lane_stopping[k] = 1'b1;
       update_rx();
     end
+    if (setup_end < 0.0)
+      aim_last_request[k] = -1;
     window_start(k, add_en_reg[k], enable, reset_bit, stopping);
+
+    // Start the access two pclk edges before the end of its setup phase
+    if (setup_end >= 0.0) begin
+      w_land = land;
+      while ($realtime < setup_end - 2.0 * PCLK_NS - 0.5)
+        @(posedge pclk);
+      if ($realtime > setup_end - 2.0 * PCLK_NS + 0.5)
+        fail($sformatf("lane %0d: the aimed LANE_CTRL write starts at %.3f ns, after %.3f ns", k, $realtime,
+                       setup_end - 2.0 * PCLK_NS));
+    end
     apb_write(a_lane_ctrl(k), {29'h0, enable, mode, reset_bit});
     window_end();
+    if (setup_end >= 0.0 && w_from != land - LANDING_EDGES)
+      fail($sformatf("lane %0d: the first access cycle of the aimed LANE_CTRL write is %0d, the bench foresaw %0d",
+                     k, w_from, land - LANDING_EDGES));
     lane_stopping[k] = 1'b0;
     dut_mode[k] = mode;
     lane_enable[k] = enable;
@@ -1450,6 +1594,115 @@ module tb_asarum_map;
       lane_block_from[k] = cycle;
     end
     update_rx();
+  endtask
+
+  // A LANE_CTRL write whose setup phase ends at a pclk edge, from the edge
+  // times of both clocks. The cycle count and the time of its edge are
+  // written together, so they agree even at a clk_core edge of the same
+  // time. Edges within 1% of a period of each other are left out, because
+  // the first clk_core edge to sample the request would be a race there.
+  function automatic aim_t aim_from(realtime at);
+    aim_t a;
+    real  f;
+    f = (at - core_edge_at) / period_ns;
+    a.setup_end = at;
+    a.first = cycle + longint'($floor(f)) + 1;
+    a.land = a.first + LANDING_EDGES;
+    a.phase = int'(modulo(a.land - strobe_at, 7));
+    a.slot = a.land - a.phase;
+    a.clear = f - $floor(f) > 0.01 && f - $floor(f) < 0.99;
+    return a;
+  endfunction
+
+  // Write ENABLE of a lane so that the lane sees it in a given slot phase, at
+  // or after a cycle. AIM_REPLACED asks for a slot whose lane byte belongs to
+  // a tributary of the mask and is not a V byte, AIM_V1 for one whose byte is
+  // the V1 byte of an add-enabled tributary. With requests set, every visit
+  // of the lane makes a request, so the visit of the slot before a fall
+  // counts (the last one) and that of the slot after a rise (the first one)
+  // must show on the bus.
+  task automatic aim_enable(int k, logic enable, int phase, int need, logic [83:0] replaced, bit requests,
+                            longint not_before, output aim_t a);
+    int     trib;
+    int     frame;
+    int     index;
+    longint visit;
+    int     visited;
+    bit     known;
+    bit     found = 1'b0;
+    string  byte_text;
+    wait_until_cycle(w_to + 11);
+    @(posedge pclk);
+    if (strobe_at < 0 || cal_origin[k] < 0) begin
+      fail($sformatf("lane %0d: no strobe or calendar to aim ENABLE at", k));
+      return;
+    end
+    for (int j = 3; j < 4000 && !found; j++) begin
+      a = aim_from(pclk_edge_at + PCLK_NS * j);
+      if (!a.clear || a.phase != phase || a.land < not_before)
+        continue;
+      known = foresee(k, a.slot, trib, frame, index);
+      if (need != AIM_ANY && !known)
+        continue;
+      if (need == AIM_REPLACED && (trib < 0 || !replaced[trib] || index == 0))
+        continue;
+      if (need == AIM_V1 && (trib < 0 || !add_en_reg[k][trib] || index != 0 || frame != 0))
+        continue;
+      visit = a.slot + REQUEST_DELAY + (enable ? 7 : 0);
+      visited = int'(modulo(visit - cal_origin[k], 7 * tributaries(k)) / 7);
+      if (requests && !add_en_reg[k][visited])
+        continue;
+      found = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d: no pclk edge within 4,000 lands ENABLE in slot phase %0d as asked", k, phase));
+      return;
+    end
+
+    // Note what the slot must hold and which visits bound the fall
+    aim_byte_at[k] = known ? a.slot : -1;
+    aim_byte_trib[k] = trib;
+    aim_byte_frame[k] = frame;
+    aim_byte_index[k] = index;
+    if (!enable) begin
+      aim_last_request[k] = visit;
+      aim_first_request[k] = 64'h7FFF_FFFF_FFFF;
+    end else begin
+      aim_first_request[k] = visit;
+      lane_blocked[k] = 1'b0;
+    end
+    if (requests) begin
+      aim_request_at[k] = visit;
+      aim_request_trib[k] = visited;
+      aim_request_rise[k] = enable;
+    end
+
+    write_lane_ctrl(k, 1'b0, dut_mode[k], enable, a.setup_end, a.land);
+    if (enable)
+      aim_rises[a.phase]++;
+    else
+      aim_falls[a.phase]++;
+    byte_text = "a byte of no tributary";
+    if (!known)
+      byte_text = "a byte the bench did not foresee";
+    else if (trib >= 0)
+      byte_text = $sformatf("tributary %0d, TU frame %0d byte %0d, %s", trib, frame, index,
+                            (need == AIM_V1) ? "replaced from this V1 byte"
+                            : (replaced[trib] && !enable && phase > 4) ? "still replaced" : "unchanged");
+    progress($sformatf("lane %0d: ENABLE %s, first access cycle %0d, seen from cycle %0d (phase %0d), %s visit at %0d (tributary %0d), slot byte %s",
+                       k, enable ? "rises" : "falls", a.first, a.land, a.phase, enable ? "first" : "last", visit,
+                       visited, byte_text));
+  endtask
+
+  // The slot phases at which aimed writes of ENABLE landed
+  task automatic aim_report();
+    string falls = "";
+    string rises = "";
+    for (int p = 0; p < 7; p++) begin
+      falls = {falls, $sformatf(" %0d", aim_falls[p])};
+      rises = {rises, $sformatf(" %0d", aim_rises[p])};
+    end
+    $display("[%0t] aimed ENABLE writes per slot phase 0 to 6: falls%s, rises%s", $time, falls, rises);
   endtask
 
   task automatic write_add_en(int k, logic [83:0] value);
@@ -1890,6 +2143,12 @@ module tb_asarum_map;
       fr_place_num[k] = '0;
       cal_origin[k] = -1;
       placed[k] = 0;
+      aim_byte_at[k] = -1;
+      aim_last_request[k] = -1;
+      aim_first_request[k] = -1;
+      aim_request_at[k] = -1;
+      for (int i = 0; i < FRAME_BYTES; i++)
+        ring_at[k][i] = -1;
       for (int t = 0; t < 84; t++)
         kept_taken[k][t] = 0;
       loop_on[k] = 1'b0;
@@ -1951,6 +2210,12 @@ module tb_asarum_map;
       end
     end
   end
+
+  initial
+    for (int p = 0; p < 7; p++) begin
+      aim_falls[p] = 0;
+      aim_rises[p] = 0;
+    end
 
   // Watchdog
   longint watchdog_cycles = 40 * MF;
@@ -2299,12 +2564,24 @@ module tb_asarum_map;
       progress($sformatf("lane 1 tributary 0: a further underflow at cycle %0d in the same multiframe", uf_first(0, v1 + 19)));
   endtask
 
+  // Withhold a lane's answers at a number of visits from a cycle on
+  task automatic withhold_answers(int k, longint from, int visits);
+    longint first;
+    first = from + modulo(cal_origin[k] - from, 7);
+    for (int i = 0; i < visits; i++)
+      place_answer(k, first + 7 * i + 6, 1'b0, 0, -1, 0, 1'b0);
+  endtask
+
   // Drop store and add store slips
   task automatic run_slips();
     logic [83:0]    adds [4];
     counter_rules_t rules [4];
     longint         start;
-    watchdog_cycles = 11 * MF;
+    logic [83:0]    replaced;
+    aim_t           aim;
+    int             fall_phases [8] = '{5, 4, 6, 0, 1, 2, 3, 5};
+    int             rise_phases [8] = '{4, 3, 4, 2, 1, 6, 0, 5};
+    watchdog_cycles = 13 * MF;
     set_lane(0, 1'b0, 200, 0, 0);
     set_lane(1, 1'b0, 0, 0, 0);
     set_lane(2, 1'b1, 0, 50, 100);
@@ -2407,17 +2684,45 @@ module tb_asarum_map;
 
     v1_slot_underflow();
 
-    // ENABLE of each lane dropped for a few slots and raised again: tributaries
-    // that the lane did not visit meanwhile are replaced again only from their
-    // next V1 byte
+    // The interface promises drop timing only while a lane is enabled
     for (int k = 0; k < 4; k++) begin
+      rate_check[k] = '0;
       loose[k] = 1'b1;
       gap_allowed[k] = '1;
-      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b0);
-      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b1);
     end
-    progress("each lane disabled and enabled again");
-    wait_cycles(MF / 16);
+
+    // ENABLE of each lane dropped for a few slots and raised again, aimed at
+    // every slot phase. Answers are withheld, so every visit requests.
+    // Tributaries that the lane did not visit meanwhile are replaced again
+    // only from their next V1 byte. Lane 0 waits for its V1 row and raises
+    // ENABLE in the activity decision of the V1 byte of an add-enabled
+    // tributary, which is then replaced from that byte on, while the V1 bytes
+    // before it pass unchanged for their multiframe. Lane 0 stays enabled to
+    // the end, so that the sink checks that multiframe.
+    while (src_mf_pos[0][0] < MF_BYTES - 600 || src_mf_pos[0][0] > MF_BYTES - 500)
+      @(posedge clk_core);
+    withhold_answers(0, cycle + 14, 300);
+    wait_cycles(7 * 4 * 63);
+    for (int i = 0; i < 8; i++) begin
+      int k;
+      k = (i < 4) ? i : (i < 7) ? i - 3 : 1;
+      if (i == 1) begin
+        for (int k2 = 1; k2 < 4; k2++)
+          withhold_answers(k2, cycle + 14, 900);
+        wait_cycles(7 * 4 * 84);
+      end
+      if (i == 4 || i == 7)
+        wait_cycles(7 * 150);
+      replaced = add_eff[k];
+      aim_enable(k, 1'b0, fall_phases[i], (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0, aim);
+      aim_enable(k, 1'b1, rise_phases[i], (i == 0) ? AIM_V1 : (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0,
+                 aim);
+    end
+    progress("each lane disabled and enabled again, lanes 1 to 3 twice or three times");
+    aim_report();
+
+    // Every tributary takes up its drop at its next V1 byte and locks again
+    wait_cycles(MF + MF / 4);
     final_checks(4'hF, 4'b1010, 4'hF);
   endtask
 
@@ -2540,6 +2845,7 @@ module tb_asarum_map;
     longint         release_at;
     logic [31:0]    value;
     logic [83:0]    used = '0;
+    aim_t           aim;
     watchdog_cycles = 12 * MF;
     set_lane(0, 1'b1, 0, 200, 400);
     set_lane(1, 1'b0, 300, 0, 0);
@@ -2605,10 +2911,13 @@ module tb_asarum_map;
     loose[3] = 1'b1;
     gap_allowed[3] = '1;
 
-    // Drop ENABLE of lane 3 for a few slots, well before its V1 row
+    // Drop ENABLE of lane 3 for a few slots, well before its V1 row. The fall
+    // lands in the answer phase, together with the answer to the visit three
+    // slots before the first unvisited slot, and the rise in phase 6, the
+    // last in which the calendar takes it for the next slot.
     wait_quiet(4'h8, 1300);
-    disable_among_answers(3, 1, used);
-    write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
+    disable_among_answers(3, 1, 4, used);
+    aim_enable(3, 1'b1, 6, AIM_ANY, '0, 1'b1, 0, aim);
     wait_ready(4'h8, 1'b0);
     progress("lane 3 enabled again before its V1 row");
 
@@ -2618,14 +2927,15 @@ module tb_asarum_map;
       @(posedge clk_core);
     while (src_mf_pos[3][0] < MF_BYTES / 2 || src_mf_pos[3][0] > MF_BYTES - 1300)
       @(posedge clk_core);
-    disable_among_answers(3, 0, used);
+    disable_among_answers(3, 0, 5, used);
     progress("lane 3 disabled");
     answers_while_disabled(3, cycle + MF / 2);
     wait_cycles(MF / 2);
     wait_quiet(4'h8, 1000);
-    write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
+    aim_enable(3, 1'b1, 0, AIM_ANY, '0, 1'b1, 0, aim);
     wait_ready(4'h8, 1'b0);
     progress("lane 3 enabled again");
+    aim_report();
 
     wait_until_cycle(release_at + 4 * MF + MF / 2);
     for (int k = 0; k < 4; k++)
