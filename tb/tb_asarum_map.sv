@@ -2663,6 +2663,15 @@ module tb_asarum_map;
     for (int t = 28; t < 56; t++)
       rate_check[3][t] = 1'b0;
 
+    // Hold the tributaries with pointer steps to the bound across steps from
+    // here, two multiframes after the steps were turned on and before the
+    // first step of each
+    for (int k = 0; k < 4; k += 2)
+      for (int t = 0; t < tributaries(k); t++)
+        if (takes_steps(cfg_kind[k][t]))
+          rate_check[k][t] = 1'b1;
+    progress("drop timing of the tributaries with pointer steps measured from here");
+
     // Expect one DROP_SLIP on every held tributary, read in multiframe 5
     wait_markers(1, 0, 6);
     wait_markers(3, 1, 6);
@@ -2685,6 +2694,7 @@ module tb_asarum_map;
     v1_slot_underflow();
 
     // The interface promises drop timing only while a lane is enabled
+    timing_report(1'b0);
     for (int k = 0; k < 4; k++) begin
       rate_check[k] = '0;
       loose[k] = 1'b1;
@@ -4175,7 +4185,7 @@ module tb_asarum_map;
   end
 
   // Print the widest drop timing of each lane, and of the run with steps
-  task automatic timing_report();
+  task automatic timing_report(bit figure = 1'b1);
     real worst = 0.0;
     -> fetch_timing;
     #1;
@@ -4188,7 +4198,8 @@ module tb_asarum_map;
       if (timing_step[k] > worst)
         worst = timing_step[k];
     end
-    $display("FIGURE drop_step_timing_bits %.1f", worst);
+    if (figure)
+      $display("FIGURE drop_step_timing_bits %.1f", worst);
   endtask
 
   // Long drop run: static tributaries at -900 to +900 ppm on all four lanes,
