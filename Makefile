@@ -21,7 +21,7 @@ LANE_RTL := $(call json_list,designs/map_lane.json,d["files"])
 help:
 	@echo "targets: synth-map_lane synth-asarum_map place-map_lane equiv-map_lane"
 	@echo "         bench early model-test floorplan-check scan-check xprop-check reset-check hold-share"
-	@echo "         bench-saturation bench-drop-rate"
+	@echo "         bench-saturation bench-drop-rate bench-store-floor"
 	@echo "         cts-map_lane route-map_lane gds-map_lane abstract-map_lane layout-asarum_map"
 	@echo "         equiv-map_lane-final flat-timing target-check ci signoff release handoff versions clean"
 
@@ -143,6 +143,35 @@ bench-saturation bench-drop-rate: $(TOP_RTL) $(call json_list,design.json,d["ben
 	@grep -q '^BENCH PASS$$' $(LONG_WORK)/$(LONG_TEST)/run.log || { echo "$(LONG_TEST): no BENCH PASS"; false; }
 
 bench-drop-rate: LONG_LIMIT = 1h
+
+# Runs at another drop store depth, by default the specification's floor of
+# 58 bits, outside CI. The target copies LONG_RTL, sets the STORE_BITS default
+# of map_lane in the copy, tells the bench the same depth and runs each of
+# STORE_RUNS, one after the other.
+STORE_BITS := 58
+STORE_RUNS := workload pointers slips overflow
+STORE_WORK := $(LONG_WORK)/store_$(STORE_BITS)
+
+bench-store-floor: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])
+	@rm -rf $(STORE_WORK)
+	@mkdir -p $(STORE_WORK)
+	cp -r $(LONG_RTL) $(STORE_WORK)/rtl
+	sed -i 's/^\(    parameter int STORE_BITS = \)96$$/\1$(STORE_BITS)/' $(STORE_WORK)/rtl/map_lane.sv
+	@grep -q '^    parameter int STORE_BITS = $(STORE_BITS)$$' $(STORE_WORK)/rtl/map_lane.sv \
+	  || { echo "bench-store-floor: no STORE_BITS default of 96 in map_lane.sv"; false; }
+	sed 's#^rtl/#$(STORE_WORK)/rtl/#' tb/tb_files.f > $(STORE_WORK)/files.f
+	$(SIM_VERILATE) --binary --timing --threads 1 -j 2 -O3 -Wno-fatal --top-module tb_asarum_map \
+	  -Mdir $(STORE_WORK)/obj -f $(STORE_WORK)/files.f > $(STORE_WORK)/build.log 2>&1
+	@failed=0; \
+	for run in $(STORE_RUNS); do \
+	  start=$$(date +%s); \
+	  timeout $(LONG_LIMIT) $(STORE_WORK)/obj/Vtb_asarum_map +test=$$run +period_ns=7.348 +store_bits=$(STORE_BITS) \
+	    $(LONG_ARGS) 2>&1 | grep -v '^drop_checker' > $(STORE_WORK)/$$run.log; \
+	  result=$$(grep -x 'BENCH PASS\|BENCH FAIL' $(STORE_WORK)/$$run.log || echo 'no verdict'); \
+	  echo "$$run at $(STORE_BITS) bits: $$result in $$(( $$(date +%s) - start )) s"; \
+	  if [ "$$result" != "BENCH PASS" ]; then failed=$$((failed + 1)); grep 'ERROR' $(STORE_WORK)/$$run.log | head -5; fi; \
+	done; \
+	test $$failed -eq 0
 
 # constraints and taps before routing
 early: early-map_lane early-asarum_map
@@ -308,7 +337,7 @@ clean:
 
 .PHONY: help versions synth-map_lane synth-asarum_map equiv-map_lane equiv-map_lane-synth \
   equiv-asarum_map equiv-asarum_map-synth \
-  bench bench-saturation bench-drop-rate early early-map_lane early-asarum_map lock model-test floorplan-check \
+  bench bench-saturation bench-drop-rate bench-store-floor early early-map_lane early-asarum_map lock model-test floorplan-check \
   signoff signoff-map_lane signoff-asarum_map layout-asarum_map equiv-map_lane-final ci clean release release-map_lane release-asarum_map \
   release-map_lane_eco release-asarum_map_eco
 

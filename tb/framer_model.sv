@@ -30,8 +30,9 @@ module framer_model (
   // A tributary without a request for one frame (17,010 cycles) is taken as
   // stopped, and its source restarts with no backlog at the next request.
   // A backlog built up while a tributary is not add-enabled would otherwise
-  // keep the add store full and hide the tributary's rate.
-  localparam longint IDLE_CYCLES = 17010;
+  // keep the add store full and hide the tributary's rate. The bench
+  // lengthens the limit where a held SPE stops the requests of a full store.
+  longint idle_cycles = 17010;
 
   localparam int WRONG_SPACING = 5;
   localparam logic [7:0] WRONG_DATA = 8'hC3;
@@ -83,7 +84,7 @@ module framer_model (
 
   // Bring a source up to the current cycle
   function automatic void advance(int tributary);
-    if (!running[tributary] || cycle - last_request[tributary] > IDLE_CYCLES) begin
+    if (!running[tributary] || cycle - last_request[tributary] > idle_cycles) begin
       running[tributary] = 1'b1;
       credit[tributary] = 0.0;
       last_update[tributary] = cycle;

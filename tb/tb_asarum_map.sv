@@ -817,9 +817,11 @@ module tb_asarum_map;
   // slot included) less 8 per byte sent. The constant F0 (0 to STORE_BITS) and
   // the credit at the first byte are unknown, so each F0 keeps the interval of
   // credits that agrees with every send and every visit without one. A
-  // tributary fails when no F0 is left.
+  // tributary fails when no F0 is left. STORE_BITS and C = STORE_BITS / 2 + 8
+  // come from +store_bits, which must match the design's depth.
   localparam int     LOOP_F0 = 97;
-  localparam int     LOOP_C = 56;
+  int                store_bits = 96;
+  int                loop_c = 56;
   localparam longint LOOP_DUE = 64'd524288;
   localparam longint LOOP_MAX = 64'd1048575;
   // The visit of slot k takes the lane byte of slot k (forwarded from the
@@ -828,6 +830,8 @@ module tb_asarum_map;
   // sampled, 11 after the byte of slot k + 1. A byte counts at a visit whose
   // drop cycle is at least LOOP_TAKEN cycles later.
   localparam int     LOOP_TAKEN = 15;
+  // Visits of a tributary from its first byte before its fill counts as steady
+  localparam int     LOOP_SETTLE = 160;
   logic        loop_on [4];
   longint      loop_from [4];
   longint      loop_base [4];
@@ -842,6 +846,10 @@ module tb_asarum_map;
   int          loop_f0 [4][84][LOOP_F0];
   int          loop_visits [4];
   int          loop_left [4][84];
+  int          loop_count [4][84];
+  int          loop_high [4][84];
+  int          loop_low [4][84];
+  int          loop_first_high [4][84];
 
   function automatic longint loop_limit(longint c);
     return (c < 0) ? 64'd0 : (c > LOOP_MAX) ? LOOP_MAX : c;
@@ -857,8 +865,12 @@ module tb_asarum_map;
         return;
       loop_started[k][t] = 1'b1;
       loop_fill[k][t] = 0;
-      loop_left[k][t] = LOOP_F0;
-      for (int h = 0; h < LOOP_F0; h++) begin
+      loop_count[k][t] = 0;
+      loop_high[k][t] = -1000;
+      loop_low[k][t] = 1000;
+      loop_first_high[k][t] = -1000;
+      loop_left[k][t] = store_bits + 1;
+      for (int h = 0; h <= store_bits; h++) begin
         loop_f0[k][t][h] = h;
         loop_lo[k][t][h] = 0;
         loop_hi[k][t][h] = LOOP_MAX;
@@ -873,7 +885,7 @@ module tb_asarum_map;
       longint lo;
       longint hi;
       fill = loop_f0[k][t][i] + loop_fill[k][t];
-      d = nominal + longint'(fill - LOOP_C) * 4096;
+      d = nominal + longint'(fill - loop_c) * 4096;
       lo = loop_limit(loop_lo[k][t][i] + d);
       hi = loop_limit(loop_hi[k][t][i] + d);
       if (sent) begin
@@ -883,15 +895,23 @@ module tb_asarum_map;
         hi -= LOOP_DUE;
       end else if (hi >= LOOP_DUE)
         hi = LOOP_DUE - 1;
-      if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+      if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
         loop_f0[k][t][alive] = loop_f0[k][t][i];
         loop_lo[k][t][alive] = lo;
         loop_hi[k][t][alive] = hi;
         alive++;
       end
     end
+    // Keep the start, whose fill can stand higher, apart from the steady visits
+    loop_count[k][t]++;
+    if (loop_count[k][t] <= LOOP_SETTLE && loop_fill[k][t] > loop_first_high[k][t])
+      loop_first_high[k][t] = loop_fill[k][t];
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] > loop_high[k][t])
+      loop_high[k][t] = loop_fill[k][t];
     if (sent)
       loop_fill[k][t] -= 8;
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] < loop_low[k][t])
+      loop_low[k][t] = loop_fill[k][t];
     loop_left[k][t] = alive;
     if (alive == 0) begin
       loop_failed[k][t] = 1'b1;
@@ -966,7 +986,51 @@ module tb_asarum_map;
                $time, k, loop_visits[k], started, tributaries(k), narrowed);
       if (started < tributaries(k))
         fail($sformatf("lane %0d: the leak accumulator was followed on only %0d tributaries", k, started));
+      loop_occupancy(k);
     end
+  endfunction
+
+  // The store occupancy after each write and after each read, relative to C,
+  // on the tributaries whose fill is known. The specification's Store depth
+  // keeps the steady occupancy within C - 37 and C + 20, steps included. The
+  // first visits after a tributary starts are reported apart.
+  function automatic void loop_occupancy(int k);
+    int lowest = 1000;
+    int highest = -1000;
+    int first_highest = -1000;
+    int low_trib = -1;
+    int high_trib = -1;
+    int first_trib = -1;
+    for (int t = 0; t < tributaries(k); t++) begin
+      int base;
+      if (!loop_started[k][t] || loop_failed[k][t] || loop_left[k][t] != 1 || loop_count[k][t] <= LOOP_SETTLE)
+        continue;
+      base = loop_f0[k][t][0] - loop_c;
+      if (base + loop_low[k][t] < lowest) begin
+        lowest = base + loop_low[k][t];
+        low_trib = t;
+      end
+      if (base + loop_high[k][t] > highest) begin
+        highest = base + loop_high[k][t];
+        high_trib = t;
+      end
+      if (base + loop_first_high[k][t] > first_highest) begin
+        first_highest = base + loop_first_high[k][t];
+        first_trib = t;
+      end
+    end
+    if (low_trib < 0) begin
+      fail($sformatf("lane %0d: no tributary with a known fill to measure the drop store occupancy", k));
+      return;
+    end
+    $display("[%0t] lane %0d: drop store occupancy from C - %0d (tributary %0d) to C + %0d (tributary %0d), up to C + %0d in the first %0d visits (tributary %0d), C = %0d of %0d bits",
+             $time, k, -lowest, low_trib, highest, high_trib, first_highest, LOOP_SETTLE, first_trib, loop_c, store_bits);
+    if (lowest < -37 || highest > 20)
+      fail($sformatf("lane %0d: steady drop store occupancy C - %0d to C + %0d leaves the specification's C - 37 to C + 20",
+                     k, -lowest, highest));
+    if (first_highest > 29)
+      fail($sformatf("lane %0d: drop store occupancy C + %0d after a start, above the specification's overflow bound of C + 29",
+                     k, first_highest));
   endfunction
 
   // Watch the tributary buses
@@ -1967,6 +2031,16 @@ module tb_asarum_map;
   initial begin
     #5;
     $display("[%0t] run %s, clk_core period %.3f ns", $time, test, period_ns);
+
+    // Take the drop store depth, which the specification allows from 58 to 96 bits
+    void'($value$plusargs("store_bits=%d", store_bits));
+    loop_c = store_bits / 2 + 8;
+    if (store_bits != 96)
+      $display("[%0t] drop store of %0d bits, centre %0d", $time, store_bits, loop_c);
+    if (store_bits < 58 || store_bits > 96) begin
+      fail($sformatf("+store_bits=%0d is outside 58 to 96", store_bits));
+      finish_run();
+    end
     case (test)
       "workload":   run_workload();
       "pointers":   run_pointers();
@@ -2017,8 +2091,10 @@ module tb_asarum_map;
     wait_until_cycle(start + 5 * MF);
     progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
     wait_until_cycle(start + 6 * MF);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
     check_counters(4'hF, rules, test);
     loop_report();
     final_checks(4'hF, 4'hF, 4'hF);
@@ -2251,11 +2327,12 @@ module tb_asarum_map;
   // An underflow aimed at the visit of lane 1 tributary 0 that shares a slot
   // with its V1 byte. The VC-4 is held back before VC frame 32, a V1 frame,
   // so the tributary gets no byte from the hold until its V1 byte. With a
-  // hold of 8 rows its first underflow came 657 slots after the hold began,
-  // exactly where its V1 byte comes after a hold of 648 bytes (2 rows and
-  // 108 bytes, a multiple of 3 as an AU-4 pointer moves). By the Event
-  // record section of the drop specification the underflow counts in the
-  // record after the one that its own V1 byte closes.
+  // hold of 8 rows its first underflow came 657 slots after the hold began
+  // in a 96-bit store and 342 slots after it in a 58-bit store. Its V1 byte
+  // comes exactly there after a hold of 648 or 333 bytes (2 rows and 108
+  // bytes, or 1 row and 63, each a multiple of 3 as an AU-4 pointer moves).
+  // By the Event record section of the drop specification the underflow
+  // counts in the record after the one that its own V1 byte closes.
   task automatic v1_slot_underflow();
     longint last_v1;
     longint v1;
@@ -2263,8 +2340,20 @@ module tb_asarum_map;
     longint seen;
     longint counted [2];
     cfg_hold_frame[1][0] = 32;
-    cfg_hold_rows[1][0] = 2;
-    cfg_hold_bytes[1][0] = 108;
+    case (store_bits)
+      96: begin
+        cfg_hold_rows[1][0] = 2;
+        cfg_hold_bytes[1][0] = 108;
+      end
+      58: begin
+        cfg_hold_rows[1][0] = 1;
+        cfg_hold_bytes[1][0] = 63;
+      end
+      default: begin
+        fail($sformatf("no hold is known that aims an underflow at the V1 byte's slot in a %0d-bit store", store_bits));
+        return;
+      end
+    endcase
     -> load_settings;
     uf_start(1, 84'b1);
     last_v1 = v1_at[1][0];
@@ -2331,6 +2420,13 @@ module tb_asarum_map;
     cfg_hold_frame[3][1] = 18;
     cfg_hold_rows[3][1] = 8;
 
+    // Keep the framers' backlog on these lanes through the hold. The add
+    // stores stay full meanwhile, so their requests pause for up to a frame,
+    // and a framer that restarted without its backlog would leave a 58-bit
+    // store short afterwards.
+    g_lane[1].u_framer.idle_cycles = 2 * 17010;
+    g_lane[3].u_framer.idle_cycles = 2 * 17010;
+
     // Set new TU pointers by NDF that join the longest runs of bytes without
     // payload (forward) or of data bytes (backward), which must not slip
     for (int i = 0; i < 2; i++) begin
@@ -2395,6 +2491,15 @@ module tb_asarum_map;
       exp_drop_slip[3][t] = 1;
     check_counters(4'b1010, rules, "slips after the held SPEs");
     progress("held SPEs counted");
+
+    // Below 64 bits the forward jumps of lane 1 underflow once. The offline
+    // model's lowest fill after a visit there, C - 40, leaves fewer than 8
+    // bits before that visit once C is below 40.
+    if (store_bits < 64) begin
+      exp_drop_slip[1][4]++;
+      exp_drop_slip[1][24]++;
+      progress($sformatf("a %0d-bit store: one more DROP_SLIP expected on lane 1 tributaries 4 and 24", store_bits));
+    end
 
     wait_until_cycle(start + 7 * MF);
     check_counters(4'hF, rules, test);
@@ -3617,9 +3722,9 @@ module tb_asarum_map;
       rate_bits_out[k][t] = 0;
       rate_visits[k][t] = 0;
       for (int j = 0; j < RATE_N; j++) begin
-        rate_left[k][t][j] = LOOP_F0;
+        rate_left[k][t][j] = store_bits + 1;
         rate_gone[k][t][j] = -1;
-        for (int h = 0; h < LOOP_F0; h++) begin
+        for (int h = 0; h <= store_bits; h++) begin
           rate_f0[k][t][j][h] = h;
           rate_lo[k][t][j][h] = 0;
           rate_hi[k][t][j][h] = LOOP_MAX;
@@ -3639,7 +3744,7 @@ module tb_asarum_map;
         longint lo;
         longint hi;
         fill = rate_f0[k][t][j][i] + rate_fill[k][t];
-        d = nominal + longint'(fill - LOOP_C) * 4096;
+        d = nominal + longint'(fill - loop_c) * 4096;
         lo = loop_limit(rate_lo[k][t][j][i] + d);
         hi = loop_limit(rate_hi[k][t][j][i] + d);
         if (sent) begin
@@ -3649,7 +3754,7 @@ module tb_asarum_map;
           hi -= LOOP_DUE;
         end else if (hi >= LOOP_DUE)
           hi = LOOP_DUE - 1;
-        if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+        if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
           rate_f0[k][t][j][alive] = rate_f0[k][t][j][i];
           rate_lo[k][t][j][alive] = lo;
           rate_hi[k][t][j][alive] = hi;
