@@ -51,6 +51,7 @@ module sdh_source #(
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
   localparam int K_JUMP    = 12;
+  localparam int K_AIS_ALL = 13;
 
   // Settings per tributary, loaded by the bench
   int          ppm [84];
@@ -63,6 +64,13 @@ module sdh_source #(
   int          hold_frame [3];
   int          hold_rows [3];
   int          hold_bytes [3];
+
+  // SPE cut short by a new AU-4 or STS-1 pointer: the J1 byte of the next VC
+  // frame comes in place of the last cut_bytes bytes of the V2 frame of the
+  // first multiframe in which tributary cut_trib decrements
+  int          cut_trib [3];
+  int          cut_bytes [3];
+  logic        cut_done [3];
 
   // Multiframe actions
   typedef enum int {A_NORM, A_INC, A_DEC, A_NDF, A_NEW, A_AIS, A_BAD, A_EARLY} action_t;
@@ -278,6 +286,8 @@ module sdh_source #(
         default:  ;
       endcase
     end
+    if (kind[t] == K_AIS_ALL)
+      action[t] = A_AIS;
     p = pointer[t];
     ndf = (k % 5 == 3) ? 4'b0111 : 4'b0110;
     word = 10'(p);
@@ -642,6 +652,31 @@ module sdh_source #(
       size = mode_now ? 783 : 2349;
       pos = vc_pos[v];
 
+      // Cut the V2 frame short for a decrement of the named tributary. The
+      // bytes cut are made and thrown away, so every tributary's VC goes on as
+      // its far end sent it and the receiver model still counts them.
+      if (held_bytes[v] == 0 && cut_trib[v] >= 0 && !cut_done[v] && vc_frame[v] % 4 == 1
+          && action[cut_trib[v]] == A_DEC && pos == size - cut_bytes[v]) begin
+        int lost = 0;
+        for (int q = pos; q < size; q++) begin
+          if (mode_now)
+            vt15_position(v, q / columns, q % columns, t, b);
+          else
+            tu12_position(q / columns, q % columns, t, b);
+          if (t >= 0) begin
+            void'(tu_byte(t, 1, b));
+            lost++;
+          end
+        end
+        record_valid = 1'b0;
+        trib_v1 = 1'b0;
+        cut_done[v] = 1'b1;
+        $display("[%0t] source lane %0d: SPE %0d cut %0d bytes short (%0d TU bytes lost) before VC frame %0d, tributary %0d decrements",
+                 $time, LANE, v, cut_bytes[v], lost, vc_frame[v] + 1, cut_trib[v]);
+        pos = 0;
+        vc_pos[v] = 0;
+      end
+
       // Start the held stretch where the J1 byte was due
       if (pos == 0 && held_bytes[v] == 0 && vc_frame[v] >= 0 && vc_frame[v] + 1 == hold_frame[v]) begin
         held_bytes[v] = 270 * hold_rows[v] + hold_bytes[v];
@@ -730,6 +765,9 @@ module sdh_source #(
       hold_rows[i] = 0;
       hold_bytes[i] = 0;
       held_bytes[i] = 0;
+      cut_trib[i] = -1;
+      cut_bytes[i] = 0;
+      cut_done[i] = 1'b0;
     end
     for (int t = 0; t < 84; t++)
       jump_step[t] = 0;

@@ -22,6 +22,7 @@ module tb_asarum_map;
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
   localparam int K_JUMP    = 12;
+  localparam int K_AIS_ALL = 13;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -166,6 +167,8 @@ module tb_asarum_map;
   int          cfg_hold_frame [4][3];
   int          cfg_hold_rows [4][3];
   int          cfg_hold_bytes [4][3];
+  int          cfg_cut_trib [4][3];
+  int          cfg_cut_bytes [4][3];
   logic        cfg_events [4];
   logic        cfg_bip [4];
   logic        cfg_c_noise [4];
@@ -400,6 +403,8 @@ module tb_asarum_map;
         u_source.hold_frame[x] = cfg_hold_frame[k][x];
         u_source.hold_rows[x] = cfg_hold_rows[k][x];
         u_source.hold_bytes[x] = cfg_hold_bytes[k][x];
+        u_source.cut_trib[x] = cfg_cut_trib[k][x];
+        u_source.cut_bytes[x] = cfg_cut_bytes[k][x];
       end
     end
 
@@ -970,23 +975,26 @@ module tb_asarum_map;
       end
   endfunction
 
-  function automatic void loop_report();
+  function automatic void loop_report(logic [3:0] steady = 4'hF);
     for (int k = 0; k < 4; k++) begin
       int started = 0;
       int narrowed = 0;
+      int dropped = 0;
       if (!loop_on[k] && loop_visits[k] == 0)
         continue;
       for (int t = 0; t < tributaries(k); t++) begin
+        if (cfg_kind[k][t] != K_AIS_ALL)
+          dropped++;
         if (loop_started[k][t])
           started++;
         if (loop_started[k][t] && loop_left[k][t] == 1)
           narrowed++;
       end
       $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d narrowed to one fill",
-               $time, k, loop_visits[k], started, tributaries(k), narrowed);
-      if (started < tributaries(k))
+               $time, k, loop_visits[k], started, dropped, narrowed);
+      if (started < dropped)
         fail($sformatf("lane %0d: the leak accumulator was followed on only %0d tributaries", k, started));
-      loop_occupancy(k);
+      loop_occupancy(k, steady[k]);
     end
   endfunction
 
@@ -994,7 +1002,7 @@ module tb_asarum_map;
   // on the tributaries whose fill is known. The specification's Store depth
   // keeps the steady occupancy within C - 37 and C + 20, steps included. The
   // first visits after a tributary starts are reported apart.
-  function automatic void loop_occupancy(int k);
+  function automatic void loop_occupancy(int k, logic steady);
     int lowest = 1000;
     int highest = -1000;
     int first_highest = -1000;
@@ -1025,7 +1033,7 @@ module tb_asarum_map;
     end
     $display("[%0t] lane %0d: drop store occupancy from C - %0d (tributary %0d) to C + %0d (tributary %0d), up to C + %0d in the first %0d visits (tributary %0d), C = %0d of %0d bits",
              $time, k, -lowest, low_trib, highest, high_trib, first_highest, LOOP_SETTLE, first_trib, loop_c, store_bits);
-    if (lowest < -37 || highest > 20)
+    if (steady && (lowest < -37 || highest > 20))
       fail($sformatf("lane %0d: steady drop store occupancy C - %0d to C + %0d leaves the specification's C - 37 to C + 20",
                      k, -lowest, highest));
     if (first_highest > 29)
@@ -2012,6 +2020,8 @@ module tb_asarum_map;
         cfg_hold_frame[k][x] = -1;
         cfg_hold_rows[k][x] = 0;
         cfg_hold_bytes[k][x] = 0;
+        cfg_cut_trib[k][x] = -1;
+        cfg_cut_bytes[k][x] = 0;
       end
     end
   end
@@ -2053,6 +2063,7 @@ module tb_asarum_map;
       "review_events": run_review_events();
       "saturation": run_saturation();
       "drop_rate":  run_drop_rate();
+      "overflow":   run_overflow();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -4083,6 +4094,173 @@ module tb_asarum_map;
     end
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Drop store overflow aimed at one tributary. By the specification's
+  // Overflow bound only an SPE cut short before a decrement's V3 byte can
+  // reach C + 37, so the run needs a store below 89 bits. The VC-4 of lane 1
+  // is cut 21 bytes short at the end of the V2 frame of the multiframe in
+  // which the target decrements, as a new AU-4 pointer 7 steps back does.
+  // The target's last byte of that frame and its V3 byte, which carries VC
+  // data, then reach the store 60 lane bytes apart with no visit between.
+  // Its pointer puts the 31st and 32nd data bytes of a sub-frame in those two
+  // bytes, where its fill is highest. The cut removes the last byte of the
+  // frame of every tributary with t mod 3 = 2, so these carry AIS, and the
+  // other tributaries' pointers put their R byte there. At this run's
+  // calendar phase only tributaries with K - M = -1 or 2 get no visit in the
+  // 51 or 60 lane bytes between the two, and tributary 7 is one of them.
+  localparam int OVF_LANE = 1;
+  localparam int OVF_TRIB = 7;
+  localparam int OVF_CUT = 21;
+  localparam int OVF_AU = 0;
+
+  logic   ovf_armed = 1'b0;
+  longint ovf_cycle = 0;
+  longint ovf_last = -1;
+  longint ovf_v3 = -1;
+
+  // The target's lane bytes around the cut. The block counts its own cycles
+  // from time 0, as the bench's cycle count does.
+  always @(posedge clk_core) begin
+    ovf_cycle++;
+    if (ovf_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (src_tu_frame[OVF_LANE] == 1)
+        ovf_last = ovf_cycle;
+      else if (src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0 && ovf_v3 < 0
+               && g_lane[OVF_LANE].u_source.cut_done[0])
+        ovf_v3 = ovf_cycle;
+    end
+  end
+
+  task automatic run_overflow();
+    logic [83:0]    adds [4];
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    longint         v1;
+    longint         counted [2];
+    longint         closes;
+    int             fill;
+    int             breaks = 0;
+    int             stray = 0;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 89) begin
+      fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
+                     store_bits, loop_c + 37));
+      return;
+    end
+    set_lane(0, 1'b0, 100, 0, 0);
+    set_lane(1, 1'b0, OVF_AU, 0, 0);
+    set_lane(2, 1'b1, 0, 200, 400);
+    set_lane(3, 1'b1, 300, 300, 300);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    // Lane 1: AIS where the cut falls, R bytes there elsewhere, and the target
+    dropped = '0;
+    for (int t = 0; t < 63; t++) begin
+      cfg_ptr[1][t] = 35 * (t % 4);
+      if (t % 3 == 2) begin
+        cfg_kind[1][t] = K_AIS_ALL;
+        rate_check[1][t] = 1'b0;
+      end else
+        dropped[t] = 1'b1;
+    end
+    cfg_ptr[1][OVF_TRIB] = 35 * (OVF_TRIB % 4) + 2;
+    cfg_kind[1][OVF_TRIB] = K_DECBIP;
+    rate_check[1][OVF_TRIB] = 1'b0;
+    cfg_cut_trib[1][0] = OVF_TRIB;
+    cfg_cut_bytes[1][0] = OVF_CUT;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+
+    // The decrement comes in the fourth multiframe after the events are on
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[1] = 1'b1;
+    clear_counters(4'hF);
+    uf_start(OVF_LANE, dropped);
+    ovf_armed = 1'b1;
+    progress($sformatf("lane %0d tributary %0d decrements in the fourth multiframe from here, with a cut SPE before its V3 byte",
+                       OVF_LANE, OVF_TRIB));
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // The aim: the visit that takes the last byte before the cut takes V3 too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("overflow: the cut SPE or the target's V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(ovf_v3 + LOOP_TAKEN + 1);
+    fill = loop_f0[OVF_LANE][OVF_TRIB][0] + loop_fill[OVF_LANE][OVF_TRIB];
+    progress($sformatf("lane %0d tributary %0d: last byte before the cut at cycle %0d, V3 at %0d, next visit's byte at %0d, fill %0d bits with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, ovf_last, ovf_v3, visit, fill, fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (loop_left[OVF_LANE][OVF_TRIB] != 1 || loop_failed[OVF_LANE][OVF_TRIB] || fill <= store_bits)
+      fail($sformatf("overflow: the leak accumulator does not put tributary %0d above %0d bits with its V3 byte",
+                     OVF_TRIB, store_bits));
+
+    // The target's fill leaves the accumulator's count at the overflow
+    loop_failed[OVF_LANE][OVF_TRIB] = 1'b1;
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    // DROP_SLIP for the multiframe that the next V1 byte closes, and none in the next
+    v1 = v1_at[OVF_LANE][OVF_TRIB];
+    while (v1_at[OVF_LANE][OVF_TRIB] == v1)
+      @(posedge clk_core);
+    closes = v1_at[OVF_LANE][OVF_TRIB];
+    wait_until_cycle(closes + 7 * 200);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[0];
+    while (v1_at[OVF_LANE][OVF_TRIB] == closes)
+      @(posedge clk_core);
+    wait_until_cycle(v1_at[OVF_LANE][OVF_TRIB] + 7 * 200);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[1];
+    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe of the overflow, %0d for the next (expected 1 and 0)",
+                       OVF_LANE, OVF_TRIB, counted[0], counted[1]));
+    if (counted[0] != 1 || counted[1] != 0)
+      fail($sformatf("overflow: tributary %0d counts DROP_SLIP %0d and %0d around the overflow, expected 1 and 0",
+                     OVF_TRIB, counted[0], counted[1]));
+
+    // One break of the dropped PRBS-15, in the target alone and within its record
+    foreach (uf_breaks[i])
+      if (uf_breaks[i].trib == OVF_TRIB && uf_breaks[i].at > ovf_v3 && uf_breaks[i].at < closes + 18)
+        breaks++;
+      else begin
+        stray++;
+        fail($sformatf("overflow: lane %0d tributary %0d breaks its dropped PRBS-15 at cycle %0d, outside the target's record from %0d to %0d",
+                       OVF_LANE, uf_breaks[i].trib, uf_breaks[i].at, ovf_v3, closes + 18));
+      end
+    progress($sformatf("lane %0d: %0d breaks of the dropped PRBS-15 in tributary %0d within its record, %0d elsewhere",
+                       OVF_LANE, breaks, OVF_TRIB, stray));
+    if (breaks != 1)
+      fail($sformatf("overflow: %0d breaks of tributary %0d's dropped PRBS-15 within its record, expected one", breaks,
+                     OVF_TRIB));
+
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report(4'b1101);
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
   endtask
 
 endmodule
