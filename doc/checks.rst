@@ -837,3 +837,58 @@ the counter unit alone), and the drop timing across a new pointer by NDF,
 for which the interface document gives no bound. The sign-off's coverage
 counts neither run.
 
+Runs at the store floor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-store-floor`` builds a copy of ``rtl/`` (or ``LONG_RTL``) in
+``build/long/store_N`` with the ``STORE_BITS`` default of ``map_lane`` set to
+``STORE_BITS`` (58), fails when that default is not found, and runs
+``workload``, ``pointers``, ``slips`` and ``overflow`` there with
+``+store_bits`` set to the same depth. It keeps ``build.log`` and one log per
+run and fails unless every run ends with ``BENCH PASS``. The testbench's
+README (Runs at another store depth) describes what depends on the depth.
+
+On the testbench of this change, each run single-threaded and alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and bench
+     - Result
+     - Time
+   * - ``make bench-store-floor``
+     - ``rtl/`` at 58 bits
+     - ``workload``, ``pointers`` and ``slips`` ``BENCH PASS``,
+       ``overflow`` ``BENCH FAIL`` (``the leak accumulator does not put
+       tributary 7 above 58 bits with its V3 byte``), so the target fails
+     - 15, 26, 21 and 21 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS="slips workload"``
+     - ``rtl/`` at 96 bits
+     - ``BENCH PASS`` on both
+     - 25 and 20 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS=overflow``
+     - ``rtl/`` at 96 bits
+     - ``BENCH FAIL`` at once (``no input can overflow a 96-bit drop
+       store``)
+     - 0 s
+   * - ``slips`` at 58 bits
+     - Bench before the depth was given to ``slips``
+     - ``BENCH FAIL``: the first underflow of lane 1 tributary 0 came in the
+       drop byte of cycle 569,173, not at its V1 byte's visit (571,378),
+       and tributaries 4 and 24 counted 2 ``DROP_SLIP`` where 1 was
+       expected. The framer model's restart also left six add stores of
+       lane 1 short (``ADD_SLIP`` with the framer at +50 ppm).
+     - 23 s
+   * - ``workload`` at 96 bits
+     - Bench copy that holds the steady occupancy to C + 16 and the start
+       to C + 20
+     - ``BENCH FAIL`` on lanes 0 and 1 (C + 17 steady, C + 23 at a start)
+     - 20 s
+
+The ``DROP_SLIP`` rule that ``workload`` now applies is the comparison
+that failed in ``slips`` above, and was not seen to fail in ``workload``
+itself. The checks of ``overflow`` on the target (``DROP_SLIP`` 1 and 0,
+one break in its record) have only been seen to fail, because no run has
+reached an overflow.
+

@@ -61,7 +61,7 @@ test does not exist yet, or fails, says so.
      - serious
      - The specification derives the floor, the RTL supports it to 96,
        and the schedule counts two-word accesses.
-     - The store depth derivation of the specification (floor 58 bits, set to 96). Testbench ``+test=slips`` and ``+test=workload`` at 96. The bench can't set parameters, so no kept run covers the floor.
+     - The store depth derivation of the specification (floor 58 bits, set to 96). Testbench ``+test=slips`` and ``+test=workload`` at 96 in CI, and ``make bench-store-floor``, which builds a copy of the RTL at 58 bits, where the store takes one SRAM word: ``workload``, ``pointers`` and ``slips`` pass there, with the steady occupancy at C - 30 to C + 17 at both depths. The aimed overflow (``+test=overflow``) did not reach the store at 58 bits (``signoff/pending``).
    * - R7
      - In scan shift, the reset synchronizer's output is a chain flop, so
        shifting resets the registers behind it.

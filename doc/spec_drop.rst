@@ -520,11 +520,13 @@ next decrement, which the pointer interpreter accepts only three
 multiframes later.
 
 At 96 bits the bound is 93 bits (85 without a cut SPE), so ``event_overflow``
-is never set and the testbench does not simulate it. The check is kept for
-the smaller depths that ``STORE_BITS`` allows. Below 89 bits a cut SPE
-before a decrement's V3 byte can exceed the store, and below 73 bits steady
-traffic can. There the check keeps the write pointer from overtaking the read
-pointer and counts the lost bits into ``DROP_SLIP``.
+is never set. The check is kept for the smaller depths that ``STORE_BITS``
+allows. Below 89 bits a cut SPE before a decrement's V3 byte can exceed the
+store, and below 73 bits steady traffic can. There the check keeps the write
+pointer from overtaking the read pointer and counts the lost bits into
+``DROP_SLIP``. The testbench's ``overflow`` run (``make bench-store-floor``)
+aims a cut SPE at a decrement's V3 byte at 58 bits, where the fill with V3
+reached only 56 bits, so no simulation has set ``event_overflow`` yet.
 
 Event record
 ~~~~~~~~~~~~
