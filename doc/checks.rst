@@ -892,3 +892,8 @@ itself. The checks of ``overflow`` on the target (``DROP_SLIP`` 1 and 0,
 one break in its record) have only been seen to fail, because no run has
 reached an overflow.
 
+With these changes ``make bench-asarum_map SIGNOFF_JOBS=3`` at 96 bits gave
+``PASS bench 13 of 13 items passed, 187 s`` and ``PASS mutants 2 of 2 items
+passed, 991 s``, with the four survivors of each draw that signoff-12 left
+(26 of 30 and 16 of 20), on a machine that other jobs loaded.
+
