@@ -149,7 +149,7 @@ bench-drop-rate: LONG_LIMIT = 1h
 # of map_lane in the copy, tells the bench the same depth and runs each of
 # STORE_RUNS, one after the other.
 STORE_BITS := 58
-STORE_RUNS := workload pointers slips overflow
+STORE_RUNS := workload pointers slips overflow start_overflow
 STORE_WORK := $(LONG_WORK)/store_$(STORE_BITS)
 
 bench-store-floor: $(TOP_RTL) $(call json_list,design.json,d["bench"]["files"])

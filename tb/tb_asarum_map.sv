@@ -2064,6 +2064,7 @@ module tb_asarum_map;
       "saturation": run_saturation();
       "drop_rate":  run_drop_rate();
       "overflow":   run_overflow();
+      "start_overflow": run_start_overflow();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -2298,22 +2299,25 @@ module tb_asarum_map;
   always @(posedge clk_core) begin
     int         t;
     logic [7:0] d;
-    bit         broke;
+    int         fresh;
     uf_cycle++;
     if (uf_lane >= 0 && trib_drop_valid[uf_lane] === 1'b1) begin
       t = int'(trib_drop_num[7*uf_lane+:7]);
       d = trib_drop_data[8*uf_lane+:8];
-      broke = 1'b0;
+      fresh = 0;
       if (t < 84 && uf_watch[t]) begin
         for (int i = 7; i >= 0; i--) begin
-          if (uf_loaded[t] >= 15 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
-            broke = 1'b1;
+          if (uf_loaded[t] >= 15 && fresh == 0 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
+            fresh = i + 1;
           uf_history[t] = {uf_history[t][13:0], d[i]};
           uf_loaded[t]++;
         end
-        if (broke) begin
+
+        // Restart the prediction at the first wrong bit, because a lost or
+        // repeated run of bits need not end on a byte boundary
+        if (fresh > 0) begin
           uf_breaks.push_back('{t, uf_cycle});
-          uf_loaded[t] = 8;
+          uf_loaded[t] = fresh;
         end
       end
     end
@@ -4132,18 +4136,61 @@ module tb_asarum_map;
     end
   end
 
+  // The target's overflow after cycle from, as the drop specification's Event
+  // record counts it: DROP_SLIP for the multiframe that its next V1 byte
+  // closes and none for the next, and one break of its dropped PRBS-15 within
+  // that record with none elsewhere on the lane
+  task automatic overflow_record(longint from);
+    longint v1;
+    longint counted [2];
+    longint closes;
+    int     breaks = 0;
+    int     stray = 0;
+
+    // DROP_SLIP for the multiframe that the next V1 byte closes, and none in the next
+    v1 = v1_at[OVF_LANE][OVF_TRIB];
+    while (v1_at[OVF_LANE][OVF_TRIB] == v1)
+      @(posedge clk_core);
+    closes = v1_at[OVF_LANE][OVF_TRIB];
+    wait_until_cycle(closes + 7 * 200);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[0];
+    while (v1_at[OVF_LANE][OVF_TRIB] == closes)
+      @(posedge clk_core);
+    wait_until_cycle(v1_at[OVF_LANE][OVF_TRIB] + 7 * 200);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[1];
+    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe of the overflow, %0d for the next (expected 1 and 0)",
+                       OVF_LANE, OVF_TRIB, counted[0], counted[1]));
+    if (counted[0] != 1 || counted[1] != 0)
+      fail($sformatf("%s: tributary %0d counts DROP_SLIP %0d and %0d around the overflow, expected 1 and 0",
+                     test, OVF_TRIB, counted[0], counted[1]));
+
+    // One break of the dropped PRBS-15, in the target alone and within its record
+    foreach (uf_breaks[i])
+      if (uf_breaks[i].trib == OVF_TRIB && uf_breaks[i].at > from && uf_breaks[i].at < closes + 18)
+        breaks++;
+      else begin
+        stray++;
+        fail($sformatf("%s: lane %0d tributary %0d breaks its dropped PRBS-15 at cycle %0d, outside the target's record from %0d to %0d",
+                       test, OVF_LANE, uf_breaks[i].trib, uf_breaks[i].at, from, closes + 18));
+      end
+    progress($sformatf("lane %0d: %0d breaks of the dropped PRBS-15 in tributary %0d within its record, %0d elsewhere",
+                       OVF_LANE, breaks, OVF_TRIB, stray));
+    if (breaks != 1)
+      fail($sformatf("%s: %0d breaks of tributary %0d's dropped PRBS-15 within its record, expected one", test,
+                     breaks, OVF_TRIB));
+  endtask
+
   task automatic run_overflow();
     logic [83:0]    adds [4];
     logic [83:0]    dropped;
     counter_rules_t rules [4];
     longint         start;
     longint         visit;
-    longint         v1;
-    longint         counted [2];
-    longint         closes;
     int             fill;
-    int             breaks = 0;
-    int             stray = 0;
     watchdog_cycles = 11 * MF;
     if (store_bits >= 89) begin
       fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
@@ -4218,45 +4265,166 @@ module tb_asarum_map;
     loop_failed[OVF_LANE][OVF_TRIB] = 1'b1;
     exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
 
-    // DROP_SLIP for the multiframe that the next V1 byte closes, and none in the next
-    v1 = v1_at[OVF_LANE][OVF_TRIB];
-    while (v1_at[OVF_LANE][OVF_TRIB] == v1)
-      @(posedge clk_core);
-    closes = v1_at[OVF_LANE][OVF_TRIB];
-    wait_until_cycle(closes + 7 * 200);
-    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6];
-    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
-    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[0];
-    while (v1_at[OVF_LANE][OVF_TRIB] == closes)
-      @(posedge clk_core);
-    wait_until_cycle(v1_at[OVF_LANE][OVF_TRIB] + 7 * 200);
-    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6];
-    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
-    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[1];
-    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe of the overflow, %0d for the next (expected 1 and 0)",
-                       OVF_LANE, OVF_TRIB, counted[0], counted[1]));
-    if (counted[0] != 1 || counted[1] != 0)
-      fail($sformatf("overflow: tributary %0d counts DROP_SLIP %0d and %0d around the overflow, expected 1 and 0",
-                     OVF_TRIB, counted[0], counted[1]));
-
-    // One break of the dropped PRBS-15, in the target alone and within its record
-    foreach (uf_breaks[i])
-      if (uf_breaks[i].trib == OVF_TRIB && uf_breaks[i].at > ovf_v3 && uf_breaks[i].at < closes + 18)
-        breaks++;
-      else begin
-        stray++;
-        fail($sformatf("overflow: lane %0d tributary %0d breaks its dropped PRBS-15 at cycle %0d, outside the target's record from %0d to %0d",
-                       OVF_LANE, uf_breaks[i].trib, uf_breaks[i].at, ovf_v3, closes + 18));
-      end
-    progress($sformatf("lane %0d: %0d breaks of the dropped PRBS-15 in tributary %0d within its record, %0d elsewhere",
-                       OVF_LANE, breaks, OVF_TRIB, stray));
-    if (breaks != 1)
-      fail($sformatf("overflow: %0d breaks of tributary %0d's dropped PRBS-15 within its record, expected one", breaks,
-                     OVF_TRIB));
+    overflow_record(ovf_v3);
 
     wait_until_cycle(start + 9 * MF);
     check_counters(4'hF, rules, test);
     loop_report(4'b1101);
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
+  endtask
+
+  // Drop store overflow at a tributary's start. A tributary starts with no
+  // credit, so by the drop specification's Desynchronizer its first byte
+  // leaves at the second visit after the one that sets running, and until
+  // then the store keeps every bit written since its V5 byte. With ENABLE
+  // raised in the V3 frame before the target's decrement multiframe, the
+  // target is dropped from its next V1 byte and writes from its V5 byte, which
+  // pointer 26 puts 8 bytes before V3. The cut SPE of run overflow then brings
+  // its 7th and 8th data bytes (V2 frame byte 35 and V3) to one visit, so the
+  // store holds 8 data bytes, 64 bits, when V3 is written.
+  localparam int START_PTR = 26;
+
+  logic   start_armed = 1'b0;
+  logic   start_disabled = 1'b0;
+  logic   start_enabled = 1'b0;
+  logic   start_full = 1'b0;
+  longint start_cycle = 0;
+  int     start_bytes_off = 0;
+  longint start_v5 = -1;
+  longint start_dropped = -1;
+  int     start_fill = 0;
+
+  // The target's lane bytes from its V5 byte to V3, and its first dropped
+  // byte, on a cycle count of the block's own, as for run overflow
+  always @(posedge clk_core) begin
+    start_cycle++;
+    if (start_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (start_disabled)
+        start_bytes_off++;
+      else if (start_enabled && src_tu_frame[OVF_LANE] == 1 && src_tu_index[OVF_LANE] == START_PTR + 1 && start_v5 < 0)
+        start_v5 = start_cycle;
+      if (start_v5 >= 0 && !start_full) begin
+        start_fill += src_trib_bits[OVF_LANE];
+        start_full = src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0;
+      end
+    end
+    if (start_enabled && start_dropped < 0 && trib_drop_valid[OVF_LANE] === 1'b1
+        && int'(trib_drop_num[7*OVF_LANE+:7]) == OVF_TRIB)
+      start_dropped = start_cycle;
+  end
+
+  task automatic run_start_overflow();
+    logic [83:0]    adds [4];
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 64) begin
+      fail($sformatf("start_overflow: the aimed start holds 64 bits at its V3 byte, which a %0d-bit drop store keeps, so the run needs +store_bits below 64",
+                     store_bits));
+      return;
+    end
+    set_lane(0, 1'b0, 100, 0, 0);
+    set_lane(1, 1'b0, OVF_AU, 0, 0);
+    set_lane(2, 1'b1, 0, 200, 400);
+    set_lane(3, 1'b1, 300, 300, 300);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    // Lane 1 as in run overflow, the target with its V5 byte before the cut
+    dropped = '0;
+    for (int t = 0; t < 63; t++) begin
+      cfg_ptr[1][t] = 35 * (t % 4);
+      if (t % 3 == 2) begin
+        cfg_kind[1][t] = K_AIS_ALL;
+        rate_check[1][t] = 1'b0;
+      end else
+        dropped[t] = 1'b1;
+    end
+    cfg_ptr[1][OVF_TRIB] = START_PTR;
+    cfg_kind[1][OVF_TRIB] = K_DECBIP;
+    rate_check[1][OVF_TRIB] = 1'b0;
+    cfg_cut_trib[1][0] = OVF_TRIB;
+    cfg_cut_bytes[1][0] = OVF_CUT;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+
+    // The decrement comes in the fourth multiframe after the events are on
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[1] = 1'b1;
+    clear_counters(4'hF);
+    ovf_armed = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // ENABLE low for 100 slots in the V3 frame of the multiframe before
+    while (g_lane[OVF_LANE].u_source.mf_count[OVF_TRIB] < 3
+           || !(sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB && src_tu_frame[OVF_LANE] == 2))
+      @(posedge clk_core);
+    progress($sformatf("lane %0d tributary %0d decrements in the next multiframe, ENABLE of lane %0d low for 100 slots",
+                       OVF_LANE, OVF_TRIB, OVF_LANE));
+    start_armed = 1'b1;
+    loop_on[OVF_LANE] = 1'b0;
+
+    // Write LANE_CTRL without write_lane_ctrl, which restarts the source's
+    // receiver model on a disabled lane. The demapper keeps its pointers while
+    // the lane is disabled, and the target's decrement must be counted. The
+    // window holds no V1 or V2 byte and no event of lane 1.
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b0, cfg_mode[OVF_LANE], 1'b0});
+    start_disabled = 1'b1;
+    wait_cycles(7 * 100);
+
+    // Restart what follows the dropped streams of lane 1, then raise ENABLE
+    drop_restart[OVF_LANE] = 1'b1;
+    @(posedge clk_core);
+    drop_restart[OVF_LANE] = 1'b0;
+    loop_start(4'b0010, cycle);
+    uf_start(OVF_LANE, dropped);
+    start_disabled = 1'b0;
+    start_enabled = 1'b1;
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b1, cfg_mode[OVF_LANE], 1'b0});
+    if (start_bytes_off == 0)
+      fail($sformatf("start_overflow: no byte of tributary %0d passed while ENABLE was low", OVF_TRIB));
+
+    // The aim: no byte sent before the visit that takes V3, which takes the last byte before the cut too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || start_v5 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("start_overflow: the target's V5 byte, the cut SPE or its V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(visit + 1);
+    progress($sformatf("lane %0d tributary %0d: V5 byte at cycle %0d, last byte before the cut at %0d, V3 at %0d, first byte dropped at %0d, %0d bits written with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, start_v5, ovf_last, ovf_v3, start_dropped, start_fill, start_fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("start_overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (start_dropped >= 0 && start_dropped < visit)
+      fail($sformatf("start_overflow: tributary %0d dropped a byte at cycle %0d, before the visit that takes V3", OVF_TRIB,
+                     start_dropped));
+    if (start_fill <= store_bits)
+      fail($sformatf("start_overflow: tributary %0d holds only %0d bits with its V3 byte", OVF_TRIB, start_fill));
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    overflow_record(ovf_v3);
+
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report();
     for (int t = 0; t < 63; t++)
       if (dropped[t] && !drop_lock[OVF_LANE][t])
         fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
