@@ -843,7 +843,7 @@ Runs at the store floor
 ``make bench-store-floor`` builds a copy of ``rtl/`` (or ``LONG_RTL``) in
 ``build/long/store_N`` with the ``STORE_BITS`` default of ``map_lane`` set to
 ``STORE_BITS`` (58), fails when that default is not found, and runs
-``workload``, ``pointers``, ``slips`` and ``overflow`` there with
+``workload``, ``pointers``, ``slips``, ``overflow`` and ``start_overflow`` there with
 ``+store_bits`` set to the same depth. It keeps ``build.log`` and one log per
 run and fails unless every run ends with ``BENCH PASS``. The testbench's
 README (Runs at another store depth) describes what depends on the depth.
@@ -859,10 +859,11 @@ On the testbench of this change, each run single-threaded and alone:
      - Time
    * - ``make bench-store-floor``
      - ``rtl/`` at 58 bits
-     - ``workload``, ``pointers`` and ``slips`` ``BENCH PASS``,
-       ``overflow`` ``BENCH FAIL`` (``the leak accumulator does not put
-       tributary 7 above 58 bits with its V3 byte``), so the target fails
-     - 15, 26, 21 and 21 s
+     - ``workload``, ``pointers``, ``slips`` and ``start_overflow``
+       ``BENCH PASS``, ``overflow`` ``BENCH FAIL`` (``the leak accumulator
+       does not put tributary 7 above 58 bits with its V3 byte``), so the
+       target fails
+     - 14, 22, 20, 22 and 21 s
    * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS="slips workload"``
      - ``rtl/`` at 96 bits
      - ``BENCH PASS`` on both
@@ -871,6 +872,11 @@ On the testbench of this change, each run single-threaded and alone:
      - ``rtl/`` at 96 bits
      - ``BENCH FAIL`` at once (``no input can overflow a 96-bit drop
        store``)
+     - 0 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS=start_overflow``
+     - ``rtl/`` at 96 bits
+     - ``BENCH FAIL`` at once (``the aimed start holds 64 bits at its V3
+       byte, which a 96-bit drop store keeps``)
      - 0 s
    * - ``slips`` at 58 bits
      - Bench before the depth was given to ``slips``
@@ -888,12 +894,46 @@ On the testbench of this change, each run single-threaded and alone:
 
 The ``DROP_SLIP`` rule that ``workload`` now applies is the comparison
 that failed in ``slips`` above, and was not seen to fail in ``workload``
-itself. The checks of ``overflow`` on the target (``DROP_SLIP`` 1 and 0,
-one break in its record) have only been seen to fail, because no run has
-reached an overflow.
+itself.
+
+``start_overflow`` enables lane 1 again just before tributary 7's start,
+so that its V5 byte comes 8 bytes before a decrement's V3 byte that a cut
+SPE brings to the visit of the byte before it (testbench README, Aimed
+overflow at a start). At 58 bits it holds 64 bits (C + 27) with V3, the
+store overflows, and the record checks of ``overflow``, now shared, pass on
+it: ``DROP_SLIP`` 1 and 0, one break of the target's PRBS-15 within its
+record and none on the other 41 dropped tributaries, exact counters on
+every lane. Each of its own checks was seen to fail on a bench copy in
+``build/bad`` at 58 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failures
+   * - ``ENABLE`` low for 10 slots instead of 100
+     - No byte of the target passed while ``ENABLE`` was low. The target
+       wrote from the byte after V1 and dropped a byte at cycle 419,288,
+       before the visit that takes V3. ``DROP_SLIP`` 0 and 0 and no break
+       in the record, and the final count of 0 against the 1 expected.
+   * - Tributary 7 at pointer 28, so V5 comes 6 bytes before V3
+     - The target holds only 48 bits with V3. The store still overflowed
+       two bytes later, because the cut put two bytes before the visit
+       that set ``running`` (C + 11), so ``DROP_SLIP`` read 1 and 0.
+   * - ``+store_bits=96`` (``make bench-store-floor STORE_BITS=96
+       STORE_RUNS=start_overflow``)
+     - Refused at once, because the aimed start holds 64 bits
+   * - The break detector of the previous change, which restarted its
+       prediction a whole byte after a break
+     - Two breaks of the target within its record, where one is expected,
+       because the overflow lost bits after the 37th
 
 With these changes ``make bench-asarum_map SIGNOFF_JOBS=3`` at 96 bits gave
 ``PASS bench 13 of 13 items passed, 187 s`` and ``PASS mutants 2 of 2 items
 passed, 991 s``, with the four survivors of each draw that signoff-12 left
-(26 of 30 and 16 of 20), on a machine that other jobs loaded.
+(26 of 30 and 16 of 20), on a machine that other jobs loaded. After
+``start_overflow`` and the change of the break detector, which ``slips``
+uses at 96 bits, it gave ``PASS bench 13 of 13 items passed, 219 s`` and
+``PASS mutants 2 of 2 items passed, 1044 s``, again 26 of 30 and 16 of 20
+with the same four survivors in each draw.
 

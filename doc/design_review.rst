@@ -61,7 +61,7 @@ test does not exist yet, or fails, says so.
      - serious
      - The specification derives the floor, the RTL supports it to 96,
        and the schedule counts two-word accesses.
-     - The store depth derivation of the specification (floor 58 bits, set to 96). Testbench ``+test=slips`` and ``+test=workload`` at 96 in CI, and ``make bench-store-floor``, which builds a copy of the RTL at 58 bits, where the store takes one SRAM word: ``workload``, ``pointers`` and ``slips`` pass there, with the steady occupancy at C - 30 to C + 17 at both depths. The aimed overflow (``+test=overflow``) did not reach the store at 58 bits (``signoff/pending``).
+     - The store depth derivation of the specification (floor 58 bits, set to 96). Testbench ``+test=slips`` and ``+test=workload`` at 96 in CI, and ``make bench-store-floor``, which builds a copy of the RTL at 58 bits, where the store takes one SRAM word: ``workload``, ``pointers`` and ``slips`` pass there, with the steady occupancy at C - 30 to C + 17 at both depths. At 58 bits ``+test=start_overflow`` overflows the store at a tributary's start, which holds 64 bits (C + 27) with a decrement's V3 byte that a cut SPE brings to one visit, and counts ``DROP_SLIP`` in the right record with every other tributary clean. The specification's floor thus leaves no margin for a start, which would need 73 bits with its two bits of margin, and 96 leaves 32 bits free. The aim in steady traffic (``+test=overflow``) did not reach the store (``signoff/pending``).
    * - R7
      - In scan shift, the reset synchronizer's output is a chain flop, so
        shifting resets the registers behind it.

@@ -485,7 +485,24 @@ At the chosen 96, C is 56 and the margins are 21 bits below and 22 bits
 above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
 set STORE_BITS to any value from 58 to 96. At 56 the margins would shrink to
 1 bit below and 2 bits above, less than the cases the model left out may
-need. Above 64 bits, store word 0 of
+need.
+
+The model did not count a tributary's start, and the floor leaves no margin
+for one. A tributary starts with no credit, so its first byte leaves at the
+second visit after the one that sets ``running``, and until then the store
+keeps every bit written since its V5 byte. In the testbench's
+``start_overflow`` run (``make bench-store-floor``, 58 bits) lane 1 is
+enabled in the frame before a decrement of tributary 7, whose pointer (26)
+puts its V5 byte 8 bytes before V3, and a cut SPE brings the last byte before
+V3 and V3 to one visit. The store then held 64 bits (C + 27) when V3 was
+written, and it overflowed. With the two bits of margin kept above, a fill of
+C + 27 needs STORE_BITS >= C + 29, which gives a floor of 73 bits. Starts
+without a cut SPE reached C + 21 at 58 bits (exactly full) and C + 23 at 96
+bits in the ``workload`` run, and would need 61 and 65 bits with the same
+margin. At the chosen 96 bits the start of ``start_overflow`` leaves 32 bits
+free.
+
+Above 64 bits, store word 0 of
 tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
 rest.
 
@@ -525,8 +542,10 @@ allows. Below 89 bits a cut SPE before a decrement's V3 byte can exceed the
 store, and below 73 bits steady traffic can. There the check keeps the write
 pointer from overtaking the read pointer and counts the lost bits into
 ``DROP_SLIP``. The testbench's ``overflow`` run (``make bench-store-floor``)
-aims a cut SPE at a decrement's V3 byte at 58 bits, where the fill with V3
-reached only 56 bits, so no simulation has set ``event_overflow`` yet.
+aims a cut SPE at a decrement's V3 byte in steady traffic at 58 bits, where
+the fill with V3 reached only 56 bits. The ``start_overflow`` run aims the
+same cut at a tributary's start and sets ``event_overflow`` at 64 bits (see
+Store depth).
 
 Event record
 ~~~~~~~~~~~~
