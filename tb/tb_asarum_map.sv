@@ -22,6 +22,7 @@ module tb_asarum_map;
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
   localparam int K_JUMP    = 12;
+  localparam int K_AIS_ALL = 13;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -168,6 +169,8 @@ module tb_asarum_map;
   int          cfg_hold_frame [4][3];
   int          cfg_hold_rows [4][3];
   int          cfg_hold_bytes [4][3];
+  int          cfg_cut_trib [4][3];
+  int          cfg_cut_bytes [4][3];
   logic        cfg_events [4];
   logic        cfg_bip [4];
   logic        cfg_c_noise [4];
@@ -404,6 +407,8 @@ module tb_asarum_map;
         u_source.hold_frame[x] = cfg_hold_frame[k][x];
         u_source.hold_rows[x] = cfg_hold_rows[k][x];
         u_source.hold_bytes[x] = cfg_hold_bytes[k][x];
+        u_source.cut_trib[x] = cfg_cut_trib[k][x];
+        u_source.cut_bytes[x] = cfg_cut_bytes[k][x];
       end
     end
 
@@ -914,9 +919,11 @@ module tb_asarum_map;
   // slot included) less 8 per byte sent. The constant F0 (0 to STORE_BITS) and
   // the credit at the first byte are unknown, so each F0 keeps the interval of
   // credits that agrees with every send and every visit without one. A
-  // tributary fails when no F0 is left.
+  // tributary fails when no F0 is left. STORE_BITS and C = STORE_BITS / 2 + 8
+  // come from +store_bits, which must match the design's depth.
   localparam int     LOOP_F0 = 97;
-  localparam int     LOOP_C = 56;
+  int                store_bits = 96;
+  int                loop_c = 56;
   localparam longint LOOP_DUE = 64'd524288;
   localparam longint LOOP_MAX = 64'd1048575;
   // The visit of slot k takes the lane byte of slot k (forwarded from the
@@ -925,6 +932,8 @@ module tb_asarum_map;
   // sampled, 11 after the byte of slot k + 1. A byte counts at a visit whose
   // drop cycle is at least LOOP_TAKEN cycles later.
   localparam int     LOOP_TAKEN = 15;
+  // Visits of a tributary from its first byte before its fill counts as steady
+  localparam int     LOOP_SETTLE = 160;
   logic        loop_on [4];
   longint      loop_from [4];
   longint      loop_base [4];
@@ -939,6 +948,10 @@ module tb_asarum_map;
   int          loop_f0 [4][84][LOOP_F0];
   int          loop_visits [4];
   int          loop_left [4][84];
+  int          loop_count [4][84];
+  int          loop_high [4][84];
+  int          loop_low [4][84];
+  int          loop_first_high [4][84];
 
   function automatic longint loop_limit(longint c);
     return (c < 0) ? 64'd0 : (c > LOOP_MAX) ? LOOP_MAX : c;
@@ -954,8 +967,12 @@ module tb_asarum_map;
         return;
       loop_started[k][t] = 1'b1;
       loop_fill[k][t] = 0;
-      loop_left[k][t] = LOOP_F0;
-      for (int h = 0; h < LOOP_F0; h++) begin
+      loop_count[k][t] = 0;
+      loop_high[k][t] = -1000;
+      loop_low[k][t] = 1000;
+      loop_first_high[k][t] = -1000;
+      loop_left[k][t] = store_bits + 1;
+      for (int h = 0; h <= store_bits; h++) begin
         loop_f0[k][t][h] = h;
         loop_lo[k][t][h] = 0;
         loop_hi[k][t][h] = LOOP_MAX;
@@ -970,7 +987,7 @@ module tb_asarum_map;
       longint lo;
       longint hi;
       fill = loop_f0[k][t][i] + loop_fill[k][t];
-      d = nominal + longint'(fill - LOOP_C) * 4096;
+      d = nominal + longint'(fill - loop_c) * 4096;
       lo = loop_limit(loop_lo[k][t][i] + d);
       hi = loop_limit(loop_hi[k][t][i] + d);
       if (sent) begin
@@ -980,15 +997,23 @@ module tb_asarum_map;
         hi -= LOOP_DUE;
       end else if (hi >= LOOP_DUE)
         hi = LOOP_DUE - 1;
-      if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+      if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
         loop_f0[k][t][alive] = loop_f0[k][t][i];
         loop_lo[k][t][alive] = lo;
         loop_hi[k][t][alive] = hi;
         alive++;
       end
     end
+    // Keep the start, whose fill can stand higher, apart from the steady visits
+    loop_count[k][t]++;
+    if (loop_count[k][t] <= LOOP_SETTLE && loop_fill[k][t] > loop_first_high[k][t])
+      loop_first_high[k][t] = loop_fill[k][t];
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] > loop_high[k][t])
+      loop_high[k][t] = loop_fill[k][t];
     if (sent)
       loop_fill[k][t] -= 8;
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] < loop_low[k][t])
+      loop_low[k][t] = loop_fill[k][t];
     loop_left[k][t] = alive;
     if (alive == 0) begin
       loop_failed[k][t] = 1'b1;
@@ -1047,23 +1072,70 @@ module tb_asarum_map;
       end
   endfunction
 
-  function automatic void loop_report();
+  function automatic void loop_report(logic [3:0] steady = 4'hF);
     for (int k = 0; k < 4; k++) begin
       int started = 0;
       int narrowed = 0;
+      int dropped = 0;
       if (!loop_on[k] && loop_visits[k] == 0)
         continue;
       for (int t = 0; t < tributaries(k); t++) begin
+        if (cfg_kind[k][t] != K_AIS_ALL)
+          dropped++;
         if (loop_started[k][t])
           started++;
         if (loop_started[k][t] && loop_left[k][t] == 1)
           narrowed++;
       end
       $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d narrowed to one fill",
-               $time, k, loop_visits[k], started, tributaries(k), narrowed);
-      if (started < tributaries(k))
+               $time, k, loop_visits[k], started, dropped, narrowed);
+      if (started < dropped)
         fail($sformatf("lane %0d: the leak accumulator was followed on only %0d tributaries", k, started));
+      loop_occupancy(k, steady[k]);
     end
+  endfunction
+
+  // The store occupancy after each write and after each read, relative to C,
+  // on the tributaries whose fill is known. The specification's Store depth
+  // keeps the steady occupancy within C - 37 and C + 20, steps included. The
+  // first visits after a tributary starts are reported apart.
+  function automatic void loop_occupancy(int k, logic steady);
+    int lowest = 1000;
+    int highest = -1000;
+    int first_highest = -1000;
+    int low_trib = -1;
+    int high_trib = -1;
+    int first_trib = -1;
+    for (int t = 0; t < tributaries(k); t++) begin
+      int base;
+      if (!loop_started[k][t] || loop_failed[k][t] || loop_left[k][t] != 1 || loop_count[k][t] <= LOOP_SETTLE)
+        continue;
+      base = loop_f0[k][t][0] - loop_c;
+      if (base + loop_low[k][t] < lowest) begin
+        lowest = base + loop_low[k][t];
+        low_trib = t;
+      end
+      if (base + loop_high[k][t] > highest) begin
+        highest = base + loop_high[k][t];
+        high_trib = t;
+      end
+      if (base + loop_first_high[k][t] > first_highest) begin
+        first_highest = base + loop_first_high[k][t];
+        first_trib = t;
+      end
+    end
+    if (low_trib < 0) begin
+      fail($sformatf("lane %0d: no tributary with a known fill to measure the drop store occupancy", k));
+      return;
+    end
+    $display("[%0t] lane %0d: drop store occupancy from C - %0d (tributary %0d) to C + %0d (tributary %0d), up to C + %0d in the first %0d visits (tributary %0d), C = %0d of %0d bits",
+             $time, k, -lowest, low_trib, highest, high_trib, first_highest, LOOP_SETTLE, first_trib, loop_c, store_bits);
+    if (steady && (lowest < -37 || highest > 20))
+      fail($sformatf("lane %0d: steady drop store occupancy C - %0d to C + %0d leaves the specification's C - 37 to C + 20",
+                     k, -lowest, highest));
+    if (first_highest > 29)
+      fail($sformatf("lane %0d: drop store occupancy C + %0d after a start, above the specification's overflow bound of C + 29",
+                     k, first_highest));
   endfunction
 
   // Watch the tributary buses
@@ -2207,6 +2279,8 @@ module tb_asarum_map;
         cfg_hold_frame[k][x] = -1;
         cfg_hold_rows[k][x] = 0;
         cfg_hold_bytes[k][x] = 0;
+        cfg_cut_trib[k][x] = -1;
+        cfg_cut_bytes[k][x] = 0;
       end
     end
   end
@@ -2232,6 +2306,16 @@ module tb_asarum_map;
   initial begin
     #5;
     $display("[%0t] run %s, clk_core period %.3f ns", $time, test, period_ns);
+
+    // Take the drop store depth, which the specification allows from 58 to 96 bits
+    void'($value$plusargs("store_bits=%d", store_bits));
+    loop_c = store_bits / 2 + 8;
+    if (store_bits != 96)
+      $display("[%0t] drop store of %0d bits, centre %0d", $time, store_bits, loop_c);
+    if (store_bits < 58 || store_bits > 96) begin
+      fail($sformatf("+store_bits=%0d is outside 58 to 96", store_bits));
+      finish_run();
+    end
     case (test)
       "workload":   run_workload();
       "pointers":   run_pointers();
@@ -2244,6 +2328,8 @@ module tb_asarum_map;
       "review_events": run_review_events();
       "saturation": run_saturation();
       "drop_rate":  run_drop_rate();
+      "overflow":   run_overflow();
+      "start_overflow": run_start_overflow();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -2282,8 +2368,10 @@ module tb_asarum_map;
     wait_until_cycle(start + 5 * MF);
     progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
     wait_until_cycle(start + 6 * MF);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
     check_counters(4'hF, rules, test);
     loop_report();
     final_checks(4'hF, 4'hF, 4'hF);
@@ -2476,22 +2564,25 @@ module tb_asarum_map;
   always @(posedge clk_core) begin
     int         t;
     logic [7:0] d;
-    bit         broke;
+    int         fresh;
     uf_cycle++;
     if (uf_lane >= 0 && trib_drop_valid[uf_lane] === 1'b1) begin
       t = int'(trib_drop_num[7*uf_lane+:7]);
       d = trib_drop_data[8*uf_lane+:8];
-      broke = 1'b0;
+      fresh = 0;
       if (t < 84 && uf_watch[t]) begin
         for (int i = 7; i >= 0; i--) begin
-          if (uf_loaded[t] >= 15 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
-            broke = 1'b1;
+          if (uf_loaded[t] >= 15 && fresh == 0 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
+            fresh = i + 1;
           uf_history[t] = {uf_history[t][13:0], d[i]};
           uf_loaded[t]++;
         end
-        if (broke) begin
+
+        // Restart the prediction at the first wrong bit, because a lost or
+        // repeated run of bits need not end on a byte boundary
+        if (fresh > 0) begin
           uf_breaks.push_back('{t, uf_cycle});
-          uf_loaded[t] = 8;
+          uf_loaded[t] = fresh;
         end
       end
     end
@@ -2516,11 +2607,12 @@ module tb_asarum_map;
   // An underflow aimed at the visit of lane 1 tributary 0 that shares a slot
   // with its V1 byte. The VC-4 is held back before VC frame 32, a V1 frame,
   // so the tributary gets no byte from the hold until its V1 byte. With a
-  // hold of 8 rows its first underflow came 657 slots after the hold began,
-  // exactly where its V1 byte comes after a hold of 648 bytes (2 rows and
-  // 108 bytes, a multiple of 3 as an AU-4 pointer moves). By the Event
-  // record section of the drop specification the underflow counts in the
-  // record after the one that its own V1 byte closes.
+  // hold of 8 rows its first underflow came 657 slots after the hold began
+  // in a 96-bit store and 342 slots after it in a 58-bit store. Its V1 byte
+  // comes exactly there after a hold of 648 or 333 bytes (2 rows and 108
+  // bytes, or 1 row and 63, each a multiple of 3 as an AU-4 pointer moves).
+  // By the Event record section of the drop specification the underflow
+  // counts in the record after the one that its own V1 byte closes.
   task automatic v1_slot_underflow();
     longint last_v1;
     longint v1;
@@ -2528,8 +2620,20 @@ module tb_asarum_map;
     longint seen;
     longint counted [2];
     cfg_hold_frame[1][0] = 32;
-    cfg_hold_rows[1][0] = 2;
-    cfg_hold_bytes[1][0] = 108;
+    case (store_bits)
+      96: begin
+        cfg_hold_rows[1][0] = 2;
+        cfg_hold_bytes[1][0] = 108;
+      end
+      58: begin
+        cfg_hold_rows[1][0] = 1;
+        cfg_hold_bytes[1][0] = 63;
+      end
+      default: begin
+        fail($sformatf("no hold is known that aims an underflow at the V1 byte's slot in a %0d-bit store", store_bits));
+        return;
+      end
+    endcase
     -> load_settings;
     uf_start(1, 84'b1);
     last_v1 = v1_at[1][0];
@@ -2608,6 +2712,13 @@ module tb_asarum_map;
     cfg_hold_frame[3][1] = 18;
     cfg_hold_rows[3][1] = 8;
 
+    // Keep the framers' backlog on these lanes through the hold. The add
+    // stores stay full meanwhile, so their requests pause for up to a frame,
+    // and a framer that restarted without its backlog would leave a 58-bit
+    // store short afterwards.
+    g_lane[1].u_framer.idle_cycles = 2 * 17010;
+    g_lane[3].u_framer.idle_cycles = 2 * 17010;
+
     // Set new TU pointers by NDF that join the longest runs of bytes without
     // payload (forward) or of data bytes (backward), which must not slip
     for (int i = 0; i < 2; i++) begin
@@ -2681,6 +2792,15 @@ module tb_asarum_map;
       exp_drop_slip[3][t] = 1;
     check_counters(4'b1010, rules, "slips after the held SPEs");
     progress("held SPEs counted");
+
+    // Below 64 bits the forward jumps of lane 1 underflow once. The offline
+    // model's lowest fill after a visit there, C - 40, leaves fewer than 8
+    // bits before that visit once C is below 40.
+    if (store_bits < 64) begin
+      exp_drop_slip[1][4]++;
+      exp_drop_slip[1][24]++;
+      progress($sformatf("a %0d-bit store: one more DROP_SLIP expected on lane 1 tributaries 4 and 24", store_bits));
+    end
 
     wait_until_cycle(start + 7 * MF);
     check_counters(4'hF, rules, test);
@@ -3937,9 +4057,9 @@ module tb_asarum_map;
       rate_bits_out[k][t] = 0;
       rate_visits[k][t] = 0;
       for (int j = 0; j < RATE_N; j++) begin
-        rate_left[k][t][j] = LOOP_F0;
+        rate_left[k][t][j] = store_bits + 1;
         rate_gone[k][t][j] = -1;
-        for (int h = 0; h < LOOP_F0; h++) begin
+        for (int h = 0; h <= store_bits; h++) begin
           rate_f0[k][t][j][h] = h;
           rate_lo[k][t][j][h] = 0;
           rate_hi[k][t][j][h] = LOOP_MAX;
@@ -3959,7 +4079,7 @@ module tb_asarum_map;
         longint lo;
         longint hi;
         fill = rate_f0[k][t][j][i] + rate_fill[k][t];
-        d = nominal + longint'(fill - LOOP_C) * 4096;
+        d = nominal + longint'(fill - loop_c) * 4096;
         lo = loop_limit(rate_lo[k][t][j][i] + d);
         hi = loop_limit(rate_hi[k][t][j][i] + d);
         if (sent) begin
@@ -3969,7 +4089,7 @@ module tb_asarum_map;
           hi -= LOOP_DUE;
         end else if (hi >= LOOP_DUE)
           hi = LOOP_DUE - 1;
-        if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+        if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
           rate_f0[k][t][j][alive] = rate_f0[k][t][j][i];
           rate_lo[k][t][j][alive] = lo;
           rate_hi[k][t][j][alive] = hi;
@@ -4299,6 +4419,337 @@ module tb_asarum_map;
     end
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Drop store overflow aimed at one tributary. By the specification's
+  // Overflow bound only an SPE cut short before a decrement's V3 byte can
+  // reach C + 37, so the run needs a store below 89 bits. The VC-4 of lane 1
+  // is cut 21 bytes short at the end of the V2 frame of the multiframe in
+  // which the target decrements, as a new AU-4 pointer 7 steps back does.
+  // The target's last byte of that frame and its V3 byte, which carries VC
+  // data, then reach the store 60 lane bytes apart with no visit between.
+  // Its pointer puts the 31st and 32nd data bytes of a sub-frame in those two
+  // bytes, where its fill is highest. The cut removes the last byte of the
+  // frame of every tributary with t mod 3 = 2, so these carry AIS, and the
+  // other tributaries' pointers put their R byte there. At this run's
+  // calendar phase only tributaries with K - M = -1 or 2 get no visit in the
+  // 51 or 60 lane bytes between the two, and tributary 7 is one of them.
+  localparam int OVF_LANE = 1;
+  localparam int OVF_TRIB = 7;
+  localparam int OVF_CUT = 21;
+  localparam int OVF_AU = 0;
+
+  logic   ovf_armed = 1'b0;
+  longint ovf_cycle = 0;
+  longint ovf_last = -1;
+  longint ovf_v3 = -1;
+
+  // The target's lane bytes around the cut. The block counts its own cycles
+  // from time 0, as the bench's cycle count does.
+  always @(posedge clk_core) begin
+    ovf_cycle++;
+    if (ovf_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (src_tu_frame[OVF_LANE] == 1)
+        ovf_last = ovf_cycle;
+      else if (src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0 && ovf_v3 < 0
+               && g_lane[OVF_LANE].u_source.cut_done[0])
+        ovf_v3 = ovf_cycle;
+    end
+  end
+
+  // The target's overflow after cycle from, as the drop specification's Event
+  // record counts it: DROP_SLIP for the multiframe that its next V1 byte
+  // closes and none for the next, and one break of its dropped PRBS-15 within
+  // that record with none elsewhere on the lane
+  task automatic overflow_record(longint from);
+    longint v1;
+    longint counted [2];
+    longint closes;
+    int     breaks = 0;
+    int     stray = 0;
+
+    // DROP_SLIP for the multiframe that the next V1 byte closes, and none in the next
+    v1 = v1_at[OVF_LANE][OVF_TRIB];
+    while (v1_at[OVF_LANE][OVF_TRIB] == v1)
+      @(posedge clk_core);
+    closes = v1_at[OVF_LANE][OVF_TRIB];
+    wait_until_cycle(closes + 7 * 200);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[0];
+    while (v1_at[OVF_LANE][OVF_TRIB] == closes)
+      @(posedge clk_core);
+    wait_until_cycle(v1_at[OVF_LANE][OVF_TRIB] + 7 * 200);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[1];
+    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe of the overflow, %0d for the next (expected 1 and 0)",
+                       OVF_LANE, OVF_TRIB, counted[0], counted[1]));
+    if (counted[0] != 1 || counted[1] != 0)
+      fail($sformatf("%s: tributary %0d counts DROP_SLIP %0d and %0d around the overflow, expected 1 and 0",
+                     test, OVF_TRIB, counted[0], counted[1]));
+
+    // One break of the dropped PRBS-15, in the target alone and within its record
+    foreach (uf_breaks[i])
+      if (uf_breaks[i].trib == OVF_TRIB && uf_breaks[i].at > from && uf_breaks[i].at < closes + 18)
+        breaks++;
+      else begin
+        stray++;
+        fail($sformatf("%s: lane %0d tributary %0d breaks its dropped PRBS-15 at cycle %0d, outside the target's record from %0d to %0d",
+                       test, OVF_LANE, uf_breaks[i].trib, uf_breaks[i].at, from, closes + 18));
+      end
+    progress($sformatf("lane %0d: %0d breaks of the dropped PRBS-15 in tributary %0d within its record, %0d elsewhere",
+                       OVF_LANE, breaks, OVF_TRIB, stray));
+    if (breaks != 1)
+      fail($sformatf("%s: %0d breaks of tributary %0d's dropped PRBS-15 within its record, expected one", test,
+                     breaks, OVF_TRIB));
+  endtask
+
+  task automatic run_overflow();
+    logic [83:0]    adds [4];
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    int             fill;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 89) begin
+      fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
+                     store_bits, loop_c + 37));
+      return;
+    end
+    set_lane(0, 1'b0, 100, 0, 0);
+    set_lane(1, 1'b0, OVF_AU, 0, 0);
+    set_lane(2, 1'b1, 0, 200, 400);
+    set_lane(3, 1'b1, 300, 300, 300);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    // Lane 1: AIS where the cut falls, R bytes there elsewhere, and the target
+    dropped = '0;
+    for (int t = 0; t < 63; t++) begin
+      cfg_ptr[1][t] = 35 * (t % 4);
+      if (t % 3 == 2) begin
+        cfg_kind[1][t] = K_AIS_ALL;
+        rate_check[1][t] = 1'b0;
+      end else
+        dropped[t] = 1'b1;
+    end
+    cfg_ptr[1][OVF_TRIB] = 35 * (OVF_TRIB % 4) + 2;
+    cfg_kind[1][OVF_TRIB] = K_DECBIP;
+    rate_check[1][OVF_TRIB] = 1'b0;
+    cfg_cut_trib[1][0] = OVF_TRIB;
+    cfg_cut_bytes[1][0] = OVF_CUT;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+
+    // The decrement comes in the fourth multiframe after the events are on
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[1] = 1'b1;
+    clear_counters(4'hF);
+    uf_start(OVF_LANE, dropped);
+    ovf_armed = 1'b1;
+    progress($sformatf("lane %0d tributary %0d decrements in the fourth multiframe from here, with a cut SPE before its V3 byte",
+                       OVF_LANE, OVF_TRIB));
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // The aim: the visit that takes the last byte before the cut takes V3 too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("overflow: the cut SPE or the target's V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(ovf_v3 + LOOP_TAKEN + 1);
+    fill = loop_f0[OVF_LANE][OVF_TRIB][0] + loop_fill[OVF_LANE][OVF_TRIB];
+    progress($sformatf("lane %0d tributary %0d: last byte before the cut at cycle %0d, V3 at %0d, next visit's byte at %0d, fill %0d bits with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, ovf_last, ovf_v3, visit, fill, fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (loop_left[OVF_LANE][OVF_TRIB] != 1 || loop_failed[OVF_LANE][OVF_TRIB] || fill <= store_bits)
+      fail($sformatf("overflow: the leak accumulator does not put tributary %0d above %0d bits with its V3 byte",
+                     OVF_TRIB, store_bits));
+
+    // The target's fill leaves the accumulator's count at the overflow
+    loop_failed[OVF_LANE][OVF_TRIB] = 1'b1;
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    overflow_record(ovf_v3);
+
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report(4'b1101);
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
+  endtask
+
+  // Drop store overflow at a tributary's start. A tributary starts with no
+  // credit, so by the drop specification's Desynchronizer its first byte
+  // leaves at the second visit after the one that sets running, and until
+  // then the store keeps every bit written since its V5 byte. With ENABLE
+  // raised in the V3 frame before the target's decrement multiframe, the
+  // target is dropped from its next V1 byte and writes from its V5 byte, which
+  // pointer 26 puts 8 bytes before V3. The cut SPE of run overflow then brings
+  // its 7th and 8th data bytes (V2 frame byte 35 and V3) to one visit, so the
+  // store holds 8 data bytes, 64 bits, when V3 is written.
+  localparam int START_PTR = 26;
+
+  logic   start_armed = 1'b0;
+  logic   start_disabled = 1'b0;
+  logic   start_enabled = 1'b0;
+  logic   start_full = 1'b0;
+  longint start_cycle = 0;
+  int     start_bytes_off = 0;
+  longint start_v5 = -1;
+  longint start_dropped = -1;
+  int     start_fill = 0;
+
+  // The target's lane bytes from its V5 byte to V3, and its first dropped
+  // byte, on a cycle count of the block's own, as for run overflow
+  always @(posedge clk_core) begin
+    start_cycle++;
+    if (start_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (start_disabled)
+        start_bytes_off++;
+      else if (start_enabled && src_tu_frame[OVF_LANE] == 1 && src_tu_index[OVF_LANE] == START_PTR + 1 && start_v5 < 0)
+        start_v5 = start_cycle;
+      if (start_v5 >= 0 && !start_full) begin
+        start_fill += src_trib_bits[OVF_LANE];
+        start_full = src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0;
+      end
+    end
+    if (start_enabled && start_dropped < 0 && trib_drop_valid[OVF_LANE] === 1'b1
+        && int'(trib_drop_num[7*OVF_LANE+:7]) == OVF_TRIB)
+      start_dropped = start_cycle;
+  end
+
+  task automatic run_start_overflow();
+    logic [83:0]    adds [4];
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 64) begin
+      fail($sformatf("start_overflow: the aimed start holds 64 bits at its V3 byte, which a %0d-bit drop store keeps, so the run needs +store_bits below 64",
+                     store_bits));
+      return;
+    end
+    set_lane(0, 1'b0, 100, 0, 0);
+    set_lane(1, 1'b0, OVF_AU, 0, 0);
+    set_lane(2, 1'b1, 0, 200, 400);
+    set_lane(3, 1'b1, 300, 300, 300);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    // Lane 1 as in run overflow, the target with its V5 byte before the cut
+    dropped = '0;
+    for (int t = 0; t < 63; t++) begin
+      cfg_ptr[1][t] = 35 * (t % 4);
+      if (t % 3 == 2) begin
+        cfg_kind[1][t] = K_AIS_ALL;
+        rate_check[1][t] = 1'b0;
+      end else
+        dropped[t] = 1'b1;
+    end
+    cfg_ptr[1][OVF_TRIB] = START_PTR;
+    cfg_kind[1][OVF_TRIB] = K_DECBIP;
+    rate_check[1][OVF_TRIB] = 1'b0;
+    cfg_cut_trib[1][0] = OVF_TRIB;
+    cfg_cut_bytes[1][0] = OVF_CUT;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+
+    // The decrement comes in the fourth multiframe after the events are on
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[1] = 1'b1;
+    clear_counters(4'hF);
+    ovf_armed = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // ENABLE low for 100 slots in the V3 frame of the multiframe before
+    while (g_lane[OVF_LANE].u_source.mf_count[OVF_TRIB] < 3
+           || !(sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB && src_tu_frame[OVF_LANE] == 2))
+      @(posedge clk_core);
+    progress($sformatf("lane %0d tributary %0d decrements in the next multiframe, ENABLE of lane %0d low for 100 slots",
+                       OVF_LANE, OVF_TRIB, OVF_LANE));
+    start_armed = 1'b1;
+    loop_on[OVF_LANE] = 1'b0;
+
+    // Write LANE_CTRL without write_lane_ctrl, which restarts the source's
+    // receiver model on a disabled lane. The demapper keeps its pointers while
+    // the lane is disabled, and the target's decrement must be counted. The
+    // window holds no V1 or V2 byte and no event of lane 1.
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b0, cfg_mode[OVF_LANE], 1'b0});
+    start_disabled = 1'b1;
+    wait_cycles(7 * 100);
+
+    // Restart what follows the dropped streams of lane 1, then raise ENABLE
+    drop_restart[OVF_LANE] = 1'b1;
+    @(posedge clk_core);
+    drop_restart[OVF_LANE] = 1'b0;
+    loop_start(4'b0010, cycle);
+    uf_start(OVF_LANE, dropped);
+    start_disabled = 1'b0;
+    start_enabled = 1'b1;
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b1, cfg_mode[OVF_LANE], 1'b0});
+    if (start_bytes_off == 0)
+      fail($sformatf("start_overflow: no byte of tributary %0d passed while ENABLE was low", OVF_TRIB));
+
+    // The aim: no byte sent before the visit that takes V3, which takes the last byte before the cut too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || start_v5 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("start_overflow: the target's V5 byte, the cut SPE or its V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(visit + 1);
+    progress($sformatf("lane %0d tributary %0d: V5 byte at cycle %0d, last byte before the cut at %0d, V3 at %0d, first byte dropped at %0d, %0d bits written with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, start_v5, ovf_last, ovf_v3, start_dropped, start_fill, start_fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("start_overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (start_dropped >= 0 && start_dropped < visit)
+      fail($sformatf("start_overflow: tributary %0d dropped a byte at cycle %0d, before the visit that takes V3", OVF_TRIB,
+                     start_dropped));
+    if (start_fill <= store_bits)
+      fail($sformatf("start_overflow: tributary %0d holds only %0d bits with its V3 byte", OVF_TRIB, start_fill));
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    overflow_record(ovf_v3);
+
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report();
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
   endtask
 
 endmodule
