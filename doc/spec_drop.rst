@@ -482,8 +482,9 @@ C + 18. Two more bits are kept on each side for the cases that the model
 did not sample, so C >= 37 and STORE_BITS >= C + 20. C is set to
 STORE_BITS / 2 + 8 (rounded down), which gives the floor STORE_BITS = 58.
 At the chosen 96, C is 56 and the margins are 21 bits below and 22 bits
-above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
-set STORE_BITS to any value from 58 to 96. At 56 the margins would shrink to
+above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because
+VT1.5 needs 6 bits less. The RTL accepts any value from 58 to 96, but a
+start needs more (below). At 56 the margins would shrink to
 1 bit below and 2 bits above, less than the cases the model left out may
 need.
 
@@ -500,7 +501,9 @@ C + 27 needs STORE_BITS >= C + 29, which gives a floor of 73 bits. Starts
 without a cut SPE reached C + 21 at 58 bits (exactly full) and C + 23 at 96
 bits in the ``workload`` run, and would need 61 and 65 bits with the same
 margin. At the chosen 96 bits the start of ``start_overflow`` leaves 32 bits
-free.
+free. Below 73 bits a start that meets a cut SPE before a decrement can
+therefore lose bits once, which ``DROP_SLIP`` counts, so choose 73 bits or
+more where that is not acceptable.
 
 Above 64 bits, store word 0 of
 tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
@@ -522,7 +525,8 @@ bits the demapper's overflow is never reached. Two facts bound the fill:
 
 A fill of C + 29 or less at one visit therefore leaves C + 21 or less after
 it and C + 29 or less at the next, and a write never takes the fill above
-C + 29. A tributary starts running at C to C + 8, and an underflow leaves
+C + 29. A tributary starts running at C to C + 8, or up to C + 16 where a cut
+SPE brings two of its bytes to one visit, and an underflow leaves
 C - 8, so the bound holds from the start. The rate offset, the C bits and
 the TU pointer steps only decide which of the bytes carry payload, and an
 SPE held back only lengthens a gap.
