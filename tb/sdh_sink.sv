@@ -46,6 +46,12 @@ module sdh_sink (
   int          messages;
   string       instance_name;
 
+  // Payload bit errors per tributary, and the cycle of the last one counted
+  // from time 0 as the bench counts its cycles
+  longint      cycles = 0;
+  int          trib_errors [84];
+  longint      last_error_at [84];
+
   function automatic void report(string text);
     if (messages < MESSAGE_LIMIT)
       $display("%s: %s", instance_name, text);
@@ -123,6 +129,8 @@ module sdh_sink (
     checked_bits++;
     if (value !== expected) begin
       bit_errors++;
+      trib_errors[tributary]++;
+      last_error_at[tributary] = cycles;
       report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
     end
   endfunction
@@ -293,6 +301,7 @@ module sdh_sink (
   endfunction
 
   always @(posedge clk) begin
+    cycles++;
     if (rst_n !== 1'b1) begin
       instance_name = $sformatf("%m");
       clear_framing();
@@ -307,6 +316,8 @@ module sdh_sink (
         c2_votes[t] = '0;
         reference[t] = '0;
         sync_bits[t] = 0;
+        trib_errors[t] = 0;
+        last_error_at[t] = -1;
       end
       messages = 0;
       checked_bits = 0;

@@ -276,6 +276,7 @@ module tb_asarum_map;
   int          watch_v1_replaced = 0;
   int          sink_bits [4];
   int          sink_errors [4];
+  int          sink_excused [4] = '{0, 0, 0, 0};
   int          sink_format [4];
   int          sink_mf [4];
   int          drop_bits [4];
@@ -2086,8 +2087,9 @@ module tb_asarum_map;
         fail($sformatf("lane %0d: %0d drop bus failures", k, drop_failures[k]));
       if (sink_format[k] != 0)
         fail($sformatf("lane %0d: %0d format errors in added tributaries", k, sink_format[k]));
-      if (strict_sink[k] && sink_errors[k] != 0)
-        fail($sformatf("lane %0d: %0d bit errors in added tributaries", k, sink_errors[k]));
+      if (strict_sink[k] && sink_errors[k] != sink_excused[k])
+        fail($sformatf("lane %0d: %0d bit errors in added tributaries, %0d of them excused by ADD_SLIP",
+                       k, sink_errors[k], sink_excused[k]));
       if (strict_sink[k] && add_eff[k] != '0 && sink_bits[k] == 0)
         fail($sformatf("lane %0d: no added bit was checked", k));
       for (int t = 0; t < tributaries(k); t++) begin
@@ -2676,6 +2678,79 @@ module tb_asarum_map;
       place_answer(k, first + 7 * i + 6, 1'b0, 0, -1, 0, 1'b0);
   endtask
 
+  // Payload bit errors of one added tributary so far, and the cycle of its last
+  function automatic int sink_trib_errors(int k, int t);
+    case (k)
+      0: return g_lane[0].u_sink.trib_errors[t];
+      1: return g_lane[1].u_sink.trib_errors[t];
+      2: return g_lane[2].u_sink.trib_errors[t];
+      default: return g_lane[3].u_sink.trib_errors[t];
+    endcase
+  endfunction
+
+  function automatic longint sink_last_error(int k, int t);
+    case (k)
+      0: return g_lane[0].u_sink.last_error_at[t];
+      1: return g_lane[1].u_sink.last_error_at[t];
+      2: return g_lane[2].u_sink.last_error_at[t];
+      default: return g_lane[3].u_sink.last_error_at[t];
+    endcase
+  endfunction
+
+  // Judge the add stores of lanes 1 and 3 after the withheld answers of the
+  // aimed ENABLE writes. Each request left unanswered costs the store 8 bits
+  // (Add path, S1/S2 decision), so below 96 bits a store may underflow before
+  // the lane's first fall. Its tributary must then count ADD_SLIP once, at
+  // its first V1 byte after the last rise, and its added bits may break only
+  // up to that fall. At 96 bits no added bit may break and no ADD_SLIP may
+  // count.
+  task automatic check_withheld_adds(int open_errors [4][84], longint opened, longint broken_until [4],
+                                     longint v1_before [4][84]);
+    for (int k = 1; k < 4; k += 2) begin
+      string  list = "";
+      int     broken = 0;
+      int     broken_bits = 0;
+      int     excused = 0;
+      wait_quiet(4'b1 << k, 1700);
+      for (int t = 0; t < tributaries(k); t++) begin
+        longint previous;
+        longint counted;
+        int     errors;
+        int     expected;
+        if (!add_en_reg[k][t])
+          continue;
+        previous = obs_cnt[k][t][7];
+        read_counter(k, t, 1'b1);
+        counted = obs_cnt[k][t][7] - previous;
+        errors = sink_trib_errors(k, t) - open_errors[k][t];
+        expected = 0;
+        if (errors > 0 && store_bits < 96) begin
+          broken++;
+          broken_bits += errors;
+          list = {list, $sformatf(" %0d (%0d)", t, counted)};
+          expected = 1;
+          if (sink_last_error(k, t) > broken_until[k])
+            fail($sformatf("lane %0d tributary %0d: added bit error at cycle %0d, after the lane's first fall of ENABLE (%0d)",
+                           k, t, sink_last_error(k, t), broken_until[k]));
+          else if (v1_before[k][t] > opened)
+            fail($sformatf("lane %0d tributary %0d: its V1 byte passed at cycle %0d among the aimed writes, so the bench can't tell whether ADD_SLIP counts the break",
+                           k, t, v1_before[k][t]));
+          else
+            excused += errors;
+        end
+        if (counted != expected)
+          fail($sformatf("lane %0d tributary %0d: %0d ADD_SLIP after the withheld answers with %0d added bit errors in a %0d-bit store, expected %0d",
+                         k, t, counted, errors, store_bits, expected));
+      end
+      sink_excused[k] += excused;
+      if (broken == 0)
+        progress($sformatf("lane %0d: no added bit broke under the withheld answers, no ADD_SLIP", k));
+      else
+        progress($sformatf("lane %0d: added bits broke on %0d tributaries before the first fall of ENABLE (%0d bit errors), ADD_SLIP read on each:%s",
+                           k, broken, broken_bits, list));
+    end
+  endtask
+
   // Drop store and add store slips
   task automatic run_slips();
     logic [83:0]    adds [4];
@@ -2685,6 +2760,10 @@ module tb_asarum_map;
     aim_t           aim;
     int             fall_phases [8] = '{5, 4, 6, 0, 1, 2, 3, 5};
     int             rise_phases [8] = '{4, 3, 4, 2, 1, 6, 0, 5};
+    int             open_errors [4][84];
+    longint         opened;
+    longint         broken_until [4];
+    longint         v1_before [4][84];
     watchdog_cycles = 13 * MF;
     set_lane(0, 1'b0, 200, 0, 0);
     set_lane(1, 1'b0, 0, 0, 0);
@@ -2837,6 +2916,10 @@ module tb_asarum_map;
       int k;
       k = (i < 4) ? i : (i < 7) ? i - 3 : 1;
       if (i == 1) begin
+        opened = cycle;
+        for (int k2 = 1; k2 < 4; k2++)
+          for (int t = 0; t < 84; t++)
+            open_errors[k2][t] = sink_trib_errors(k2, t);
         for (int k2 = 1; k2 < 4; k2++)
           withhold_answers(k2, cycle + 14, 900);
         wait_cycles(7 * 4 * 84);
@@ -2845,14 +2928,20 @@ module tb_asarum_map;
         wait_cycles(7 * 150);
       replaced = add_eff[k];
       aim_enable(k, 1'b0, fall_phases[i], (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0, aim);
+
+      // Allow for the bytes still leaving after the fall
+      if (i < 4)
+        broken_until[k] = cycle + 30;
       aim_enable(k, 1'b1, rise_phases[i], (i == 0) ? AIM_V1 : (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0,
                  aim);
     end
     progress("each lane disabled and enabled again, lanes 1 to 3 twice or three times");
     aim_report();
+    v1_before = v1_at;
 
     // Every tributary takes up its drop at its next V1 byte and locks again
     wait_cycles(MF + MF / 4);
+    check_withheld_adds(open_errors, opened, broken_until, v1_before);
     final_checks(4'hF, 4'b1010, 4'hF);
   endtask
 
