@@ -848,7 +848,8 @@ Runs at the store floor
 run and fails unless every run ends with ``BENCH PASS``. The testbench's
 README (Runs at another store depth) describes what depends on the depth.
 
-On the testbench of this change, each run single-threaded and alone:
+On the testbench of this change, each run single-threaded, alone or beside
+one other run:
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +864,38 @@ On the testbench of this change, each run single-threaded and alone:
        ``BENCH PASS``, ``overflow`` ``BENCH FAIL`` (``the leak accumulator
        does not put tributary 7 above 58 bits with its V3 byte``), so the
        target fails
-     - 14, 22, 20, 22 and 21 s
+     - 17, 27, 30, 20 and 19 s
+   * - ``slips`` at 58 bits
+     - Bench after the aimed writes of ``ENABLE`` and their withheld
+       answers were merged with the runs at the floor, before the add
+       counters were read after them
+     - ``BENCH FAIL``, ``lane 1: 25 bit errors in added tributaries``.
+       The add stores of six tributaries underflowed under the withheld
+       answers before the lane's first fall (testbench README, Withheld
+       answers and the add store)
+     - 33 s
+   * - ``slips`` at 58 bits
+     - Design copy whose underflow does not set ``slip``
+       (``mapper_lane_side.sv``), with a bench copy that prints every
+       error
+     - ``BENCH FAIL``, among the failures of lanes 0 and 2 ``lane 1
+       tributary 2: 0 ADD_SLIP after the withheld answers with 4 added bit
+       errors in a 58-bit store, expected 1``, and the same for
+       tributaries 8, 14, 20, 58 and 62
+     - 36 s with the usual bench, whose limit of 60 messages hid these
+   * - ``slips`` at 58 bits
+     - Bench copy whose window for added bit errors closes when the
+       answers are first withheld
+     - ``BENCH FAIL``, ``lane 1 tributary 2: added bit error at cycle
+       694641, after the lane's first fall of ENABLE (692144)`` and the
+       same for the other five, then ``lane 1: 25 bit errors in added
+       tributaries, 0 of them excused by ADD_SLIP``
+     - 38 s
+   * - ``make bench-run RUN=slips`` and ``LONG_ARGS=+shift=17``
+     - ``rtl/`` at 96 bits
+     - ``BENCH PASS`` on both, no added bit error and ``ADD_SLIP`` 0 on
+       lanes 1 and 3 after the withheld answers
+     - 38 and 30 s
    * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS="slips workload"``
      - ``rtl/`` at 96 bits
      - ``BENCH PASS`` on both
@@ -891,6 +923,11 @@ On the testbench of this change, each run single-threaded and alone:
        to C + 20
      - ``BENCH FAIL`` on lanes 0 and 1 (C + 17 steady, C + 23 at a start)
      - 20 s
+
+With the read of the add counters after the withheld answers, the
+sign-off's bench at 96 bits (``--only lock,design,bench`` with 4 jobs) gave
+``PASS bench 13 of 13 items passed, 114 s``, and ``slips`` there printed no
+added bit error and no ``ADD_SLIP`` on lanes 1 and 3.
 
 The ``DROP_SLIP`` rule that ``workload`` now applies is the comparison
 that failed in ``slips`` above, and was not seen to fail in ``workload``
