@@ -2679,22 +2679,15 @@ module tb_asarum_map;
   endtask
 
   // Payload bit errors of one added tributary so far, and the cycle of its last
-  function automatic int sink_trib_errors(int k, int t);
+  function automatic int sink_trib_errors(int k, int t, output longint last_error);
+    int errors;
     case (k)
-      0: return g_lane[0].u_sink.trib_errors[t];
-      1: return g_lane[1].u_sink.trib_errors[t];
-      2: return g_lane[2].u_sink.trib_errors[t];
-      default: return g_lane[3].u_sink.trib_errors[t];
+      0: {errors, last_error} = {g_lane[0].u_sink.trib_errors[t], g_lane[0].u_sink.last_error_at[t]};
+      1: {errors, last_error} = {g_lane[1].u_sink.trib_errors[t], g_lane[1].u_sink.last_error_at[t]};
+      2: {errors, last_error} = {g_lane[2].u_sink.trib_errors[t], g_lane[2].u_sink.last_error_at[t]};
+      default: {errors, last_error} = {g_lane[3].u_sink.trib_errors[t], g_lane[3].u_sink.last_error_at[t]};
     endcase
-  endfunction
-
-  function automatic longint sink_last_error(int k, int t);
-    case (k)
-      0: return g_lane[0].u_sink.last_error_at[t];
-      1: return g_lane[1].u_sink.last_error_at[t];
-      2: return g_lane[2].u_sink.last_error_at[t];
-      default: return g_lane[3].u_sink.last_error_at[t];
-    endcase
+    return errors;
   endfunction
 
   // Judge the add stores of lanes 1 and 3 after the withheld answers of the
@@ -2717,21 +2710,22 @@ module tb_asarum_map;
         longint counted;
         int     errors;
         int     expected;
+        longint last_error;
         if (!add_en_reg[k][t])
           continue;
         previous = obs_cnt[k][t][7];
         read_counter(k, t, 1'b1);
         counted = obs_cnt[k][t][7] - previous;
-        errors = sink_trib_errors(k, t) - open_errors[k][t];
+        errors = sink_trib_errors(k, t, last_error) - open_errors[k][t];
         expected = 0;
         if (errors > 0 && store_bits < 96) begin
           broken++;
           broken_bits += errors;
           list = {list, $sformatf(" %0d (%0d)", t, counted)};
           expected = 1;
-          if (sink_last_error(k, t) > broken_until[k])
+          if (last_error > broken_until[k])
             fail($sformatf("lane %0d tributary %0d: added bit error at cycle %0d, after the lane's first fall of ENABLE (%0d)",
-                           k, t, sink_last_error(k, t), broken_until[k]));
+                           k, t, last_error, broken_until[k]));
           else if (v1_before[k][t] > opened)
             fail($sformatf("lane %0d tributary %0d: its V1 byte passed at cycle %0d among the aimed writes, so the bench can't tell whether ADD_SLIP counts the break",
                            k, t, v1_before[k][t]));
@@ -2762,6 +2756,7 @@ module tb_asarum_map;
     int             rise_phases [8] = '{4, 3, 4, 2, 1, 6, 0, 5};
     int             open_errors [4][84];
     longint         opened;
+    longint         last_error;
     longint         broken_until [4];
     longint         v1_before [4][84];
     watchdog_cycles = 13 * MF;
@@ -2919,7 +2914,7 @@ module tb_asarum_map;
         opened = cycle;
         for (int k2 = 1; k2 < 4; k2++)
           for (int t = 0; t < 84; t++)
-            open_errors[k2][t] = sink_trib_errors(k2, t);
+            open_errors[k2][t] = sink_trib_errors(k2, t, last_error);
         for (int k2 = 1; k2 < 4; k2++)
           withhold_answers(k2, cycle + 14, 900);
         wait_cycles(7 * 4 * 84);
@@ -4594,19 +4589,11 @@ module tb_asarum_map;
                      breaks, OVF_TRIB));
   endtask
 
-  task automatic run_overflow();
-    logic [83:0]    adds [4];
-    logic [83:0]    dropped;
-    counter_rules_t rules [4];
-    longint         start;
-    longint         visit;
-    int             fill;
-    watchdog_cycles = 11 * MF;
-    if (store_bits >= 89) begin
-      fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
-                     store_bits, loop_c + 37));
-      return;
-    end
+  // Lanes and traffic of the overflow runs. On lane 1 the tributaries that
+  // lose a byte to the cut carry AIS, the others have their R byte there,
+  // and the target decrements in the fourth multiframe after the events are on.
+  task automatic overflow_traffic(int target_pointer, output logic [83:0] dropped, output longint start);
+    logic [83:0] adds [4];
     set_lane(0, 1'b0, 100, 0, 0);
     set_lane(1, 1'b0, OVF_AU, 0, 0);
     set_lane(2, 1'b1, 0, 200, 400);
@@ -4617,7 +4604,6 @@ module tb_asarum_map;
       adds[k] = '0;
     end
 
-    // Lane 1: AIS where the cut falls, R bytes there elsewhere, and the target
     dropped = '0;
     for (int t = 0; t < 63; t++) begin
       cfg_ptr[1][t] = 35 * (t % 4);
@@ -4627,7 +4613,7 @@ module tb_asarum_map;
       end else
         dropped[t] = 1'b1;
     end
-    cfg_ptr[1][OVF_TRIB] = 35 * (OVF_TRIB % 4) + 2;
+    cfg_ptr[1][OVF_TRIB] = target_pointer;
     cfg_kind[1][OVF_TRIB] = K_DECBIP;
     rate_check[1][OVF_TRIB] = 1'b0;
     cfg_cut_trib[1][0] = OVF_TRIB;
@@ -4639,11 +4625,37 @@ module tb_asarum_map;
     start = cycle;
     loop_start(4'hF, start + MF);
 
-    // The decrement comes in the fourth multiframe after the events are on
+    // Turn the events on
     wait_until_cycle(start + 2 * MF + MF / 2);
     wait_quiet(4'hF, 1000);
     cfg_events[1] = 1'b1;
     clear_counters(4'hF);
+  endtask
+
+  // Counters, fills and locks at the end of the overflow runs
+  task automatic overflow_end(longint start, logic [83:0] dropped, counter_rules_t rules [4], logic [3:0] steady);
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report(steady);
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
+  endtask
+
+  task automatic run_overflow();
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    int             fill;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 89) begin
+      fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
+                     store_bits, loop_c + 37));
+      return;
+    end
+    overflow_traffic(35 * (OVF_TRIB % 4) + 2, dropped, start);
     uf_start(OVF_LANE, dropped);
     ovf_armed = 1'b1;
     progress($sformatf("lane %0d tributary %0d decrements in the fourth multiframe from here, with a cut SPE before its V3 byte",
@@ -4677,13 +4689,7 @@ module tb_asarum_map;
 
     overflow_record(ovf_v3);
 
-    wait_until_cycle(start + 9 * MF);
-    check_counters(4'hF, rules, test);
-    loop_report(4'b1101);
-    for (int t = 0; t < 63; t++)
-      if (dropped[t] && !drop_lock[OVF_LANE][t])
-        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
-    final_checks(4'hF, 4'hF, 4'b1101);
+    overflow_end(start, dropped, rules, 4'b1101);
   endtask
 
   // Drop store overflow at a tributary's start. A tributary starts with no
@@ -4727,7 +4733,6 @@ module tb_asarum_map;
   end
 
   task automatic run_start_overflow();
-    logic [83:0]    adds [4];
     logic [83:0]    dropped;
     counter_rules_t rules [4];
     longint         start;
@@ -4738,43 +4743,7 @@ module tb_asarum_map;
                      store_bits));
       return;
     end
-    set_lane(0, 1'b0, 100, 0, 0);
-    set_lane(1, 1'b0, OVF_AU, 0, 0);
-    set_lane(2, 1'b1, 0, 200, 400);
-    set_lane(3, 1'b1, 300, 300, 300);
-    for (int k = 0; k < 4; k++) begin
-      spread(k, 300);
-      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
-      adds[k] = '0;
-    end
-
-    // Lane 1 as in run overflow, the target with its V5 byte before the cut
-    dropped = '0;
-    for (int t = 0; t < 63; t++) begin
-      cfg_ptr[1][t] = 35 * (t % 4);
-      if (t % 3 == 2) begin
-        cfg_kind[1][t] = K_AIS_ALL;
-        rate_check[1][t] = 1'b0;
-      end else
-        dropped[t] = 1'b1;
-    end
-    cfg_ptr[1][OVF_TRIB] = START_PTR;
-    cfg_kind[1][OVF_TRIB] = K_DECBIP;
-    rate_check[1][OVF_TRIB] = 1'b0;
-    cfg_cut_trib[1][0] = OVF_TRIB;
-    cfg_cut_bytes[1][0] = OVF_CUT;
-
-    power_on_reset();
-    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
-    start_traffic(29);
-    start = cycle;
-    loop_start(4'hF, start + MF);
-
-    // The decrement comes in the fourth multiframe after the events are on
-    wait_until_cycle(start + 2 * MF + MF / 2);
-    wait_quiet(4'hF, 1000);
-    cfg_events[1] = 1'b1;
-    clear_counters(4'hF);
+    overflow_traffic(START_PTR, dropped, start);
     ovf_armed = 1'b1;
     for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
@@ -4832,13 +4801,7 @@ module tb_asarum_map;
 
     overflow_record(ovf_v3);
 
-    wait_until_cycle(start + 9 * MF);
-    check_counters(4'hF, rules, test);
-    loop_report();
-    for (int t = 0; t < 63; t++)
-      if (dropped[t] && !drop_lock[OVF_LANE][t])
-        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
-    final_checks(4'hF, 4'hF, 4'b1101);
+    overflow_end(start, dropped, rules, 4'hF);
   endtask
 
 endmodule
