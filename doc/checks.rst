@@ -837,3 +837,140 @@ the counter unit alone), and the drop timing across a new pointer by NDF,
 for which the interface document gives no bound. The sign-off's coverage
 counts neither run.
 
+Runs at the store floor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-store-floor`` builds a copy of ``rtl/`` (or ``LONG_RTL``) in
+``build/long/store_N`` with the ``STORE_BITS`` default of ``map_lane`` set to
+``STORE_BITS`` (58), fails when that default is not found, and runs
+``workload``, ``pointers``, ``slips``, ``overflow`` and ``start_overflow`` there with
+``+store_bits`` set to the same depth. It keeps ``build.log`` and one log per
+run and fails unless every run ends with ``BENCH PASS``. The testbench's
+README (Runs at another store depth) describes what depends on the depth.
+
+On the testbench of this change, each run single-threaded, alone or beside
+one other run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and bench
+     - Result
+     - Time
+   * - ``make bench-store-floor``
+     - ``rtl/`` at 58 bits
+     - ``workload``, ``pointers``, ``slips`` and ``start_overflow``
+       ``BENCH PASS``, ``overflow`` ``BENCH FAIL`` (``the leak accumulator
+       does not put tributary 7 above 58 bits with its V3 byte``), so the
+       target fails
+     - 17, 27, 30, 20 and 19 s
+   * - ``slips`` at 58 bits
+     - Bench after the aimed writes of ``ENABLE`` and their withheld
+       answers were merged with the runs at the floor, before the add
+       counters were read after them
+     - ``BENCH FAIL``, ``lane 1: 25 bit errors in added tributaries``.
+       The add stores of six tributaries underflowed under the withheld
+       answers before the lane's first fall (testbench README, Withheld
+       answers and the add store)
+     - 33 s
+   * - ``slips`` at 58 bits
+     - Design copy whose underflow does not set ``slip``
+       (``mapper_lane_side.sv``), with a bench copy that prints every
+       error
+     - ``BENCH FAIL``, among the failures of lanes 0 and 2 ``lane 1
+       tributary 2: 0 ADD_SLIP after the withheld answers with 4 added bit
+       errors in a 58-bit store, expected 1``, and the same for
+       tributaries 8, 14, 20, 58 and 62
+     - 36 s with the usual bench, whose limit of 60 messages hid these
+   * - ``slips`` at 58 bits
+     - Bench copy whose window for added bit errors closes when the
+       answers are first withheld
+     - ``BENCH FAIL``, ``lane 1 tributary 2: added bit error at cycle
+       694641, after the lane's first fall of ENABLE (692144)`` and the
+       same for the other five, then ``lane 1: 25 bit errors in added
+       tributaries, 0 of them excused by ADD_SLIP``
+     - 38 s
+   * - ``make bench-run RUN=slips`` and ``LONG_ARGS=+shift=17``
+     - ``rtl/`` at 96 bits
+     - ``BENCH PASS`` on both, no added bit error and ``ADD_SLIP`` 0 on
+       lanes 1 and 3 after the withheld answers
+     - 38 and 30 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS="slips workload"``
+     - ``rtl/`` at 96 bits
+     - ``BENCH PASS`` on both
+     - 25 and 20 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS=overflow``
+     - ``rtl/`` at 96 bits
+     - ``BENCH FAIL`` at once (``no input can overflow a 96-bit drop
+       store``)
+     - 0 s
+   * - ``make bench-store-floor STORE_BITS=96 STORE_RUNS=start_overflow``
+     - ``rtl/`` at 96 bits
+     - ``BENCH FAIL`` at once (``the aimed start holds 64 bits at its V3
+       byte, which a 96-bit drop store keeps``)
+     - 0 s
+   * - ``slips`` at 58 bits
+     - Bench before the depth was given to ``slips``
+     - ``BENCH FAIL``: the first underflow of lane 1 tributary 0 came in the
+       drop byte of cycle 569,173, not at its V1 byte's visit (571,378),
+       and tributaries 4 and 24 counted 2 ``DROP_SLIP`` where 1 was
+       expected. The framer model's restart also left six add stores of
+       lane 1 short (``ADD_SLIP`` with the framer at +50 ppm).
+     - 23 s
+   * - ``workload`` at 96 bits
+     - Bench copy that holds the steady occupancy to C + 16 and the start
+       to C + 20
+     - ``BENCH FAIL`` on lanes 0 and 1 (C + 17 steady, C + 23 at a start)
+     - 20 s
+
+With the read of the add counters after the withheld answers, the
+sign-off's bench at 96 bits (``--only lock,design,bench`` with 4 jobs) gave
+``PASS bench 13 of 13 items passed, 114 s``, and ``slips`` there printed no
+added bit error and no ``ADD_SLIP`` on lanes 1 and 3.
+
+The ``DROP_SLIP`` rule that ``workload`` now applies is the comparison
+that failed in ``slips`` above, and was not seen to fail in ``workload``
+itself.
+
+``start_overflow`` enables lane 1 again just before tributary 7's start,
+so that its V5 byte comes 8 bytes before a decrement's V3 byte that a cut
+SPE brings to the visit of the byte before it (testbench README, Aimed
+overflow at a start). At 58 bits it holds 64 bits (C + 27) with V3, the
+store overflows, and the record checks of ``overflow``, now shared, pass on
+it: ``DROP_SLIP`` 1 and 0, one break of the target's PRBS-15 within its
+record and none on the other 41 dropped tributaries, exact counters on
+every lane. Each of its own checks was seen to fail on a bench copy in
+``build/bad`` at 58 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failures
+   * - ``ENABLE`` low for 10 slots instead of 100
+     - No byte of the target passed while ``ENABLE`` was low. The target
+       wrote from the byte after V1 and dropped a byte at cycle 419,288,
+       before the visit that takes V3. ``DROP_SLIP`` 0 and 0 and no break
+       in the record, and the final count of 0 against the 1 expected.
+   * - Tributary 7 at pointer 28, so V5 comes 6 bytes before V3
+     - The target holds only 48 bits with V3. The store still overflowed
+       two bytes later, because the cut put two bytes before the visit
+       that set ``running`` (C + 11), so ``DROP_SLIP`` read 1 and 0.
+   * - ``+store_bits=96`` (``make bench-store-floor STORE_BITS=96
+       STORE_RUNS=start_overflow``)
+     - Refused at once, because the aimed start holds 64 bits
+   * - The break detector of the previous change, which restarted its
+       prediction a whole byte after a break
+     - Two breaks of the target within its record, where one is expected,
+       because the overflow lost bits after the 37th
+
+With these changes ``make bench-asarum_map SIGNOFF_JOBS=3`` at 96 bits gave
+``PASS bench 13 of 13 items passed, 187 s`` and ``PASS mutants 2 of 2 items
+passed, 991 s``, with the four survivors of each draw that signoff-12 left
+(26 of 30 and 16 of 20), on a machine that other jobs loaded. After
+``start_overflow`` and the change of the break detector, which ``slips``
+uses at 96 bits, it gave ``PASS bench 13 of 13 items passed, 219 s`` and
+``PASS mutants 2 of 2 items passed, 1044 s``, again 26 of 30 and 16 of 20
+with the same four survivors in each draw.
+

@@ -482,10 +482,30 @@ C + 18. Two more bits are kept on each side for the cases that the model
 did not sample, so C >= 37 and STORE_BITS >= C + 20. C is set to
 STORE_BITS / 2 + 8 (rounded down), which gives the floor STORE_BITS = 58.
 At the chosen 96, C is 56 and the margins are 21 bits below and 22 bits
-above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because VT1.5 needs 6 bits less. You can
-set STORE_BITS to any value from 58 to 96. At 56 the margins would shrink to
+above (at 64 they would be 5 and 6). TU-12 mode sets the floor, because
+VT1.5 needs 6 bits less. The RTL accepts any value from 58 to 96, but a
+start needs more (below). At 56 the margins would shrink to
 1 bit below and 2 bits above, less than the cases the model left out may
-need. Above 64 bits, store word 0 of
+need.
+
+The model did not count a tributary's start, and the floor leaves no margin
+for one. A tributary starts with no credit, so its first byte leaves at the
+second visit after the one that sets ``running``, and until then the store
+keeps every bit written since its V5 byte. In the testbench's
+``start_overflow`` run (``make bench-store-floor``, 58 bits) lane 1 is
+enabled in the frame before a decrement of tributary 7, whose pointer (26)
+puts its V5 byte 8 bytes before V3, and a cut SPE brings the last byte before
+V3 and V3 to one visit. The store then held 64 bits (C + 27) when V3 was
+written, and it overflowed. With the two bits of margin kept above, a fill of
+C + 27 needs STORE_BITS >= C + 29, which gives a floor of 73 bits. Starts
+without a cut SPE reached C + 21 at 58 bits (exactly full) and C + 23 at 96
+bits in the ``workload`` run, and would need 61 and 65 bits with the same
+margin. At the chosen 96 bits the start of ``start_overflow`` leaves 32 bits
+free. Below 73 bits a start that meets a cut SPE before a decrement can
+therefore lose bits once, which ``DROP_SLIP`` counts, so choose 73 bits or
+more where that is not acceptable.
+
+Above 64 bits, store word 0 of
 tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
 rest.
 
@@ -505,7 +525,8 @@ bits the demapper's overflow is never reached. Two facts bound the fill:
 
 A fill of C + 29 or less at one visit therefore leaves C + 21 or less after
 it and C + 29 or less at the next, and a write never takes the fill above
-C + 29. A tributary starts running at C to C + 8, and an underflow leaves
+C + 29. A tributary starts running at C to C + 8, or up to C + 16 where a cut
+SPE brings two of its bytes to one visit, and an underflow leaves
 C - 8, so the bound holds from the start. The rate offset, the C bits and
 the TU pointer steps only decide which of the bytes carry payload, and an
 SPE held back only lengthens a gap.
@@ -520,11 +541,15 @@ next decrement, which the pointer interpreter accepts only three
 multiframes later.
 
 At 96 bits the bound is 93 bits (85 without a cut SPE), so ``event_overflow``
-is never set and the testbench does not simulate it. The check is kept for
-the smaller depths that ``STORE_BITS`` allows. Below 89 bits a cut SPE
-before a decrement's V3 byte can exceed the store, and below 73 bits steady
-traffic can. There the check keeps the write pointer from overtaking the read
-pointer and counts the lost bits into ``DROP_SLIP``.
+is never set. The check is kept for the smaller depths that ``STORE_BITS``
+allows. Below 89 bits a cut SPE before a decrement's V3 byte can exceed the
+store, and below 73 bits steady traffic can. There the check keeps the write
+pointer from overtaking the read pointer and counts the lost bits into
+``DROP_SLIP``. The testbench's ``overflow`` run (``make bench-store-floor``)
+aims a cut SPE at a decrement's V3 byte in steady traffic at 58 bits, where
+the fill with V3 reached only 56 bits. The ``start_overflow`` run aims the
+same cut at a tributary's start and sets ``event_overflow`` at 64 bits (see
+Store depth).
 
 Event record
 ~~~~~~~~~~~~

@@ -22,6 +22,7 @@ module tb_asarum_map;
   localparam int K_RUSH    = 10;
   localparam int K_DECBIP  = 11;
   localparam int K_JUMP    = 12;
+  localparam int K_AIS_ALL = 13;
 
   // Registers
   localparam logic [11:0] A_ID       = 12'h000;
@@ -53,9 +54,11 @@ module tb_asarum_map;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  localparam real PCLK_NS = 20.0;
+
   initial begin
     #3;
-    forever #10 pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
 
@@ -166,6 +169,8 @@ module tb_asarum_map;
   int          cfg_hold_frame [4][3];
   int          cfg_hold_rows [4][3];
   int          cfg_hold_bytes [4][3];
+  int          cfg_cut_trib [4][3];
+  int          cfg_cut_bytes [4][3];
   logic        cfg_events [4];
   logic        cfg_bip [4];
   logic        cfg_c_noise [4];
@@ -207,7 +212,8 @@ module tb_asarum_map;
 
   // The last lane register write: the lane's state before and after it,
   // the tributaries replaced when it began, the first cycle that sees its
-  // access and the last cycle before its answer
+  // access, the last cycle before its answer and, for a write aimed at a
+  // slot phase, the cycle from which the lane sees it
   int          w_lane = -1;
   logic        w_busy = 1'b0;
   longint      w_from = -1;
@@ -222,6 +228,7 @@ module tb_asarum_map;
   logic        w_new_enable;
   logic        w_new_soft;
   logic [83:0] w_eff;
+  longint      w_land = -1;
   logic [83:0] fr_enabled [4];
 
   // What the sinks see: each output byte one cycle later, with the bench's view
@@ -269,6 +276,7 @@ module tb_asarum_map;
   int          watch_v1_replaced = 0;
   int          sink_bits [4];
   int          sink_errors [4];
+  int          sink_excused [4] = '{0, 0, 0, 0};
   int          sink_format [4];
   int          sink_mf [4];
   int          drop_bits [4];
@@ -400,6 +408,8 @@ module tb_asarum_map;
         u_source.hold_frame[x] = cfg_hold_frame[k][x];
         u_source.hold_rows[x] = cfg_hold_rows[k][x];
         u_source.hold_bytes[x] = cfg_hold_bytes[k][x];
+        u_source.cut_trib[x] = cfg_cut_trib[k][x];
+        u_source.cut_bytes[x] = cfg_cut_bytes[k][x];
       end
     end
 
@@ -507,6 +517,50 @@ module tb_asarum_map;
   longint      lane_block_from [4];
   logic        lane_blocked [4];
 
+  // ENABLE writes aimed at a slot phase. The register file writes LANE_CTRL
+  // at the fourth clk_core edge that sees the request, counting the one that
+  // first samples it (APB handshake), and the partition registers the enable
+  // once more, so the lane sees it from the cycle LANDING_EDGES after the
+  // first edge. The visit of a slot shows as a request REQUEST_DELAY cycles
+  // after the slot's strobe (phase 4, four bus stages and the bench's edge)
+  // and as a drop DROP_DELAY cycles after it (phase 6 of the next slot).
+  localparam int LANDING_EDGES = 4;
+  localparam int REQUEST_DELAY = 9;
+  localparam int DROP_DELAY = 18;
+  localparam int AIM_ANY = 0;
+  localparam int AIM_REPLACED = 1;
+  localparam int AIM_V1 = 2;
+
+  typedef struct {
+    realtime setup_end;
+    longint  first;
+    longint  land;
+    int      phase;
+    longint  slot;
+    bit      clear;
+  } aim_t;
+
+  realtime     core_edge_at = 0.0;
+  realtime     pclk_edge_at = 0.0;
+  longint      ring_at [4][FRAME_BYTES];
+  int          ring_trib [4][FRAME_BYTES];
+  int          ring_frame [4][FRAME_BYTES];
+  int          ring_index [4][FRAME_BYTES];
+  longint      aim_byte_at [4];
+  int          aim_byte_trib [4];
+  int          aim_byte_frame [4];
+  int          aim_byte_index [4];
+  longint      aim_last_request [4];
+  longint      aim_first_request [4];
+  longint      aim_request_at [4];
+  int          aim_request_trib [4];
+  logic        aim_request_rise [4];
+  int          aim_falls [7];
+  int          aim_rises [7];
+
+  always @(posedge pclk)
+    pclk_edge_at = $realtime;
+
   // Model run
   logic        model_bits_on = 1'b0;
   logic [7:0]  model_bytes [63][1024];
@@ -533,6 +587,7 @@ module tb_asarum_map;
     int   hin;
     logic judged;
     cycle++;
+    core_edge_at = $realtime;
 
     if (w_busy && w_from < 0 && u_apb.in_access)
       w_from = cycle;
@@ -583,6 +638,7 @@ module tb_asarum_map;
 
     update_rx();
     follow_answers();
+    follow_aim();
     follow_loop();
 
     // Drive the next cycle
@@ -681,6 +737,7 @@ module tb_asarum_map;
       end
       meta_tv1[k] = src_trib_v1[k];
       meta_mode[k] = src_mode[k];
+      note_ring(k);
 
       // Follow the runs of nine overhead bytes that give the STS-1 interleave
       if (!src_spe[k])
@@ -711,6 +768,38 @@ module tb_asarum_map;
     end
   endfunction
 
+  // Keep the lane bytes of the last frame, and hold the byte of an aimed
+  // write's slot to what the bench foresaw
+  function automatic void note_ring(int k);
+    int r;
+    r = int'((cycle / 7) % FRAME_BYTES);
+    ring_at[k][r] = cycle;
+    ring_trib[k][r] = src_trib[k];
+    ring_frame[k][r] = src_tu_frame[k];
+    ring_index[k][r] = src_tu_index[k];
+    if (cycle == aim_byte_at[k] && (src_trib[k] != aim_byte_trib[k]
+        || src_trib[k] >= 0 && (src_tu_frame[k] != aim_byte_frame[k] || src_tu_index[k] != aim_byte_index[k])))
+      fail($sformatf("lane %0d: the byte of cycle %0d is tributary %0d, TU frame %0d, byte %0d, the bench foresaw %0d, %0d, %0d",
+                     k, cycle, src_trib[k], src_tu_frame[k], src_tu_index[k], aim_byte_trib[k], aim_byte_frame[k],
+                     aim_byte_index[k]));
+  endfunction
+
+  // The lane byte of the slot whose strobe is sampled at cycle s, within the
+  // next frame: the byte a frame before, one TU frame on
+  function automatic bit foresee(int k, longint s, output int trib, output int frame, output int index);
+    int r;
+    r = int'((s / 7) % FRAME_BYTES);
+    trib = -1;
+    frame = 0;
+    index = 0;
+    if (ring_at[k][r] != s - 7 * FRAME_BYTES)
+      return 1'b0;
+    trib = ring_trib[k][r];
+    frame = (ring_frame[k][r] + 1) % 4;
+    index = ring_index[k][r];
+    return 1'b1;
+  endfunction
+
   // Whether a V1 byte starts a replaced multiframe in a given lane state
   function automatic logic add_effect(int k, logic mode, logic add, logic enable, logic reset_bit, logic ready,
                                       logic phase);
@@ -725,12 +814,17 @@ module tb_asarum_map;
 
   // Decide what must happen to a byte as it leaves. Add enables take effect
   // at each tributary's V1 byte, and a lane that stops keeps its old state
-  // until the write's answer.
+  // until the write's answer. A write aimed at a slot phase is exact instead:
+  // a byte meets the new state when the activity decision of its slot, in
+  // phase 4 (cycle - 6 for the byte leaving now), comes at or after the
+  // cycle from which the lane sees the write.
   function automatic void judge_bytes(int hin);
     for (int k = 0; k < 4; k++) begin
       int   t;
       int   x;
       logic open;
+      logic exact;
+      logic late;
       t = hist_trib[hin][k];
       hist_replace[hin][k] = 1'b0;
       hist_maybe[hin][k] = 1'b0;
@@ -738,6 +832,8 @@ module tb_asarum_map;
         continue;
       x = hist_mode[hin][k] ? t / 28 : 0;
       open = window_open(k);
+      exact = open && w_land >= 0;
+      late = exact && cycle - 6 >= w_land;
       if (hist_tv1[hin][k]) begin
         logic old_eff;
         logic new_eff;
@@ -749,14 +845,21 @@ module tb_asarum_map;
                                lane_phase[k][x]);
           new_eff = old_eff;
         end
-        add_eff[k][t] = old_eff && (new_eff || w_busy && w_stop && open);
-        add_open[k][t] = !add_eff[k][t] && (old_eff != new_eff && !(open && w_stop)
-                         || (add_en_reg[k][t] || open && w_new_add[t]) && phase_open[k][x]);
+        if (exact) begin
+          add_eff[k][t] = late ? new_eff : old_eff;
+          add_open[k][t] = !add_eff[k][t] && (add_en_reg[k][t] || w_new_add[t]) && phase_open[k][x];
+        end else begin
+          add_eff[k][t] = old_eff && (new_eff || w_busy && w_stop && open);
+          add_open[k][t] = !add_eff[k][t] && (old_eff != new_eff && !(open && w_stop)
+                           || (add_en_reg[k][t] || open && w_new_add[t]) && phase_open[k][x]);
+        end
         if (open && w_stop)
           w_eff[t] |= old_eff;
       end
+      if (late && w_stop)
+        add_eff[k][t] = 1'b0;
       hist_replace[hin][k] = add_eff[k][t];
-      hist_maybe[hin][k] = open && w_stop && w_eff[t] || add_open[k][t];
+      hist_maybe[hin][k] = add_open[k][t] || open && !exact && w_stop && w_eff[t];
     end
   endfunction
 
@@ -817,9 +920,11 @@ module tb_asarum_map;
   // slot included) less 8 per byte sent. The constant F0 (0 to STORE_BITS) and
   // the credit at the first byte are unknown, so each F0 keeps the interval of
   // credits that agrees with every send and every visit without one. A
-  // tributary fails when no F0 is left.
+  // tributary fails when no F0 is left. STORE_BITS and C = STORE_BITS / 2 + 8
+  // come from +store_bits, which must match the design's depth.
   localparam int     LOOP_F0 = 97;
-  localparam int     LOOP_C = 56;
+  int                store_bits = 96;
+  int                loop_c = 56;
   localparam longint LOOP_DUE = 64'd524288;
   localparam longint LOOP_MAX = 64'd1048575;
   // The visit of slot k takes the lane byte of slot k (forwarded from the
@@ -828,6 +933,8 @@ module tb_asarum_map;
   // sampled, 11 after the byte of slot k + 1. A byte counts at a visit whose
   // drop cycle is at least LOOP_TAKEN cycles later.
   localparam int     LOOP_TAKEN = 15;
+  // Visits of a tributary from its first byte before its fill counts as steady
+  localparam int     LOOP_SETTLE = 160;
   logic        loop_on [4];
   longint      loop_from [4];
   longint      loop_base [4];
@@ -842,6 +949,10 @@ module tb_asarum_map;
   int          loop_f0 [4][84][LOOP_F0];
   int          loop_visits [4];
   int          loop_left [4][84];
+  int          loop_count [4][84];
+  int          loop_high [4][84];
+  int          loop_low [4][84];
+  int          loop_first_high [4][84];
 
   function automatic longint loop_limit(longint c);
     return (c < 0) ? 64'd0 : (c > LOOP_MAX) ? LOOP_MAX : c;
@@ -857,8 +968,12 @@ module tb_asarum_map;
         return;
       loop_started[k][t] = 1'b1;
       loop_fill[k][t] = 0;
-      loop_left[k][t] = LOOP_F0;
-      for (int h = 0; h < LOOP_F0; h++) begin
+      loop_count[k][t] = 0;
+      loop_high[k][t] = -1000;
+      loop_low[k][t] = 1000;
+      loop_first_high[k][t] = -1000;
+      loop_left[k][t] = store_bits + 1;
+      for (int h = 0; h <= store_bits; h++) begin
         loop_f0[k][t][h] = h;
         loop_lo[k][t][h] = 0;
         loop_hi[k][t][h] = LOOP_MAX;
@@ -873,7 +988,7 @@ module tb_asarum_map;
       longint lo;
       longint hi;
       fill = loop_f0[k][t][i] + loop_fill[k][t];
-      d = nominal + longint'(fill - LOOP_C) * 4096;
+      d = nominal + longint'(fill - loop_c) * 4096;
       lo = loop_limit(loop_lo[k][t][i] + d);
       hi = loop_limit(loop_hi[k][t][i] + d);
       if (sent) begin
@@ -883,15 +998,23 @@ module tb_asarum_map;
         hi -= LOOP_DUE;
       end else if (hi >= LOOP_DUE)
         hi = LOOP_DUE - 1;
-      if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+      if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
         loop_f0[k][t][alive] = loop_f0[k][t][i];
         loop_lo[k][t][alive] = lo;
         loop_hi[k][t][alive] = hi;
         alive++;
       end
     end
+    // Keep the start, whose fill can stand higher, apart from the steady visits
+    loop_count[k][t]++;
+    if (loop_count[k][t] <= LOOP_SETTLE && loop_fill[k][t] > loop_first_high[k][t])
+      loop_first_high[k][t] = loop_fill[k][t];
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] > loop_high[k][t])
+      loop_high[k][t] = loop_fill[k][t];
     if (sent)
       loop_fill[k][t] -= 8;
+    if (loop_count[k][t] > LOOP_SETTLE && loop_fill[k][t] < loop_low[k][t])
+      loop_low[k][t] = loop_fill[k][t];
     loop_left[k][t] = alive;
     if (alive == 0) begin
       loop_failed[k][t] = 1'b1;
@@ -950,23 +1073,70 @@ module tb_asarum_map;
       end
   endfunction
 
-  function automatic void loop_report();
+  function automatic void loop_report(logic [3:0] steady = 4'hF);
     for (int k = 0; k < 4; k++) begin
       int started = 0;
       int narrowed = 0;
+      int dropped = 0;
       if (!loop_on[k] && loop_visits[k] == 0)
         continue;
       for (int t = 0; t < tributaries(k); t++) begin
+        if (cfg_kind[k][t] != K_AIS_ALL)
+          dropped++;
         if (loop_started[k][t])
           started++;
         if (loop_started[k][t] && loop_left[k][t] == 1)
           narrowed++;
       end
       $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d narrowed to one fill",
-               $time, k, loop_visits[k], started, tributaries(k), narrowed);
-      if (started < tributaries(k))
+               $time, k, loop_visits[k], started, dropped, narrowed);
+      if (started < dropped)
         fail($sformatf("lane %0d: the leak accumulator was followed on only %0d tributaries", k, started));
+      loop_occupancy(k, steady[k]);
     end
+  endfunction
+
+  // The store occupancy after each write and after each read, relative to C,
+  // on the tributaries whose fill is known. The specification's Store depth
+  // keeps the steady occupancy within C - 37 and C + 20, steps included. The
+  // first visits after a tributary starts are reported apart.
+  function automatic void loop_occupancy(int k, logic steady);
+    int lowest = 1000;
+    int highest = -1000;
+    int first_highest = -1000;
+    int low_trib = -1;
+    int high_trib = -1;
+    int first_trib = -1;
+    for (int t = 0; t < tributaries(k); t++) begin
+      int base;
+      if (!loop_started[k][t] || loop_failed[k][t] || loop_left[k][t] != 1 || loop_count[k][t] <= LOOP_SETTLE)
+        continue;
+      base = loop_f0[k][t][0] - loop_c;
+      if (base + loop_low[k][t] < lowest) begin
+        lowest = base + loop_low[k][t];
+        low_trib = t;
+      end
+      if (base + loop_high[k][t] > highest) begin
+        highest = base + loop_high[k][t];
+        high_trib = t;
+      end
+      if (base + loop_first_high[k][t] > first_highest) begin
+        first_highest = base + loop_first_high[k][t];
+        first_trib = t;
+      end
+    end
+    if (low_trib < 0) begin
+      fail($sformatf("lane %0d: no tributary with a known fill to measure the drop store occupancy", k));
+      return;
+    end
+    $display("[%0t] lane %0d: drop store occupancy from C - %0d (tributary %0d) to C + %0d (tributary %0d), up to C + %0d in the first %0d visits (tributary %0d), C = %0d of %0d bits",
+             $time, k, -lowest, low_trib, highest, high_trib, first_highest, LOOP_SETTLE, first_trib, loop_c, store_bits);
+    if (steady && (lowest < -37 || highest > 20))
+      fail($sformatf("lane %0d: steady drop store occupancy C - %0d to C + %0d leaves the specification's C - 37 to C + 20",
+                     k, -lowest, highest));
+    if (first_highest > 29)
+      fail($sformatf("lane %0d: drop store occupancy C + %0d after a start, above the specification's overflow bound of C + 29",
+                     k, first_highest));
   endfunction
 
   // Watch the tributary buses
@@ -1089,6 +1259,30 @@ module tb_asarum_map;
       end
     end
     find_due();
+  endfunction
+
+  // Hold the tributary buses to the visits that an aimed ENABLE write
+  // allows, once per cycle: nothing from the slot after the last visit
+  // before a fall until the first visit after the rise, and a request at
+  // either visit where every visit requests
+  function automatic void follow_aim();
+    for (int k = 0; k < 4; k++) begin
+      if (aim_last_request[k] >= 0) begin
+        if (trib_add_req[k] === 1'b1 && cycle > aim_last_request[k] && cycle < aim_first_request[k])
+          fail($sformatf("lane %0d requests tributary %0d at cycle %0d, after its last visit before ENABLE fell (%0d) and before its first after ENABLE rose",
+                         k, trib_add_req_num[7*k+:7], cycle, aim_last_request[k]));
+        if (trib_drop_valid[k] === 1'b1 && cycle > aim_last_request[k] + DROP_DELAY - REQUEST_DELAY
+            && cycle < aim_first_request[k] + DROP_DELAY - REQUEST_DELAY)
+          fail($sformatf("lane %0d drops tributary %0d at cycle %0d, after the byte of its last visit before ENABLE fell",
+                         k, trib_drop_num[7*k+:7], cycle));
+      end
+      if (cycle == aim_request_at[k]) begin
+        if (trib_add_req[k] !== 1'b1 || int'(trib_add_req_num[7*k+:7]) != aim_request_trib[k])
+          fail($sformatf("lane %0d: no request for tributary %0d at cycle %0d, the %s visit that the aimed ENABLE write allows",
+                         k, aim_request_trib[k], cycle, aim_request_rise[k] ? "first" : "last"));
+        aim_request_at[k] = -1;
+      end
+    end
   endfunction
 
   function automatic void find_due();
@@ -1289,6 +1483,7 @@ module tb_asarum_map;
     w_new_enable = enable;
     w_new_soft = reset_bit;
     w_eff = add_eff[k];
+    w_land = -1;
     w_busy = 1'b1;
   endtask
 
@@ -1320,19 +1515,19 @@ module tb_asarum_map;
     progress($sformatf("lane %0d disabled: 21 answers placed from cycle %0d, none may count", k, from));
   endtask
 
-  // A fall of ENABLE among wrong answers. The framer's answers are withheld
-  // for seven visits of every tributary, so that the add stores drain and
-  // every visit up to the fall must request. Every visit from two slots
-  // before the LANE_CTRL write then gets an answer with the next
-  // tributary's number, and the last request marks the last slot that the
-  // lane visited. The discards of all these visits, the last two slots'
-  // included, count where ENABLE is high again at the tributary's next V1
-  // byte (expected 1) and not where that byte passes while the lane is
-  // disabled (expected 0).
+  // A fall of ENABLE among wrong answers, aimed at a slot phase. The
+  // framer's answers are withheld for seven visits of every tributary, so
+  // that the add stores drain and every visit up to the fall must request.
+  // Every visit from at least two slots before the slot in which the lane
+  // sees the write then gets an answer with the next tributary's number,
+  // and the last request marks the last slot that the lane visited. The
+  // discards of all these visits, the last two slots' included, count where
+  // ENABLE is high again at the tributary's next V1 byte (expected 1) and
+  // not where that byte passes while the lane is disabled (expected 0).
   localparam int WITHHELD_VISITS = 7;
   localparam int FALL_SLOTS = 24;
 
-  task automatic disable_among_answers(int k, int expected, inout logic [83:0] used);
+  task automatic disable_among_answers(int k, int expected, int phase, inout logic [83:0] used);
     int     n;
     longint first;
     longint wrong_from;
@@ -1340,6 +1535,7 @@ module tb_asarum_map;
     int     last = -1;
     int     gaps = 0;
     longint waited;
+    aim_t   aim;
     n = tributaries(k);
 
     // Wait for the calendar of the lane's requests
@@ -1378,9 +1574,9 @@ module tb_asarum_map;
     progress($sformatf("lane %0d: answers withheld from cycle %0d, wrong answers from the visit of cycle %0d",
                        k, first, wrong_from));
 
-    // Drop ENABLE two slots into the wrong answers
-    wait_until_cycle(wrong_from + 14);
-    write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b0);
+    // Drop ENABLE in a chosen slot phase, from two slots into the wrong answers
+    wait_until_cycle(wrong_from - 30);
+    aim_enable(k, 1'b0, phase, AIM_ANY, '0, 1'b1, wrong_from - REQUEST_DELAY + 14, aim);
     wait_until_cycle(wrong_from + 7 * FALL_SLOTS + 7);
 
     // Find the last visit, with a request at every visit before it
@@ -1395,6 +1591,9 @@ module tb_asarum_map;
                      k, last, FALL_SLOTS, gaps));
       return;
     end
+    if (wrong_from + 7 * last != aim.slot + REQUEST_DELAY)
+      fail($sformatf("lane %0d: the last visit before ENABLE fell is at cycle %0d, in slot phase %0d the bench foresaw %0d",
+                     k, wrong_from + 7 * last, aim.phase, aim.slot + REQUEST_DELAY));
     progress($sformatf("lane %0d: write from cycle %0d to %0d, last visit tributary %0d at cycle %0d, %0d visits requested",
                        k, w_from, w_to, trib[last], wrong_from + 7 * last, last + 1));
 
@@ -1411,8 +1610,11 @@ module tb_asarum_map;
       end
   endtask
 
-  // Write LANE_CTRL and keep the bench's view in step
-  task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable);
+  // Write LANE_CTRL and keep the bench's view in step. An aimed write ends
+  // its setup phase at a given pclk edge and is judged exactly from the
+  // cycle in which the lane sees it.
+  task automatic write_lane_ctrl(int k, logic reset_bit, logic mode, logic enable, realtime setup_end = -1.0,
+                                 longint land = -1);
     logic   stopping;
     longint started;
     started = cycle;
@@ -1423,9 +1625,24 @@ module tb_asarum_map;
       lane_stopping[k] = 1'b1;
       update_rx();
     end
+    if (setup_end < 0.0)
+      aim_last_request[k] = -1;
     window_start(k, add_en_reg[k], enable, reset_bit, stopping);
+
+    // Start the access two pclk edges before the end of its setup phase
+    if (setup_end >= 0.0) begin
+      w_land = land;
+      while ($realtime < setup_end - 2.0 * PCLK_NS - 0.5)
+        @(posedge pclk);
+      if ($realtime > setup_end - 2.0 * PCLK_NS + 0.5)
+        fail($sformatf("lane %0d: the aimed LANE_CTRL write starts at %.3f ns, after %.3f ns", k, $realtime,
+                       setup_end - 2.0 * PCLK_NS));
+    end
     apb_write(a_lane_ctrl(k), {29'h0, enable, mode, reset_bit});
     window_end();
+    if (setup_end >= 0.0 && w_from != land - LANDING_EDGES)
+      fail($sformatf("lane %0d: the first access cycle of the aimed LANE_CTRL write is %0d, the bench foresaw %0d",
+                     k, w_from, land - LANDING_EDGES));
     lane_stopping[k] = 1'b0;
     dut_mode[k] = mode;
     lane_enable[k] = enable;
@@ -1450,6 +1667,115 @@ module tb_asarum_map;
       lane_block_from[k] = cycle;
     end
     update_rx();
+  endtask
+
+  // A LANE_CTRL write whose setup phase ends at a pclk edge, from the edge
+  // times of both clocks. The cycle count and the time of its edge are
+  // written together, so they agree even at a clk_core edge of the same
+  // time. Edges within 1% of a period of each other are left out, because
+  // the first clk_core edge to sample the request would be a race there.
+  function automatic aim_t aim_from(realtime at);
+    aim_t a;
+    real  f;
+    f = (at - core_edge_at) / period_ns;
+    a.setup_end = at;
+    a.first = cycle + longint'($floor(f)) + 1;
+    a.land = a.first + LANDING_EDGES;
+    a.phase = int'(modulo(a.land - strobe_at, 7));
+    a.slot = a.land - a.phase;
+    a.clear = f - $floor(f) > 0.01 && f - $floor(f) < 0.99;
+    return a;
+  endfunction
+
+  // Write ENABLE of a lane so that the lane sees it in a given slot phase, at
+  // or after a cycle. AIM_REPLACED asks for a slot whose lane byte belongs to
+  // a tributary of the mask and is not a V byte, AIM_V1 for one whose byte is
+  // the V1 byte of an add-enabled tributary. With requests set, every visit
+  // of the lane makes a request, so the visit of the slot before a fall
+  // counts (the last one) and that of the slot after a rise (the first one)
+  // must show on the bus.
+  task automatic aim_enable(int k, logic enable, int phase, int need, logic [83:0] replaced, bit requests,
+                            longint not_before, output aim_t a);
+    int     trib;
+    int     frame;
+    int     index;
+    longint visit;
+    int     visited;
+    bit     known;
+    bit     found = 1'b0;
+    string  byte_text;
+    wait_until_cycle(w_to + 11);
+    @(posedge pclk);
+    if (strobe_at < 0 || cal_origin[k] < 0) begin
+      fail($sformatf("lane %0d: no strobe or calendar to aim ENABLE at", k));
+      return;
+    end
+    for (int j = 3; j < 4000 && !found; j++) begin
+      a = aim_from(pclk_edge_at + PCLK_NS * j);
+      if (!a.clear || a.phase != phase || a.land < not_before)
+        continue;
+      known = foresee(k, a.slot, trib, frame, index);
+      if (need != AIM_ANY && !known)
+        continue;
+      if (need == AIM_REPLACED && (trib < 0 || !replaced[trib] || index == 0))
+        continue;
+      if (need == AIM_V1 && (trib < 0 || !add_en_reg[k][trib] || index != 0 || frame != 0))
+        continue;
+      visit = a.slot + REQUEST_DELAY + (enable ? 7 : 0);
+      visited = int'(modulo(visit - cal_origin[k], 7 * tributaries(k)) / 7);
+      if (requests && !add_en_reg[k][visited])
+        continue;
+      found = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d: no pclk edge within 4,000 lands ENABLE in slot phase %0d as asked", k, phase));
+      return;
+    end
+
+    // Note what the slot must hold and which visits bound the fall
+    aim_byte_at[k] = known ? a.slot : -1;
+    aim_byte_trib[k] = trib;
+    aim_byte_frame[k] = frame;
+    aim_byte_index[k] = index;
+    if (!enable) begin
+      aim_last_request[k] = visit;
+      aim_first_request[k] = 64'h7FFF_FFFF_FFFF;
+    end else begin
+      aim_first_request[k] = visit;
+      lane_blocked[k] = 1'b0;
+    end
+    if (requests) begin
+      aim_request_at[k] = visit;
+      aim_request_trib[k] = visited;
+      aim_request_rise[k] = enable;
+    end
+
+    write_lane_ctrl(k, 1'b0, dut_mode[k], enable, a.setup_end, a.land);
+    if (enable)
+      aim_rises[a.phase]++;
+    else
+      aim_falls[a.phase]++;
+    byte_text = "a byte of no tributary";
+    if (!known)
+      byte_text = "a byte the bench did not foresee";
+    else if (trib >= 0)
+      byte_text = $sformatf("tributary %0d, TU frame %0d byte %0d, %s", trib, frame, index,
+                            (need == AIM_V1) ? "replaced from this V1 byte"
+                            : (replaced[trib] && !enable && phase > 4) ? "still replaced" : "unchanged");
+    progress($sformatf("lane %0d: ENABLE %s, first access cycle %0d, seen from cycle %0d (phase %0d), %s visit at %0d (tributary %0d), slot byte %s",
+                       k, enable ? "rises" : "falls", a.first, a.land, a.phase, enable ? "first" : "last", visit,
+                       visited, byte_text));
+  endtask
+
+  // The slot phases at which aimed writes of ENABLE landed
+  task automatic aim_report();
+    string falls = "";
+    string rises = "";
+    for (int p = 0; p < 7; p++) begin
+      falls = {falls, $sformatf(" %0d", aim_falls[p])};
+      rises = {rises, $sformatf(" %0d", aim_rises[p])};
+    end
+    $display("[%0t] aimed ENABLE writes per slot phase 0 to 6: falls%s, rises%s", $time, falls, rises);
   endtask
 
   task automatic write_add_en(int k, logic [83:0] value);
@@ -1761,8 +2087,9 @@ module tb_asarum_map;
         fail($sformatf("lane %0d: %0d drop bus failures", k, drop_failures[k]));
       if (sink_format[k] != 0)
         fail($sformatf("lane %0d: %0d format errors in added tributaries", k, sink_format[k]));
-      if (strict_sink[k] && sink_errors[k] != 0)
-        fail($sformatf("lane %0d: %0d bit errors in added tributaries", k, sink_errors[k]));
+      if (strict_sink[k] && sink_errors[k] != sink_excused[k])
+        fail($sformatf("lane %0d: %0d bit errors in added tributaries, %0d of them excused by ADD_SLIP",
+                       k, sink_errors[k], sink_excused[k]));
       if (strict_sink[k] && add_eff[k] != '0 && sink_bits[k] == 0)
         fail($sformatf("lane %0d: no added bit was checked", k));
       for (int t = 0; t < tributaries(k); t++) begin
@@ -1890,6 +2217,12 @@ module tb_asarum_map;
       fr_place_num[k] = '0;
       cal_origin[k] = -1;
       placed[k] = 0;
+      aim_byte_at[k] = -1;
+      aim_last_request[k] = -1;
+      aim_first_request[k] = -1;
+      aim_request_at[k] = -1;
+      for (int i = 0; i < FRAME_BYTES; i++)
+        ring_at[k][i] = -1;
       for (int t = 0; t < 84; t++)
         kept_taken[k][t] = 0;
       loop_on[k] = 1'b0;
@@ -1948,9 +2281,17 @@ module tb_asarum_map;
         cfg_hold_frame[k][x] = -1;
         cfg_hold_rows[k][x] = 0;
         cfg_hold_bytes[k][x] = 0;
+        cfg_cut_trib[k][x] = -1;
+        cfg_cut_bytes[k][x] = 0;
       end
     end
   end
+
+  initial
+    for (int p = 0; p < 7; p++) begin
+      aim_falls[p] = 0;
+      aim_rises[p] = 0;
+    end
 
   // Watchdog
   longint watchdog_cycles = 40 * MF;
@@ -1967,6 +2308,16 @@ module tb_asarum_map;
   initial begin
     #5;
     $display("[%0t] run %s, clk_core period %.3f ns", $time, test, period_ns);
+
+    // Take the drop store depth, which the specification allows from 58 to 96 bits
+    void'($value$plusargs("store_bits=%d", store_bits));
+    loop_c = store_bits / 2 + 8;
+    if (store_bits != 96)
+      $display("[%0t] drop store of %0d bits, centre %0d", $time, store_bits, loop_c);
+    if (store_bits < 58 || store_bits > 96) begin
+      fail($sformatf("+store_bits=%0d is outside 58 to 96", store_bits));
+      finish_run();
+    end
     case (test)
       "workload":   run_workload();
       "pointers":   run_pointers();
@@ -1979,6 +2330,8 @@ module tb_asarum_map;
       "review_events": run_review_events();
       "saturation": run_saturation();
       "drop_rate":  run_drop_rate();
+      "overflow":   run_overflow();
+      "start_overflow": run_start_overflow();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -2017,8 +2370,10 @@ module tb_asarum_map;
     wait_until_cycle(start + 5 * MF);
     progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
     wait_until_cycle(start + 6 * MF);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
     check_counters(4'hF, rules, test);
     loop_report();
     final_checks(4'hF, 4'hF, 4'hF);
@@ -2211,22 +2566,25 @@ module tb_asarum_map;
   always @(posedge clk_core) begin
     int         t;
     logic [7:0] d;
-    bit         broke;
+    int         fresh;
     uf_cycle++;
     if (uf_lane >= 0 && trib_drop_valid[uf_lane] === 1'b1) begin
       t = int'(trib_drop_num[7*uf_lane+:7]);
       d = trib_drop_data[8*uf_lane+:8];
-      broke = 1'b0;
+      fresh = 0;
       if (t < 84 && uf_watch[t]) begin
         for (int i = 7; i >= 0; i--) begin
-          if (uf_loaded[t] >= 15 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
-            broke = 1'b1;
+          if (uf_loaded[t] >= 15 && fresh == 0 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
+            fresh = i + 1;
           uf_history[t] = {uf_history[t][13:0], d[i]};
           uf_loaded[t]++;
         end
-        if (broke) begin
+
+        // Restart the prediction at the first wrong bit, because a lost or
+        // repeated run of bits need not end on a byte boundary
+        if (fresh > 0) begin
           uf_breaks.push_back('{t, uf_cycle});
-          uf_loaded[t] = 8;
+          uf_loaded[t] = fresh;
         end
       end
     end
@@ -2251,11 +2609,12 @@ module tb_asarum_map;
   // An underflow aimed at the visit of lane 1 tributary 0 that shares a slot
   // with its V1 byte. The VC-4 is held back before VC frame 32, a V1 frame,
   // so the tributary gets no byte from the hold until its V1 byte. With a
-  // hold of 8 rows its first underflow came 657 slots after the hold began,
-  // exactly where its V1 byte comes after a hold of 648 bytes (2 rows and
-  // 108 bytes, a multiple of 3 as an AU-4 pointer moves). By the Event
-  // record section of the drop specification the underflow counts in the
-  // record after the one that its own V1 byte closes.
+  // hold of 8 rows its first underflow came 657 slots after the hold began
+  // in a 96-bit store and 342 slots after it in a 58-bit store. Its V1 byte
+  // comes exactly there after a hold of 648 or 333 bytes (2 rows and 108
+  // bytes, or 1 row and 63, each a multiple of 3 as an AU-4 pointer moves).
+  // By the Event record section of the drop specification the underflow
+  // counts in the record after the one that its own V1 byte closes.
   task automatic v1_slot_underflow();
     longint last_v1;
     longint v1;
@@ -2263,8 +2622,20 @@ module tb_asarum_map;
     longint seen;
     longint counted [2];
     cfg_hold_frame[1][0] = 32;
-    cfg_hold_rows[1][0] = 2;
-    cfg_hold_bytes[1][0] = 108;
+    case (store_bits)
+      96: begin
+        cfg_hold_rows[1][0] = 2;
+        cfg_hold_bytes[1][0] = 108;
+      end
+      58: begin
+        cfg_hold_rows[1][0] = 1;
+        cfg_hold_bytes[1][0] = 63;
+      end
+      default: begin
+        fail($sformatf("no hold is known that aims an underflow at the V1 byte's slot in a %0d-bit store", store_bits));
+        return;
+      end
+    endcase
     -> load_settings;
     uf_start(1, 84'b1);
     last_v1 = v1_at[1][0];
@@ -2299,12 +2670,96 @@ module tb_asarum_map;
       progress($sformatf("lane 1 tributary 0: a further underflow at cycle %0d in the same multiframe", uf_first(0, v1 + 19)));
   endtask
 
+  // Withhold a lane's answers at a number of visits from a cycle on
+  task automatic withhold_answers(int k, longint from, int visits);
+    longint first;
+    first = from + modulo(cal_origin[k] - from, 7);
+    for (int i = 0; i < visits; i++)
+      place_answer(k, first + 7 * i + 6, 1'b0, 0, -1, 0, 1'b0);
+  endtask
+
+  // Payload bit errors of one added tributary so far, and the cycle of its last
+  function automatic int sink_trib_errors(int k, int t, output longint last_error);
+    int errors;
+    case (k)
+      0: {errors, last_error} = {g_lane[0].u_sink.trib_errors[t], g_lane[0].u_sink.last_error_at[t]};
+      1: {errors, last_error} = {g_lane[1].u_sink.trib_errors[t], g_lane[1].u_sink.last_error_at[t]};
+      2: {errors, last_error} = {g_lane[2].u_sink.trib_errors[t], g_lane[2].u_sink.last_error_at[t]};
+      default: {errors, last_error} = {g_lane[3].u_sink.trib_errors[t], g_lane[3].u_sink.last_error_at[t]};
+    endcase
+    return errors;
+  endfunction
+
+  // Judge the add stores of lanes 1 and 3 after the withheld answers of the
+  // aimed ENABLE writes. Each request left unanswered costs the store 8 bits
+  // (Add path, S1/S2 decision), so below 96 bits a store may underflow before
+  // the lane's first fall. Its tributary must then count ADD_SLIP once, at
+  // its first V1 byte after the last rise, and its added bits may break only
+  // up to that fall. At 96 bits no added bit may break and no ADD_SLIP may
+  // count.
+  task automatic check_withheld_adds(int open_errors [4][84], longint opened, longint broken_until [4],
+                                     longint v1_before [4][84]);
+    for (int k = 1; k < 4; k += 2) begin
+      string  list = "";
+      int     broken = 0;
+      int     broken_bits = 0;
+      int     excused = 0;
+      wait_quiet(4'b1 << k, 1700);
+      for (int t = 0; t < tributaries(k); t++) begin
+        longint previous;
+        longint counted;
+        int     errors;
+        int     expected;
+        longint last_error;
+        if (!add_en_reg[k][t])
+          continue;
+        previous = obs_cnt[k][t][7];
+        read_counter(k, t, 1'b1);
+        counted = obs_cnt[k][t][7] - previous;
+        errors = sink_trib_errors(k, t, last_error) - open_errors[k][t];
+        expected = 0;
+        if (errors > 0 && store_bits < 96) begin
+          broken++;
+          broken_bits += errors;
+          list = {list, $sformatf(" %0d (%0d)", t, counted)};
+          expected = 1;
+          if (last_error > broken_until[k])
+            fail($sformatf("lane %0d tributary %0d: added bit error at cycle %0d, after the lane's first fall of ENABLE (%0d)",
+                           k, t, last_error, broken_until[k]));
+          else if (v1_before[k][t] > opened)
+            fail($sformatf("lane %0d tributary %0d: its V1 byte passed at cycle %0d among the aimed writes, so the bench can't tell whether ADD_SLIP counts the break",
+                           k, t, v1_before[k][t]));
+          else
+            excused += errors;
+        end
+        if (counted != expected)
+          fail($sformatf("lane %0d tributary %0d: %0d ADD_SLIP after the withheld answers with %0d added bit errors in a %0d-bit store, expected %0d",
+                         k, t, counted, errors, store_bits, expected));
+      end
+      sink_excused[k] += excused;
+      if (broken == 0)
+        progress($sformatf("lane %0d: no added bit broke under the withheld answers, no ADD_SLIP", k));
+      else
+        progress($sformatf("lane %0d: added bits broke on %0d tributaries before the first fall of ENABLE (%0d bit errors), ADD_SLIP read on each:%s",
+                           k, broken, broken_bits, list));
+    end
+  endtask
+
   // Drop store and add store slips
   task automatic run_slips();
     logic [83:0]    adds [4];
     counter_rules_t rules [4];
     longint         start;
-    watchdog_cycles = 11 * MF;
+    logic [83:0]    replaced;
+    aim_t           aim;
+    int             fall_phases [8] = '{5, 4, 6, 0, 1, 2, 3, 5};
+    int             rise_phases [8] = '{4, 3, 4, 2, 1, 6, 0, 5};
+    int             open_errors [4][84];
+    longint         opened;
+    longint         last_error;
+    longint         broken_until [4];
+    longint         v1_before [4][84];
+    watchdog_cycles = 13 * MF;
     set_lane(0, 1'b0, 200, 0, 0);
     set_lane(1, 1'b0, 0, 0, 0);
     set_lane(2, 1'b1, 0, 50, 100);
@@ -2330,6 +2785,13 @@ module tb_asarum_map;
     cfg_hold_rows[1][0] = 8;
     cfg_hold_frame[3][1] = 18;
     cfg_hold_rows[3][1] = 8;
+
+    // Keep the framers' backlog on these lanes through the hold. The add
+    // stores stay full meanwhile, so their requests pause for up to a frame,
+    // and a framer that restarted without its backlog would leave a 58-bit
+    // store short afterwards.
+    g_lane[1].u_framer.idle_cycles = 2 * 17010;
+    g_lane[3].u_framer.idle_cycles = 2 * 17010;
 
     // Set new TU pointers by NDF that join the longest runs of bytes without
     // payload (forward) or of data bytes (backward), which must not slip
@@ -2386,6 +2848,15 @@ module tb_asarum_map;
     for (int t = 28; t < 56; t++)
       rate_check[3][t] = 1'b0;
 
+    // Hold the tributaries with pointer steps to the bound across steps from
+    // here, two multiframes after the steps were turned on and before the
+    // first step of each
+    for (int k = 0; k < 4; k += 2)
+      for (int t = 0; t < tributaries(k); t++)
+        if (takes_steps(cfg_kind[k][t]))
+          rate_check[k][t] = 1'b1;
+    progress("drop timing of the tributaries with pointer steps measured from here");
+
     // Expect one DROP_SLIP on every held tributary, read in multiframe 5
     wait_markers(1, 0, 6);
     wait_markers(3, 1, 6);
@@ -2395,6 +2866,15 @@ module tb_asarum_map;
       exp_drop_slip[3][t] = 1;
     check_counters(4'b1010, rules, "slips after the held SPEs");
     progress("held SPEs counted");
+
+    // Below 64 bits the forward jumps of lane 1 underflow once. The offline
+    // model's lowest fill after a visit there, C - 40, leaves fewer than 8
+    // bits before that visit once C is below 40.
+    if (store_bits < 64) begin
+      exp_drop_slip[1][4]++;
+      exp_drop_slip[1][24]++;
+      progress($sformatf("a %0d-bit store: one more DROP_SLIP expected on lane 1 tributaries 4 and 24", store_bits));
+    end
 
     wait_until_cycle(start + 7 * MF);
     check_counters(4'hF, rules, test);
@@ -2407,17 +2887,56 @@ module tb_asarum_map;
 
     v1_slot_underflow();
 
-    // ENABLE of each lane dropped for a few slots and raised again: tributaries
-    // that the lane did not visit meanwhile are replaced again only from their
-    // next V1 byte
+    // The interface promises drop timing only while a lane is enabled
+    timing_report(1'b0);
     for (int k = 0; k < 4; k++) begin
+      rate_check[k] = '0;
       loose[k] = 1'b1;
       gap_allowed[k] = '1;
-      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b0);
-      write_lane_ctrl(k, 1'b0, cfg_mode[k], 1'b1);
     end
-    progress("each lane disabled and enabled again");
-    wait_cycles(MF / 16);
+
+    // ENABLE of each lane dropped for a few slots and raised again, aimed at
+    // every slot phase. Answers are withheld, so every visit requests.
+    // Tributaries that the lane did not visit meanwhile are replaced again
+    // only from their next V1 byte. Lane 0 waits for its V1 row and raises
+    // ENABLE in the activity decision of the V1 byte of an add-enabled
+    // tributary, which is then replaced from that byte on, while the V1 bytes
+    // before it pass unchanged for their multiframe. Lane 0 stays enabled to
+    // the end, so that the sink checks that multiframe.
+    while (src_mf_pos[0][0] < MF_BYTES - 600 || src_mf_pos[0][0] > MF_BYTES - 500)
+      @(posedge clk_core);
+    withhold_answers(0, cycle + 14, 300);
+    wait_cycles(7 * 4 * 63);
+    for (int i = 0; i < 8; i++) begin
+      int k;
+      k = (i < 4) ? i : (i < 7) ? i - 3 : 1;
+      if (i == 1) begin
+        opened = cycle;
+        for (int k2 = 1; k2 < 4; k2++)
+          for (int t = 0; t < 84; t++)
+            open_errors[k2][t] = sink_trib_errors(k2, t, last_error);
+        for (int k2 = 1; k2 < 4; k2++)
+          withhold_answers(k2, cycle + 14, 900);
+        wait_cycles(7 * 4 * 84);
+      end
+      if (i == 4 || i == 7)
+        wait_cycles(7 * 150);
+      replaced = add_eff[k];
+      aim_enable(k, 1'b0, fall_phases[i], (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0, aim);
+
+      // Allow for the bytes still leaving after the fall
+      if (i < 4)
+        broken_until[k] = cycle + 30;
+      aim_enable(k, 1'b1, rise_phases[i], (i == 0) ? AIM_V1 : (i < 4) ? AIM_REPLACED : AIM_ANY, replaced, 1'b1, 0,
+                 aim);
+    end
+    progress("each lane disabled and enabled again, lanes 1 to 3 twice or three times");
+    aim_report();
+    v1_before = v1_at;
+
+    // Every tributary takes up its drop at its next V1 byte and locks again
+    wait_cycles(MF + MF / 4);
+    check_withheld_adds(open_errors, opened, broken_until, v1_before);
     final_checks(4'hF, 4'b1010, 4'hF);
   endtask
 
@@ -2540,6 +3059,7 @@ module tb_asarum_map;
     longint         release_at;
     logic [31:0]    value;
     logic [83:0]    used = '0;
+    aim_t           aim;
     watchdog_cycles = 12 * MF;
     set_lane(0, 1'b1, 0, 200, 400);
     set_lane(1, 1'b0, 300, 0, 0);
@@ -2605,10 +3125,13 @@ module tb_asarum_map;
     loose[3] = 1'b1;
     gap_allowed[3] = '1;
 
-    // Drop ENABLE of lane 3 for a few slots, well before its V1 row
+    // Drop ENABLE of lane 3 for a few slots, well before its V1 row. The fall
+    // lands in the answer phase, together with the answer to the visit three
+    // slots before the first unvisited slot, and the rise in phase 6, the
+    // last in which the calendar takes it for the next slot.
     wait_quiet(4'h8, 1300);
-    disable_among_answers(3, 1, used);
-    write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
+    disable_among_answers(3, 1, 4, used);
+    aim_enable(3, 1'b1, 6, AIM_ANY, '0, 1'b1, 0, aim);
     wait_ready(4'h8, 1'b0);
     progress("lane 3 enabled again before its V1 row");
 
@@ -2618,14 +3141,15 @@ module tb_asarum_map;
       @(posedge clk_core);
     while (src_mf_pos[3][0] < MF_BYTES / 2 || src_mf_pos[3][0] > MF_BYTES - 1300)
       @(posedge clk_core);
-    disable_among_answers(3, 0, used);
+    disable_among_answers(3, 0, 5, used);
     progress("lane 3 disabled");
     answers_while_disabled(3, cycle + MF / 2);
     wait_cycles(MF / 2);
     wait_quiet(4'h8, 1000);
-    write_lane_ctrl(3, 1'b0, 1'b0, 1'b1);
+    aim_enable(3, 1'b1, 0, AIM_ANY, '0, 1'b1, 0, aim);
     wait_ready(4'h8, 1'b0);
     progress("lane 3 enabled again");
+    aim_report();
 
     wait_until_cycle(release_at + 4 * MF + MF / 2);
     for (int k = 0; k < 4; k++)
@@ -3617,9 +4141,9 @@ module tb_asarum_map;
       rate_bits_out[k][t] = 0;
       rate_visits[k][t] = 0;
       for (int j = 0; j < RATE_N; j++) begin
-        rate_left[k][t][j] = LOOP_F0;
+        rate_left[k][t][j] = store_bits + 1;
         rate_gone[k][t][j] = -1;
-        for (int h = 0; h < LOOP_F0; h++) begin
+        for (int h = 0; h <= store_bits; h++) begin
           rate_f0[k][t][j][h] = h;
           rate_lo[k][t][j][h] = 0;
           rate_hi[k][t][j][h] = LOOP_MAX;
@@ -3639,7 +4163,7 @@ module tb_asarum_map;
         longint lo;
         longint hi;
         fill = rate_f0[k][t][j][i] + rate_fill[k][t];
-        d = nominal + longint'(fill - LOOP_C) * 4096;
+        d = nominal + longint'(fill - loop_c) * 4096;
         lo = loop_limit(rate_lo[k][t][j][i] + d);
         hi = loop_limit(rate_hi[k][t][j][i] + d);
         if (sent) begin
@@ -3649,7 +4173,7 @@ module tb_asarum_map;
           hi -= LOOP_DUE;
         end else if (hi >= LOOP_DUE)
           hi = LOOP_DUE - 1;
-        if (fill >= 0 && fill <= 2 * 96 && !(sent && fill < 8) && lo <= hi) begin
+        if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
           rate_f0[k][t][j][alive] = rate_f0[k][t][j][i];
           rate_lo[k][t][j][alive] = lo;
           rate_hi[k][t][j][alive] = hi;
@@ -3865,7 +4389,7 @@ module tb_asarum_map;
   end
 
   // Print the widest drop timing of each lane, and of the run with steps
-  task automatic timing_report();
+  task automatic timing_report(bit figure = 1'b1);
     real worst = 0.0;
     -> fetch_timing;
     #1;
@@ -3878,7 +4402,8 @@ module tb_asarum_map;
       if (timing_step[k] > worst)
         worst = timing_step[k];
     end
-    $display("FIGURE drop_step_timing_bits %.1f", worst);
+    if (figure)
+      $display("FIGURE drop_step_timing_bits %.1f", worst);
   endtask
 
   // Long drop run: static tributaries at -900 to +900 ppm on all four lanes,
@@ -3978,6 +4503,305 @@ module tb_asarum_map;
     end
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Drop store overflow aimed at one tributary. By the specification's
+  // Overflow bound only an SPE cut short before a decrement's V3 byte can
+  // reach C + 37, so the run needs a store below 89 bits. The VC-4 of lane 1
+  // is cut 21 bytes short at the end of the V2 frame of the multiframe in
+  // which the target decrements, as a new AU-4 pointer 7 steps back does.
+  // The target's last byte of that frame and its V3 byte, which carries VC
+  // data, then reach the store 60 lane bytes apart with no visit between.
+  // Its pointer puts the 31st and 32nd data bytes of a sub-frame in those two
+  // bytes, where its fill is highest. The cut removes the last byte of the
+  // frame of every tributary with t mod 3 = 2, so these carry AIS, and the
+  // other tributaries' pointers put their R byte there. At this run's
+  // calendar phase only tributaries with K - M = -1 or 2 get no visit in the
+  // 51 or 60 lane bytes between the two, and tributary 7 is one of them.
+  localparam int OVF_LANE = 1;
+  localparam int OVF_TRIB = 7;
+  localparam int OVF_CUT = 21;
+  localparam int OVF_AU = 0;
+
+  logic   ovf_armed = 1'b0;
+  longint ovf_cycle = 0;
+  longint ovf_last = -1;
+  longint ovf_v3 = -1;
+
+  // The target's lane bytes around the cut. The block counts its own cycles
+  // from time 0, as the bench's cycle count does.
+  always @(posedge clk_core) begin
+    ovf_cycle++;
+    if (ovf_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (src_tu_frame[OVF_LANE] == 1)
+        ovf_last = ovf_cycle;
+      else if (src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0 && ovf_v3 < 0
+               && g_lane[OVF_LANE].u_source.cut_done[0])
+        ovf_v3 = ovf_cycle;
+    end
+  end
+
+  // The target's overflow after cycle from, as the drop specification's Event
+  // record counts it: DROP_SLIP for the multiframe that its next V1 byte
+  // closes and none for the next, and one break of its dropped PRBS-15 within
+  // that record with none elsewhere on the lane
+  task automatic overflow_record(longint from);
+    longint v1;
+    longint counted [2];
+    longint closes;
+    int     breaks = 0;
+    int     stray = 0;
+
+    // DROP_SLIP for the multiframe that the next V1 byte closes, and none in the next
+    v1 = v1_at[OVF_LANE][OVF_TRIB];
+    while (v1_at[OVF_LANE][OVF_TRIB] == v1)
+      @(posedge clk_core);
+    closes = v1_at[OVF_LANE][OVF_TRIB];
+    wait_until_cycle(closes + 7 * 200);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[0] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[0];
+    while (v1_at[OVF_LANE][OVF_TRIB] == closes)
+      @(posedge clk_core);
+    wait_until_cycle(v1_at[OVF_LANE][OVF_TRIB] + 7 * 200);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6];
+    read_counter(OVF_LANE, OVF_TRIB, 1'b1);
+    counted[1] = obs_cnt[OVF_LANE][OVF_TRIB][6] - counted[1];
+    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe of the overflow, %0d for the next (expected 1 and 0)",
+                       OVF_LANE, OVF_TRIB, counted[0], counted[1]));
+    if (counted[0] != 1 || counted[1] != 0)
+      fail($sformatf("%s: tributary %0d counts DROP_SLIP %0d and %0d around the overflow, expected 1 and 0",
+                     test, OVF_TRIB, counted[0], counted[1]));
+
+    // One break of the dropped PRBS-15, in the target alone and within its record
+    foreach (uf_breaks[i])
+      if (uf_breaks[i].trib == OVF_TRIB && uf_breaks[i].at > from && uf_breaks[i].at < closes + 18)
+        breaks++;
+      else begin
+        stray++;
+        fail($sformatf("%s: lane %0d tributary %0d breaks its dropped PRBS-15 at cycle %0d, outside the target's record from %0d to %0d",
+                       test, OVF_LANE, uf_breaks[i].trib, uf_breaks[i].at, from, closes + 18));
+      end
+    progress($sformatf("lane %0d: %0d breaks of the dropped PRBS-15 in tributary %0d within its record, %0d elsewhere",
+                       OVF_LANE, breaks, OVF_TRIB, stray));
+    if (breaks != 1)
+      fail($sformatf("%s: %0d breaks of tributary %0d's dropped PRBS-15 within its record, expected one", test,
+                     breaks, OVF_TRIB));
+  endtask
+
+  // Lanes and traffic of the overflow runs. On lane 1 the tributaries that
+  // lose a byte to the cut carry AIS, the others have their R byte there,
+  // and the target decrements in the fourth multiframe after the events are on.
+  task automatic overflow_traffic(int target_pointer, output logic [83:0] dropped, output longint start);
+    logic [83:0] adds [4];
+    set_lane(0, 1'b0, 100, 0, 0);
+    set_lane(1, 1'b0, OVF_AU, 0, 0);
+    set_lane(2, 1'b1, 0, 200, 400);
+    set_lane(3, 1'b1, 300, 300, 300);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 300);
+      rate_check[k] = every(0, 1, cfg_mode[k] ? 84 : 63);
+      adds[k] = '0;
+    end
+
+    dropped = '0;
+    for (int t = 0; t < 63; t++) begin
+      cfg_ptr[1][t] = 35 * (t % 4);
+      if (t % 3 == 2) begin
+        cfg_kind[1][t] = K_AIS_ALL;
+        rate_check[1][t] = 1'b0;
+      end else
+        dropped[t] = 1'b1;
+    end
+    cfg_ptr[1][OVF_TRIB] = target_pointer;
+    cfg_kind[1][OVF_TRIB] = K_DECBIP;
+    rate_check[1][OVF_TRIB] = 1'b0;
+    cfg_cut_trib[1][0] = OVF_TRIB;
+    cfg_cut_bytes[1][0] = OVF_CUT;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(29);
+    start = cycle;
+    loop_start(4'hF, start + MF);
+
+    // Turn the events on
+    wait_until_cycle(start + 2 * MF + MF / 2);
+    wait_quiet(4'hF, 1000);
+    cfg_events[1] = 1'b1;
+    clear_counters(4'hF);
+  endtask
+
+  // Counters, fills and locks at the end of the overflow runs
+  task automatic overflow_end(longint start, logic [83:0] dropped, counter_rules_t rules [4], logic [3:0] steady);
+    wait_until_cycle(start + 9 * MF);
+    check_counters(4'hF, rules, test);
+    loop_report(steady);
+    for (int t = 0; t < 63; t++)
+      if (dropped[t] && !drop_lock[OVF_LANE][t])
+        fail($sformatf("lane %0d tributary %0d never locked to its dropped PRBS", OVF_LANE, t));
+    final_checks(4'hF, 4'hF, 4'b1101);
+  endtask
+
+  task automatic run_overflow();
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    int             fill;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 89) begin
+      fail($sformatf("overflow: no input can overflow a %0d-bit drop store (the specification's Overflow bound, C + 37 = %0d bits), so the run needs +store_bits below 89",
+                     store_bits, loop_c + 37));
+      return;
+    end
+    overflow_traffic(35 * (OVF_TRIB % 4) + 2, dropped, start);
+    uf_start(OVF_LANE, dropped);
+    ovf_armed = 1'b1;
+    progress($sformatf("lane %0d tributary %0d decrements in the fourth multiframe from here, with a cut SPE before its V3 byte",
+                       OVF_LANE, OVF_TRIB));
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // The aim: the visit that takes the last byte before the cut takes V3 too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("overflow: the cut SPE or the target's V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(ovf_v3 + LOOP_TAKEN + 1);
+    fill = loop_f0[OVF_LANE][OVF_TRIB][0] + loop_fill[OVF_LANE][OVF_TRIB];
+    progress($sformatf("lane %0d tributary %0d: last byte before the cut at cycle %0d, V3 at %0d, next visit's byte at %0d, fill %0d bits with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, ovf_last, ovf_v3, visit, fill, fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (loop_left[OVF_LANE][OVF_TRIB] != 1 || loop_failed[OVF_LANE][OVF_TRIB] || fill <= store_bits)
+      fail($sformatf("overflow: the leak accumulator does not put tributary %0d above %0d bits with its V3 byte",
+                     OVF_TRIB, store_bits));
+
+    // The target's fill leaves the accumulator's count at the overflow
+    loop_failed[OVF_LANE][OVF_TRIB] = 1'b1;
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    overflow_record(ovf_v3);
+
+    overflow_end(start, dropped, rules, 4'b1101);
+  endtask
+
+  // Drop store overflow at a tributary's start. A tributary starts with no
+  // credit, so by the drop specification's Desynchronizer its first byte
+  // leaves at the second visit after the one that sets running, and until
+  // then the store keeps every bit written since its V5 byte. With ENABLE
+  // raised in the V3 frame before the target's decrement multiframe, the
+  // target is dropped from its next V1 byte and writes from its V5 byte, which
+  // pointer 26 puts 8 bytes before V3. The cut SPE of run overflow then brings
+  // its 7th and 8th data bytes (V2 frame byte 35 and V3) to one visit, so the
+  // store holds 8 data bytes, 64 bits, when V3 is written.
+  localparam int START_PTR = 26;
+
+  logic   start_armed = 1'b0;
+  logic   start_disabled = 1'b0;
+  logic   start_enabled = 1'b0;
+  logic   start_full = 1'b0;
+  longint start_cycle = 0;
+  int     start_bytes_off = 0;
+  longint start_v5 = -1;
+  longint start_dropped = -1;
+  int     start_fill = 0;
+
+  // The target's lane bytes from its V5 byte to V3, and its first dropped
+  // byte, on a cycle count of the block's own, as for run overflow
+  always @(posedge clk_core) begin
+    start_cycle++;
+    if (start_armed && traffic_on && sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB) begin
+      if (start_disabled)
+        start_bytes_off++;
+      else if (start_enabled && src_tu_frame[OVF_LANE] == 1 && src_tu_index[OVF_LANE] == START_PTR + 1 && start_v5 < 0)
+        start_v5 = start_cycle;
+      if (start_v5 >= 0 && !start_full) begin
+        start_fill += src_trib_bits[OVF_LANE];
+        start_full = src_tu_frame[OVF_LANE] == 2 && src_tu_index[OVF_LANE] == 0;
+      end
+    end
+    if (start_enabled && start_dropped < 0 && trib_drop_valid[OVF_LANE] === 1'b1
+        && int'(trib_drop_num[7*OVF_LANE+:7]) == OVF_TRIB)
+      start_dropped = start_cycle;
+  end
+
+  task automatic run_start_overflow();
+    logic [83:0]    dropped;
+    counter_rules_t rules [4];
+    longint         start;
+    longint         visit;
+    watchdog_cycles = 11 * MF;
+    if (store_bits >= 64) begin
+      fail($sformatf("start_overflow: the aimed start holds 64 bits at its V3 byte, which a %0d-bit drop store keeps, so the run needs +store_bits below 64",
+                     store_bits));
+      return;
+    end
+    overflow_traffic(START_PTR, dropped, start);
+    ovf_armed = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+
+    // ENABLE low for 100 slots in the V3 frame of the multiframe before
+    while (g_lane[OVF_LANE].u_source.mf_count[OVF_TRIB] < 3
+           || !(sdh_in_strobe === 1'b1 && src_trib[OVF_LANE] == OVF_TRIB && src_tu_frame[OVF_LANE] == 2))
+      @(posedge clk_core);
+    progress($sformatf("lane %0d tributary %0d decrements in the next multiframe, ENABLE of lane %0d low for 100 slots",
+                       OVF_LANE, OVF_TRIB, OVF_LANE));
+    start_armed = 1'b1;
+    loop_on[OVF_LANE] = 1'b0;
+
+    // Write LANE_CTRL without write_lane_ctrl, which restarts the source's
+    // receiver model on a disabled lane. The demapper keeps its pointers while
+    // the lane is disabled, and the target's decrement must be counted. The
+    // window holds no V1 or V2 byte and no event of lane 1.
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b0, cfg_mode[OVF_LANE], 1'b0});
+    start_disabled = 1'b1;
+    wait_cycles(7 * 100);
+
+    // Restart what follows the dropped streams of lane 1, then raise ENABLE
+    drop_restart[OVF_LANE] = 1'b1;
+    @(posedge clk_core);
+    drop_restart[OVF_LANE] = 1'b0;
+    loop_start(4'b0010, cycle);
+    uf_start(OVF_LANE, dropped);
+    start_disabled = 1'b0;
+    start_enabled = 1'b1;
+    apb_write(a_lane_ctrl(OVF_LANE), {29'h0, 1'b1, cfg_mode[OVF_LANE], 1'b0});
+    if (start_bytes_off == 0)
+      fail($sformatf("start_overflow: no byte of tributary %0d passed while ENABLE was low", OVF_TRIB));
+
+    // The aim: no byte sent before the visit that takes V3, which takes the last byte before the cut too
+    while (ovf_v3 < 0 && cycle < start + 9 * MF)
+      @(posedge clk_core);
+    if (ovf_v3 < 0 || start_v5 < 0 || loop_base[OVF_LANE] < 0) begin
+      fail("start_overflow: the target's V5 byte, the cut SPE or its V3 byte never came");
+      return;
+    end
+    visit = ovf_last + LOOP_TAKEN + modulo(loop_base[OVF_LANE] + 7 * OVF_TRIB - ovf_last - LOOP_TAKEN, 7 * 63);
+    wait_until_cycle(visit + 1);
+    progress($sformatf("lane %0d tributary %0d: V5 byte at cycle %0d, last byte before the cut at %0d, V3 at %0d, first byte dropped at %0d, %0d bits written with V3 (C + %0d) in a %0d-bit store",
+                       OVF_LANE, OVF_TRIB, start_v5, ovf_last, ovf_v3, start_dropped, start_fill, start_fill - loop_c, store_bits));
+    if (visit < ovf_v3 + LOOP_TAKEN)
+      fail($sformatf("start_overflow: a visit of tributary %0d takes its last byte before the cut without its V3 byte", OVF_TRIB));
+    if (start_dropped >= 0 && start_dropped < visit)
+      fail($sformatf("start_overflow: tributary %0d dropped a byte at cycle %0d, before the visit that takes V3", OVF_TRIB,
+                     start_dropped));
+    if (start_fill <= store_bits)
+      fail($sformatf("start_overflow: tributary %0d holds only %0d bits with its V3 byte", OVF_TRIB, start_fill));
+    exp_drop_slip[OVF_LANE][OVF_TRIB] = 1;
+
+    overflow_record(ovf_v3);
+
+    overflow_end(start, dropped, rules, 4'hF);
   endtask
 
 endmodule
