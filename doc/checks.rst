@@ -848,8 +848,9 @@ Runs at the store floor
 run and fails unless every run ends with ``BENCH PASS``. The testbench's
 README (Runs at another store depth) describes what depends on the depth.
 
-On the testbench of this change, each run single-threaded, alone or beside
-one other run:
+On the testbench of ``e41c3c0``, each run single-threaded, alone or beside
+one other run (``runs/store-floor-1.rst`` gives the runs of the merged
+testbench):
 
 .. list-table::
    :header-rows: 1
@@ -960,8 +961,8 @@ every lane. Each of its own checks was seen to fail on a bench copy in
    * - ``+store_bits=96`` (``make bench-store-floor STORE_BITS=96
        STORE_RUNS=start_overflow``)
      - Refused at once, because the aimed start holds 64 bits
-   * - The break detector of the previous change, which restarted its
-       prediction a whole byte after a break
+   * - The earlier break detector, which restarted its prediction a
+       whole byte after a break
      - Two breaks of the target within its record, where one is expected,
        because the overflow lost bits after the 37th
 
