@@ -936,6 +936,7 @@ module tb_asarum_map;
   // Visits of a tributary from its first byte before its fill counts as steady
   localparam int     LOOP_SETTLE = 160;
   logic        loop_on [4];
+  logic [83:0] loop_watch [4];
   longint      loop_from [4];
   longint      loop_base [4];
   longint      loop_byte_at [4][64];
@@ -1053,16 +1054,18 @@ module tb_asarum_map;
           loop_on[k] = 1'b0;
           continue;
         end
-        loop_visit(k, t, trib_drop_valid[k] === 1'b1);
+        if (loop_watch[k][t])
+          loop_visit(k, t, trib_drop_valid[k] === 1'b1);
       end
     end
   endfunction
 
   // Start following the leak accumulator of the lanes in the mask
-  function automatic void loop_start(logic [3:0] lanes, longint from);
+  function automatic void loop_start(logic [3:0] lanes, longint from, logic [83:0] watched = '1);
     for (int k = 0; k < 4; k++)
       if (lanes[k]) begin
         loop_on[k] = 1'b1;
+        loop_watch[k] = watched;
         loop_from[k] = from;
         loop_base[k] = -1;
         loop_started[k] = '0;
@@ -2547,20 +2550,20 @@ module tb_asarum_map;
       obs_cnt[k][t][f] = exp_cnt[k][t][f];
   endtask
 
-  // Drop bytes of the watched tributaries of one lane against their own
-  // PRBS-15. The byte of an underflow visit repeats bits that were already
-  // sent, so the first byte that breaks the sequence marks the visit. The
-  // block counts its own cycles from time 0, as the bench's cycle count does.
+  // Drop bytes of the watched tributaries against their own PRBS-15. The
+  // byte of an underflow visit repeats bits that were already sent, so the
+  // first byte that breaks the sequence marks the visit. The block counts its
+  // own cycles from time 0, as the bench's cycle count does.
   typedef struct {
+    int     lane;
     int     trib;
     longint at;
   } stream_break_t;
 
-  int            uf_lane = -1;
-  logic [83:0]   uf_watch = '0;
+  logic [83:0]   uf_watch [4] = '{default: '0};
   longint        uf_cycle = 0;
-  logic [14:0]   uf_history [84];
-  int            uf_loaded [84];
+  logic [14:0]   uf_history [4][84];
+  int            uf_loaded [4][84];
   stream_break_t uf_breaks [$];
 
   always @(posedge clk_core) begin
@@ -2568,106 +2571,302 @@ module tb_asarum_map;
     logic [7:0] d;
     int         fresh;
     uf_cycle++;
-    if (uf_lane >= 0 && trib_drop_valid[uf_lane] === 1'b1) begin
-      t = int'(trib_drop_num[7*uf_lane+:7]);
-      d = trib_drop_data[8*uf_lane+:8];
+    for (int k = 0; k < 4; k++) begin
+      if (uf_watch[k] == '0 || trib_drop_valid[k] !== 1'b1)
+        continue;
+      t = int'(trib_drop_num[7*k+:7]);
+      d = trib_drop_data[8*k+:8];
       fresh = 0;
-      if (t < 84 && uf_watch[t]) begin
+      if (t < 84 && uf_watch[k][t]) begin
         for (int i = 7; i >= 0; i--) begin
-          if (uf_loaded[t] >= 15 && fresh == 0 && d[i] !== (uf_history[t][14] ^ uf_history[t][13]))
+          if (uf_loaded[k][t] >= 15 && fresh == 0 && d[i] !== (uf_history[k][t][14] ^ uf_history[k][t][13]))
             fresh = i + 1;
-          uf_history[t] = {uf_history[t][13:0], d[i]};
-          uf_loaded[t]++;
+          uf_history[k][t] = {uf_history[k][t][13:0], d[i]};
+          uf_loaded[k][t]++;
         end
 
         // Restart the prediction at the first wrong bit, because a lost or
         // repeated run of bits need not end on a byte boundary
         if (fresh > 0) begin
-          uf_breaks.push_back('{t, uf_cycle});
-          uf_loaded[t] = fresh;
+          uf_breaks.push_back('{k, t, uf_cycle});
+          uf_loaded[k][t] = fresh;
         end
       end
     end
   end
 
   function automatic void uf_start(int k, logic [83:0] watched);
-    uf_lane = k;
-    uf_watch = watched;
-    uf_breaks.delete();
+    uf_watch[k] = watched;
+    for (int i = uf_breaks.size() - 1; i >= 0; i--)
+      if (uf_breaks[i].lane == k)
+        uf_breaks.delete(i);
     for (int t = 0; t < 84; t++)
-      uf_loaded[t] = 0;
+      uf_loaded[k][t] = 0;
   endfunction
 
   // The first break of a watched tributary at or after a cycle, or -1
-  function automatic longint uf_first(int t, longint from);
+  function automatic longint uf_first(int k, int t, longint from);
     foreach (uf_breaks[i])
-      if (uf_breaks[i].trib == t && uf_breaks[i].at >= from)
+      if (uf_breaks[i].lane == k && uf_breaks[i].trib == t && uf_breaks[i].at >= from)
         return uf_breaks[i].at;
     return -1;
   endfunction
 
-  // An underflow aimed at the visit of lane 1 tributary 0 that shares a slot
-  // with its V1 byte. The VC-4 is held back before VC frame 32, a V1 frame,
-  // so the tributary gets no byte from the hold until its V1 byte. With a
-  // hold of 8 rows its first underflow came 657 slots after the hold began
-  // in a 96-bit store and 342 slots after it in a 58-bit store. Its V1 byte
-  // comes exactly there after a hold of 648 or 333 bytes (2 rows and 108
-  // bytes, or 1 row and 63, each a multiple of 3 as an AU-4 pointer moves).
-  // By the Event record section of the drop specification the underflow
-  // counts in the record after the one that its own V1 byte closes.
-  task automatic v1_slot_underflow();
-    longint last_v1;
-    longint v1;
-    longint next_v1;
-    longint seen;
-    longint counted [2];
-    cfg_hold_frame[1][0] = 32;
-    case (store_bits)
-      96: begin
-        cfg_hold_rows[1][0] = 2;
-        cfg_hold_bytes[1][0] = 108;
-      end
-      58: begin
-        cfg_hold_rows[1][0] = 1;
-        cfg_hold_bytes[1][0] = 63;
-      end
-      default: begin
-        fail($sformatf("no hold is known that aims an underflow at the V1 byte's slot in a %0d-bit store", store_bits));
-        return;
-      end
-    endcase
-    -> load_settings;
-    uf_start(1, 84'b1);
-    last_v1 = v1_at[1][0];
-    while (v1_at[1][0] == last_v1)
-      @(posedge clk_core);
-    v1 = v1_at[1][0];
-    wait_until_cycle(v1 + 7 * 200);
-    seen = uf_first(0, 0);
-    progress($sformatf("lane 1 tributary 0: V1 byte at cycle %0d, its visit's byte at %0d, first underflow in the drop byte of cycle %0d",
-                       v1, v1 + 18, seen));
-    if (seen != v1 + 18)
-      fail($sformatf("lane 1 tributary 0: the first underflow after the hold is in the drop byte of cycle %0d, not in that of the visit in its V1 byte's slot (%0d)",
-                     seen, v1 + 18));
+  // Lane byte n carries a byte of SPE v (the VC-4 in TU-12 mode, v = 0)
+  function automatic logic spe_byte(logic mode, int v, longint n);
+    return n % 270 >= 9 && (!mode || (n % 270 - 9) % 3 == v);
+  endfunction
 
-    // Read the record that the V1 byte closed, then the next one
-    counted[0] = obs_cnt[1][0][6];
-    read_counter(1, 0, 1'b1);
-    counted[0] = obs_cnt[1][0][6] - counted[0];
-    while (v1_at[1][0] == v1)
+  // The lane byte of the count-th byte of SPE v after lane byte n
+  function automatic longint spe_walk(logic mode, int v, longint n, int count);
+    while (count > 0) begin
+      n++;
+      if (spe_byte(mode, v, n))
+        count--;
+    end
+    return n;
+  endfunction
+
+  // Position in its SPE of byte q of row r of tributary t (interface
+  // document, Tributary positions)
+  function automatic int trib_spe_pos(logic mode, int t, int r, int q);
+    int x;
+    if (!mode)
+      return 261 * r + 9 + t / 21 + 3 * ((t % 21) / 3) + 21 * (t % 3) + 63 * q;
+    x = (t % 28) / 4 + 7 * (t % 4) + 28 * q;
+    return 87 * r + 1 + x + (x >= 28 ? 1 : 0) + (x >= 56 ? 1 : 0);
+  endfunction
+
+  // The framing state of SPE v of lane k's source, before its next byte
+  function automatic void source_framing(int k, int v, output int frame, output int pos, output longint next_byte,
+                                         output longint v1_frame_j1);
+    case (k)
+      0: {frame, pos, next_byte, v1_frame_j1} = {g_lane[0].u_source.vc_frame[v], g_lane[0].u_source.vc_pos[v],
+                                                 g_lane[0].u_source.lane_byte, g_lane[0].u_source.v1_byte_at[v]};
+      1: {frame, pos, next_byte, v1_frame_j1} = {g_lane[1].u_source.vc_frame[v], g_lane[1].u_source.vc_pos[v],
+                                                 g_lane[1].u_source.lane_byte, g_lane[1].u_source.v1_byte_at[v]};
+      2: {frame, pos, next_byte, v1_frame_j1} = {g_lane[2].u_source.vc_frame[v], g_lane[2].u_source.vc_pos[v],
+                                                 g_lane[2].u_source.lane_byte, g_lane[2].u_source.v1_byte_at[v]};
+      default: {frame, pos, next_byte, v1_frame_j1} = {g_lane[3].u_source.vc_frame[v], g_lane[3].u_source.vc_pos[v],
+                                                       g_lane[3].u_source.lane_byte, g_lane[3].u_source.v1_byte_at[v]};
+    endcase
+  endfunction
+
+  // Hold SPE v of lane k back by a number of lane bytes before a VC frame.
+  // The source takes it at once, because a load of every setting during
+  // another lane's hold would arm that hold again.
+  function automatic void hold_spe(int k, int v, int frame, int bytes);
+    cfg_hold_frame[k][v] = frame;
+    cfg_hold_rows[k][v] = bytes / 270;
+    cfg_hold_bytes[k][v] = bytes % 270;
+    case (k)
+      0: {g_lane[0].u_source.hold_frame[v], g_lane[0].u_source.hold_rows[v], g_lane[0].u_source.hold_bytes[v]}
+           = {frame, bytes / 270, bytes % 270};
+      1: {g_lane[1].u_source.hold_frame[v], g_lane[1].u_source.hold_rows[v], g_lane[1].u_source.hold_bytes[v]}
+           = {frame, bytes / 270, bytes % 270};
+      2: {g_lane[2].u_source.hold_frame[v], g_lane[2].u_source.hold_rows[v], g_lane[2].u_source.hold_bytes[v]}
+           = {frame, bytes / 270, bytes % 270};
+      default: {g_lane[3].u_source.hold_frame[v], g_lane[3].u_source.hold_rows[v], g_lane[3].u_source.hold_bytes[v]}
+                 = {frame, bytes / 270, bytes % 270};
+    endcase
+  endfunction
+
+  // The visit after the last one followed at which tributary t of lane k
+  // first underflows when no byte arrives, counted from 1, or 0 when the
+  // fills and credits that the follower still allows disagree. Each credit
+  // interval splits where a byte may or may not be due.
+  typedef struct {
+    int     fill;
+    longint lo;
+    longint hi;
+  } credit_span_t;
+
+  function automatic int starved_underflow(int k, int t);
+    credit_span_t spans [$];
+    longint       nominal;
+    int           first = 0;
+    nominal = dut_mode[k] ? 64'd437230 : 64'd434965;
+    if (!loop_started[k][t] || loop_failed[k][t] || !loop_watch[k][t])
+      return 0;
+    for (int i = 0; i < loop_left[k][t]; i++)
+      spans.push_back('{loop_f0[k][t][i] + loop_fill[k][t], loop_lo[k][t][i], loop_hi[k][t][i]});
+    for (int visit = 1; visit <= 64 && spans.size() > 0; visit++) begin
+      credit_span_t next [$];
+      if (spans.size() > 1000)
+        return 0;
+      foreach (spans[i]) begin
+        longint d;
+        longint lo;
+        longint hi;
+        d = nominal + longint'(spans[i].fill - loop_c) * 4096;
+        lo = loop_limit(spans[i].lo + d);
+        hi = loop_limit(spans[i].hi + d);
+        if (lo < LOOP_DUE)
+          next.push_back('{spans[i].fill, lo, (hi < LOOP_DUE) ? hi : LOOP_DUE - 1});
+        if (hi >= LOOP_DUE) begin
+          if (spans[i].fill >= 8)
+            next.push_back('{spans[i].fill - 8, ((lo > LOOP_DUE) ? lo : LOOP_DUE) - LOOP_DUE, hi - LOOP_DUE});
+          else if (first == 0)
+            first = visit;
+          else if (first != visit)
+            return 0;
+        end
+      end
+      spans = next;
+    end
+    return (spans.size() == 0) ? first : 0;
+  endfunction
+
+  // An underflow aimed at the visit of one tributary that shares a slot with
+  // its V1 byte
+  typedef struct {
+    int     lane;
+    int     trib;
+    int     hold;
+    longint v1_before;
+    longint v1;
+    longint visit;
+  } v1_aim_t;
+
+  // Hold SPE v of lane k back before VC frame 32, a V1 frame, so that one of
+  // the candidates underflows first at the visit in its V1 byte's slot. The
+  // hold is chosen a few bytes before the J1 byte is due, once every
+  // candidate has its last byte of the frame. From then until its V1 byte the
+  // tributary gets no payload, so the follower's state gives the visit of its
+  // first underflow, and the hold moves the V1 byte onto that visit. The
+  // source's J1 byte of VC frame 28 anchors the lane bytes to cycles.
+  task automatic aim_v1_underflow(int k, int v, logic [83:0] candidates, output v1_aim_t aim);
+    logic   mode;
+    int     size;
+    int     n;
+    int     frame;
+    int     pos;
+    longint next_byte;
+    longint j1_28;
+    longint due;
+    aim = '{k, -1, -1, -1, -1, -1};
+    mode = dut_mode[k];
+    size = mode ? 783 : 2349;
+    n = tributaries(k);
+
+    // Wait until four bytes of the SPE are left before the J1 byte of VC frame 32
+    do begin
       @(posedge clk_core);
-    next_v1 = v1_at[1][0];
-    wait_until_cycle(next_v1 + 7 * 200);
-    counted[1] = obs_cnt[1][0][6];
-    read_counter(1, 0, 1'b1);
-    counted[1] = obs_cnt[1][0][6] - counted[1];
-    progress($sformatf("lane 1 tributary 0: DROP_SLIP %0d for the multiframe that its V1 byte closed, %0d for the next (expected 0 and 1)",
-                       counted[0], counted[1]));
-    if (counted[0] != 0 || counted[1] != 1)
-      fail($sformatf("lane 1 tributary 0: DROP_SLIP %0d and %0d around the underflow in its V1 byte's slot, expected 0 and 1",
-                     counted[0], counted[1]));
-    if (uf_first(0, v1 + 19) >= 0 && uf_first(0, v1 + 19) < next_v1 + 18)
-      progress($sformatf("lane 1 tributary 0: a further underflow at cycle %0d in the same multiframe", uf_first(0, v1 + 19)));
+      source_framing(k, v, frame, pos, next_byte, j1_28);
+    end while (frame < 31 || (frame == 31 && pos < size - 4));
+    if (frame != 31 || pos == 0) begin
+      fail($sformatf("lane %0d SPE %0d: VC frame %0d byte %0d is past the choice of a hold before VC frame 32", k, v,
+                     frame, pos));
+      return;
+    end
+    while (!spe_byte(mode, v, next_byte))
+      next_byte++;
+    due = spe_walk(mode, v, next_byte, size - pos);
+    if (due != j1_28 + 4 * 2430 || !spe_byte(mode, v, j1_28)) begin
+      fail($sformatf("lane %0d SPE %0d: J1 byte of VC frame 32 due at lane byte %0d, not four frames after that of VC frame 28 (%0d)",
+                     k, v, due, j1_28));
+      return;
+    end
+    loop_on[k] = 1'b0;
+
+    // Take the first candidate that a hold of up to 8 rows can aim
+    for (int t = 0; t < n && aim.trib < 0; t++) begin
+      int     first;
+      longint last_visit;
+      longint v1_28;
+      longint v1_byte_28;
+      if (!candidates[t] || size - trib_spe_pos(mode, t, 8, mode ? 2 : 3) < 10)
+        continue;
+      first = starved_underflow(k, t);
+      v1_28 = v1_at[k][t];
+      if (first == 0 || v1_28 < 0 || cycle - v1_28 > 7 * MF_BYTES)
+        continue;
+      last_visit = cycle - modulo(cycle - loop_base[k] - 7 * t, 7 * n);
+      v1_byte_28 = spe_walk(mode, v, j1_28, trib_spe_pos(mode, t, 0, 0));
+      for (int hold = 0; hold <= 8 * 270; hold += 3) begin
+        longint j1;
+        longint v1;
+        j1 = due + hold;
+        while (!spe_byte(mode, v, j1))
+          j1++;
+        v1 = v1_28 + 7 * (spe_walk(mode, v, j1, trib_spe_pos(mode, t, 0, 0)) - v1_byte_28);
+        if (v1 + 18 > last_visit + 7 * n * first)
+          break;
+        if (v1 + 18 == last_visit + 7 * n * first) begin
+          aim = '{k, t, hold, v1_28, v1, last_visit + 7 * n * first};
+          progress($sformatf("lane %0d tributary %0d: fill %0d to %0d bits, first underflow foreseen %0d visits on (cycle %0d), hold of %0d bytes (%0d rows and %0d) before VC frame 32 to bring its V1 byte to cycle %0d",
+                             k, t, loop_f0[k][t][0] + loop_fill[k][t], loop_f0[k][t][loop_left[k][t] - 1] + loop_fill[k][t],
+                             first, aim.visit, hold, hold / 270, hold % 270, v1));
+          break;
+        end
+      end
+    end
+    if (aim.trib < 0) begin
+      fail($sformatf("lane %0d SPE %0d: no candidate tributary's first underflow can be aimed at its V1 byte's slot by a hold of up to 8 rows",
+                     k, v));
+      return;
+    end
+    hold_spe(k, v, 32, aim.hold);
+  endtask
+
+  // Judge an aimed underflow. By the Event record section of the drop
+  // specification it counts in the record after the one that its own V1
+  // byte closes.
+  task automatic judge_v1_underflow(v1_aim_t aim, longint v1, int record);
+    longint seen;
+    longint counted;
+    if (record == 0) begin
+      seen = uf_first(aim.lane, aim.trib, 0);
+      progress($sformatf("lane %0d tributary %0d: V1 byte at cycle %0d (foreseen %0d), its visit's byte at %0d, first underflow in the drop byte of cycle %0d (foreseen %0d)",
+                         aim.lane, aim.trib, v1, aim.v1, v1 + 18, seen, aim.visit));
+      if (v1 != aim.v1)
+        fail($sformatf("lane %0d tributary %0d: V1 byte after the hold at cycle %0d, the bench foresaw %0d",
+                       aim.lane, aim.trib, v1, aim.v1));
+      if (seen != aim.visit || seen != v1 + 18)
+        fail($sformatf("lane %0d tributary %0d: the first underflow after the hold is in the drop byte of cycle %0d, not in that of the foreseen visit in its V1 byte's slot (%0d)",
+                       aim.lane, aim.trib, seen, aim.visit));
+    end
+    counted = obs_cnt[aim.lane][aim.trib][6];
+    read_counter(aim.lane, aim.trib, 1'b1);
+    counted = obs_cnt[aim.lane][aim.trib][6] - counted;
+    progress($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe that its V1 byte %s (expected %0d)",
+                       aim.lane, aim.trib, counted, (record == 0) ? "closed" : "opened", record));
+    if (counted != record)
+      fail($sformatf("lane %0d tributary %0d: DROP_SLIP %0d for the multiframe that its V1 byte %s, expected %0d",
+                     aim.lane, aim.trib, counted, (record == 0) ? "closed" : "opened", record));
+  endtask
+
+  // Underflows aimed at the V1 byte's slot on lane 1 (TU-12) and on STS-1 1
+  // of lane 3 (VT1.5). Each counter is read about 200 lane bytes after the
+  // V1 byte of the hold and again after the next one.
+  task automatic v1_slot_underflow();
+    v1_aim_t     aims [2];
+    longint      v1 [2];
+    logic [83:0] sts1;
+    sts1 = '0;
+    for (int t = 28; t < 56; t++)
+      sts1[t] = 1'b1;
+    uf_start(1, '1);
+    uf_start(3, sts1);
+    fork
+      aim_v1_underflow(1, 0, loop_watch[1], aims[0]);
+      aim_v1_underflow(3, 1, loop_watch[3] & sts1, aims[1]);
+    join
+    if (aims[0].trib < 0 || aims[1].trib < 0)
+      return;
+    for (int i = 0; i < 2; i++)
+      v1[i] = aims[i].v1_before;
+    for (int record = 0; record < 2; record++) begin
+      for (int i = 0; i < 2; i++) begin
+        while (v1_at[aims[i].lane][aims[i].trib] == v1[i])
+          @(posedge clk_core);
+        v1[i] = v1_at[aims[i].lane][aims[i].trib];
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_until_cycle(v1[i] + 7 * 200);
+        judge_v1_underflow(aims[i], v1[i], record);
+      end
+    end
   endtask
 
   // Withhold a lane's answers at a number of visits from a cycle on
@@ -2866,6 +3065,16 @@ module tb_asarum_map;
       exp_drop_slip[3][t] = 1;
     check_counters(4'b1010, rules, "slips after the held SPEs");
     progress("held SPEs counted");
+
+    // Follow the leak accumulator of the held lanes for the aimed underflows,
+    // leaving out the tributaries that take new pointers
+    for (int k = 1; k < 4; k += 2) begin
+      logic [83:0] plain;
+      plain = '0;
+      for (int t = 0; t < tributaries(k); t++)
+        plain[t] = cfg_kind[k][t] == K_STATIC;
+      loop_start(4'b1 << k, cycle, plain);
+    end
 
     // Below 64 bits the forward jumps of lane 1 underflow once. The offline
     // model's lowest fill after a visit there, C - 40, leaves fewer than 8
