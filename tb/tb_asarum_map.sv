@@ -2744,6 +2744,8 @@ module tb_asarum_map;
     longint next_byte;
     longint j1_28;
     longint due;
+    int     undecided = 0;
+    int     missed = 0;
     aim = '{k, -1, -1, -1, -1, -1};
     mode = dut_mode[k];
     size = mode ? 783 : 2349;
@@ -2779,8 +2781,10 @@ module tb_asarum_map;
         continue;
       first = starved_underflow(k, t);
       v1_28 = v1_at[k][t];
-      if (first == 0 || v1_28 < 0 || cycle - v1_28 > 7 * MF_BYTES)
+      if (first == 0 || v1_28 < 0 || cycle - v1_28 > 7 * MF_BYTES) begin
+        undecided++;
         continue;
+      end
       last_visit = cycle - modulo(cycle - loop_base[k] - 7 * t, 7 * n);
       v1_byte_28 = spe_walk(mode, v, j1_28, trib_spe_pos(mode, t, 0, 0));
       for (int hold = 0; hold <= 8 * 270; hold += 3) begin
@@ -2794,18 +2798,24 @@ module tb_asarum_map;
           break;
         if (v1 + 18 == last_visit + 7 * n * first) begin
           aim = '{k, t, hold, v1_28, v1, last_visit + 7 * n * first};
-          progress($sformatf("lane %0d tributary %0d: fill %0d to %0d bits, first underflow foreseen %0d visits on (cycle %0d), hold of %0d bytes (%0d rows and %0d) before VC frame 32 to bring its V1 byte to cycle %0d",
+          progress($sformatf("lane %0d tributary %0d: fill %0d to %0d bits, credit %0d to %0d, first underflow foreseen %0d visits on (cycle %0d), hold of %0d bytes (%0d rows and %0d) before VC frame 32 to bring its V1 byte to cycle %0d",
                              k, t, loop_f0[k][t][0] + loop_fill[k][t], loop_f0[k][t][loop_left[k][t] - 1] + loop_fill[k][t],
-                             first, aim.visit, hold, hold / 270, hold % 270, v1));
+                             loop_lo[k][t][0], loop_hi[k][t][loop_left[k][t] - 1], first, aim.visit, hold, hold / 270,
+                             hold % 270, v1));
           break;
         end
       end
+      if (aim.trib < 0)
+        missed++;
     end
     if (aim.trib < 0) begin
-      fail($sformatf("lane %0d SPE %0d: no candidate tributary's first underflow can be aimed at its V1 byte's slot by a hold of up to 8 rows",
-                     k, v));
+      fail($sformatf("lane %0d SPE %0d: no candidate's first underflow can be aimed at its V1 byte's slot by a hold of up to 8 rows (%0d without one foreseen underflow, %0d whose V1 byte no hold brings onto it)",
+                     k, v, undecided, missed));
       return;
     end
+    if (undecided + missed > 0)
+      progress($sformatf("lane %0d: %0d candidates passed over before tributary %0d, %0d without one foreseen underflow and %0d whose V1 byte no hold brings onto it",
+                         k, undecided + missed, aim.trib, undecided, missed));
     hold_spe(k, v, 32, aim.hold);
   endtask
 
@@ -2958,11 +2968,20 @@ module tb_asarum_map;
     longint         last_error;
     longint         broken_until [4];
     longint         v1_before [4][84];
+    int             au = 0;
     watchdog_cycles = 13 * MF;
+
+    // Move the held SPEs against the calendar by +au=N, because the calendar
+    // starts with the first strobe and +shift leaves it where it is
+    void'($value$plusargs("au=%d", au));
+    if (au < 0 || au > 782) begin
+      fail($sformatf("+au=%0d is outside 0 to 782", au));
+      au = 0;
+    end
     set_lane(0, 1'b0, 200, 0, 0);
-    set_lane(1, 1'b0, 0, 0, 0);
+    set_lane(1, 1'b0, au, 0, 0);
     set_lane(2, 1'b1, 0, 50, 100);
-    set_lane(3, 1'b1, 500, 500, 500);
+    set_lane(3, 1'b1, (500 + au) % 783, (500 + au) % 783, (500 + au) % 783);
     for (int k = 0; k < 4; k++) begin
       spread(k, 300);
       if (k % 2 == 0)
