@@ -63,5 +63,5 @@ both modes of each level, and the kit update's scripts, with
     handoff_manifest: 34 files from 6e24ec87278eb5e601c63164ae8bb834b5c14d5b
 
 Each layout file in it is a copy of the build that the four release runs
-signed off. Release 1.0 is the commit that holds this record, tagged
-``v1.0``.
+signed off. Release 1.0 is commit ``7bc1f90`` on ``main``, the commit
+that holds this record.
