@@ -279,6 +279,25 @@ target-check: place-map_lane layout-asarum_map flat-timing
 
 .PHONY: flat-timing target-check
 
+# Timing of the kit update's stages in each sign-off mode, with scan_en and
+# test_mode held at the mode's values as the sign-off holds them. The
+# stages' own figures read the constraints without a mode.
+STAGE_TIMING := $(CHECKS)/stage_timing
+STAGE_TIMING_STAGES := 5_cts 8_finish
+stage_timing_run = $($(1)_eco_env) SIGNOFF_MODE=$(3) STAGE_DB=$($(1)_eco_dir)/$(2).odb \
+	  STAGE_SPEF=$(if $(filter 8_finish,$(2)),$($(1)_eco_dir)/final.spef) \
+	  STAGE_OUT=$(STAGE_TIMING)/$(1)_$(2)_$(3).txt $(PNR_RUN) scripts/stage_timing.tcl \
+	  > $(STAGE_TIMING)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(STAGE_TIMING)/$(1)_$(2)_$(3).log; exit 1; }
+
+stage-timing-eco: eco
+	@rm -rf $(STAGE_TIMING) && mkdir -p $(STAGE_TIMING)
+	@$(foreach level,map_lane asarum_map,$(foreach stage,$(STAGE_TIMING_STAGES),$(foreach mode,func shift,\
+	  echo "stage_timing: $(level) $(stage) $(mode)"; $(call stage_timing_run,$(level),$(stage),$(mode));)))
+	@for file in $(STAGE_TIMING)/*.txt; do echo "$$(basename $$file .txt) $$(tr '\n' ' ' < $$file)"; done \
+	  | tee $(STAGE_TIMING).txt
+
+.PHONY: stage-timing-eco
+
 # Whole sign-off runs, one level at a time, partition first, each on its
 # finished layout
 signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check counter-check hold-share flat-timing \

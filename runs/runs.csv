@@ -51,3 +51,6 @@ eco-1,2026-12-20,7069f62,asarum_map,5_cts,-0.742,-1.579,0.207,,not run,168489,83
 eco-1,2026-12-20,7069f62,asarum_map,8_finish,0.487,0.000,0.075,0,0,178490,83.88,11015,2.436,0.022,9.04,
 eco-2,2026-12-20,e116141,asarum_map,5_cts,-1.850,-24.826,0.158,,not run,169750,83.73,9245,1.125,0.093,3.74,
 eco-2,2026-12-20,e116141,asarum_map,8_finish,-0.776,-3.724,0.137,0,0,178967,83.89,10683,2.016,0.044,6.49,
+stage-timing-1,2026-12-21,ecad29c,asarum_map,8_finish (frozen; func),0.564,0.000,0.324,0,0,163135,83.61,8078,2.394,0.114,3.90,
+stage-timing-1,2026-12-21,ecad29c,asarum_map,5_cts (kit update; func),0.171,0.000,0.158,,not run,169750,83.73,9245,2.207,0.099,3.74,
+stage-timing-1,2026-12-21,ecad29c,asarum_map,8_finish (kit update; func),0.795,0.000,0.137,0,0,178967,83.89,10683,2.501,0.045,6.49,
