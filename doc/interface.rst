@@ -75,6 +75,47 @@ source that stops the strobe must stop it for at least one multiframe
 (68,040 cycles) before it starts again. The design does not check the
 spacing.
 
+Stopping the strobe
+~~~~~~~~~~~~~~~~~~~
+
+You may stop ``sdh_in_strobe`` for at least one multiframe and start it
+again in any cycle, whatever its distance from the last strobe. The four
+lanes share the strobe, so they stop and start together. Each strobe opens
+a slot of seven cycles in every lane. Call s0 the slot of the last strobe
+and s1 to s4 the four slots that follow it.
+
+Every lane finishes the work it has begun and then holds still:
+
+* The calendar visit and the add request of s1 are made. The visits of s0
+  and s1 send their drop bytes in s1 and s2, and the answer to the request
+  of s1 arrives in s3, as in traffic.
+* From s2 on, no tributary is visited, so no drop byte leaves and no add
+  request is made until the strobe starts again.
+* Every context and every store keeps its content, and the event counters
+  count nothing new. The counters can be read throughout.
+
+The first strobe after the stop opens slot r as the first strobe after
+reset does. Slot r makes no visit. The calendar goes on in slot r + 1 with
+the tributary after the one visited in s1, so no tributary misses a visit
+or gets an extra one. The first add request is made in r + 1 and the first
+drop byte leaves in r + 2. Bytes pass through as always, exactly 10 cycles
+after they enter.
+
+A source that resumes its stream where it stopped, with the next byte of
+the same frame, therefore loses nothing. The drop and add bits of every
+tributary run on in order, no event is counted, and every tributary is
+clean from slot r + 1 on. Counted without the stop, each tributary's drop
+timing goes on as before it, within the bound of Drop bus. A source that
+resumes elsewhere in its frames is a new signal to the lane, which then
+finds the frame, the multiframe and each pointer by the rules below, as
+after reset.
+
+Release 1.0 (commit ``7bc1f90``) behaves differently. Its lanes keep
+visiting through a stop, so every drop store runs empty and counts into
+``DROP_SLIP``, and a strobe that comes five or six cycles after the slot
+count's phase 0 (phase 5 or 6) writes one tributary's drop context from
+the visit before it.
+
 Pass-through latency
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -132,6 +132,17 @@ partition's pins, and counts 1 to 6 through the following cycles. All four
 lanes share one strobe, so their slots line up, and the top's counter units
 can serve two lanes' records in one slot.
 
+The slot timer counts the slots that open without a strobe. After four of
+them it holds phase 0, as it does after reset, until the next strobe opens
+a slot. A strobe therefore always comes in phase 0, also when a source
+stops the strobe and starts it again in another cycle of its old grid
+(interface document, Stopping the strobe). The four slots let the work
+already begun end in its own phases: the visit and add request of the
+first slot without a strobe are made, that visit's drop byte leaves in the
+next slot, and the request's answer is written by phase 0 of the fourth.
+The calendar makes no visit in a slot that follows a slot without a strobe
+(Calendar).
+
 In each slot a partition handles three things:
 
 * the lane byte, whose tributary T_s and TU position the slot sequencer
@@ -181,7 +192,12 @@ exchange these registered signals. Phases are slot phases as defined above.
    * - ``phase[2:0]``
      - slot timer
      - every cycle
-     - Slot phase 0 to 6; held at 0 while no strobe has been seen
+     - Slot phase 0 to 6; held at 0 from reset and from the fifth slot
+       without a strobe until the next strobe
+   * - ``slot_live``
+     - slot timer
+     - phases 1 to 6, and 0 of the next slot
+     - The slot opened with a strobe
    * - ``seq_tu``
      - sequencer
      - phases 2 to 6, and 0 to 1 of the next slot

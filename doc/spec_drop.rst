@@ -73,10 +73,13 @@ flags of the trackers in use.
 Calendar
 ~~~~~~~~
 
-The calendar steps ``cal_trib`` at the end of every phase 6, from 0 to N - 1
-and back to 0 (N = 63 in TU-12 mode, 84 in VT1.5 mode). It restarts at 0 on
-reset. ``cal_valid`` is registered at the same edge from the lane enable
-and ``cfg_ready``, so an enable change takes effect at the next slot.
+The calendar steps ``cal_trib`` at the end of phase 6 of every slot that
+opened with a strobe, from 0 to N - 1 and back to 0 (N = 63 in TU-12 mode,
+84 in VT1.5 mode). It restarts at 0 on reset. ``cal_valid`` is registered
+at the same edge from the lane enable and ``cfg_ready``, so an enable
+change takes effect at the next slot. At the end of a slot without a
+strobe ``cal_trib`` holds and ``cal_valid`` goes low, so the next visit
+after a stop is made to the tributary after the last one visited.
 
 The partition registers ``cfg_lane_mode`` and ``cfg_lane_enable`` once at
 its boundary. Every unit, the mapper included, gets these registered copies,

@@ -156,7 +156,11 @@ cycle in which ``lane_in_strobe`` is high at the partition pins, which is
 the cycle after ``sdh_in_strobe`` is high at the top's pins, so the top's
 phases equal the partitions' phases. The phase counts on without a strobe,
 wrapping from 6 to 0, and restarts at 1 in the cycle after each strobe. A
-counter read is therefore served while no lane carries traffic.
+counter read is therefore served while no lane carries traffic. A strobe
+that starts traffic again may come in any phase of this count, which then
+jumps to 1. The partitions make their last records within four slots of
+the last strobe and none during the stop, which lasts at least one
+multiframe, so no record is pending when the count jumps.
 
 APB handshake
 ~~~~~~~~~~~~~
