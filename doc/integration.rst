@@ -12,9 +12,33 @@ and signed off on the updated kit (see Kit update below).
 Unless a figure names another run, the figures here come from the
 layouts of run ``eco-2``, rebuilt by ``make layout-asarum_map`` and
 ``make eco``, and from the make target named beside each table. Sign-off
-figures come from the whole runs ``signoff-9`` and ``signoff-10``, which
-were made on the layouts of run ``eco-1``, before the top's clock changes
-of the kit update.
+figures come from ``signoff-12`` (``make signoff`` on a clean checkout of
+``879f311``), whose layouts are those of run ``eco-2`` byte for byte, and
+from the release runs ``release-1`` on the same build, which signed these
+layouts off at the release bars with every recorded figure equal to
+``signoff-12``.
+
+.. list-table:: Sign-off figures of the updated layouts (``signoff-12``)
+   :header-rows: 1
+
+   * - Figure
+     - ``map_lane``
+     - ``asarum_map``
+   * - Setup slack, slow corner (ns)
+     - +1.381
+     - +0.500
+   * - Hold slack (ns)
+     - +0.059
+     - +0.047
+   * - Power on the workload, typical corner (mW)
+     - 21.47
+     - 99.92
+   * - Static IR drop, worst rail
+     - 0.051%
+     - 0.126%
+   * - DRC and LVS
+     - passed
+     - passed
 
 Hand-off views
 --------------
@@ -453,8 +477,8 @@ requires the two shares to add up to no more than 2.5%. The split gives
 the whole 2.5% to the block, so it leaves nothing for the drop in your
 grid up to the straps. Sign-off feeds each net at the block's pins on
 their highest layer, the TopMetal2 straps, and measured 0.051% in the
-partition (``signoff-9``) and 0.124% at the top (``signoff-10``) on the
-layouts of run ``eco-1``. These figures leave margin, but the split does
+partition and 0.126% at the top (``signoff-12``, configurations
+``map_lane_eco`` and ``asarum_map_eco``). These figures leave margin, but the split does
 not assign it, so any share for your grid would need a new split of the
 limit.
 
@@ -625,17 +649,13 @@ file's port registers closer to the partitions' own. In run ``eco-2`` no
 banned cell remains at either level (``make banned-cells-check``), and
 hold buffers take 5.39% of the partition's cell area and 6.49% of the
 top's, against the specification's 10% (``make hold-share-eco``). The
-top's share was 9.04% in run ``eco-1``. The sign-off runs
-``signoff-9`` and ``signoff-10`` were made before these changes, on the
-layouts of run ``eco-1``. The clock figures of this document are measured
-on the layouts of run ``eco-2``, which include them.
+top's share was 9.04% in run ``eco-1``. The sign-off figures of this
+document (``signoff-12`` and ``release-1``) and its clock figures are all
+measured on the layouts of run ``eco-2``, which include these changes.
 
 What was not run
 ----------------
 
-No whole sign-off run was made on the layouts of run ``eco-2``, so its
-IR drop, power, DRC and LVS figures are those of ``signoff-9`` and
-``signoff-10`` on the layouts of run ``eco-1``. The insertion delay was
-measured on the flat netlists with the project's extraction, not by the
-sign-off command. The typical corner was timed with the nominal
+The insertion delay was measured on the flat netlists with the project's
+extraction, not by the sign-off command. The typical corner was timed with the nominal
 extraction and has no sign-off figure of its own for setup or hold.
