@@ -123,6 +123,19 @@ and the vectors depend on them:
 * H4 bits 1 to 6 are sent as ones. The SOH carries A1, A2 and the AU-4
   pointer, and B1, B2, B3 and the other overhead are sent as zero.
 
+Strobe stops
+------------
+
+The drop store simulation (``simulate_drop``) takes a set of stops, each
+the slot of the last lane byte before the source stops the strobe and
+resumes its stream (interface document, Stopping the strobe). Slots count
+lane bytes, so a stop takes none. The lane makes one more calendar visit
+before the first byte after the stop and none in that byte's slot, so the
+only change is that a visit which falls in that slot sees one byte less.
+The self-test ``test_strobe_stop`` puts 63 such stops just before bytes
+of tributary 12 in its visit slots and requires no slip and a final fill
+within 8 bits of the run without stops.
+
 Store depth
 -----------
 

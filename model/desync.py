@@ -181,11 +181,17 @@ class DropStore:
 
 
 def simulate_drop(mode, tributary, pointer, ppm, store_bits, multiframes=40,
-                  events=None, path_pointer=0):
+                  events=None, path_pointer=0, stops=()):
     """Run one tributary's drop store; return the store after the run.
 
     Fill limits, overflows and underflows are counted only after the
     warm-up, because the store starts to read at an arbitrary VC phase.
+
+    Each slot in stops is the last lane byte before the source stops the
+    strobe and resumes its stream. Slots count lane bytes, so the stop
+    itself takes no slot. The calendar makes one more visit after that
+    byte, before the first byte after the stop, and none in the slot of
+    that first byte, so a visit that falls there sees one byte less.
     """
     writes, boundaries, rate = mapped_writes(mode, tributary, pointer, ppm,
                                              multiframes, events, path_pointer)
@@ -196,7 +202,8 @@ def simulate_drop(mode, tributary, pointer, ppm, store_bits, multiframes=40,
     next_boundary = 1
     first_visit = tributary % calendar
     for slot in range(first_visit, end, calendar):
-        while index < len(writes) and writes[index][0] <= slot:
+        last_byte = slot - 1 if slot - 1 in stops else slot
+        while index < len(writes) and writes[index][0] <= last_byte:
             store.write(writes[index][1])
             index += 1
         while next_boundary < len(boundaries) and boundaries[next_boundary] <= slot:

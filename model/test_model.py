@@ -321,6 +321,23 @@ class StoreFloor(unittest.TestCase):
                         (sparse.slip_records, slips))
 
 
+    def test_strobe_stop(self):
+        print("store: stops of the strobe lose no bit and cause no slip")
+        moves = {20: "inc", 30: "dec"}
+        tributary = 12
+        calendar = Geometry(TU12).tributaries
+        writes, _, _ = desync.mapped_writes(TU12, tributary, 1, 50, 40, moves, 0)
+        visited = [slot for slot, _ in writes if slot % calendar == tributary]
+        stops = set(slot - 1 for slot in visited[::12])
+        plain = desync.simulate_drop(TU12, tributary, 1, 50, 96, events=moves)
+        stopped = desync.simulate_drop(TU12, tributary, 1, 50, 96, events=moves, stops=stops)
+        print("  %d stops, each just before a byte of the visited tributary, fill %d and %d bits"
+              % (len(stops), plain.fill, stopped.fill))
+        self.assertGreater(len(stops), 50)
+        self.assertEqual((stopped.overflows, stopped.underflows), (0, 0))
+        self.assertLessEqual(abs(stopped.fill - plain.fill), 8)
+
+
 class Vectors(unittest.TestCase):
 
     def test_committed_vectors(self):
