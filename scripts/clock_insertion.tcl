@@ -68,25 +68,11 @@ sta::worst_slack_cmd max
 # Arrival of the clock's rising edge at a pin, midway between early and
 # late, as the port budgets' mean counts it
 proc rise_arrival {pin clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-  set times {}
-  foreach side {min max} {
-    set found {}
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $clock} {
-        lappend found [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-    if {![llength $found]} {
-      return ""
-    }
-    lappend times [tcl::mathfunc::$side {*}$found]
+  set arrival [pin_clock_arrival $pin $clock]
+  if {$arrival eq ""} {
+    return ""
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0 - $edge}]
+  return [expr {$arrival - [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]}]
 }
 
 # Every flop clocked on the rising edge is a sink. The SRAMs are clocked

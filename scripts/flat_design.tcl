@@ -37,3 +37,34 @@ proc read_flat_constraints {sdc_file} {
   }
   return $sram_clock_pins
 }
+
+# Mean of the earliest and latest arrival of a rising clock edge at a pin,
+# or nothing where no clock reaches it. Given a clock, only its paths count.
+proc pin_clock_arrival {pin {clock_name ""}} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
+  set times {}
+  foreach side {min max} {
+    set found {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {$clock_name eq ""} {
+        set match [regexp {\(clock prop\)} [$path tag]]
+      } else {
+        set match [expr {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $clock_name}]
+      }
+      if {$match} {
+        lappend found [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    if {![llength $found]} {
+      return ""
+    }
+    lappend times [tcl::mathfunc::$side {*}$found]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}

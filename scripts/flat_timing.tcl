@@ -119,33 +119,7 @@ foreach {direction pins} [list into $lane_inputs out_of $lane_outputs] {
   }
 }
 
-# Clock arrival at the registers at both ends of the worst setup path
-# through each partition pin (midway between early and late), and at the
-# partition's clock pin
-proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  if {$vertex eq ""} {
-    return ""
-  }
-  set times {}
-  foreach side {min max} {
-    set found {}
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {\(clock prop\)} [$path tag]]} {
-        lappend found [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-    if {![llength $found]} {
-      return ""
-    }
-    lappend times [tcl::mathfunc::$side {*}$found]
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
+# The clock pin of the register behind a pin, or nothing for an SRAM
 proc register_clock_pin {pin} {
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq "" || [string match RM_* [get_property $cell ref_name]]} {
@@ -190,7 +164,7 @@ foreach lane $lanes {
   foreach pin [get_pins -of_objects [get_nets $lane/clk_core]] {
     set name [get_full_name $pin]
     if {[string match $lane/*/* $name] && [get_property $pin direction] eq "input"} {
-      set time [clock_arrival $pin]
+      set time [pin_clock_arrival $pin]
       if {$time ne ""} {
         lappend entry $time
         puts $skew_report [format "%s entry %.4f %s" $lane_name $time $name]
@@ -205,7 +179,7 @@ foreach lane $lanes {
   dict for {side pins} $registers {
     set times {}
     dict for {name pin} $pins {
-      set time [clock_arrival $pin]
+      set time [pin_clock_arrival $pin]
       if {$time eq ""} {
         continue
       }
@@ -226,8 +200,8 @@ foreach lane $lanes {
   set worst ""
   foreach pair $pairs {
     lassign $pair through launch capture
-    set launch_time [clock_arrival $launch]
-    set capture_time [clock_arrival $capture]
+    set launch_time [pin_clock_arrival $launch]
+    set capture_time [pin_clock_arrival $capture]
     if {$launch_time eq "" || $capture_time eq ""} {
       continue
     }
