@@ -86,6 +86,9 @@ place-map_lane gds-map_lane gds-asarum_map $(LANE_PLACED_DEF) $(LANE_PLACED_NETL
 	@false
 endif
 
+# The functional ECO on the kit update's layouts
+include flow/fix/fix.mk
+
 # equivalence of the placed partition with its RTL
 $(BUILD)/map_lane/equiv.sha: STAMP_INPUTS = $(LANE_RTL) $(LANE_PLACED_NETLIST) $(EQUIV_SCRIPTS)
 $(BUILD)/map_lane/equiv.sha: STAMP_NOTE = $(EQUIV_VERSION)
