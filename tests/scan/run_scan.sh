@@ -3,7 +3,8 @@
 
 # Usage: tests/scan/run_scan.sh TOP NETLIST [BLOCK_NETLIST ...]
 # SIM_RUN names the simulator's run command (make passes it from
-# tools/tools.mk); SCAN_WORK the work folder, build/checks/scan/TOP by default.
+# tools/tools.mk); SCAN_WORK the work folder, build/checks/scan/TOP by default;
+# SCAN_SPARES a regular expression for spare flops, which stay off the chains.
 
 cd "$(dirname "$0")/../.." || exit 2
 
@@ -32,7 +33,8 @@ rm -f "$work"/{trace.log,sim.log,files.f,scan_chains.svh,scan_design.svh,chains.
 
 # Trace the chains and write the bench's includes.
 echo "run_scan: $top: tracing the chains of ${netlists[*]}"
-python3 tests/scan/scan_chains.py "${netlists[@]}" --top "$top" --bench "$work" | tee "$work/trace.log"
+python3 tests/scan/scan_chains.py "${netlists[@]}" --top "$top" --bench "$work" ${SCAN_SPARES:+--spares "$SCAN_SPARES"} \
+    | tee "$work/trace.log"
 trace_status=${PIPESTATUS[0]}
 [ $trace_status -le 1 ] || cannot_run "the chains could not be traced, see $work/trace.log"
 [ -f "$work/scan_chains.svh" ] || cannot_run "no chain could be traced, so nothing can be shifted"

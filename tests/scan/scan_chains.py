@@ -528,6 +528,7 @@ def main():
     parser.add_argument("--sram-models", default=os.path.expandvars(
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"))
     parser.add_argument("--bench", help="folder for the bench's includes")
+    parser.add_argument("--spares", help="names of spare flops, which stay off the chains (a regular expression)")
     arguments = parser.parse_args()
 
     models = [arguments.models] + sorted(glob.glob(os.path.join(arguments.sram_models, "RM_IHPSG13_*x*.v")))
@@ -568,6 +569,10 @@ def main():
             elif instance.master in design.modules:
                 yield from plain_flops(design.modules[instance.master], f"{prefix}{instance.name}/")
     plain = sorted(plain_flops(top, ""))
+    if arguments.spares:
+        spares = [name for name in plain if re.fullmatch(arguments.spares, name)]
+        plain = [name for name in plain if name not in spares]
+        print(f"spare flops, off the chains: {len(spares)}", flush=True)
     missing = [instance.master for instance in top.instances
                if instance.master not in design.modules and instance.master not in design.cells]
     if missing:
