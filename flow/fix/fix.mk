@@ -43,3 +43,158 @@ $(FIX_SYNTH_DIR)/synth.v: $(FIX_SYNTH_DIR)/synth.sha
 .PHONY: fix-rtl synth-fix
 fix-rtl: $(FIX_RTL_DIR)/patched
 synth-fix: $(FIX_SYNTH_DIR)/synth.v
+
+# the patch: the changed registers' cones from the two synthesized netlists
+FIX_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(MAP_LANE_FIX_DIR)/patch.tcl: eco/cone_patch.py $(MAP_LANE_NETLIST) $(FIX_SYNTH_DIR)/synth.v
+	@mkdir -p $(@D)
+	$(PYTHON) eco/cone_patch.py --old $(MAP_LANE_NETLIST) --new $(FIX_SYNTH_DIR)/synth.v \
+	  $(foreach lib,$(FIX_LIBS),--lib $(lib)) --constant scan_en=0 -o $@ --report $(@D)/patch.txt
+
+$(MAP_LANE_FIX_DIR)/patch.txt: $(MAP_LANE_FIX_DIR)/patch.tcl
+
+# Layout stages of the fix, each on the database of the one before. A stage
+# reruns when the content of its inputs changes, as the kit update's do.
+FIX_COMMON := flow/fix/settings.tcl flow/fix/cones.tcl flow/fix/spares.tcl flow/eco/kit_swap.tcl \
+	$(LAYOUT_COMMON) $(KIT_STAMP)
+
+map_lane_fix_dir = $(MAP_LANE_FIX_DIR)
+asarum_map_fix_dir = $(ASARUM_MAP_FIX_DIR)
+map_lane_fix_env = LEVEL=map_lane PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(MAP_LANE_SDC) \
+	BUILD_DIR=$(MAP_LANE_FIX_DIR) BASE_DIR=$(MAP_LANE_ECO_DIR)
+asarum_map_fix_env = LEVEL=asarum_map PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(ASARUM_MAP_SDC) \
+	BUILD_DIR=$(ASARUM_MAP_FIX_DIR) LANE_DIR=$(MAP_LANE_FIX_DIR) BASE_DIR=$(ASARUM_MAP_ECO_DIR)
+
+# $(call fix_stage,LEVEL,STAGE,SCRIPT,INPUTS,PREVIOUS STAGE)
+define fix_stage
+$$($(1)_fix_dir)/$(2).hash: $(3) $(4) flow/$(1)/settings.tcl $(FIX_COMMON) \
+		$(if $(5),$$($(1)_fix_dir)/$(5).hash) layout_inputs
+	@mkdir -p $$(@D)
+	@cat $$(filter-out layout_inputs,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_fix_dir)/$(2).odb: $$($(1)_fix_dir)/$(2).hash $(if $(5),$$($(1)_fix_dir)/$(5).odb)
+	@test -n "$$(PNR_RUN)" || { echo "PNR_RUN is not set: the tools include defines it"; exit 1; }
+	@echo "fix: $(1) $(2)"
+	@$$($(1)_fix_env) $$(PNR_RUN) $(3) > $$($(1)_fix_dir)/$(2).log 2>&1 \
+		|| { tail -30 $$($(1)_fix_dir)/$(2).log; echo "fix: $(1) $(2) failed, see $$($(1)_fix_dir)/$(2).log"; exit 1; }
+	@touch $$@
+endef
+
+# partition: the patch and the spares, the changed nets' routing, then the
+# release's electrical repair and finish
+$(eval $(call fix_stage,map_lane,5_patch,flow/fix/5_patch.tcl,$(MAP_LANE_FIX_DIR)/patch.tcl $(MAP_LANE_SDC) \
+	$(MAP_LANE_ECO_DIR)/8_finish.hash,))
+$(MAP_LANE_FIX_DIR)/5_patch.odb: $(MAP_LANE_ECO_DIR)/8_finish.odb
+$(eval $(call fix_stage,map_lane,6_route,flow/fix/6_route.tcl,,5_patch))
+$(eval $(call fix_stage,map_lane,7_eco,flow/map_lane/7_eco.tcl,,6_route))
+$(eval $(call fix_stage,map_lane,8_finish,flow/map_lane/8_finish.tcl,flow/stream_gds.py,7_eco))
+$(MAP_LANE_FIX_DIR)/final.gds $(MAP_LANE_FIX_DIR)/final.def $(MAP_LANE_FIX_DIR)/final.v \
+	$(MAP_LANE_FIX_DIR)/final.spef: $(MAP_LANE_FIX_DIR)/8_finish.odb
+
+# partition views, one session a corner
+$(MAP_LANE_FIX_DIR)/views/map_lane.lef: $(MAP_LANE_FIX_DIR)/8_finish.odb flow/map_lane/9_abstract.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		echo "fix: map_lane abstract, $$corner corner"; \
+		$(map_lane_fix_env) CORNER=$$corner $(PNR_RUN) flow/map_lane/9_abstract.tcl \
+			> $(MAP_LANE_FIX_DIR)/9_abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(MAP_LANE_FIX_DIR)/9_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+LANE_FIX_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(MAP_LANE_FIX_DIR)/views/map_lane_$(corner).lib)
+$(LANE_FIX_VIEWS): $(MAP_LANE_FIX_DIR)/views/map_lane.lef
+
+.PHONY: fix-map_lane
+fix-map_lane: $(MAP_LANE_FIX_DIR)/views/map_lane.lef
+
+# Equivalence of the fixed partition's layout netlist with the patched RTL,
+# with scan_en held low and the scan outputs taken off, as for the release
+$(MAP_LANE_FIX_DIR)/equiv/passed: $(MAP_LANE_FIX_DIR)/8_finish.odb $(FIX_SYNTH_DIR)/synth.v $(EQUIV_SCRIPTS)
+	@rm -f $@
+	$(EQUIV_RUN) map_lane $(MAP_LANE_FIX_DIR)/final.v $(FIX_SYNTH_DIR)/hints $(@D) $(FIX_LANE_RTL)
+	@touch $@
+
+.PHONY: equiv-map_lane-fix
+equiv-map_lane-fix: $(MAP_LANE_FIX_DIR)/equiv/passed
+
+# The top takes the fixed partition only if its pins and outline stay.
+$(ASARUM_MAP_FIX_DIR)/abstract.check: $(MAP_LANE_ECO_DIR)/views/map_lane.lef $(MAP_LANE_FIX_DIR)/views/map_lane.lef \
+		eco/same_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/same_abstract.py $(MAP_LANE_ECO_DIR)/views/map_lane.lef $(MAP_LANE_FIX_DIR)/views/map_lane.lef -o $@
+
+# top: its routed database on the new views, then the release's electrical
+# repair, finish and views
+ASARUM_MAP_FIX_INPUTS := $(ASARUM_MAP_SDC) $(ASARUM_MAP_ECO_DIR)/8_finish.hash $(ASARUM_MAP_FIX_DIR)/abstract.check \
+	$(MAP_LANE_FIX_DIR)/views/map_lane.lef $(LANE_FIX_VIEWS)
+$(eval $(call fix_stage,asarum_map,6_route,flow/fix/top.tcl,$(ASARUM_MAP_FIX_INPUTS),))
+$(ASARUM_MAP_FIX_DIR)/6_route.odb: $(ASARUM_MAP_ECO_DIR)/8_finish.odb
+$(eval $(call fix_stage,asarum_map,7_eco,flow/asarum_map/7_eco.tcl,,6_route))
+$(eval $(call fix_stage,asarum_map,8_finish,flow/asarum_map/8_finish.tcl,flow/stream_gds.py \
+	$(MAP_LANE_FIX_DIR)/final.gds,7_eco))
+$(ASARUM_MAP_FIX_DIR)/8_finish.odb: $(MAP_LANE_FIX_DIR)/8_finish.odb
+$(ASARUM_MAP_FIX_DIR)/final.gds $(ASARUM_MAP_FIX_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.v \
+	$(ASARUM_MAP_FIX_DIR)/final.spef: $(ASARUM_MAP_FIX_DIR)/8_finish.odb
+
+$(ASARUM_MAP_FIX_DIR)/views/asarum_map.lef: $(ASARUM_MAP_FIX_DIR)/8_finish.odb flow/asarum_map/9_abstract.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		echo "fix: asarum_map abstract, $$corner corner"; \
+		$(asarum_map_fix_env) CORNER=$$corner $(PNR_RUN) flow/asarum_map/9_abstract.tcl \
+			> $(ASARUM_MAP_FIX_DIR)/9_abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(ASARUM_MAP_FIX_DIR)/9_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+.PHONY: fix-asarum_map fix
+fix-asarum_map: $(ASARUM_MAP_FIX_DIR)/views/asarum_map.lef
+fix: fix-map_lane fix-asarum_map
+
+# The equivalence check must see the fix: the kit update's partition,
+# which lacks it, must come out unequal to the patched RTL (exit 1).
+.PHONY: equiv-map_lane-fix-test fix-test
+equiv-map_lane-fix-test: $(MAP_LANE_ECO_DIR)/8_finish.odb $(FIX_SYNTH_DIR)/synth.v
+	@status=0; \
+	$(EQUIV_RUN) map_lane $(MAP_LANE_ECO_DIR)/final.v $(FIX_SYNTH_DIR)/hints $(FIX_DIR)/equiv_unpatched \
+	  $(FIX_LANE_RTL) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "equivalence test: PASS, the partition without the fix differs from the patched RTL"; \
+	else \
+	  echo "equivalence test: FAIL, the partition without the fix gave exit $$status, not 1"; exit 1; \
+	fi
+
+fix-test:
+	FIX_TEST_WORK=$(FIX_DIR)/test tests/fix/run.sh
+
+# scan shift through the fixed partition's chains
+.PHONY: scan-check-fix
+scan-check-fix: $(MAP_LANE_FIX_DIR)/8_finish.odb
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_fix/map_lane SCAN_SPARES='spare_[0-9]+_flop[0-9]+' \
+	  tests/scan/run_scan.sh map_lane $(MAP_LANE_FIX_DIR)/final.v
+
+# Figures before and after the fix, both levels: slack in each sign-off
+# mode, hold buffers, cells and wires that differ, router violations
+FIX_REPORT := $(FIX_DIR)/report
+FIX_MODES := func shift
+
+.PHONY: fix-report
+fix-report: fix $(MAP_LANE_FIX_DIR)/patch.txt
+	@for level in map_lane asarum_map; do \
+	  for state in eco fix; do \
+	    out=$(FIX_REPORT)/$$level/$$state; mkdir -p $$out; \
+	    for mode in $(FIX_MODES); do \
+	      echo "fix report: $$level $$state, $$mode mode"; \
+	      LEVEL=$$level PLATFORM_DIR=$(KIT_PLATFORM) BUILD_DIR=$(BUILD)/$$level/$$state \
+	        LANE_DIR=$(BUILD)/map_lane/$$state REPORT_DIR=$$out SIGNOFF_MODE=$$mode \
+	        $(PNR_RUN) flow/fix/mode_timing.tcl > $$out/mode_$$mode.log 2>&1 \
+	        || { tail -20 $$out/mode_$$mode.log; exit 1; }; \
+	    done; \
+	    PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(BUILD)/$$level/$$state/final.def \
+	      > $$out/hold_share.txt || { cat $$out/hold_share.txt; exit 1; }; \
+	  done; \
+	  $(PYTHON) eco/layout_diff.py $(BUILD)/$$level/eco/final.def $(BUILD)/$$level/fix/final.def \
+	    --figures $(FIX_REPORT)/$$level/diff.figures --list $(FIX_REPORT)/$$level/diff.txt || exit 1; \
+	done
+	$(PYTHON) eco/fix_report.py --build $(BUILD) --report $(FIX_REPORT) -o $(FIX_REPORT)/figures.txt

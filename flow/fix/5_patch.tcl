@@ -1,0 +1,139 @@
+# map_lane functional ECO: patch, spares and placement
+
+source [file dirname [info script]]/../map_lane/settings.tcl
+source [file dirname [info script]]/../reports.tcl
+source [file dirname [info script]]/../clock.tcl
+source [file dirname [info script]]/../eco/kit_swap.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/cones.tcl
+source [file dirname [info script]]/spares.tcl
+
+set base_dir [flow_env BASE_DIR build/$design/eco]
+set patch_file [flow_env PATCH_FILE $build_dir/patch.tcl]
+set banned [read_banned_cells [flow_env BANNED_CELLS $platform_dir/../banned_cells.txt]]
+
+read_corner_libraries
+read_db $base_dir/8_finish.odb
+source $patch_file
+
+set block [ord::get_db_block]
+set locations [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Open the routing for changes. Fill goes, and comes back after routing.
+remove_fillers
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# copy the cones and add the spares
+apply_patch
+set spares [add_spares $build_dir/spares.txt]
+check_no_banned_cells $banned
+connect_supplies
+
+# place the new cells among the locked old ones
+seed_locations $patch_new_insts
+place_new_cells
+
+# Repair what the new cells need. Every old cell and every net that the
+# patch left alone may not be touched, so repair works on the new logic and
+# on the nets that it joins.
+read_tree_constraints $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $locations [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $patch_touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Cells that repair added are new as well. Their nets are new or touched.
+foreach inst [$block getInsts] {
+  if {![dict exists $locations [$inst getName]] && [lsearch -exact $patch_new_insts $inst] < 0} {
+    lappend patch_new_insts $inst
+    puts "patch: repair added [$inst getName] ([[$inst getMaster] getName])"
+    foreach iterm [$inst getITerms] {
+      touch_net [$iterm getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts "patch: repair resized $name to [[$inst getMaster] getName]"
+  }
+}
+place_new_cells
+check_no_banned_cells $banned
+connect_supplies
+check_placement -verbose
+
+# Count the old cells that moved, which must be none.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+    puts "patch: $name moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  fail "$moved old cells moved"
+}
+
+# Lay the wires of every touched net anew.
+set rerouted 0
+foreach name [dict keys $patch_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "patch: $rerouted nets to route"
+
+checkpoint 5_patch
+set stream [open $build_dir/5_patch.nets w]
+puts $stream [join [lsort [dict keys $patch_touched]] \n]
+close $stream
+
+set stream [open $build_dir/5_patch.figures w]
+puts $stream "cells_added [llength $patch_new_insts]"
+puts $stream "cells_removed $patch_removed_count"
+puts $stream "old_cone_cells [llength $patch_dead_names]"
+puts $stream "diodes_removed $patch_diodes_removed"
+puts $stream "logic_cells [dict get $spares logic]"
+puts $stream "spare_groups [dict get $spares groups]"
+puts $stream "spare_cells [dict get $spares spares]"
+puts $stream "nets_rerouted $rerouted"
+close $stream
+set stream [open $build_dir/5_patch.removed w]
+puts $stream [join [lsort $patch_dead_names] \n]
+close $stream

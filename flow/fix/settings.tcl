@@ -1,0 +1,28 @@
+# Functional ECO settings
+
+# new registers, built as the kit update builds its flops
+set fix_flop sg13g2_dfrbpq_2
+set fix_scan_mux sg13g2_mux2_1
+
+# Cells that the cones' walk never removes: registers, latches, clock gates
+# and the bus keeper.
+set kept_masters {^sg13g2_(s?dfr|dl[hl]|s?lgcp|sighold)}
+
+# Spare cells, about one in a hundred of the logic cells, in groups of one
+# of each kind, with a tie cell of their own for every spare.
+set spare_share 0.01
+set spare_kinds {
+  flop  sg13g2_dfrbpq_2 1
+  nand  sg13g2_nand2_2  2
+  nor   sg13g2_nor2_2   2
+  inv   sg13g2_inv_2    2
+  mux   sg13g2_mux2_2   1
+  buf   sg13g2_buf_2    1
+}
+set spare_tie sg13g2_tielo
+
+# Placement window of a group, wide enough for its cells and ties
+set spare_group_width 40.0
+
+# the constraints' fanout limit, which new loads on old nets keep to
+set fanout_limit 8
