@@ -339,6 +339,18 @@ proc net_with_room {net inst pin max_fanout} {
   return [nearest_net $root $inst $pin $max_fanout]
 }
 
+# A net of the same signal with room for one more load: the net itself, or
+# else the first net of its buffer tree that has room. Repair buffers a net
+# that has none.
+proc signal_net_with_room {net max_fanout} {
+  foreach candidate [tree_nets $net] {
+    if {[llength [net_loads $candidate]] < $max_fanout} {
+      return $candidate
+    }
+  }
+  return $net
+}
+
 # Take out the nets that the patch left without pins, with their diodes.
 proc sweep_empty_nets {} {
   set block [ord::get_db_block]
@@ -497,12 +509,22 @@ proc apply_patch {} {
     puts "patch: [llength $flops] registers stitched into the chain at $anchor"
   }
 
-  # new logic cells
+  # New logic cells. Their loads on old nets keep to the fanout limit.
+  set old_signals [dict create]
+  foreach entry $patch_nets {
+    if {[lindex $entry 1] in {pin port}} {
+      dict set old_signals [lindex $entry 0] 1
+    }
+  }
   foreach entry $patch_cells {
     lassign $entry name master pins
     set inst [new_inst $master $name]
     foreach {pin id} $pins {
-      connect_pin [$inst findITerm $pin] [dict get $nets $id]
+      set net [dict get $nets $id]
+      if {[dict exists $old_signals $id] && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] isInputSignal]} {
+        set net [signal_net_with_room $net $fanout_limit]
+      }
+      connect_pin [$inst findITerm $pin] $net
     }
   }
 

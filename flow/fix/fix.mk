@@ -198,3 +198,13 @@ fix-report: fix $(MAP_LANE_FIX_DIR)/patch.txt
 	    --figures $(FIX_REPORT)/$$level/diff.figures --list $(FIX_REPORT)/$$level/diff.txt || exit 1; \
 	done
 	$(PYTHON) eco/fix_report.py --build $(BUILD) --report $(FIX_REPORT) -o $(FIX_REPORT)/figures.txt
+
+# own checks of the fixed layouts: no banned cell, macros in place, hold
+# buffers under their share, chains, equivalence, and the checks' own tests
+.PHONY: fix-check
+fix-check: fix equiv-map_lane-fix scan-check-fix fix-test equiv-map_lane-fix-test
+	$(PYTHON) scripts/banned_cells.py --list $(KIT_BANNED) $(MAP_LANE_FIX_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.def
+	$(PYTHON) scripts/check_macro_places.py $(MAP_LANE_ECO_DIR)/final.def $(MAP_LANE_FIX_DIR)/final.def
+	$(PYTHON) scripts/check_macro_places.py $(ASARUM_MAP_ECO_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.def
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(MAP_LANE_FIX_DIR)/final.def
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(ASARUM_MAP_FIX_DIR)/final.def
