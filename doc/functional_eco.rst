@@ -1,0 +1,226 @@
+Functional ECO
+==============
+
+The strobe restart fix changes two registers' worth of logic in
+``map_lane``. The slot timer's one-bit ``started`` register becomes a
+three-bit ``quiet`` count that stops the phase four slots after the last
+strobe, and the calendar steps ``cal_trib`` and loads ``cal_valid`` only in
+a slot that opened with a strobe (``slot_live``). The top's logic does not
+change. The fix is applied as a functional ECO to the kit update's routed
+layouts of both levels, so that release 1.0 keeps its RTL, scripts and
+layouts: ``make eco`` redoes nothing after a build of the fix, and the four
+released GDS files keep their checksums.
+
+The fix itself is ``eco/strobe_restart.patch``, a unified diff against
+``rtl/``. Nothing in ``rtl/`` changes.
+
+Building the fix
+----------------
+
+You build both levels with::
+
+  make fix
+
+Each step below reruns only when the content of its inputs changes, as the
+kit update's stages do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Folder
+   * - ``make fix-rtl``
+     - a copy of ``rtl/*.sv`` with the patch applied
+     - ``build/fix/rtl``
+   * - ``make synth-fix``
+     - the patched partition, synthesized with the release's script and
+       constraints
+     - ``build/fix/map_lane``
+   * - ``make fix-map_lane``
+     - the patch, the partition's ECO stages, its LEF and one timing view a
+       corner
+     - ``build/map_lane/fix``
+   * - ``make fix-asarum_map``
+     - the top on the fixed partition's views and GDS, with its own views
+     - ``build/asarum_map/fix``
+   * - ``make equiv-map_lane-fix``
+     - equivalence of the fixed partition's netlist with the patched RTL
+     - ``build/map_lane/fix/equiv``
+   * - ``make fix-report``
+     - figures of both levels before and after the fix
+     - ``build/fix/report``
+
+Every layout stage runs on the updated kit (``build/kit/platform``) and
+writes a database, a DEF and a log into the level's ``fix`` folder. The
+partition's finished files are ``final.def``, ``final.v``, ``final.spef``
+and ``final.gds``, with ``views/map_lane.lef`` and
+``views/map_lane_{fast,typ,slow}.lib``. The top writes the same set, and
+its GDS holds the fixed partition's GDS.
+
+The patch
+---------
+
+``eco/cone_patch.py`` reads the released and the fixed synthesized netlists
+of the partition and compares, by name, what each register loads and how
+it is clocked. Synthesis keeps every register under its RTL name, so the
+names match. A register is changed when its data input computes another
+function of the registers, ports and SRAM outputs, when its clock gate's
+enable does, or when it moves to another clock gate or off one. Registers
+that only one netlist has are added or removed. The comparison simulates
+both cones together, exhaustively up to 13 inputs and with 8,192 random
+vectors above that. The equivalence check at the end, not this comparison,
+proves the result.
+
+For each changed input the patch takes the fixed netlist's cone back to the
+registers, ports and SRAM outputs. Buffers that synthesis put in for fanout
+are left out. The patch is written as Tcl lists to
+``build/map_lane/fix/patch.tcl``, with the changed registers and their cone
+sizes in ``patch.txt``.
+
+The patch refuses a register that keeps its name but changes its reset
+value, and a register behind a clock gate that the released netlist does
+not have. Such a fix needs a new register or a new gate, and the patch
+script stops with the register's name.
+
+The partition's stages
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``5_patch``
+     - ``flow/fix/5_patch.tcl``
+     - the patch and the spare cells on the kit update's
+       ``8_finish.odb``, placement of the new cells, repair, global route
+       of the changed nets
+   * - ``6_route``
+     - ``flow/fix/6_route.tcl``
+     - fill, detailed route, repair of router and antenna violations
+   * - ``7_eco``
+     - ``flow/map_lane/7_eco.tcl``
+     - the release's electrical repair
+   * - ``8_finish``
+     - ``flow/map_lane/8_finish.tcl``
+     - the release's checks, netlist, extraction and GDS
+   * - views
+     - ``flow/map_lane/9_abstract.tcl``
+     - the LEF and one timing view a corner, each in a session of its own
+
+``5_patch`` applies the patch in this order:
+
+#. The old cones go. Walking back from every changed input, it removes each
+   logic cell whose loads all lie in the old cones, hold buffers and tie
+   cells included. A cell that other logic still reads stays. Registers,
+   clock gates, clock tree cells and port buffers never go.
+#. A removed register goes with its scan multiplexer. Only scan chain
+   loads may still read it, or the stage stops.
+#. Each new register is built as the kit update builds its flops: a
+   ``sg13g2_dfrbpq_2`` behind a ``sg13g2_mux2_1`` named
+   ``NAME_scan_mux``. It takes the clock, reset and scan enable nets of the
+   removed register of its module, or of a kept one, and is stitched into
+   that register's place in its chain. Every chain keeps its ports, its
+   head and its tail.
+#. The new logic cells are added under ``eco_`` names in their module. A
+   cone input is found in the layout by register name (its ``Q`` net), by
+   port (the net behind the port's buffer) or by SRAM pin.
+#. A register that leaves its clock gate takes the nearest leaf net of the
+   free clock tree.
+
+Every new load on an old net goes to a net with fewer than eight loads,
+the constraints' fanout limit, and else to the nearest net of the same
+buffer tree that has room. The new cells are placed near the cells they
+connect to, and legalized with every other cell locked. Repair then runs
+with every old cell and every net that the patch left alone marked
+``dont_touch``, so that only the new logic and the nets it joins can change.
+Every net whose pins changed loses its wires and is routed again. The stage
+stops if an old cell moved.
+
+Spare cells
+-----------
+
+The partition gets spare cells for later metal-only fixes, about one for
+every hundred logic cells. Logic cells are the standard cells other than
+fill, decaps, diodes and the clock tree's buffers and gates. The spares
+come in groups of nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each group
+   * - Flip-flop
+     - ``sg13g2_dfrbpq_2``
+     - 1
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_2``
+     - 1
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+
+The groups spread over the rows, which stop at the SRAMs' halos. Each run of
+rows with the same ends (a band between two SRAMs, the west column beside
+them, the south strip) gets groups in proportion to its area, on a grid of
+about square cells. Each spare has a ``sg13g2_tielo`` of its own that ties
+every input low, and its outputs stay open. A spare flop is the exception:
+its clock comes from the nearest leaf of the free clock tree, so that a
+fix that uses it needs no clock wire of its own and no register is left
+unclocked, and its reset is tied low, so it holds 0. Spares are named
+``spare_NN_KIND``, with ties ``spare_NN_KIND_tie``. No spare is on a scan
+chain (the scan check takes them by name, ``make scan-check-fix``), and none
+is named as hold repair names its buffers, so the hold-buffer share leaves
+them out. Every spare other than the flops, and every tie, is
+``dont_touch``. ``build/map_lane/fix/spares.txt`` lists the groups.
+
+The top
+-------
+
+The top's logic does not change. ``eco/same_abstract.py`` compares the
+fixed partition's LEF with the kit update's, and the top's stage runs only
+if size, class and every pin are the same. The top's routed database then
+stays as the kit update left it, and goes through the release's electrical
+repair, finish and view stages with the fixed partition's timing views and
+GDS (``LANE_DIR`` points at ``build/map_lane/fix``). If the new views break
+timing at the top, ``make fix-report`` shows it, and the top needs an ECO
+repair of its own, which the flow does not hold.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make equiv-map_lane-fix``
+     - the fixed partition's netlist against the patched RTL, with
+       ``scan_en`` held low and the scan outputs taken off, as for the
+       release
+   * - ``make equiv-map_lane-fix-test``
+     - the kit update's partition, which lacks the fix, must come out
+       unequal to the patched RTL
+   * - ``make fix-test``
+     - the patch and abstract scripts on small cases, bad ones included
+   * - ``make scan-check-fix``
+     - scan shift through the fixed partition's chains, spare flops off
+       them
+   * - ``make fix-report``
+     - slack in the func and shift modes at the slow and fast corners,
+       hold-buffer share, cells and nets that differ, router violations
+
+The sign-off configurations of the fixed layouts are not part of this
+flow.
