@@ -31,7 +31,7 @@ proc is_diode {inst} {
 
 # Note each net whose connections change, so that its wires are laid anew.
 proc touch_net {net} {
-  if {$net ne "NULL"} {
+  if {[is_signal $net]} {
     dict set ::patch_touched [$net getName] 1
   }
 }
