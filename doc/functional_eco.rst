@@ -201,6 +201,10 @@ repair of its own, which the flow does not hold.
 Checks
 ------
 
+``make fix-check`` runs every check below except the report, then looks for
+banned cells, compares the macros' places with the kit update's and checks
+the hold-buffer share of both fixed levels.
+
 .. list-table::
    :header-rows: 1
 

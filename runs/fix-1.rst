@@ -3,7 +3,7 @@ fix-1: the strobe restart fix on the updated layouts
 
 This run applied the strobe restart fix (``eco/strobe_restart.patch``) to
 the kit update's routed layouts of both levels as a functional ECO
-(``doc/functional_eco.rst``), with the scripts of ``337ed0f``. ``make
+(``doc/functional_eco.rst``), with the scripts of ``c7dfc78``. ``make
 fix-check`` and ``make fix-report`` took the partition from the kit
 update's ``8_finish.odb`` to GDS and views in about 40 s and the top in
 about 25 s. Afterwards ``make eco`` redid nothing, and the four released
@@ -66,8 +66,8 @@ to 454. ``cal_valid`` moved to ``clknet_leaf_131_clk_core``.
    * - Old cells resized or moved
      - 0
      - 0
-   * - Nets routed again by the ECO
-     - 194
+   * - Nets routed again by the ECO (126 of them the spares' ties)
+     - 192
      - 0
    * - Nets rewired by the router with the same pins
      - 66

@@ -51,5 +51,5 @@ eco-1,2026-12-20,7069f62,asarum_map,5_cts,-0.742,-1.579,0.207,,not run,168489,83
 eco-1,2026-12-20,7069f62,asarum_map,8_finish,0.487,0.000,0.075,0,0,178490,83.88,11015,2.436,0.022,9.04,
 eco-2,2026-12-20,e116141,asarum_map,5_cts,-1.850,-24.826,0.158,,not run,169750,83.73,9245,1.125,0.093,3.74,
 eco-2,2026-12-20,e116141,asarum_map,8_finish,-0.776,-3.724,0.137,0,0,178967,83.89,10683,2.016,0.044,6.49,
-fix-1,2026-12-21,337ed0f,map_lane,8_finish,1.468,0.000,0.187,,0,220727,55.47,14053,3.045,0.076,5.32,
-fix-1,2026-12-21,337ed0f,asarum_map,8_finish,-0.776,-3.796,0.137,,0,178967,83.89,10683,2.016,0.044,6.49,
+fix-1,2026-12-21,c7dfc78,map_lane,8_finish,1.468,0.000,0.187,,0,220727,55.47,14053,3.045,0.076,5.32,
+fix-1,2026-12-21,c7dfc78,asarum_map,8_finish,-0.776,-3.796,0.137,,0,178967,83.89,10683,2.016,0.044,6.49,
