@@ -45,7 +45,14 @@ proc connect_pin {iterm net} {
   touch_net $net
 }
 
+# Escape the brackets of a flattened name as the netlist reader stores
+# them, so that the extraction, the netlist and the DEF agree on the name.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 proc new_inst {master_name name} {
+  set name [db_name $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     fail "no master $master_name"
@@ -59,6 +66,7 @@ proc new_inst {master_name name} {
 }
 
 proc new_net {name} {
+  set name [db_name $name]
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} {
     fail "a net $name exists already"
