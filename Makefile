@@ -307,12 +307,15 @@ signoff: signoff-map_lane signoff-asarum_map scan-check xprop-check reset-check 
   antenna-check
 	$(MAKE) --no-print-directory target-check
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-fix
 
 # The release, after make signoff on the same commit: each level at the
 # sign-off command's release bars, where nothing may be open and the
 # figures must match the ones that make signoff recorded, then the hand-off
-release: release-map_lane release-asarum_map release-map_lane_eco release-asarum_map_eco
+release: release-map_lane release-asarum_map release-map_lane_eco release-asarum_map_eco \
+  release-map_lane_fix release-asarum_map_fix
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-fix
 
 release_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$(1).release
 

@@ -15,6 +15,9 @@ CONFIGURATIONS = {
     "updated/map_lane": "map_lane_eco",
     "updated/asarum_map": "asarum_map_eco",
     "eco": "kit_update",
+    "fixed/map_lane": "map_lane_fix",
+    "fixed/asarum_map": "asarum_map_fix",
+    "fix": "strobe_restart_fix",
 }
 
 

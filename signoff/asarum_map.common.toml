@@ -1,7 +1,5 @@
 # asarum_map sign-off settings of every layout
 
-design = "design.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/asarum_map.sdc"]

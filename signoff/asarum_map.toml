@@ -1,4 +1,5 @@
 include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml"]
+design = "design.json"
 
 # With the partition's own run passed on the same GDS, DRC takes the
 # partitions and SRAMs as black boxes, and its longest part still took 95

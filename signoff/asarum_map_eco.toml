@@ -1,4 +1,5 @@
 include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml"]
+design = "design.json"
 
 # DRC of the top's own shapes takes over an hour, as in asarum_map.toml.
 patience = 4

@@ -1,7 +1,5 @@
 # map_lane sign-off settings of every layout
 
-design = "designs/map_lane.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/map_lane.sdc"]

@@ -1,4 +1,5 @@
 include = ["signoff/map_lane.limits.toml", "signoff/map_lane.common.toml"]
+design = "designs/map_lane.json"
 
 [files]
 synth = "build/map_lane/eco/synth.v"

@@ -204,7 +204,101 @@ fix-report: fix $(MAP_LANE_FIX_DIR)/patch.txt
 .PHONY: fix-check
 fix-check: fix equiv-map_lane-fix scan-check-fix fix-test equiv-map_lane-fix-test
 	$(PYTHON) scripts/banned_cells.py --list $(KIT_BANNED) $(MAP_LANE_FIX_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.def
+	cmp $(ASARUM_MAP_ECO_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.def \
+	  && echo "fix check: the top's layout is the kit update's, byte for byte"
 	$(PYTHON) scripts/check_macro_places.py $(MAP_LANE_ECO_DIR)/final.def $(MAP_LANE_FIX_DIR)/final.def
 	$(PYTHON) scripts/check_macro_places.py $(ASARUM_MAP_ECO_DIR)/final.def $(ASARUM_MAP_FIX_DIR)/final.def
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(MAP_LANE_FIX_DIR)/final.def
 	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/hold_buffers.py $(ASARUM_MAP_FIX_DIR)/final.def
+
+# The fixed partition's synthesized netlist on the updated kit, which the
+# sign-off compares the layout with, made as the kit update makes its own
+$(MAP_LANE_FIX_DIR)/synth.v: $(FIX_SYNTH_DIR)/synth.v eco/synth_on_kit.py build/kit/banned_cells.txt
+	@mkdir -p $(@D)
+	$(PYTHON) eco/synth_on_kit.py $< --banned build/kit/banned_cells.txt $(ECO_SYNTH_MAP) -o $@
+
+# Own checks of release 1.1 that the fixed layouts need beyond fix-check:
+# the four states from reset and the reset crossings on the patched RTL,
+# scan shift through all 19 chains of the top, flat timing, the targets and
+# the strict antenna deck
+FIX_PATCHED_RTL := $(shell sed -n 's#^+++ rtl/\([^ \t]*\).*#$(FIX_RTL_DIR)/\1#p' $(FIX_PATCH))
+.PHONY: xprop-check-fix reset-check-fix scan-check-fix-asarum_map flat-timing-fix target-check-fix antenna-check-fix
+xprop-check-fix: $(FIX_RTL_DIR)/patched
+	SIM_RUN='$(SIM_RUN)' XPROP_WORK=$(CHECKS)/xprop_fix tests/xprop/run_xprop.sh $(FIX_PATCHED_RTL)
+
+reset-check-fix: $(FIX_RTL_DIR)/patched designs/asarum_map_fix.json
+	$(PYTHON) scripts/reset_crossings.py --design designs/asarum_map_fix.json --work $(CHECKS)/reset_fix
+
+scan-check-fix-asarum_map: fix
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_fix/asarum_map SCAN_SPARES='spare_[0-9]+_flop[0-9]+' \
+	  tests/scan/run_scan.sh asarum_map $(ASARUM_MAP_FIX_DIR)/final.v $(MAP_LANE_FIX_DIR)/final.v
+
+flat-timing-fix: fix
+	PLATFORM_DIR=$(KIT_PLATFORM) FLAT_TOP_DIR=$(ASARUM_MAP_FIX_DIR) FLAT_LANE_DIR=$(MAP_LANE_FIX_DIR) \
+	  FLAT_WORK=$(BUILD)/flat_fix tests/flat_timing.sh
+
+target-check-fix: flat-timing-fix
+	$(PYTHON) scripts/check_targets.py --lane-placed $(LANE_PLACED_DEF) \
+	  --lane-routed $(MAP_LANE_FIX_DIR)/final.def --top-routed $(ASARUM_MAP_FIX_DIR)/final.def \
+	  --lane-lef $(MAP_LANE_FIX_DIR)/views/map_lane.lef --flat $(BUILD)/flat_fix \
+	  --signoff $(BUILD)/signoff --run-suffix _fix
+
+antenna-check-fix: fix
+	tests/antenna/run_antenna.sh $(ASARUM_MAP_FIX_DIR)/final.gds asarum_map $(CHECKS)/antenna_fix
+
+# whole sign-off of the fixed layouts, partition first
+.PHONY: signoff-fix signoff-map_lane_fix signoff-asarum_map_fix release-map_lane_fix release-asarum_map_fix
+signoff-fix: signoff-map_lane_fix signoff-asarum_map_fix fix-check scan-check-fix-asarum_map xprop-check-fix \
+  reset-check-fix flat-timing-fix antenna-check-fix
+	$(MAKE) --no-print-directory target-check-fix
+
+signoff-map_lane_fix: fix-map_lane $(MAP_LANE_FIX_DIR)/synth.v $(FIX_RTL_DIR)/patched
+	$(SIGNOFF) run signoff/map_lane_fix.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane_fix
+
+signoff-asarum_map_fix: fix $(FIX_RTL_DIR)/patched
+	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map_fix
+
+release-map_lane_fix: fix-map_lane $(MAP_LANE_FIX_DIR)/synth.v $(FIX_RTL_DIR)/patched
+	$(call release_run,map_lane_fix)
+
+release-asarum_map_fix: fix $(FIX_RTL_DIR)/patched
+	$(call release_run,asarum_map_fix)
+
+# Hand-off of the fixed layouts beside release 1.0's: per level the GDS,
+# DEF, netlist, SPEF, LEF, the timing views and the constraints of each
+# mode, and the fix's patch and scripts, with the manifest written again
+FIX_SCRIPTS := eco/strobe_restart.patch eco/cone_patch.py flow/fix/5_patch.tcl flow/fix/6_route.tcl \
+  flow/fix/cones.tcl flow/fix/spares.tcl flow/fix/top.tcl flow/fix/settings.tcl flow/fix/fix.mk
+
+$(HANDOFF)/fixed/map_lane/map_lane_%.sdc: fix scripts/write_mode_sdc.tcl $(MAP_LANE_SDC)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=$* SDC_DESIGN=map_lane SDC_NETLISTS=$(MAP_LANE_FIX_DIR)/final.v \
+	  SDC_SPEF=$(MAP_LANE_FIX_DIR)/final.spef SDC_FILE=$(MAP_LANE_SDC) SDC_OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(HANDOFF)/fixed/asarum_map/asarum_map_%.sdc: fix scripts/write_mode_sdc.tcl $(ASARUM_MAP_SDC)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(KIT_PLATFORM) SIGNOFF_MODE=$* SDC_DESIGN=asarum_map \
+	  SDC_NETLISTS="$(ASARUM_MAP_FIX_DIR)/final.v $(MAP_LANE_FIX_DIR)/final.v" \
+	  SDC_SPEF=$(ASARUM_MAP_FIX_DIR)/final.spef SDC_LANE_SPEF=$(MAP_LANE_FIX_DIR)/final.spef \
+	  SDC_FILE=$(ASARUM_MAP_SDC) SDC_OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+FIX_HANDOFF_SDC := $(foreach level,map_lane asarum_map,$(foreach mode,func shift,$(HANDOFF)/fixed/$(level)/$(level)_$(mode).sdc))
+
+.PHONY: handoff-fix
+handoff-fix: fix
+	@test -f $(HANDOFF)/MANIFEST.tsv || { echo "handoff-fix: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF)/fixed $(HANDOFF)/fix
+	@$(MAKE) --no-print-directory $(FIX_HANDOFF_SDC)
+	@rm -f $(HANDOFF)/fixed/*/*.sdc.log
+	@for level in map_lane asarum_map; do \
+		for kind in gds def v spef; do \
+			cp build/$$level/fix/final.$$kind $(HANDOFF)/fixed/$$level/$$level.$$kind || exit 1; \
+		done; \
+		cp build/$$level/fix/views/$$level.lef build/$$level/fix/views/$${level}_*.lib \
+			$(HANDOFF)/fixed/$$level/ || exit 1; \
+	done
+	@mkdir -p $(HANDOFF)/fix && cp $(FIX_SCRIPTS) $(HANDOFF)/fix/
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	@echo "handoff-fix: $(HANDOFF)"
