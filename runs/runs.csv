@@ -55,4 +55,4 @@ stage-timing-1,2026-12-21,ecad29c,asarum_map,8_finish (frozen; func),0.564,0.000
 stage-timing-1,2026-12-21,ecad29c,asarum_map,5_cts (kit update; func),0.171,0.000,0.158,,not run,169750,83.73,9245,2.207,0.099,3.74,
 stage-timing-1,2026-12-21,ecad29c,asarum_map,8_finish (kit update; func),0.795,0.000,0.137,0,0,178967,83.89,10683,2.501,0.045,6.49,
 fix-1,2026-12-21,c7dfc78,map_lane,8_finish,1.468,0.000,0.187,,0,220727,55.47,14053,3.045,0.076,5.32,
-fix-1,2026-12-21,c7dfc78,asarum_map,8_finish,-0.776,-3.796,0.137,,0,178967,83.89,10683,2.016,0.044,6.49,
+fix-1,2026-12-21,c7dfc78,asarum_map,8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
