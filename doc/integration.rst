@@ -545,6 +545,39 @@ therefore clear them, so the tester holds both resets released. The scan
 flops and ports are put in at layout, so the sign-off command runs the
 testbench on the netlists with ``scan_en`` held at 0.
 
+Spare cells
+-----------
+
+Each fixed partition (release 1.1) holds 126 spare cells for a later
+metal-only fix, in 14 groups of nine: one ``sg13g2_dfrbpq_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one
+``sg13g2_mux2_2`` and one ``sg13g2_buf_2`` (Floorplan, Spare cells). Their
+inputs are tied low through a ``sg13g2_tielo`` each and their outputs are
+open. A spare flop takes its clock from the nearest leaf of the clock tree
+and is held in reset. The spares are named ``spare_NN_KIND`` and are on no
+scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place in ``map_lane``
+     - Centres (um)
+   * - ``spare_00``
+     - south strip, under the add store
+     - (440.6, 30.2)
+   * - ``spare_01`` to ``spare_05``
+     - add band, between the add store and the add context
+     - (113.0, 272.2), (331.4, 272.2), (549.8, 272.2), (768.2, 272.2),
+       (440.6, 415.8)
+   * - ``spare_06``
+     - west column
+     - (43.2, 619.9)
+   * - ``spare_07`` to ``spare_13``
+     - drop band, between the drop store and the drop context
+     - (113.0, 835.4), (331.4, 835.4), (549.8, 835.4), (768.2, 835.4),
+       (149.4, 1009.3), (440.6, 1009.3), (731.8, 1009.3)
+
 Reset and start-up
 ------------------
 
