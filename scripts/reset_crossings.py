@@ -72,8 +72,14 @@ def show_set(ports):
 def read_design(path):
     with open(path) as handle:
         design = json.load(handle)
-    root = os.path.dirname(os.path.abspath(path))
-    files = [os.path.join(root, name) for name in design["files"]]
+    # Take each path from the design file's folder, or else from the
+    # repository's root, from which the sign-off reads the files of designs/.
+    folder = os.path.dirname(os.path.abspath(path))
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    files = []
+    for name in design["files"]:
+        local = os.path.join(folder, name)
+        files.append(local if os.path.exists(local) else os.path.join(root, name))
     clocks = [clock["port"] for clock in design["clocks"]]
     resets = [design["reset"]["port"]] + [more["port"] for more in design.get("more_resets", [])]
     return design["top"], files, clocks, resets

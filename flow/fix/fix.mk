@@ -230,7 +230,7 @@ reset-check-fix: $(FIX_RTL_DIR)/patched designs/asarum_map_fix.json
 	$(PYTHON) scripts/reset_crossings.py --design designs/asarum_map_fix.json --work $(CHECKS)/reset_fix
 
 scan-check-fix-asarum_map: fix
-	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_fix/asarum_map SCAN_SPARES='spare_[0-9]+_flop[0-9]+' \
+	SIM_RUN='$(SIM_RUN)' SCAN_WORK=$(CHECKS)/scan_fix/asarum_map SCAN_SPARES='u_lane[0-3]/spare_[0-9]+_flop[0-9]+' \
 	  tests/scan/run_scan.sh asarum_map $(ASARUM_MAP_FIX_DIR)/final.v $(MAP_LANE_FIX_DIR)/final.v
 
 flat-timing-fix: fix
