@@ -167,6 +167,17 @@ partition at +1.394 ns setup and +0.061 ns hold, against +1.381 ns and
 +0.059 ns in the kit update's sign-off record, and the top at +0.500 ns and
 +0.047 ns, as in that record.
 
+The sign-off's ``parasitics`` check then failed on the partition: 16 of
+14,267 loaded nets, every one with a pin of a new cell, had partial
+parasitics. The new cells carried their names with bare brackets
+(``u_slot_timer.quiet[0]$_DFFE_PN0P_``), where the netlist reader stores
+the released ones escaped (``pass\[39\]$_DFF_P_``), so the extraction's
+pins did not meet the netlist's. The ECO now escapes the brackets of every
+name it gives (``flow/fix/cones.tcl``). Rebuilt that way, the partition's
+stage figures above are unchanged, and the sign-off's ``parasitics``,
+``routing``, ``antenna``, ``frozen``, ``equiv`` and ``rtl`` checks pass, with
+setup +1.388 ns and hold +0.061 ns.
+
 Checks
 ------
 

@@ -302,3 +302,8 @@ handoff-fix: fix
 	@mkdir -p $(HANDOFF)/fix && cp $(FIX_SCRIPTS) $(HANDOFF)/fix/
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	@echo "handoff-fix: $(HANDOFF)"
+
+# The testbench on the patched RTL, the strobe restart run included, for CI
+.PHONY: bench-fix
+bench-fix: $(FIX_RTL_DIR)/patched
+	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/asarum_map_fix.bench
