@@ -10,23 +10,23 @@
  );
  
 -    logic started;
-+    // Slots without a strobe, counted at each phase 0 that has none, up to
-+    // QUIET_SLOTS. The timer runs through that many slots after the last
-+    // strobe, so that the visits, requests and answers already under way
-+    // end, and then holds phase 0, as after reset, until a strobe comes.
-+    localparam logic [2:0] QUIET_SLOTS = 3'd4;
++    // Slots left to run without a strobe. A strobe sets the count to
++    // RUN_ON_SLOTS and each phase 0 without one takes one off, so that the
++    // visits, requests and answers already under way end before the phase
++    // holds at 0, as it does from reset, until the next strobe.
++    localparam logic [2:0] RUN_ON_SLOTS = 3'd4;
 +
-+    logic [2:0] quiet;
++    logic [2:0] remaining;
  
      always_ff @(posedge clk_core or negedge rst_n) begin
          if (!rst_n) begin
 -            started <= 1'b0;
-+            quiet <= QUIET_SLOTS;
++            remaining <= 3'd0;
          end else if (lane_in_strobe) begin
 -            started <= 1'b1;
-+            quiet <= 3'd0;
-+        end else if (phase == 3'd0 && quiet != QUIET_SLOTS) begin
-+            quiet <= quiet + 3'd1;
++            remaining <= RUN_ON_SLOTS;
++        end else if (phase == 3'd0 && remaining != 3'd0) begin
++            remaining <= remaining - 3'd1;
          end
      end
  
@@ -35,13 +35,13 @@
          end else if (phase == 3'd6) begin
              phase <= 3'd0;
 -        end else if (phase != 3'd0 || started) begin
-+        end else if (phase != 3'd0 || quiet != QUIET_SLOTS) begin
++        end else if (phase != 3'd0 || remaining != 3'd0) begin
              phase <= phase + 3'd1;
          end
      end
  
 +    // the slot opened with a strobe
-+    assign slot_live = (quiet == 3'd0);
++    assign slot_live = (remaining == RUN_ON_SLOTS);
 +
  endmodule
 --- rtl/map_lane.sv
