@@ -61,6 +61,7 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set patch_names [lmap inst $patch_new_insts { $inst getName }]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -69,10 +70,16 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Cells that repair added are new as well. Their nets are new or touched.
+# Cells that repair added are new as well, and their nets are new or
+# touched. Repair may also take out buffers that it added itself, so the
+# list of new cells is read from the block again.
+set patch_new_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $locations [$inst getName]] && [lsearch -exact $patch_new_insts $inst] < 0} {
-    lappend patch_new_insts $inst
+  if {[dict exists $locations [$inst getName]]} {
+    continue
+  }
+  lappend patch_new_insts $inst
+  if {[lsearch -exact $patch_names [$inst getName]] < 0} {
     puts "patch: repair added [$inst getName] ([[$inst getMaster] getName])"
     foreach iterm [$inst getITerms] {
       touch_net [$iterm getNet]
