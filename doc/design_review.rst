@@ -175,3 +175,116 @@ the fix (commit ``647f666``) and after it.
      - Testbench ``+test=review_apb``, which reads all 336 counter words
        after power-up and after a core reset. With the SRAM models started
        from random contents it passes on both RTLs.
+
+Strobe restart fix
+------------------
+
+The fix for a strobe that restarts in another slot phase (release 1.1) was
+reviewed before it was made, by a reviewer who had no part in it, from the
+requirements, the specification and the proposed change. The reviewer
+worked the cases below through the patched RTL, partly in a simulation of
+the partition alone, kept outside the repository, which compared 367 runs
+with a stop against the same stream without one (drop bytes, requests,
+answers, ``lane_out`` bytes and event records), and partly by reading the
+RTL. The fix and the specification took the findings in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Restart in each phase 0 to 6 of the old grid, both lane modes,
+       every calendar position of the last visit, the last tributary (62,
+       83) included. No fault: every drop byte and request after the
+       restart moves by the stop's length, and no event is counted.
+     - none
+     - None needed.
+     - Testbench ``+test=restart`` (phases 5, 6, 0, 1, 2, 3 and 4 on all
+       four lanes, TU-12 and VT1.5). The last tributary as the last visit
+       rests on the review's runs alone.
+   * - S2
+     - Drop side across the stop: the word B writes of the last two
+       visits, the demapper's forwarding, and restarts after one to four
+       slots without a strobe. No fault.
+     - none
+     - None needed.
+     - ``+test=restart`` (calendar order, drop bytes and the leak
+       accumulator follower across every stop). Stops shorter than the
+       interface's multiframe rest on the review's runs.
+   * - S3
+     - Add side: answers in flight at the stop, and an answer with no
+       request while the lane holds still, which is dropped and counted
+       nowhere, as for a disabled lane. No fault.
+     - none
+     - The interface document now states the rule (Stopping the strobe).
+     - ``+test=restart`` (every request answered, added bits without
+       error, ``WRONG_NUM`` zero). No run sends an answer during the hold.
+   * - S4
+     - Every action decoded on phase 0 repeats while the partition holds
+       phase 0 for a multiframe. No fault: every such action is guarded by
+       a pending flag that is low from the fourth slot on.
+     - none
+     - None needed.
+     - ``+test=restart`` (contexts, stores and counters unchanged across
+       each stop).
+   * - S5
+     - The top's counter units keep their own phase, which jumps at the
+       restart, with a counter read at the restart cycle. No fault, by
+       reading the RTL: no record is pending, and the clear follows the
+       read.
+     - none
+     - None needed.
+     - ``+test=restart`` (a counter read in flight at every restart, every
+       counter zero after the restarts).
+   * - S6
+     - Partition reset during the hold and during the four run-on slots,
+       and ``ENABLE`` toggled during the hold. No fault.
+     - none
+     - None needed.
+     - The review's runs. No testbench run resets a lane or changes
+       ``ENABLE`` during a stop.
+   * - S7
+     - Stops with the store at the specification's floor of 58 bits. No
+       slip.
+     - none
+     - None needed.
+     - The review's runs. ``make bench-store-floor`` does not run
+       ``+test=restart``.
+   * - S8
+     - The proposed count of quiet slots reset to 4, so one register bit
+       reset to one, against the rule that every register resets to zero.
+     - minor
+     - The count now runs down: reset clears it, a strobe sets it to 4,
+       and the phase holds at zero.
+     - The equivalence check of the fixed partition with the patched RTL
+       (``make equiv-map_lane-fix``) and the sign-off's ``rtl`` check.
+   * - S9
+     - No testbench run stopped the strobe, so a calendar that steps in
+       every slot (``slot_live`` stuck high) survived every run.
+     - moderate
+     - Testbench run ``+test=restart``.
+     - ``+test=restart`` fails on that copy (calendar order across the
+       stops).
+   * - S10
+     - The proposed text put the drop bytes in phase 5 (they leave in
+       phase 6), let drop bytes stop from s2 (the last leaves in s2), and
+       said that the pairing of bytes and visits moves for every
+       tributary. Only the tributary visited in s1 can change, when the
+       byte of the restart slot is its own: one of its bytes then leaves
+       one calendar round late (12 of 160 random stops, no slip).
+     - minor
+     - The interface document and the specification say so.
+     - The reference model's ``test_strobe_stop`` (63 stops aimed at such
+       visits, no slip).
+   * - S11
+     - The specification still said that the phase holds at 0 only until
+       the first strobe and that the calendar steps in every slot.
+     - minor
+     - The slot timing, signal table and calendar sections now follow the
+       fix.
+     - Review of the documents.

@@ -86,11 +86,14 @@ and s1 to s4 the four slots that follow it.
 
 Every lane finishes the work it has begun and then holds still:
 
-* The calendar visit and the add request of s1 are made. The visits of s0
-  and s1 send their drop bytes in s1 and s2, and the answer to the request
-  of s1 arrives in s3, as in traffic.
-* From s2 on, no tributary is visited, so no drop byte leaves and no add
-  request is made until the strobe starts again.
+* The calendar visit and the add request of s1 are made. The drop bytes
+  of the visits of s0 and s1 leave in s1 and s2, in phase 6 of the slot
+  like every drop byte, and the answers to the requests of s0 and s1
+  arrive in s2 and s3, as in traffic.
+* No tributary is visited after s1, so no add request is made after s1
+  and no drop byte leaves after s2, until the strobe starts again. An
+  answer that arrives while no request is open is ignored and counted
+  nowhere, as for a disabled lane (Add bus).
 * Every context and every store keeps its content, and the event counters
   count nothing new. The counters can be read throughout.
 
@@ -104,11 +107,13 @@ after they enter.
 A source that resumes its stream where it stopped, with the next byte of
 the same frame, therefore loses nothing. The drop and add bits of every
 tributary run on in order, no event is counted, and every tributary is
-clean from slot r + 1 on. Counted without the stop, each tributary's drop
-timing goes on as before it, within the bound of Drop bus. A source that
-resumes elsewhere in its frames is a new signal to the lane, which then
-finds the frame, the multiframe and each pointer by the rules below, as
-after reset.
+clean from slot r + 1 on. Counted without the stop, the drop timing of
+every tributary goes on as before it, within the bound of Drop bus, with
+one exception. When the byte of slot r belongs to the tributary visited
+in s1, that visit has not seen it, so one later byte of that tributary
+leaves one visit (one calendar round) late. A source that resumes
+elsewhere in its frames is a new signal to the lane, which then finds the
+frame, the multiframe and each pointer by the rules below, as after reset.
 
 Release 1.0 (commit ``7bc1f90``) behaves differently. Its lanes keep
 visiting through a stop, so every drop store runs empty and counts into

@@ -132,15 +132,16 @@ partition's pins, and counts 1 to 6 through the following cycles. All four
 lanes share one strobe, so their slots line up, and the top's counter units
 can serve two lanes' records in one slot.
 
-The slot timer counts the slots that open without a strobe. After four of
-them it holds phase 0, as it does after reset, until the next strobe opens
-a slot. A strobe therefore always comes in phase 0, also when a source
+The slot timer keeps a count of the slots that may still run without a
+strobe: each strobe sets it to four, each phase 0 without a strobe takes
+one off, and reset clears it. At zero the timer holds phase 0, as it does
+after reset, until the next strobe opens a slot. A strobe therefore always comes in phase 0, also when a source
 stops the strobe and starts it again in another cycle of its old grid
 (interface document, Stopping the strobe). The four slots let the work
 already begun end in its own phases: the visit and add request of the
-first slot without a strobe are made, that visit's drop byte leaves in the
-next slot, and the request's answer is written by phase 0 of the fourth.
-The calendar makes no visit in a slot that follows a slot without a strobe
+first slot without a strobe are made, that visit's drop byte leaves in
+phase 6 of the next slot, and the request's answer is written by phase 0
+of the fourth. The calendar makes no visit in a slot that follows a slot without a strobe
 (Calendar).
 
 In each slot a partition handles three things:
@@ -222,8 +223,9 @@ exchange these registered signals. Phases are slot phases as defined above.
    * - ``cal_trib[6:0]``, ``cal_valid``
      - calendar
      - phases 0 to 6
-     - T_c, stepping once per slot at phase 0; ``cal_valid`` while the lane
-       is enabled and ready
+     - T_c, stepping at phase 0 after each slot that opened with a strobe;
+       ``cal_valid`` while the lane is enabled and ready and the slot before
+       opened with a strobe
    * - ``map_hit``, ``map_byte[7:0]``
      - mapper
      - phase 0 of the slot after the byte's slot
