@@ -180,8 +180,10 @@ Strobe restart fix
 ------------------
 
 The fix for a strobe that restarts in another slot phase (release 1.1) was
-reviewed before it was made, by a reviewer who had no part in it, from the
-requirements, the specification and the proposed change. The reviewer
+reviewed as a proposed change, by a reviewer who had no part in it, from
+the requirements, the specification and the proposed RTL patch. The
+functional ECO was scripted on the same proposal at the same time, and was
+made again on the patch as the review left it. The reviewer
 worked the cases below through the patched RTL, partly in a simulation of
 the partition alone, kept outside the repository, which compared 367 runs
 with a stop against the same stream without one (drop bytes, requests,
