@@ -28,6 +28,13 @@ module drop_checker #(
   int          trib_errors [84];
   int          trib_resyncs [84];
 
+  // The first bit error and the first loss of lock, by the checker's cycle
+  // count, which counts from time 0 as the bench's does
+  longint      first_error_at = -1;
+  int          first_error_trib = -1;
+  longint      first_resync_at = -1;
+  int          first_resync_trib = -1;
+
   localparam longint MULTIFRAME_CYCLES = 68040;
   localparam int LOCK_BITS = 32;
   localparam int LOSS_WINDOW = 64;
@@ -108,6 +115,10 @@ module drop_checker #(
       bit_errors++;
       trib_errors[t]++;
       window_errors[t]++;
+      if (first_error_at < 0) begin
+        first_error_at = cycle;
+        first_error_trib = t;
+      end
     end
     history[t] = {history[t][13:0], expected};
     window_bits[t]++;
@@ -115,6 +126,10 @@ module drop_checker #(
       if (window_errors[t] >= LOSS_ERRORS) begin
         resyncs++;
         trib_resyncs[t]++;
+        if (first_resync_at < 0) begin
+          first_resync_at = cycle;
+          first_resync_trib = t;
+        end
         locked_count--;
         note($sformatf("tributary %0d lost PRBS lock after %0d byte(s), resyncing", t, trib_bytes[t]));
         clear_tributary(t);

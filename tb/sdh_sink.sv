@@ -21,8 +21,10 @@ module sdh_sink (
 
   // Skip the payload of the first two whole multiframes after a tributary is
   // taken up. The add store fills during them, and its bits are not promised
-  // to be correct before it has filled once.
-  localparam int SKIPPED_MULTIFRAMES = 2;
+  // to be correct before it has filled once. The bench may set one, where the
+  // add enables are written well before the first V1 byte and only the first
+  // multiframe can start with filler (Add path, Start fill).
+  int          skipped_multiframes = 2;
 
   localparam int MESSAGE_LIMIT = 12;
 
@@ -51,6 +53,10 @@ module sdh_sink (
   longint      cycles = 0;
   int          trib_errors [84];
   longint      last_error_at [84];
+  longint      first_error_at = -1;
+  int          first_error_trib = -1;
+  longint      first_format_at = -1;
+  int          first_format_trib = -1;
 
   function automatic void report(string text);
     if (messages < MESSAGE_LIMIT)
@@ -62,6 +68,10 @@ module sdh_sink (
 
   function automatic void format_error(int tributary, string what, logic [7:0] value, logic [7:0] expected);
     format_errors++;
+    if (first_format_at < 0) begin
+      first_format_at = cycles;
+      first_format_trib = tributary;
+    end
     report($sformatf("tributary %0d %s: 0x%02h, expected 0x%02h", tributary, what, value, expected));
   endfunction
 
@@ -131,6 +141,10 @@ module sdh_sink (
       bit_errors++;
       trib_errors[tributary]++;
       last_error_at[tributary] = cycles;
+      if (first_error_at < 0) begin
+        first_error_at = cycles;
+        first_error_trib = tributary;
+      end
       report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
     end
   endfunction
@@ -146,7 +160,7 @@ module sdh_sink (
         format_error(tributary, "byte count of the multiframe", 8'(vc_bytes[tributary]), 8'(size));
       else if (data[7:6] !== bip)
         format_error(tributary, "BIP-2 of V5", {6'h00, data[7:6]}, {6'h00, bip});
-      if (vc_index[tributary] >= SKIPPED_MULTIFRAMES)
+      if (vc_index[tributary] >= skipped_multiframes)
         added_multiframes++;
     end
     if (vc_index[tributary] < 1000000)
@@ -223,7 +237,7 @@ module sdh_sink (
                    data & zero_bits, 8'h00);
 
     // Pass the payload bits in transmission order
-    if (vc_index[tributary] >= SKIPPED_MULTIFRAMES)
+    if (vc_index[tributary] >= skipped_multiframes)
       for (int i = 7; i >= 0; i--)
         if (payload_bits[i])
           check_bit(tributary, data[i]);

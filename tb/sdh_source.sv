@@ -59,6 +59,12 @@ module sdh_source #(
   int          kind [84];
   int          jump_step [84];
 
+  // Send the first pointer word of every tributary with NDF enabled and the
+  // tributary's own value, which the receiver takes at once from LOP, so the
+  // tributaries are dropped from the second multiframe instead of the fourth
+  logic        ndf_first;
+  logic        ndf_sent [84];
+
   // SPE held back after a new AU-4 or STS-1 pointer: whole rows and single
   // lane bytes with spe low before the J1 byte of the VC frame named
   int          hold_frame [3];
@@ -235,6 +241,7 @@ module sdh_source #(
     vc_count[t] = 0;
     v1_word[t] = 8'h00;
     v2_word[t] = 8'h00;
+    ndf_sent[t] = 1'b0;
     reset_receiver(t);
   endfunction
 
@@ -310,6 +317,10 @@ module sdh_source #(
       A_BAD: word = 10'(p) | 10'h200;
       default: ;
     endcase
+    if (ndf_first && !ndf_sent[t] && action[t] == A_NORM) begin
+      ndf = 4'b1001;
+      ndf_sent[t] = 1'b1;
+    end
     if (action[t] == A_AIS) begin
       v1_word[t] = 8'hFF;
       v2_word[t] = 8'hFF;
@@ -771,6 +782,7 @@ module sdh_source #(
     end
     for (int t = 0; t < 84; t++)
       jump_step[t] = 0;
+    ndf_first = 1'b0;
   end
 
   assign current_mode = mode_now;
