@@ -189,6 +189,8 @@ module tb_asarum_map;
   logic        sink_rst_n;
   logic [83:0] rate_check [4];
   logic        drop_restart [4];
+  logic        cfg_ndf_first [4];
+  int          cfg_sink_skip [4];
 
   // What the bench believes of the design
   logic        dut_mode [4];
@@ -411,6 +413,8 @@ module tb_asarum_map;
         u_source.cut_trib[x] = cfg_cut_trib[k][x];
         u_source.cut_bytes[x] = cfg_cut_bytes[k][x];
       end
+      u_source.ndf_first = cfg_ndf_first[k];
+      u_sink.skipped_multiframes = cfg_sink_skip[k];
     end
 
     always @(fetch_counts) begin
@@ -561,6 +565,96 @@ module tb_asarum_map;
   always @(posedge pclk)
     pclk_edge_at = $realtime;
 
+  // Restarts of sdh_in_strobe (+test=restart). All four lanes share the
+  // strobe, so a stop and restart is one of every lane. The strobe and the
+  // source's bytes stop after the strobe sampled at rs_c0, the last one of
+  // slot s0, and the first new strobe is sampled at rs_new. Slot s1 follows
+  // s0 without a strobe: by the proposed specification of the fixed design
+  // its visit of T1 still requests, at rs_c0 + RS_REQ, and sends its byte at
+  // rs_c0 + RS_DROP, REQUEST_DELAY and DROP_DELAY after the strobe that s1
+  // would have had. The restart slot r makes no visit, and the visit of slot
+  // r + 1 names T1 + 1, with its request at rs_new + RS_REQ and its byte at
+  // rs_new + RS_DROP. Nothing may be requested or dropped in between.
+  localparam int RS_REQ = 7 + REQUEST_DELAY;
+  localparam int RS_DROP = 7 + DROP_DELAY;
+  // The visits of a window of RS_WINDOW slots get no answer in the rounds
+  // before a stop, so that their add stores lose 8 bits or more to the lane
+  // and each of these visits requests where its tributary is add-enabled
+  // (Add path, Requests and answers: a request needs a fill of STORE_BITS - 8
+  // or less). With the mapper's pointer of 0, a TU-12 has at most four TU
+  // bytes in a row without 8 payload bits (R, V, V5 or J2, N2, K4 and the C
+  // byte), and a VT1.5 at most three, so six TU-12 bytes or four VT1.5 bytes
+  // are enough: seven TU-12 rounds or five VT1.5 rounds, less the two slots
+  // to the last answer. s1 is one of the first RS_WINDOW - 1 slots of the
+  // window, so the visits of s1 and r + 1 both request.
+  localparam int RS_WITHHELD_TU12 = 7;
+  localparam int RS_WITHHELD_VT15 = 5;
+  localparam int RS_WINDOW = 6;
+  localparam int RS_STOPS = 7;
+  localparam int RC_REQ_STOP = 0;
+  localparam int RC_DROP_STOP = 1;
+  localparam int RC_REQ_LAST = 2;
+  localparam int RC_REQ_FIRST = 3;
+  localparam int RC_DROP_LAST = 4;
+  localparam int RC_DROP_FIRST = 5;
+  localparam int RC_REQ_CAL = 6;
+  localparam int RC_DROP_CAL = 7;
+  localparam int RC_DROP_BITS = 8;
+  localparam int RC_FOLLOWER = 9;
+  localparam int RC_COUNTERS = 10;
+  localparam int RC_READS = 11;
+  localparam int RC_ADD_BITS = 12;
+  localparam int RC_PASS = 13;
+  localparam int RS_CHECKS = 14;
+
+  logic        rs_on = 1'b0;
+  int          rs_index = -1;
+  int          rs_phase = 0;
+  longint      rs_gap = 0;
+  longint      rs_search_from = -1;
+  longint      rs_search_to = -1;
+  longint      rs_c0 = -1;
+  longint      rs_new = -1;
+  longint      rs_pause_from = -1;
+  longint      rs_pause_left = 0;
+  int          rs_bad = 0;
+  int          rs_t1 [4];
+  int          rs_t2 [4];
+  logic [3:0]  rs_req_last = '0;
+  logic [3:0]  rs_req_first = '0;
+  logic [3:0]  rs_drop_last = '0;
+  logic [3:0]  rs_drop_first = '0;
+  longint      rs_req_origin [4];
+  longint      rs_drop_origin [4];
+  logic [83:0] rs_used [4];
+  int          rs_markers [4][3];
+  longint      rs_last_req_at [4];
+  int          rs_last_req_trib [4];
+  longint      rs_last_drop_at [4];
+  int          rs_last_drop_trib [4];
+  longint      rs_first_req_at [4];
+  int          rs_first_req_trib [4];
+  longint      rs_first_drop_at [4];
+  int          rs_first_drop_trib [4];
+  int          rs_required = 0;
+  logic        rs_apb_busy = 1'b0;
+  longint      rs_apb_from = -1;
+  longint      rs_apb_to = -1;
+  int          rs_fails [RS_CHECKS];
+  longint      rs_first_at [RS_CHECKS];
+  int          rs_first_lane [RS_CHECKS];
+  int          rs_first_trib [RS_CHECKS];
+  int          rs_first_restart [RS_CHECKS];
+  string       rs_first_text [RS_CHECKS];
+
+  // First failures of the checks that every run makes, for the restart report
+  longint      pass_first_at = -1;
+  int          pass_first_lane = -1;
+  longint      loop_first_at = -1;
+  int          loop_first_lane = -1;
+  int          loop_first_trib = -1;
+  string       loop_first_what = "";
+
   // Model run
   logic        model_bits_on = 1'b0;
   logic [7:0]  model_bytes [63][1024];
@@ -639,14 +733,23 @@ module tb_asarum_map;
     update_rx();
     follow_answers();
     follow_aim();
+    follow_restart();
     follow_loop();
 
-    // Drive the next cycle
+    // Drive the next cycle. A stop of the strobe (+test=restart) holds the
+    // slot count and the source where they are, and drives random values.
     if (traffic_on) begin
-      slot_phase = (slot_phase + 1) % 7;
-      if (slot_phase == 0)
+      logic pausing;
+      pausing = rs_pause_left > 0 && cycle >= rs_pause_from;
+      if (pausing)
+        rs_pause_left--;
+      else
+        slot_phase = (slot_phase + 1) % 7;
+      if (!pausing && slot_phase == 0) begin
         drive_byte();
-      else begin
+        if (rs_search_to >= 0 && cycle + 1 >= rs_search_from)
+          rs_consider(cycle + 1);
+      end else begin
         sdh_in_strobe <= 1'b0;
         sdh_in_data <= {junk_byte(), junk_byte(), junk_byte(), junk_byte()};
         sdh_in_spe <= junk[3:0];
@@ -870,6 +973,7 @@ module tb_asarum_map;
       for (int d = 1; d < 16; d++)
         if (hist_strobe[int'((cycle + 16 - d) % 16)] === sdh_out_strobe && sdh_out_strobe === 1'b1)
           latency_seen = d;
+      pass_failed(-1);
       fail($sformatf("sdh_out_strobe is %b, the input strobe ten cycles before was %b",
                      sdh_out_strobe, hist_strobe[hin]));
       return;
@@ -885,10 +989,12 @@ module tb_asarum_map;
       logic [7:0] i;
       o = sdh_out_data[8*k+:8];
       i = hist_data[hin][8*k+:8];
-      if ({sdh_out_spe[k], sdh_out_j1[k], sdh_out_v1[k]} !== {hist_spe[hin][k], hist_j1[hin][k], hist_v1[hin][k]})
+      if ({sdh_out_spe[k], sdh_out_j1[k], sdh_out_v1[k]} !== {hist_spe[hin][k], hist_j1[hin][k], hist_v1[hin][k]}) begin
+        pass_failed(k);
         fail($sformatf("lane %0d: markers spe/j1/v1 %b%b%b leave as %b%b%b", k,
                        hist_spe[hin][k], hist_j1[hin][k], hist_v1[hin][k],
                        sdh_out_spe[k], sdh_out_j1[k], sdh_out_v1[k]));
+      end
       if (hist_maybe[hin][k])
         continue;
       if (hist_replace[hin][k]) begin
@@ -900,11 +1006,14 @@ module tb_asarum_map;
           v = 8'h00;
           if (hist_frame[hin][k] == 0)
             v = dut_mode[k] ? 8'h6C : 8'h68;
-          if (o !== v)
+          if (o !== v) begin
+            pass_failed(k);
             fail($sformatf("lane %0d tributary %0d: V%0d of an added tributary is %02h, expected %02h",
                            k, hist_trib[hin][k], hist_frame[hin][k] + 1, o, v));
+          end
         end
       end else if (o !== i) begin
+        pass_failed(k);
         fail($sformatf("lane %0d: byte %02h of tributary %0d leaves as %02h, expected unchanged",
                        k, i, hist_trib[hin][k], o));
       end
@@ -1019,6 +1128,7 @@ module tb_asarum_map;
     loop_left[k][t] = alive;
     if (alive == 0) begin
       loop_failed[k][t] = 1'b1;
+      loop_failed_at(k, t, "no fill and credit agree with its drop bytes");
       fail($sformatf("lane %0d tributary %0d: the drop bytes do not follow the leak accumulator of the drop specification",
                      k, t));
     end
@@ -1034,6 +1144,8 @@ module tb_asarum_map;
       slot = int'((cycle - LOOP_TAKEN) % 64);
       if (loop_byte_at[k][slot] == cycle - LOOP_TAKEN && loop_started[k][loop_byte_trib[k][slot]])
         loop_fill[k][loop_byte_trib[k][slot]] += loop_byte_bits[k][slot];
+      if (rs_c0 >= 0 && cycle > rs_c0 + RS_DROP && cycle < rs_new + RS_DROP)
+        continue;
       n = 7 * tributaries(k);
       if (loop_base[k] < 0) begin
         if (trib_drop_valid[k] === 1'b1)
@@ -1042,14 +1154,17 @@ module tb_asarum_map;
           continue;
       end
       if (modulo(cycle - loop_base[k], 7) != 0) begin
-        if (trib_drop_valid[k] === 1'b1)
+        if (trib_drop_valid[k] === 1'b1) begin
+          loop_failed_at(k, int'(trib_drop_num[7*k+:7]), "dropped off its calendar slot");
           fail($sformatf("lane %0d: tributary %0d dropped off its calendar slot", k, trib_drop_num[7*k+:7]));
+        end
         continue;
       end
       begin
         int t;
         t = int'(modulo(cycle - loop_base[k], n) / 7);
         if (trib_drop_valid[k] === 1'b1 && int'(trib_drop_num[7*k+:7]) != t) begin
+          loop_failed_at(k, int'(trib_drop_num[7*k+:7]), $sformatf("dropped in the calendar slot of %0d", t));
           fail($sformatf("lane %0d: tributary %0d dropped in the calendar slot of %0d", k, trib_drop_num[7*k+:7], t));
           loop_on[k] = 1'b0;
           continue;
@@ -2234,6 +2349,8 @@ module tb_asarum_map;
         marker_count[k][x] = 0;
       rate_check[k] = '0;
       drop_restart[k] = 1'b1;
+      cfg_ndf_first[k] = 1'b0;
+      cfg_sink_skip[k] = 2;
       dut_mode[k] = 1'b0;
       lane_enable[k] = 1'b0;
       lane_soft[k] = 1'b0;
@@ -2335,6 +2452,7 @@ module tb_asarum_map;
       "drop_rate":  run_drop_rate();
       "overflow":   run_overflow();
       "start_overflow": run_start_overflow();
+      "restart":    run_restart();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -5030,6 +5148,555 @@ module tb_asarum_map;
     overflow_record(ovf_v3);
 
     overflow_end(start, dropped, rules, 4'hF);
+  endtask
+
+
+  // First failure of the pass-through check
+  function automatic void pass_failed(int k);
+    if (pass_first_at < 0) begin
+      pass_first_at = cycle;
+      pass_first_lane = k;
+    end
+  endfunction
+
+  // First failure of the leak accumulator follower
+  function automatic void loop_failed_at(int k, int t, string what);
+    if (loop_first_at < 0) begin
+      loop_first_at = cycle;
+      loop_first_lane = k;
+      loop_first_trib = t;
+      loop_first_what = what;
+    end
+  endfunction
+
+  // A failed restart check, counted by kind with its first occurrence
+  function automatic void rs_note(int id, int k, int t, string text);
+    rs_fails[id]++;
+    if (rs_first_at[id] < 0) begin
+      rs_first_at[id] = cycle;
+      rs_first_lane[id] = k;
+      rs_first_trib[id] = t;
+      rs_first_restart[id] = rs_index;
+      rs_first_text[id] = text;
+    end
+    fail(text);
+  endfunction
+
+  function automatic string rs_check_name(int id);
+    case (id)
+      RC_REQ_STOP:   return "no request from the visit after s1 to that of r + 1";
+      RC_DROP_STOP:  return "no drop byte from the visit after s1 to that of r + 1";
+      RC_REQ_LAST:   return "last request before the stop: visit of s1, T1";
+      RC_REQ_FIRST:  return "first request after the restart: visit of r + 1, T1 + 1";
+      RC_DROP_LAST:  return "last drop byte before the stop: visit of s1, T1";
+      RC_DROP_FIRST: return "first drop byte after the restart: visit of r + 1, T1 + 1";
+      RC_REQ_CAL:    return "requests on the calendar carried across the stops";
+      RC_DROP_CAL:   return "drop bytes on the calendar carried across the stops";
+      RC_DROP_BITS:  return "dropped bits: no error, no resync, every tributary locked";
+      RC_FOLLOWER:   return "drop timing: leak accumulator follower, stops cut out";
+      RC_COUNTERS:   return "event counters zero after the restarts";
+      RC_READS:      return "counter reads in flight at the restarts";
+      RC_ADD_BITS:   return "added tributaries: no bit or format error";
+      RC_PASS:       return "pass-through: every byte after 10 cycles, replaced bytes right";
+      default:       return "?";
+    endcase
+  endfunction
+
+  // Whether the visit of tributary t of lane k that comes after the strobe
+  // about to be sampled at c0 surely sends a byte, by every fill and credit
+  // that the leak accumulator follower still allows, counting only the lane
+  // bytes sampled up to c0. More bits only raise the credit.
+  function automatic bit rs_sure(int k, int t, longint c0);
+    longint nominal;
+    int     extra = 0;
+    if (!loop_on[k] || loop_base[k] < 0 || !loop_started[k][t] || loop_failed[k][t] || loop_left[k][t] < 1)
+      return 1'b0;
+    nominal = dut_mode[k] ? 64'd437230 : 64'd434965;
+    for (int i = 0; i < 64; i++)
+      if (loop_byte_at[k][i] > cycle - LOOP_TAKEN && loop_byte_at[k][i] < c0 && loop_byte_trib[k][i] == t)
+        extra += loop_byte_bits[k][i];
+    if (src_trib[k] == t)
+      extra += src_trib_bits[k];
+    for (int i = 0; i < loop_left[k][t]; i++) begin
+      int fill;
+      fill = loop_f0[k][t][i] + loop_fill[k][t] + extra;
+      if (fill < 8 || fill > 2 * store_bits)
+        return 1'b0;
+      if (loop_limit(loop_lo[k][t][i] + nominal + longint'(fill - loop_c) * 4096) < LOOP_DUE)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A candidate last strobe of the search, sampled at c0: stop after it when
+  // the visits of s1 and r + 1 surely send a byte on every lane, or at the
+  // last candidate anyway
+  function automatic void rs_consider(longint c0);
+    int         t1 [4];
+    int         t2 [4];
+    logic [3:0] sure1;
+    logic [3:0] sure2;
+    for (int k = 0; k < 4; k++) begin
+      int n;
+      n = tributaries(k);
+      t1[k] = int'(modulo(c0 + RS_REQ - rs_req_origin[k], 7 * n) / 7);
+      t2[k] = (t1[k] + 1) % n;
+      sure1[k] = rs_sure(k, t1[k], c0);
+      sure2[k] = rs_sure(k, t2[k], c0);
+    end
+    if ((sure1 & sure2) != 4'hF && c0 < rs_search_to)
+      return;
+    rs_boundaries(rs_index - 1);
+    rs_search_from = -1;
+    rs_search_to = -1;
+    rs_c0 = c0;
+    rs_new = c0 + rs_gap;
+    rs_pause_from = c0 + 1;
+    rs_pause_left = rs_gap - 7;
+    rs_markers = marker_count;
+    for (int k = 0; k < 4; k++) begin
+      rs_t1[k] = t1[k];
+      rs_t2[k] = t2[k];
+      rs_req_last[k] = add_en_reg[k][t1[k]];
+      rs_req_first[k] = add_en_reg[k][t2[k]];
+      rs_drop_last[k] = sure1[k];
+      rs_drop_first[k] = sure2[k];
+      rs_required += int'(rs_req_last[k]) + int'(rs_req_first[k]) + int'(sure1[k]) + int'(sure2[k]);
+      rs_first_req_at[k] = -1;
+      rs_first_drop_at[k] = -1;
+    end
+    $display("[%0t] restart %0d: last strobe at cycle %0d, first new strobe at %0d (%0d cycles later, in phase %0d of the old slot count, %0d cycles without a strobe)",
+             $time, rs_index, rs_c0, rs_new, rs_gap, int'(modulo(rs_gap, 7)), rs_gap - 1);
+    for (int k = 0; k < 4; k++)
+      $display("[%0t] restart %0d lane %0d: s1 visits %0d (request %s, byte %s), r + 1 visits %0d (request %s, byte %s)",
+               $time, rs_index, k, t1[k], rs_req_last[k] ? "required" : "none", sure1[k] ? "sure" : "not sure",
+               t2[k], rs_req_first[k] ? "required" : "none", sure2[k] ? "sure" : "not sure");
+  endfunction
+
+  // Once per cycle in the restart run: the tributary buses around each stop
+  function automatic void follow_restart();
+    longint shift;
+    if (!rs_on)
+      return;
+    if (u_apb.in_access && !rs_apb_busy)
+      rs_apb_from = cycle;
+    if (!u_apb.in_access && rs_apb_busy)
+      rs_apb_to = cycle;
+    rs_apb_busy = u_apb.in_access;
+    if (rst_core_n !== 1'b1)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      int     n;
+      logic   req;
+      logic   drop;
+      int     rt;
+      int     dt;
+      int     first;
+      longint last_req;
+      longint last_drop;
+      n = tributaries(k);
+      req = trib_add_req[k] === 1'b1;
+      drop = trib_drop_valid[k] === 1'b1;
+      rt = int'(trib_add_req_num[7*k+:7]);
+      dt = int'(trib_drop_num[7*k+:7]);
+      if (req && rs_req_origin[k] < 0) begin
+        rs_req_origin[k] = modulo(cycle - 7 * rt, 7 * n);
+        rs_drop_origin[k] = modulo(rs_req_origin[k] + DROP_DELAY - REQUEST_DELAY, 7 * n);
+      end
+
+      // Nothing during a stop, and everything else on the calendar carried across the stops
+      if (req) begin
+        if (rs_c0 >= 0 && cycle > rs_c0 + RS_REQ && cycle < rs_new + RS_REQ + (rs_bad == 4 ? 7 : 0))
+          rs_note(RC_REQ_STOP, k, rt, $sformatf("lane %0d requests tributary %0d at cycle %0d, after the visit of s1 (cycle %0d) and before that of r + 1 (%0d)",
+                                                 k, rt, cycle, rs_c0 + RS_REQ, rs_new + RS_REQ));
+        else if (modulo(cycle - rs_req_origin[k] - 7 * rt, 7 * n) != 0)
+          rs_note(RC_REQ_CAL, k, rt, $sformatf("lane %0d requests tributary %0d at cycle %0d, where the calendar carried across the stops has %s",
+                                                k, rt, cycle, (modulo(cycle - rs_req_origin[k], 7) != 0) ? "no visit"
+                                                : $sformatf("the visit of %0d", modulo(cycle - rs_req_origin[k], 7 * n) / 7)));
+        if (rs_c0 < 0 || cycle <= rs_c0 + RS_REQ) begin
+          rs_last_req_at[k] = cycle;
+          rs_last_req_trib[k] = rt;
+        end else if (cycle >= rs_new + RS_REQ && rs_first_req_at[k] < 0) begin
+          rs_first_req_at[k] = cycle;
+          rs_first_req_trib[k] = rt;
+        end
+      end
+      if (drop && rs_drop_origin[k] >= 0) begin
+        if (rs_c0 >= 0 && cycle > rs_c0 + RS_DROP && cycle < rs_new + RS_DROP)
+          rs_note(RC_DROP_STOP, k, dt, $sformatf("lane %0d drops tributary %0d at cycle %0d, after the byte of the visit of s1 (cycle %0d) and before that of r + 1 (%0d)",
+                                                  k, dt, cycle, rs_c0 + RS_DROP, rs_new + RS_DROP));
+        else if (modulo(cycle - rs_drop_origin[k] - 7 * dt, 7 * n) != 0)
+          rs_note(RC_DROP_CAL, k, dt, $sformatf("lane %0d drops tributary %0d at cycle %0d, where the calendar carried across the stops has %s",
+                                                 k, dt, cycle, (modulo(cycle - rs_drop_origin[k], 7) != 0) ? "no visit"
+                                                 : $sformatf("the byte of %0d", modulo(cycle - rs_drop_origin[k], 7 * n) / 7)));
+        if (rs_c0 < 0 || cycle <= rs_c0 + RS_DROP) begin
+          rs_last_drop_at[k] = cycle;
+          rs_last_drop_trib[k] = dt;
+        end else if (cycle >= rs_new + RS_DROP && rs_first_drop_at[k] < 0) begin
+          rs_first_drop_at[k] = cycle;
+          rs_first_drop_trib[k] = dt;
+        end
+      end
+
+      // The visits of s1 and r + 1, exactly where the bench made them certain
+      if (rs_c0 < 0)
+        continue;
+      first = (rs_t2[k] + (rs_bad == 1 ? 1 : 0)) % n;
+      last_req = rs_c0 + RS_REQ - (rs_bad == 3 ? 7 : 0);
+      last_drop = rs_c0 + RS_DROP - (rs_bad == 3 ? 7 : 0);
+      if (cycle == last_req && rs_req_last[k] && !(req && rt == rs_t1[k]))
+        rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
+                                                     k, rs_t1[k], cycle, rs_index, req ? $sformatf("request for %0d", rt) : "no request"));
+      if (cycle == rs_new + RS_REQ && rs_req_first[k] && !(req && rt == first))
+        rs_note(RC_REQ_FIRST, k, first, $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
+                                                   k, first, cycle, rs_index, req ? $sformatf("request for %0d", rt) : "no request"));
+      if (cycle == last_drop && rs_drop_last[k] && !(drop && dt == rs_t1[k]))
+        rs_note(RC_DROP_LAST, k, rs_t1[k], $sformatf("lane %0d: no drop byte of tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
+                                                      k, rs_t1[k], cycle, rs_index, drop ? $sformatf("byte of %0d", dt) : "no byte"));
+      if (cycle == rs_new + RS_DROP && rs_drop_first[k] && !(drop && dt == first))
+        rs_note(RC_DROP_FIRST, k, first, $sformatf("lane %0d: no drop byte of tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
+                                                    k, first, cycle, rs_index, drop ? $sformatf("byte of %0d", dt) : "no byte"));
+    end
+
+    // Carry the calendar across the stop: the visit of r + 1 comes
+    // rs_new - rs_c0 - 7 cycles later than the slot after s1 would have
+    if (rs_c0 < 0)
+      return;
+    shift = rs_new - rs_c0 - 7 + (rs_bad == 2 ? 7 : 0);
+    if (cycle == rs_c0 + RS_REQ + 1)
+      for (int k = 0; k < 4; k++) begin
+        longint n7;
+        n7 = 7 * tributaries(k);
+        if (rs_req_origin[k] >= 0)
+          rs_req_origin[k] = modulo(rs_req_origin[k] + shift, n7);
+        if (request_origin[k] >= 0)
+          request_origin[k] = modulo(request_origin[k] + shift, n7);
+        if (cal_origin[k] >= 0)
+          cal_origin[k] = modulo(cal_origin[k] + shift, n7);
+      end
+    if (cycle == rs_c0 + RS_DROP + 1)
+      for (int k = 0; k < 4; k++) begin
+        if (rs_drop_origin[k] >= 0)
+          rs_drop_origin[k] = modulo(rs_drop_origin[k] + shift, 7 * tributaries(k));
+        if (loop_base[k] >= 0)
+          loop_base[k] += shift;
+      end
+  endfunction
+
+  function automatic string counter_fields(logic [63:0] word);
+    return $sformatf("BIP %0d PTR_INC %0d PTR_DEC %0d NDF %0d LOP %0d AIS %0d DROP_SLIP %0d ADD_SLIP %0d WRONG_NUM %0d",
+                     word[11:0], word[19:12], word[27:20], word[35:28], word[39:36], word[43:40], word[51:44],
+                     word[57:52], word[63:58]);
+  endfunction
+
+  // Read every counter word of every lane, and hold it to zero if asked
+  task automatic rs_read_all(bit expect_zero, logic [3:0] lanes, string label);
+    int     nonzero = 0;
+    int     words = 0;
+    longint fields [9];
+    for (int f = 0; f < 9; f++)
+      fields[f] = 0;
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < tributaries(k) && lanes[k]; t++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [63:0] word;
+        apb_read(a_evt_cnt(k, t), low);
+        apb_read(A_CNT_HIGH, high);
+        word = {high, low};
+        words++;
+        fields[0] += word[11:0];
+        fields[1] += word[19:12];
+        fields[2] += word[27:20];
+        fields[3] += word[35:28];
+        fields[4] += word[39:36];
+        fields[5] += word[43:40];
+        fields[6] += word[51:44];
+        fields[7] += word[57:52];
+        fields[8] += word[63:58];
+        if (expect_zero && word != 64'h0) begin
+          nonzero++;
+          rs_note(RC_COUNTERS, k, t, $sformatf("%s: lane %0d tributary %0d counts %s", label, k, t, counter_fields(word)));
+        end
+      end
+    progress($sformatf("counters of lanes %b %s: %0d words read, %0d not zero, totals BIP %0d PTR_INC %0d PTR_DEC %0d NDF %0d LOP %0d AIS %0d DROP_SLIP %0d ADD_SLIP %0d WRONG_NUM %0d",
+                       lanes, label, words, nonzero, fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6],
+                       fields[7], fields[8]));
+  endtask
+
+  // A window of RS_WINDOW slots on the current grid, far enough ahead for
+  // the withheld rounds of every lane, whose tributaries no earlier window used on
+  // any lane, so that no add store is drained twice. Returns the strobe
+  // cycle of its first slot.
+  function automatic longint rs_window();
+    longint first;
+    first = strobe_at + 7 * (RS_WITHHELD_TU12 * 63 + 4);
+    for (int m = 0; m < 252; m++) begin
+      longint s0;
+      bit     free = 1'b1;
+      s0 = first + 7 * m;
+      for (int k = 0; k < 4; k++)
+        for (int u = 0; u < RS_WINDOW; u++)
+          if (rs_used[k][modulo(s0 + 7 * u + REQUEST_DELAY - rs_req_origin[k], 7 * tributaries(k)) / 7])
+            free = 1'b0;
+      if (!free)
+        continue;
+      for (int k = 0; k < 4; k++)
+        for (int u = 0; u < RS_WINDOW; u++)
+          rs_used[k][modulo(s0 + 7 * u + REQUEST_DELAY - rs_req_origin[k], 7 * tributaries(k)) / 7] = 1'b1;
+      return s0;
+    end
+    fail("restart: no window of tributaries unused by earlier stops");
+    return first;
+  endfunction
+
+  // One stop and restart in phase k of the old slot count. The strobe-free
+  // stretch is the interface's minimum of 68,040 cycles plus the aim, so the
+  // first new strobe comes 68,041 to 68,047 cycles after the last old one.
+  task automatic restart_one(int i, int k, inout int in_progress);
+    longint window;
+    int     l;
+    int     t;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        error;
+    int          waits;
+    longint      from;
+    longint      to;
+    rs_index = i;
+    rs_phase = k;
+    rs_gap = 68041 + modulo(k - 1, 7);
+    window = rs_window();
+    for (int m = 0; m < 4; m++)
+      for (int j = 1; j <= (dut_mode[m] ? RS_WITHHELD_VT15 : RS_WITHHELD_TU12); j++)
+        for (int u = 0; u < RS_WINDOW; u++)
+          place_answer(m, window + 7 * u - 7 * j * tributaries(m) + REQUEST_DELAY + 6, 1'b0, 0, -1, 0, 1'b0);
+    rs_search_from = window - 7;
+    rs_search_to = window - 7 + 7 * (RS_WINDOW - 2);
+    while (rs_search_to >= 0)
+      @(posedge clk_core);
+
+    // Clear the counters in the first stop, after the NDF of the first multiframe was counted
+    if (i == 0)
+      rs_read_all(1'b0, 4'hF, "cleared in the first stop");
+
+    // A counter read of lane 0 or 2, which time the counter units, in flight at the restart
+    l = (i % 2 == 0) ? 0 : 2;
+    t = rs_t1[l];
+    wait_until_cycle(rs_new - 8 - 2 * i);
+    u_apb.transfer(1'b0, a_evt_cnt(l, t), 32'h0, low, error, waits);
+    repeat (2) @(posedge clk_core);
+    from = rs_apb_from;
+    to = rs_apb_to;
+    high = 32'h0;
+    if (error === 1'b0)
+      u_apb.transfer(1'b0, A_CNT_HIGH, 32'h0, high, error, waits);
+    if (error !== 1'b0 || {high, low} !== 64'h0)
+      rs_note(RC_READS, l, t, $sformatf("restart %0d: the read of lane %0d tributary %0d in access cycles %0d to %0d ends with PSLVERR %b and %s",
+                                         i, l, t, from, to, error, counter_fields({high, low})));
+    progress($sformatf("restart %0d (phase %0d): counter read of lane %0d tributary %0d in access cycles from %0d to %0d, restart strobe at %0d%s",
+                       i, k, l, t, from, to, rs_new, (from <= rs_new && to >= rs_new) ? ", in flight" : ""));
+    if (from <= rs_new && to >= rs_new)
+      in_progress++;
+
+    // The visits of r + 1 and the calendar carried across the stop
+    wait_until_cycle(rs_new + RS_DROP + 1);
+  endtask
+
+  // The last request and drop byte before the stop, and the first after the restart, on each lane
+  function automatic void rs_boundaries(int i);
+    if (i < 0)
+      return;
+    for (int k = 0; k < 4; k++)
+      $display("[%0t] restart %0d lane %0d: last request at %0d (tributary %0d), last byte at %0d (%0d); first request at %0d (%0d), first byte at %0d (%0d)",
+               $time, i, k, rs_last_req_at[k], rs_last_req_trib[k], rs_last_drop_at[k], rs_last_drop_trib[k],
+               rs_first_req_at[k], rs_first_req_trib[k], rs_first_drop_at[k], rs_first_drop_trib[k]);
+  endfunction
+
+  // The first bit error and loss of lock of a lane's drop checker
+  function automatic void drop_firsts(int k, output longint error_at, output int error_trib, output longint resync_at,
+                                      output int resync_trib);
+    case (k)
+      0: {error_at, error_trib, resync_at, resync_trib} = {g_lane[0].u_drop.first_error_at, g_lane[0].u_drop.first_error_trib,
+                                                           g_lane[0].u_drop.first_resync_at, g_lane[0].u_drop.first_resync_trib};
+      1: {error_at, error_trib, resync_at, resync_trib} = {g_lane[1].u_drop.first_error_at, g_lane[1].u_drop.first_error_trib,
+                                                           g_lane[1].u_drop.first_resync_at, g_lane[1].u_drop.first_resync_trib};
+      2: {error_at, error_trib, resync_at, resync_trib} = {g_lane[2].u_drop.first_error_at, g_lane[2].u_drop.first_error_trib,
+                                                           g_lane[2].u_drop.first_resync_at, g_lane[2].u_drop.first_resync_trib};
+      default: {error_at, error_trib, resync_at, resync_trib} = {g_lane[3].u_drop.first_error_at, g_lane[3].u_drop.first_error_trib,
+                                                                 g_lane[3].u_drop.first_resync_at, g_lane[3].u_drop.first_resync_trib};
+    endcase
+  endfunction
+
+  // The first payload and format errors of a lane's sink
+  function automatic void sink_firsts(int k, output longint error_at, output int error_trib, output longint format_at,
+                                      output int format_trib);
+    case (k)
+      0: {error_at, error_trib, format_at, format_trib} = {g_lane[0].u_sink.first_error_at, g_lane[0].u_sink.first_error_trib,
+                                                           g_lane[0].u_sink.first_format_at, g_lane[0].u_sink.first_format_trib};
+      1: {error_at, error_trib, format_at, format_trib} = {g_lane[1].u_sink.first_error_at, g_lane[1].u_sink.first_error_trib,
+                                                           g_lane[1].u_sink.first_format_at, g_lane[1].u_sink.first_format_trib};
+      2: {error_at, error_trib, format_at, format_trib} = {g_lane[2].u_sink.first_error_at, g_lane[2].u_sink.first_error_trib,
+                                                           g_lane[2].u_sink.first_format_at, g_lane[2].u_sink.first_format_trib};
+      default: {error_at, error_trib, format_at, format_trib} = {g_lane[3].u_sink.first_error_at, g_lane[3].u_sink.first_error_trib,
+                                                                 g_lane[3].u_sink.first_format_at, g_lane[3].u_sink.first_format_trib};
+    endcase
+  endfunction
+
+  // Stops and restarts of the strobe in every phase of the old slot count
+  task automatic run_restart();
+    logic [83:0] adds [4];
+    longint      start;
+    int          order [RS_STOPS] = '{5, 6, 0, 1, 2, 3, 4};
+    int          in_progress = 0;
+    watchdog_cycles = 11 * MF;
+    void'($value$plusargs("restart_bad=%d", rs_bad));
+
+    // Pointers that bring every J1 byte within 240 lane bytes of the start,
+    // so that the multiframe of the restarts closes soon after them
+    set_lane(0, 1'b0, 522, 0, 0);
+    set_lane(1, 1'b0, 500, 0, 0);
+    set_lane(2, 1'b1, 522, 480, 450);
+    set_lane(3, 1'b1, 510, 510, 510);
+    for (int k = 0; k < 4; k++) begin
+      spread(k, 900);
+      cfg_ndf_first[k] = 1'b1;
+      cfg_sink_skip[k] = 1;
+      rs_req_origin[k] = -1;
+      rs_drop_origin[k] = -1;
+      rs_used[k] = '0;
+      rs_last_req_at[k] = -1;
+      rs_last_drop_at[k] = -1;
+      rs_first_req_at[k] = -1;
+      rs_first_drop_at[k] = -1;
+    end
+    for (int i = 0; i < RS_CHECKS; i++) begin
+      rs_fails[i] = 0;
+      rs_first_at[i] = -1;
+    end
+    workload_adds(adds);
+    cfg_c_noise = '{1'b0, 1'b1, 1'b0, 1'b1};
+
+    // The framers keep their streams through a stop, as a framer bank whose
+    // E1 and DS1 lines run on does, so that no store loses its bits in hand
+    g_lane[0].u_framer.idle_cycles = 20 * MF;
+    g_lane[1].u_framer.idle_cycles = 20 * MF;
+    g_lane[2].u_framer.idle_cycles = 20 * MF;
+    g_lane[3].u_framer.idle_cycles = 20 * MF;
+
+    power_on_reset();
+    program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
+    start_traffic(0);
+    start = cycle;
+    rs_on = 1'b1;
+    loop_start(4'hF, start);
+
+    // Every tributary dropped, locked and followed, and the NDF records of the first multiframe made
+    forever begin
+      bit ready = 1'b1;
+      wait_cycles(7 * 84);
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < tributaries(k); t++)
+          if (!drop_lock[k][t] || !loop_started[k][t])
+            ready = 1'b0;
+        for (int x = 0; x < vc_count(k); x++)
+          if (marker_count[k][x] < 2 || src_mf_pos[k][x] < 400)
+            ready = 1'b0;
+      end
+      if (ready)
+        break;
+      if (cycle > start + 3 * MF) begin
+        fail("restart: the tributaries are not all dropped, locked and followed after three multiframes");
+        break;
+      end
+    end
+    progress($sformatf("every tributary dropped, locked and followed, %0d cycles after the traffic started", cycle - start));
+
+    for (int i = 0; i < RS_STOPS; i++)
+      restart_one(i, order[i], in_progress);
+
+    // Every tributary's next V1 byte closes the multiframe of the last stop.
+    // Read each lane's counters once its V1 bytes have passed.
+    begin
+      logic [3:0] read = '0;
+      while (read != 4'hF) begin
+        @(posedge clk_core);
+        for (int k = 0; k < 4; k++) begin
+          bit passed = !read[k];
+          for (int x = 0; x < vc_count(k); x++)
+            if (marker_count[k][x] <= rs_markers[k][x] || src_mf_pos[k][x] < 400)
+              passed = 1'b0;
+          if (passed) begin
+            rs_read_all(1'b1, 4'b1 << k, "after the restarts");
+            read[k] = 1'b1;
+          end
+        end
+      end
+    end
+    rs_boundaries(rs_index);
+    if (in_progress == 0)
+      fail("restart: no restart came while a counter read was in flight");
+    restart_report();
+  endtask
+
+  // The end of the restart run: strict drop bits, the follower, the added
+  // tributaries, and a table of the restart checks with their first failures
+  task automatic restart_report();
+    -> fetch_counts;
+    #1;
+    for (int k = 0; k < 4; k++) begin
+      longint error_at;
+      int     error_trib;
+      longint resync_at;
+      int     resync_trib;
+      int     unlocked = 0;
+      int     failed = 0;
+      int     started = 0;
+      drop_firsts(k, error_at, error_trib, resync_at, resync_trib);
+      for (int t = 0; t < tributaries(k); t++) begin
+        if (!drop_lock[k][t])
+          unlocked++;
+        if (loop_failed[k][t])
+          failed++;
+        if (loop_started[k][t])
+          started++;
+      end
+      if (drop_errors[k] != 0 || drop_resyncs[k] != 0 || unlocked != 0)
+        rs_note(RC_DROP_BITS, k, error_trib, $sformatf("lane %0d: %0d dropped bit errors (first at cycle %0d, tributary %0d), %0d resyncs (first at %0d, tributary %0d), %0d tributaries unlocked at the end",
+                                                       k, drop_errors[k], error_at, error_trib, drop_resyncs[k], resync_at, resync_trib,
+                                                       unlocked));
+      $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d failed",
+               $time, k, loop_visits[k], started, tributaries(k), failed);
+      if (!loop_on[k] || failed != 0 || started != tributaries(k))
+        rs_note(RC_FOLLOWER, loop_first_lane, loop_first_trib, $sformatf("lane %0d: the drop bytes of %0d tributaries leave the leak accumulator (%s), %0d of %0d followed, first at cycle %0d lane %0d tributary %0d: %s",
+                                                                         k, failed, loop_on[k] ? "followed to the end" : "no longer followed",
+                                                                         started, tributaries(k), loop_first_at, loop_first_lane,
+                                                                         loop_first_trib, loop_first_what));
+    end
+    for (int k = 0; k < 4; k++) begin
+      longint error_at;
+      int     error_trib;
+      longint format_at;
+      int     format_trib;
+      sink_firsts(k, error_at, error_trib, format_at, format_trib);
+      if (sink_errors[k] != 0 || sink_format[k] != 0 || sink_bits[k] == 0)
+        rs_note(RC_ADD_BITS, k, error_trib, $sformatf("lane %0d: %0d added bits checked, %0d bit errors (first at cycle %0d, tributary %0d), %0d format errors (first at %0d, tributary %0d)",
+                                                      k, sink_bits[k], sink_errors[k], error_at, error_trib, sink_format[k], format_at,
+                                                      format_trib));
+    end
+    if (pass_first_at >= 0)
+      rs_note(RC_PASS, pass_first_lane, -1, $sformatf("pass-through failed first at cycle %0d on lane %0d", pass_first_at,
+                                                       pass_first_lane));
+    final_checks(4'hF, 4'hF, 4'hF);
+    $display("[%0t] restart: %0d stops, %0d visits at the boundaries held exactly (required requests and sure bytes)",
+             $time, RS_STOPS, rs_required);
+    for (int id = 0; id < RS_CHECKS; id++)
+      if (rs_fails[id] == 0)
+        $display("RESTART CHECK %-2d pass: %s", id, rs_check_name(id));
+      else
+        $display("RESTART CHECK %-2d FAIL: %s: %0d failures, first at cycle %0d (restart %0d), lane %0d, tributary %0d: %s",
+                 id, rs_check_name(id), rs_fails[id], rs_first_at[id], rs_first_restart[id], rs_first_lane[id],
+                 rs_first_trib[id], rs_first_text[id]);
   endtask
 
 endmodule
