@@ -121,11 +121,14 @@ bench-%:
 
 # Long runs of the top's testbench, outside CI and the sign-off's list. Each
 # builds its own single-threaded Verilator model. LONG_RTL names another RTL
-# folder, such as a changed copy, and LONG_ARGS adds plusargs. bench-run runs
-# any one entry the same way, named by RUN (make bench-run RUN=slips).
+# folder, such as a changed copy, and LONG_ARGS adds plusargs. LONG_EXTRA adds
+# files to the build, such as the white-box probe tb/restart_probe.sv, which
+# the sign-off's bench must not hold. bench-run runs any one entry the same
+# way, named by RUN (make bench-run RUN=slips).
 LONG_WORK := $(BUILD)/long
 LONG_RTL := rtl
 LONG_ARGS :=
+LONG_EXTRA :=
 LONG_LIMIT := 2h
 RUN :=
 
@@ -139,6 +142,7 @@ bench-saturation bench-drop-rate bench-run: $(TOP_RTL) $(call json_list,design.j
 	@rm -rf $(LONG_WORK)/$(LONG_TEST)
 	@mkdir -p $(LONG_WORK)/$(LONG_TEST)
 	sed 's#^rtl/#$(LONG_RTL)/#' tb/tb_files.f > $(LONG_WORK)/$(LONG_TEST)/files.f
+	for f in $(LONG_EXTRA); do echo $$f >> $(LONG_WORK)/$(LONG_TEST)/files.f; done
 	$(SIM_VERILATE) --binary --timing --threads 1 -j 2 -O3 -Wno-fatal --top-module tb_asarum_map \
 	  -Mdir $(LONG_WORK)/$(LONG_TEST)/obj -f $(LONG_WORK)/$(LONG_TEST)/files.f > $(LONG_WORK)/$(LONG_TEST)/build.log 2>&1
 	@start=$$(date +%s); \

@@ -609,6 +609,7 @@ module tb_asarum_map;
 
   logic        rs_on = 1'b0;
   int          rs_index = -1;
+  int          rs_stopped = -1;
   int          rs_phase = 0;
   longint      rs_gap = 0;
   longint      rs_search_from = -1;
@@ -641,19 +642,17 @@ module tb_asarum_map;
   longint      rs_apb_from = -1;
   longint      rs_apb_to = -1;
   int          rs_fails [RS_CHECKS];
-  longint      rs_first_at [RS_CHECKS];
-  int          rs_first_lane [RS_CHECKS];
-  int          rs_first_trib [RS_CHECKS];
-  int          rs_first_restart [RS_CHECKS];
+  longint      rs_first_at [RS_CHECKS][4];
+  int          rs_first_trib [RS_CHECKS][4];
+  int          rs_first_restart [RS_CHECKS][4];
   string       rs_first_text [RS_CHECKS];
 
   // First failures of the checks that every run makes, for the restart report
   longint      pass_first_at = -1;
   int          pass_first_lane = -1;
-  longint      loop_first_at = -1;
-  int          loop_first_lane = -1;
-  int          loop_first_trib = -1;
-  string       loop_first_what = "";
+  longint      loop_first_at [4] = '{-1, -1, -1, -1};
+  int          loop_first_trib [4];
+  string       loop_first_what [4];
 
   // Model run
   logic        model_bits_on = 1'b0;
@@ -5159,27 +5158,43 @@ module tb_asarum_map;
     end
   endfunction
 
-  // First failure of the leak accumulator follower
+  // First failure of the leak accumulator follower on each lane
   function automatic void loop_failed_at(int k, int t, string what);
-    if (loop_first_at < 0) begin
-      loop_first_at = cycle;
-      loop_first_lane = k;
-      loop_first_trib = t;
-      loop_first_what = what;
+    if (loop_first_at[k] < 0) begin
+      loop_first_at[k] = cycle;
+      loop_first_trib[k] = t;
+      loop_first_what[k] = what;
     end
   endfunction
 
   // A failed restart check, counted by kind with its first occurrence
-  function automatic void rs_note(int id, int k, int t, string text);
-    rs_fails[id]++;
-    if (rs_first_at[id] < 0) begin
-      rs_first_at[id] = cycle;
-      rs_first_lane[id] = k;
-      rs_first_trib[id] = t;
-      rs_first_restart[id] = rs_index;
+  // Failures at the end of the run give the cycle of their first occurrence,
+  // and each failure counts to the last stop before it.
+  function automatic void rs_note(int id, int k, int t, string text, longint at = -1);
+    if (rs_fails[id] == 0)
       rs_first_text[id] = text;
+    rs_fails[id]++;
+    if (k >= 0 && k < 4 && rs_first_at[id][k] < 0) begin
+      rs_first_at[id][k] = (at >= 0) ? at : cycle;
+      rs_first_trib[id][k] = t;
+      rs_first_restart[id][k] = (at < 0) ? rs_stopped : rs_stop_before(at);
     end
     fail(text);
+  endfunction
+
+  // The last stop decided before a cycle, -1 before the first
+  longint      rs_stop_at [RS_STOPS];
+
+  function automatic int rs_stop_before(longint at);
+    int i = -1;
+    for (int j = 0; j <= rs_stopped; j++)
+      if (rs_stop_at[j] < at)
+        i = j;
+    return i;
+  endfunction
+
+  function automatic string pick(bit c, string a, string b);
+    return c ? a : b;
   endfunction
 
   function automatic string rs_check_name(int id);
@@ -5249,6 +5264,8 @@ module tb_asarum_map;
     rs_boundaries(rs_index - 1);
     rs_search_from = -1;
     rs_search_to = -1;
+    rs_stopped = rs_index;
+    rs_stop_at[rs_index] = c0;
     rs_c0 = c0;
     rs_new = c0 + rs_gap;
     rs_pause_from = c0 + 1;
@@ -5269,8 +5286,8 @@ module tb_asarum_map;
              $time, rs_index, rs_c0, rs_new, rs_gap, int'(modulo(rs_gap, 7)), rs_gap - 1);
     for (int k = 0; k < 4; k++)
       $display("[%0t] restart %0d lane %0d: s1 visits %0d (request %s, byte %s), r + 1 visits %0d (request %s, byte %s)",
-               $time, rs_index, k, t1[k], rs_req_last[k] ? "required" : "none", sure1[k] ? "sure" : "not sure",
-               t2[k], rs_req_first[k] ? "required" : "none", sure2[k] ? "sure" : "not sure");
+               $time, rs_index, k, t1[k], pick(rs_req_last[k], "required", "none"), pick(sure1[k], "sure", "not sure"),
+               t2[k], pick(rs_req_first[k], "required", "none"), pick(sure2[k], "sure", "not sure"));
   endfunction
 
   // Once per cycle in the restart run: the tributary buses around each stop
@@ -5311,8 +5328,8 @@ module tb_asarum_map;
                                                  k, rt, cycle, rs_c0 + RS_REQ, rs_new + RS_REQ));
         else if (modulo(cycle - rs_req_origin[k] - 7 * rt, 7 * n) != 0)
           rs_note(RC_REQ_CAL, k, rt, $sformatf("lane %0d requests tributary %0d at cycle %0d, where the calendar carried across the stops has %s",
-                                                k, rt, cycle, (modulo(cycle - rs_req_origin[k], 7) != 0) ? "no visit"
-                                                : $sformatf("the visit of %0d", modulo(cycle - rs_req_origin[k], 7 * n) / 7)));
+                                                k, rt, cycle, pick(modulo(cycle - rs_req_origin[k], 7) != 0, "no visit",
+                                                $sformatf("the visit of %0d", modulo(cycle - rs_req_origin[k], 7 * n) / 7))));
         if (rs_c0 < 0 || cycle <= rs_c0 + RS_REQ) begin
           rs_last_req_at[k] = cycle;
           rs_last_req_trib[k] = rt;
@@ -5327,8 +5344,8 @@ module tb_asarum_map;
                                                   k, dt, cycle, rs_c0 + RS_DROP, rs_new + RS_DROP));
         else if (modulo(cycle - rs_drop_origin[k] - 7 * dt, 7 * n) != 0)
           rs_note(RC_DROP_CAL, k, dt, $sformatf("lane %0d drops tributary %0d at cycle %0d, where the calendar carried across the stops has %s",
-                                                 k, dt, cycle, (modulo(cycle - rs_drop_origin[k], 7) != 0) ? "no visit"
-                                                 : $sformatf("the byte of %0d", modulo(cycle - rs_drop_origin[k], 7 * n) / 7)));
+                                                 k, dt, cycle, pick(modulo(cycle - rs_drop_origin[k], 7) != 0, "no visit",
+                                                 $sformatf("the byte of %0d", modulo(cycle - rs_drop_origin[k], 7 * n) / 7))));
         if (rs_c0 < 0 || cycle <= rs_c0 + RS_DROP) begin
           rs_last_drop_at[k] = cycle;
           rs_last_drop_trib[k] = dt;
@@ -5346,16 +5363,16 @@ module tb_asarum_map;
       last_drop = rs_c0 + RS_DROP - (rs_bad == 3 ? 7 : 0);
       if (cycle == last_req && rs_req_last[k] && !(req && rt == rs_t1[k]))
         rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
-                                                     k, rs_t1[k], cycle, rs_index, req ? $sformatf("request for %0d", rt) : "no request"));
+                                                     k, rs_t1[k], cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
       if (cycle == rs_new + RS_REQ && rs_req_first[k] && !(req && rt == first))
         rs_note(RC_REQ_FIRST, k, first, $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
-                                                   k, first, cycle, rs_index, req ? $sformatf("request for %0d", rt) : "no request"));
+                                                   k, first, cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
       if (cycle == last_drop && rs_drop_last[k] && !(drop && dt == rs_t1[k]))
         rs_note(RC_DROP_LAST, k, rs_t1[k], $sformatf("lane %0d: no drop byte of tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
-                                                      k, rs_t1[k], cycle, rs_index, drop ? $sformatf("byte of %0d", dt) : "no byte"));
+                                                      k, rs_t1[k], cycle, rs_index, pick(drop, $sformatf("byte of %0d", dt), "no byte")));
       if (cycle == rs_new + RS_DROP && rs_drop_first[k] && !(drop && dt == first))
         rs_note(RC_DROP_FIRST, k, first, $sformatf("lane %0d: no drop byte of tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
-                                                    k, first, cycle, rs_index, drop ? $sformatf("byte of %0d", dt) : "no byte"));
+                                                    k, first, cycle, rs_index, pick(drop, $sformatf("byte of %0d", dt), "no byte")));
     end
 
     // Carry the calendar across the stop: the visit of r + 1 comes
@@ -5480,10 +5497,14 @@ module tb_asarum_map;
     if (i == 0)
       rs_read_all(1'b0, 4'hF, "cleared in the first stop");
 
-    // A counter read of lane 0 or 2, which time the counter units, in flight at the restart
+    // A counter read of lane 0 or 2, which time the counter units, in flight
+    // at the restart. The read reaches its counter unit about nine cycles
+    // after the access starts. At the restarts in phases 2 and 3 it is aimed
+    // at the phase-2 cycle just before the phase jumps back to 1, so that the
+    // read and its clear meet the jump (Event counter units).
     l = (i % 2 == 0) ? 0 : 2;
-    t = rs_t1[l];
-    wait_until_cycle(rs_new - 8 - 2 * i);
+    t = (rs_bad == 5) ? 84 : rs_t1[l];
+    wait_until_cycle(rs_new - ((k == 2) ? 11 : (k == 3) ? 12 : (k == 4) ? 13 : 8) + ((rs_bad == 6) ? 40 : 0));
     u_apb.transfer(1'b0, a_evt_cnt(l, t), 32'h0, low, error, waits);
     repeat (2) @(posedge clk_core);
     from = rs_apb_from;
@@ -5495,7 +5516,7 @@ module tb_asarum_map;
       rs_note(RC_READS, l, t, $sformatf("restart %0d: the read of lane %0d tributary %0d in access cycles %0d to %0d ends with PSLVERR %b and %s",
                                          i, l, t, from, to, error, counter_fields({high, low})));
     progress($sformatf("restart %0d (phase %0d): counter read of lane %0d tributary %0d in access cycles from %0d to %0d, restart strobe at %0d%s",
-                       i, k, l, t, from, to, rs_new, (from <= rs_new && to >= rs_new) ? ", in flight" : ""));
+                       i, k, l, t, from, to, rs_new, pick(from <= rs_new && to >= rs_new, ", in flight", "")));
     if (from <= rs_new && to >= rs_new)
       in_progress++;
 
@@ -5572,7 +5593,8 @@ module tb_asarum_map;
     end
     for (int i = 0; i < RS_CHECKS; i++) begin
       rs_fails[i] = 0;
-      rs_first_at[i] = -1;
+      for (int k = 0; k < 4; k++)
+        rs_first_at[i][k] = -1;
     end
     workload_adds(adds);
     cfg_c_noise = '{1'b0, 1'b1, 1'b0, 1'b1};
@@ -5661,17 +5683,19 @@ module tb_asarum_map;
         if (loop_started[k][t])
           started++;
       end
+      $display("[%0t] lane %0d: %0d dropped bit errors, first at cycle %0d (tributary %0d), %0d resyncs, first at %0d (tributary %0d), %0d tributaries unlocked",
+               $time, k, drop_errors[k], error_at, error_trib, drop_resyncs[k], resync_at, resync_trib, unlocked);
       if (drop_errors[k] != 0 || drop_resyncs[k] != 0 || unlocked != 0)
         rs_note(RC_DROP_BITS, k, error_trib, $sformatf("lane %0d: %0d dropped bit errors (first at cycle %0d, tributary %0d), %0d resyncs (first at %0d, tributary %0d), %0d tributaries unlocked at the end",
                                                        k, drop_errors[k], error_at, error_trib, drop_resyncs[k], resync_at, resync_trib,
-                                                       unlocked));
+                                                       unlocked), (error_at >= 0) ? error_at : resync_at);
       $display("[%0t] lane %0d: leak accumulator followed over %0d visits, %0d of %0d tributaries, %0d failed",
                $time, k, loop_visits[k], started, tributaries(k), failed);
       if (!loop_on[k] || failed != 0 || started != tributaries(k))
-        rs_note(RC_FOLLOWER, loop_first_lane, loop_first_trib, $sformatf("lane %0d: the drop bytes of %0d tributaries leave the leak accumulator (%s), %0d of %0d followed, first at cycle %0d lane %0d tributary %0d: %s",
-                                                                         k, failed, loop_on[k] ? "followed to the end" : "no longer followed",
-                                                                         started, tributaries(k), loop_first_at, loop_first_lane,
-                                                                         loop_first_trib, loop_first_what));
+        rs_note(RC_FOLLOWER, k, loop_first_trib[k], $sformatf("lane %0d: %0d of %0d tributaries followed, %0d left the leak accumulator, %s, first failure at cycle %0d, tributary %0d: %s",
+                                                              k, started, tributaries(k), failed,
+                                                              pick(loop_on[k], "followed to the end", "no longer followed"),
+                                                              loop_first_at[k], loop_first_trib[k], loop_first_what[k]), loop_first_at[k]);
     end
     for (int k = 0; k < 4; k++) begin
       longint error_at;
@@ -5682,21 +5706,27 @@ module tb_asarum_map;
       if (sink_errors[k] != 0 || sink_format[k] != 0 || sink_bits[k] == 0)
         rs_note(RC_ADD_BITS, k, error_trib, $sformatf("lane %0d: %0d added bits checked, %0d bit errors (first at cycle %0d, tributary %0d), %0d format errors (first at %0d, tributary %0d)",
                                                       k, sink_bits[k], sink_errors[k], error_at, error_trib, sink_format[k], format_at,
-                                                      format_trib));
+                                                      format_trib), (error_at >= 0) ? error_at : format_at);
     end
     if (pass_first_at >= 0)
       rs_note(RC_PASS, pass_first_lane, -1, $sformatf("pass-through failed first at cycle %0d on lane %0d", pass_first_at,
-                                                       pass_first_lane));
+                                                       pass_first_lane), pass_first_at);
     final_checks(4'hF, 4'hF, 4'hF);
     $display("[%0t] restart: %0d stops, %0d visits at the boundaries held exactly (required requests and sure bytes)",
              $time, RS_STOPS, rs_required);
     for (int id = 0; id < RS_CHECKS; id++)
       if (rs_fails[id] == 0)
         $display("RESTART CHECK %-2d pass: %s", id, rs_check_name(id));
-      else
-        $display("RESTART CHECK %-2d FAIL: %s: %0d failures, first at cycle %0d (restart %0d), lane %0d, tributary %0d: %s",
-                 id, rs_check_name(id), rs_fails[id], rs_first_at[id], rs_first_restart[id], rs_first_lane[id],
-                 rs_first_trib[id], rs_first_text[id]);
+      else begin
+        string lanes;
+        lanes = "";
+        for (int k = 0; k < 4; k++)
+          if (rs_first_at[id][k] >= 0)
+            lanes = {lanes, $sformatf("; lane %0d first at cycle %0d, restart %0d, tributary %0d", k, rs_first_at[id][k],
+                                      rs_first_restart[id][k], rs_first_trib[id][k])};
+        $display("RESTART CHECK %-2d FAIL: %s: %0d failures%s; first: %s", id, rs_check_name(id), rs_fails[id], lanes,
+                 rs_first_text[id]);
+      end
   endtask
 
 endmodule
