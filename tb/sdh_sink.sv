@@ -145,7 +145,13 @@ module sdh_sink (
         first_error_at = cycles;
         first_error_trib = tributary;
       end
-      report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
+
+      // Format the text only where it is printed, because a slipping add
+      // store can break thousands of bits
+      if (messages < MESSAGE_LIMIT)
+        report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
+      else
+        report("");
     end
   endfunction
 

@@ -1315,6 +1315,8 @@ module tb_asarum_map;
 
   // Follow requests, V1 bytes and the bench's own answers, once per cycle
   function automatic void follow_answers();
+    int first;
+    int last;
     for (int k = 0; k < 4; k++) begin
       int t;
       if (trib_add_req[k] === 1'b1) begin
@@ -1348,13 +1350,19 @@ module tb_asarum_map;
       fr_place[k] <= 1'b0;
     if (placement_due < 0 || placement_due > cycle + 2)
       return;
-    for (int i = placements.size() - 1; i >= 0; i--) begin
+
+    // Hand over the answers due, which stand together in the queue, the
+    // latest placed first, and then take them out
+    first = 0;
+    while (first < placements.size() && placements[first].at < cycle + 2)
+      first++;
+    last = first;
+    while (last < placements.size() && placements[last].at == cycle + 2)
+      last++;
+    for (int i = last - 1; i >= first; i--) begin
       placement_t p;
       int         k;
       p = placements[i];
-      if (p.at != cycle + 2)
-        continue;
-      placements.delete(i);
       k = p.lane;
 
       // Move a placement that needs a visit without a request on to the next visit
@@ -1363,7 +1371,7 @@ module tb_asarum_map;
         if (p.at > p.deadline)
           fail($sformatf("lane %0d: no visit of tributary %0d without a request was found", k, p.unrequested));
         else
-          placements.push_back(p);
+          void'(queue_placement(p));
         continue;
       end
       fr_place[k] <= 1'b1;
@@ -1375,6 +1383,8 @@ module tb_asarum_map;
           note_discard(k, p.at);
       end
     end
+    for (int i = first; i < last; i++)
+      placements.delete(first);
     find_due();
   endfunction
 
@@ -1402,11 +1412,25 @@ module tb_asarum_map;
     end
   endfunction
 
+  // The placements stand in the order of their cycles, and in the order
+  // placed within one cycle, so the first is the next due
   function automatic void find_due();
-    placement_due = -1;
-    foreach (placements[i])
-      if (placement_due < 0 || placements[i].at < placement_due)
-        placement_due = placements[i].at;
+    placement_due = (placements.size() == 0) ? -1 : placements[0].at;
+  endfunction
+
+  // Queue a placement after those of its cycle and earlier ones, and return
+  // how many placements of the same lane and cycle stand before it
+  function automatic int queue_placement(placement_t p);
+    int at_index;
+    int same = 0;
+    at_index = placements.size();
+    while (at_index > 0 && placements[at_index - 1].at > p.at)
+      at_index--;
+    for (int i = at_index - 1; i >= 0 && placements[i].at == p.at; i--)
+      if (placements[i].lane == p.lane)
+        same++;
+    placements.insert(at_index, p);
+    return same;
   endfunction
 
   // Charge a discarded answer to the tributary of the next answer phase. A
@@ -1452,12 +1476,12 @@ module tb_asarum_map;
   // Queue an answer for a lane's framer
   task automatic place_answer(int k, longint at, logic valid, int num, int unrequested = -1, longint deadline = 0,
                               bit counted = 1'b1);
-    foreach (placements[i])
-      if (placements[i].lane == k && placements[i].at == at)
-        fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
+    int same;
+    same = queue_placement('{k, at, valid, num, unrequested, deadline, counted});
+    for (int i = 0; i < same; i++)
+      fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
     if (at <= cycle + 3)
       fail($sformatf("lane %0d: answer placed in cycle %0d, too late at cycle %0d", k, at, cycle));
-    placements.push_back('{k, at, valid, num, unrequested, deadline, counted});
     find_due();
   endtask
 
@@ -1508,7 +1532,12 @@ module tb_asarum_map;
     repeat (n) @(posedge clk_core);
   endtask
 
+  // Sleep through most of a long wait and take the last cycles edge by edge,
+  // so that the wait ends at the same edge as one that follows every edge.
+  // The sleep stops 1% short, which leaves room for a rounded clock period.
   task automatic wait_until_cycle(longint c);
+    if (c - cycle > 100)
+      #(0.99 * real'(c - cycle - 3) * period_ns);
     while (cycle < c)
       @(posedge clk_core);
   endtask
@@ -2462,7 +2491,7 @@ module tb_asarum_map;
     logic [83:0]    adds [4];
     counter_rules_t rules [4];
     longint         start;
-    watchdog_cycles = 9 * MF;
+    watchdog_cycles = 8 * MF;
     set_lane(0, 1'b0, 0, 0, 0);
     set_lane(1, 1'b0, 782, 0, 0);
     set_lane(2, 1'b1, 0, 391, 782);
@@ -2479,7 +2508,7 @@ module tb_asarum_map;
     start_traffic(0);
     start = cycle;
     measure_from = start + MF;
-    measure_to = start + 6 * MF;
+    measure_to = start + 5 * MF + MF / 2;
     loop_start(4'hF, start + MF);
 
     wait_until_cycle(start + MF);
@@ -2487,9 +2516,12 @@ module tb_asarum_map;
     wait_until_cycle(start + 3 * MF + MF / 2);
     clear_counters(4'hF);
     progress("counters cleared");
-    wait_until_cycle(start + 5 * MF);
+    wait_until_cycle(start + 4 * MF + MF / 2);
     progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
-    wait_until_cycle(start + 6 * MF);
+
+    // Hold every tributary to its drop timing for a multiframe or more after
+    // the last lock, which comes before multiframe 3.7
+    wait_until_cycle(start + 5 * MF + MF / 2);
     for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
       rules[k].drop_slip_exact = 1'b1;
@@ -2602,20 +2634,22 @@ module tb_asarum_map;
       fail($sformatf("STATUS.LOM is %b after five good H4, expected 0000", value[7:4]));
     progress("loss of multiframe checked");
 
-    // Reads that meet the count of their tributary, eight per V1 row
-    for (int i = 0; i < 4; i++)
-      read_at_v1(0, v1_order(0, 16 * i), 9 * i);
-    progress("lane 0 counters read as their V1 bytes pass");
+    // Reads that meet the count of their tributary, eight per V1 row. The
+    // reads of lane 2 end about 120 cycles before the V1 byte of the first
+    // tributary read on lane 0, so both rows are read in one multiframe.
     for (int i = 0; i < 5; i++)
       read_at_v1(2, v1_order(2, 6 * i), 40 - 8 * i);
     progress("lane 2 counters read as their V1 bytes pass");
+    for (int i = 0; i < 4; i++)
+      read_at_v1(0, v1_order(0, 16 * i), 9 * i);
+    progress("lane 0 counters read as their V1 bytes pass");
 
     // presetn alone with a counter read in flight
     wait_quiet(4'h1, 2000);
     presetn_in_flight(0, 10);
     progress("presetn checked");
 
-    wait_until_cycle(start + 6 * MF);
+    wait_until_cycle(start + 5 * MF);
     rules[0] = rules_clean();
     rules[2] = rules_clean();
     rules[1] = rules_clean();
@@ -3339,7 +3373,7 @@ module tb_asarum_map;
     wait_until_cycle(start + 2 * MF + MF / 2);
     cfg_bip[0] = 1'b1;
     clear_counters(4'h1);
-    wait_until_cycle(start + 4 * MF);
+    wait_until_cycle(start + 3 * MF + MF / 2);
     wait_quiet(4'hF, 3000);
     progress("core reset with a counter read in flight");
 
@@ -3391,7 +3425,8 @@ module tb_asarum_map;
     program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
     progress("lanes programmed again");
 
-    wait_until_cycle(release_at + 4 * MF + MF / 2);
+    // Every dropped tributary locks again about 4.1 multiframes after the release
+    wait_until_cycle(release_at + 4 * MF + MF / 4);
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
   endtask
@@ -3432,7 +3467,7 @@ module tb_asarum_map;
     progress("counters cleared");
 
     // Soft reset of lane 1 alone
-    wait_until_cycle(start + 4 * MF);
+    wait_until_cycle(start + 3 * MF + MF / 2);
     wait_quiet(4'h2, 3000);
     write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
     apb_read(A_STATUS, value);
@@ -3463,7 +3498,7 @@ module tb_asarum_map;
     progress("lane 1 out of soft reset in VT1.5 mode");
 
     // ADD_EN of lane 0 and ENABLE of lane 3 in mid-multiframe
-    wait_until_cycle(start + 5 * MF + MF / 4);
+    wait_until_cycle(start + 4 * MF + MF / 4);
     wait_quiet(4'h1, 1000);
     write_add_en(0, every(0, 1, 84));
     progress("lane 0 odd tributaries add-enabled in mid-multiframe");
