@@ -307,3 +307,8 @@ handoff-fix: fix
 .PHONY: bench-fix
 bench-fix: $(FIX_RTL_DIR)/patched
 	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/asarum_map_fix.bench
+
+# picture of the fixed partition for the documents
+.PHONY: layout-image-fix
+layout-image-fix: fix-map_lane
+	PLATFORM_DIR=$(KIT_PLATFORM) $(PYTHON) scripts/layout_image.py $(MAP_LANE_FIX_DIR)/final.def doc/layout_map_lane_fix.png
