@@ -116,6 +116,8 @@ module sdh_source #(
   int          rx_normal_age [84];
   int          rx_mf [84];
   logic        rx_phase_known [3];
+  logic        rx_changed;
+  logic        rx_idle;
   int          pending [84][6];
   int          rx_vc_index [84];
   logic [1:0]  rx_bip [84];
@@ -178,6 +180,7 @@ module sdh_source #(
   endfunction
 
   function automatic void reset_receiver(int t);
+    rx_changed = 1'b1;
     rx_state[t] = RX_LOP;
     rx_pointer[t] = -1;
     rx_candidate[t] = -1;
@@ -326,6 +329,7 @@ module sdh_source #(
     logic        ndf_normal;
     logic        ndf_enabled;
     int          m;
+    rx_changed = 1'b1;
     w = {v1_word[t], v2_word[t]};
     value = w[9:0];
     ndf_normal = popcount({6'b0, w[15:12] ^ 4'b0110}) <= 1;
@@ -630,12 +634,15 @@ module sdh_source #(
 
     if (row == 0 && column == 0 && mode != mode_now)
       start_lane();
-    if (!rx_active) begin
+
+    // A receiver that stays inactive keeps its reset state, so it is reset once
+    if (!rx_active && !rx_idle) begin
       for (int i = 0; i < 3; i++)
         rx_phase_known[i] = 1'b0;
       for (int i = 0; i < 84; i++)
         reset_receiver(i);
     end
+    rx_idle = !rx_active;
 
     trib = -1;
     trib_v1 = 1'b0;
@@ -702,8 +709,10 @@ module sdh_source #(
             v1 = (phase == 0);
             if (v1) begin
               v1_byte_at[v] = lane_byte;
-              if (rx_active)
+              if (rx_active) begin
                 rx_phase_known[v] = 1'b1;
+                rx_changed = 1'b1;
+              end
             end
           end else if (pos / columns == 5) begin
             data = {6'b111111, 2'((phase + (h4_error[v] ? 2 : 1)) % 4)};
@@ -736,8 +745,13 @@ module sdh_source #(
 
     for (int i = 0; i < 3; i++)
       mf_pos[i] = (v1_byte_at[i] < 0) ? -1 : int'((lane_byte - v1_byte_at[i]) % 9720);
-    for (int i = 0; i < 84; i++)
-      rx_normal[i] = known(i) && rx_state[i] == RX_NORM;
+
+    // Renew the receiver states only when one may have changed
+    if (rx_changed) begin
+      for (int i = 0; i < 84; i++)
+        rx_normal[i] = known(i) && rx_state[i] == RX_NORM;
+      rx_changed = 1'b0;
+    end
     lane_byte++;
     column++;
     if (column == 270) begin
@@ -758,6 +772,8 @@ module sdh_source #(
     trib_v1 = 1'b0;
     record_valid = 1'b0;
     rx_normal = '0;
+    rx_changed = 1'b0;
+    rx_idle = 1'b0;
     mode_now = 1'b0;
     for (int i = 0; i < 3; i++) begin
       mf_pos[i] = -1;
@@ -775,17 +791,17 @@ module sdh_source #(
 
   assign current_mode = mode_now;
 
-  // Start on the first step so that the bench's settings are in place
+  // Start on the first step so that the bench's settings are in place. The
+  // step condition sits in the event control, so the cycles between lane
+  // bytes cost nothing.
   logic started = 1'b0;
 
-  always @(posedge clk) begin
-    if (step) begin
-      if (!started) begin
-        start_lane();
-        started = 1'b1;
-      end
-      next_lane_byte();
+  always @(posedge clk iff step) begin
+    if (!started) begin
+      start_lane();
+      started = 1'b1;
     end
+    next_lane_byte();
   end
 
 endmodule

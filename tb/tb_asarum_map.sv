@@ -1201,6 +1201,8 @@ module tb_asarum_map;
 
   // Follow requests, V1 bytes and the bench's own answers, once per cycle
   function automatic void follow_answers();
+    int first;
+    int last;
     for (int k = 0; k < 4; k++) begin
       int t;
       if (trib_add_req[k] === 1'b1) begin
@@ -1234,13 +1236,19 @@ module tb_asarum_map;
       fr_place[k] <= 1'b0;
     if (placement_due < 0 || placement_due > cycle + 2)
       return;
-    for (int i = placements.size() - 1; i >= 0; i--) begin
+
+    // Hand over the answers due, which stand together in the queue, the
+    // latest placed first, and then take them out
+    first = 0;
+    while (first < placements.size() && placements[first].at < cycle + 2)
+      first++;
+    last = first;
+    while (last < placements.size() && placements[last].at == cycle + 2)
+      last++;
+    for (int i = last - 1; i >= first; i--) begin
       placement_t p;
       int         k;
       p = placements[i];
-      if (p.at != cycle + 2)
-        continue;
-      placements.delete(i);
       k = p.lane;
 
       // Move a placement that needs a visit without a request on to the next visit
@@ -1249,7 +1257,7 @@ module tb_asarum_map;
         if (p.at > p.deadline)
           fail($sformatf("lane %0d: no visit of tributary %0d without a request was found", k, p.unrequested));
         else
-          placements.push_back(p);
+          void'(queue_placement(p));
         continue;
       end
       fr_place[k] <= 1'b1;
@@ -1261,6 +1269,8 @@ module tb_asarum_map;
           note_discard(k, p.at);
       end
     end
+    for (int i = first; i < last; i++)
+      placements.delete(first);
     find_due();
   endfunction
 
@@ -1288,11 +1298,25 @@ module tb_asarum_map;
     end
   endfunction
 
+  // The placements stand in the order of their cycles, and in the order
+  // placed within one cycle, so the first is the next due
   function automatic void find_due();
-    placement_due = -1;
-    foreach (placements[i])
-      if (placement_due < 0 || placements[i].at < placement_due)
-        placement_due = placements[i].at;
+    placement_due = (placements.size() == 0) ? -1 : placements[0].at;
+  endfunction
+
+  // Queue a placement after those of its cycle and earlier ones, and return
+  // how many placements of the same lane and cycle stand before it
+  function automatic int queue_placement(placement_t p);
+    int at_index;
+    int same = 0;
+    at_index = placements.size();
+    while (at_index > 0 && placements[at_index - 1].at > p.at)
+      at_index--;
+    for (int i = at_index - 1; i >= 0 && placements[i].at == p.at; i--)
+      if (placements[i].lane == p.lane)
+        same++;
+    placements.insert(at_index, p);
+    return same;
   endfunction
 
   // Charge a discarded answer to the tributary of the next answer phase. A
@@ -1338,12 +1362,12 @@ module tb_asarum_map;
   // Queue an answer for a lane's framer
   task automatic place_answer(int k, longint at, logic valid, int num, int unrequested = -1, longint deadline = 0,
                               bit counted = 1'b1);
-    foreach (placements[i])
-      if (placements[i].lane == k && placements[i].at == at)
-        fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
+    int same;
+    same = queue_placement('{k, at, valid, num, unrequested, deadline, counted});
+    for (int i = 0; i < same; i++)
+      fail($sformatf("lane %0d: two answers placed in cycle %0d", k, at));
     if (at <= cycle + 3)
       fail($sformatf("lane %0d: answer placed in cycle %0d, too late at cycle %0d", k, at, cycle));
-    placements.push_back('{k, at, valid, num, unrequested, deadline, counted});
     find_due();
   endtask
 
