@@ -131,7 +131,13 @@ module sdh_sink (
       bit_errors++;
       trib_errors[tributary]++;
       last_error_at[tributary] = cycles;
-      report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
+
+      // Format the text only where it is printed, because a slipping add
+      // store can break thousands of bits
+      if (messages < MESSAGE_LIMIT)
+        report($sformatf("tributary %0d: payload bit is %b, expected %b", tributary, value, expected));
+      else
+        report("");
     end
   endfunction
 

@@ -1418,7 +1418,12 @@ module tb_asarum_map;
     repeat (n) @(posedge clk_core);
   endtask
 
+  // Sleep through most of a long wait and take the last cycles edge by edge,
+  // so that the wait ends at the same edge as one that follows every edge.
+  // The sleep stops 1% short, which leaves room for a rounded clock period.
   task automatic wait_until_cycle(longint c);
+    if (c - cycle > 100)
+      #(0.99 * real'(c - cycle - 3) * period_ns);
     while (cycle < c)
       @(posedge clk_core);
   endtask
