@@ -2374,7 +2374,7 @@ module tb_asarum_map;
     logic [83:0]    adds [4];
     counter_rules_t rules [4];
     longint         start;
-    watchdog_cycles = 9 * MF;
+    watchdog_cycles = 8 * MF;
     set_lane(0, 1'b0, 0, 0, 0);
     set_lane(1, 1'b0, 782, 0, 0);
     set_lane(2, 1'b1, 0, 391, 782);
@@ -2391,7 +2391,7 @@ module tb_asarum_map;
     start_traffic(0);
     start = cycle;
     measure_from = start + MF;
-    measure_to = start + 6 * MF;
+    measure_to = start + 5 * MF + MF / 2;
     loop_start(4'hF, start + MF);
 
     wait_until_cycle(start + MF);
@@ -2399,9 +2399,12 @@ module tb_asarum_map;
     wait_until_cycle(start + 3 * MF + MF / 2);
     clear_counters(4'hF);
     progress("counters cleared");
-    wait_until_cycle(start + 5 * MF);
+    wait_until_cycle(start + 4 * MF + MF / 2);
     progress($sformatf("drop lock %0d %0d %0d %0d tributaries", drop_locked[0], drop_locked[1], drop_locked[2], drop_locked[3]));
-    wait_until_cycle(start + 6 * MF);
+
+    // Hold every tributary to its drop timing for a multiframe or more after
+    // the last lock, which comes before multiframe 3.7
+    wait_until_cycle(start + 5 * MF + MF / 2);
     for (int k = 0; k < 4; k++) begin
       rules[k] = rules_clean();
       rules[k].drop_slip_exact = 1'b1;
@@ -2514,20 +2517,22 @@ module tb_asarum_map;
       fail($sformatf("STATUS.LOM is %b after five good H4, expected 0000", value[7:4]));
     progress("loss of multiframe checked");
 
-    // Reads that meet the count of their tributary, eight per V1 row
-    for (int i = 0; i < 4; i++)
-      read_at_v1(0, v1_order(0, 16 * i), 9 * i);
-    progress("lane 0 counters read as their V1 bytes pass");
+    // Reads that meet the count of their tributary, eight per V1 row. The
+    // reads of lane 2 end about 120 cycles before the V1 byte of the first
+    // tributary read on lane 0, so both rows are read in one multiframe.
     for (int i = 0; i < 5; i++)
       read_at_v1(2, v1_order(2, 6 * i), 40 - 8 * i);
     progress("lane 2 counters read as their V1 bytes pass");
+    for (int i = 0; i < 4; i++)
+      read_at_v1(0, v1_order(0, 16 * i), 9 * i);
+    progress("lane 0 counters read as their V1 bytes pass");
 
     // presetn alone with a counter read in flight
     wait_quiet(4'h1, 2000);
     presetn_in_flight(0, 10);
     progress("presetn checked");
 
-    wait_until_cycle(start + 6 * MF);
+    wait_until_cycle(start + 5 * MF);
     rules[0] = rules_clean();
     rules[2] = rules_clean();
     rules[1] = rules_clean();
@@ -3251,7 +3256,7 @@ module tb_asarum_map;
     wait_until_cycle(start + 2 * MF + MF / 2);
     cfg_bip[0] = 1'b1;
     clear_counters(4'h1);
-    wait_until_cycle(start + 4 * MF);
+    wait_until_cycle(start + 3 * MF + MF / 2);
     wait_quiet(4'hF, 3000);
     progress("core reset with a counter read in flight");
 
@@ -3303,7 +3308,8 @@ module tb_asarum_map;
     program_lanes({cfg_mode[3], cfg_mode[2], cfg_mode[1], cfg_mode[0]}, adds);
     progress("lanes programmed again");
 
-    wait_until_cycle(release_at + 4 * MF + MF / 2);
+    // Every dropped tributary locks again about 4.1 multiframes after the release
+    wait_until_cycle(release_at + 4 * MF + MF / 4);
     check_counters(4'hF, rules, test);
     final_checks(4'hF, 4'hF, 4'hF);
   endtask
@@ -3344,7 +3350,7 @@ module tb_asarum_map;
     progress("counters cleared");
 
     // Soft reset of lane 1 alone
-    wait_until_cycle(start + 4 * MF);
+    wait_until_cycle(start + 3 * MF + MF / 2);
     wait_quiet(4'h2, 3000);
     write_lane_ctrl(1, 1'b1, 1'b0, 1'b1);
     apb_read(A_STATUS, value);
@@ -3375,7 +3381,7 @@ module tb_asarum_map;
     progress("lane 1 out of soft reset in VT1.5 mode");
 
     // ADD_EN of lane 0 and ENABLE of lane 3 in mid-multiframe
-    wait_until_cycle(start + 5 * MF + MF / 4);
+    wait_until_cycle(start + 4 * MF + MF / 4);
     wait_quiet(4'h1, 1000);
     write_add_en(0, every(0, 1, 84));
     progress("lane 0 odd tributaries add-enabled in mid-multiframe");
