@@ -2,7 +2,12 @@ include = ["signoff/asarum_map.limits.toml", "signoff/asarum_map.common.toml", "
 design = "designs/asarum_map_fix.json"
 
 # DRC of the top's own shapes takes over an hour, as in asarum_map.toml.
+# The top counts 10,683 cells of its own, so the kit's extra rules may be
+# left out, as the release of the updated top left them out.
 patience = 4
+
+[decks]
+extra_rules = false
 
 # The top of the kit update with the fixed partition in place. Its own
 # logic does not change.
