@@ -5201,7 +5201,7 @@ module tb_asarum_map;
     case (id)
       RC_REQ_STOP:   return "no request from the visit after s1 to that of r + 1";
       RC_DROP_STOP:  return "no drop byte from the visit after s1 to that of r + 1";
-      RC_REQ_LAST:   return "last request before the stop: visit of s1, T1";
+      RC_REQ_LAST:   return "last request before the stop: visit of s1, T1, answered with a byte in the stop";
       RC_REQ_FIRST:  return "first request after the restart: visit of r + 1, T1 + 1";
       RC_DROP_LAST:  return "last drop byte before the stop: visit of s1, T1";
       RC_DROP_FIRST: return "first drop byte after the restart: visit of r + 1, T1 + 1";
@@ -5364,6 +5364,10 @@ module tb_asarum_map;
       if (cycle == last_req && rs_req_last[k] && !(req && rt == rs_t1[k]))
         rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
                                                      k, rs_t1[k], cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
+      // The framer answers that request in the stop, with a byte, since its answers were withheld before
+      if (cycle == last_req + 6 && rs_req_last[k] && !(trib_add_valid[k] === 1'b1 && int'(trib_add_num[7*k+:7]) == rs_t1[k]))
+        rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no answer with a byte for tributary %0d at cycle %0d, six cycles after the request of s1 before the stop of restart %0d",
+                                                     k, rs_t1[k], cycle, rs_index));
       if (cycle == rs_new + RS_REQ && rs_req_first[k] && !(req && rt == first))
         rs_note(RC_REQ_FIRST, k, first, $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
                                                    k, first, cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
@@ -5573,12 +5577,14 @@ module tb_asarum_map;
     watchdog_cycles = 11 * MF;
     void'($value$plusargs("restart_bad=%d", rs_bad));
 
-    // Pointers that bring every J1 byte within 240 lane bytes of the start,
-    // so that the multiframe of the restarts closes soon after them
+    // AU-4 and STS-1 pointers that bring every J1 byte within 200 lane bytes
+    // of the start (522 puts it on the first byte of the SPE), so that every
+    // lane's multiframes start together and the one that holds the restarts
+    // closes soon after them
     set_lane(0, 1'b0, 522, 0, 0);
-    set_lane(1, 1'b0, 500, 0, 0);
-    set_lane(2, 1'b1, 522, 480, 450);
-    set_lane(3, 1'b1, 510, 510, 510);
+    set_lane(1, 1'b0, 560, 0, 0);
+    set_lane(2, 1'b1, 522, 550, 580);
+    set_lane(3, 1'b1, 540, 540, 540);
     for (int k = 0; k < 4; k++) begin
       spread(k, 900);
       cfg_ndf_first[k] = 1'b1;
