@@ -591,6 +591,7 @@ module tb_asarum_map;
   localparam int RS_WITHHELD_VT15 = 5;
   localparam int RS_WINDOW = 6;
   localparam int RS_STOPS = 7;
+  localparam int RS_FIRST_STOP = 106000;
   localparam int RC_REQ_STOP = 0;
   localparam int RC_DROP_STOP = 1;
   localparam int RC_REQ_LAST = 2;
@@ -5243,14 +5244,12 @@ module tb_asarum_map;
     return 1'b1;
   endfunction
 
-  // A candidate last strobe of the search, sampled at c0: stop after it when
-  // the visits of s1 and r + 1 surely send a byte on every lane, or at the
-  // last candidate anyway
-  function automatic void rs_consider(longint c0);
-    int         t1 [4];
-    int         t2 [4];
-    logic [3:0] sure1;
-    logic [3:0] sure2;
+  // The visits of s1 and r + 1 for a last strobe sampled at c0, and whether
+  // each surely sends a byte by what the follower knows now. Their last
+  // visits before came more than a calendar round earlier, so the answer
+  // for a later candidate can only get surer as its bytes come.
+  function automatic int rs_candidate(longint c0, output int t1 [4], output int t2 [4], output logic [3:0] sure1,
+                                      output logic [3:0] sure2);
     for (int k = 0; k < 4; k++) begin
       int n;
       n = tributaries(k);
@@ -5259,8 +5258,34 @@ module tb_asarum_map;
       sure1[k] = rs_sure(k, t1[k], c0);
       sure2[k] = rs_sure(k, t2[k], c0);
     end
-    if ((sure1 & sure2) != 4'hF && c0 < rs_search_to)
+    return $countones({sure1, sure2});
+  endfunction
+
+  // A candidate last strobe of the search, sampled at c0. At the first
+  // candidate the bench takes the one whose visits of s1 and r + 1 surely
+  // send a byte on the most lanes, the first of them on a tie, and stops
+  // after it.
+  longint      rs_target = -1;
+
+  function automatic void rs_consider(longint c0);
+    int         t1 [4];
+    int         t2 [4];
+    logic [3:0] sure1;
+    logic [3:0] sure2;
+    if (c0 == rs_search_from) begin
+      int best = -1;
+      for (longint c = rs_search_from; c <= rs_search_to; c += 7) begin
+        int count;
+        count = rs_candidate(c, t1, t2, sure1, sure2);
+        if (count > best) begin
+          best = count;
+          rs_target = c;
+        end
+      end
+    end
+    if (c0 < rs_target)
       return;
+    void'(rs_candidate(c0, t1, t2, sure1, sure2));
     rs_boundaries(rs_index - 1);
     rs_search_from = -1;
     rs_search_to = -1;
@@ -5619,10 +5644,16 @@ module tb_asarum_map;
     rs_on = 1'b1;
     loop_start(4'hF, start);
 
-    // Every tributary dropped, locked and followed, and the NDF records of the first multiframe made
+    // Every tributary dropped, locked and followed, and the NDF records of
+    // the first multiframe made. The stops then begin RS_FIRST_STOP cycles
+    // into the traffic at the earliest, which gives the leak accumulator
+    // follower more visits to narrow its credits and still ends the seven
+    // stops before the V1 bytes of the third multiframe.
     forever begin
       bit ready = 1'b1;
       wait_cycles(7 * 84);
+      if (cycle - start < RS_FIRST_STOP)
+        continue;
       for (int k = 0; k < 4; k++) begin
         for (int t = 0; t < tributaries(k); t++)
           if (!drop_lock[k][t] || !loop_started[k][t])
