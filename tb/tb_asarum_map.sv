@@ -591,6 +591,7 @@ module tb_asarum_map;
   localparam int RS_WITHHELD_VT15 = 5;
   localparam int RS_WINDOW = 6;
   localparam int RS_STOPS = 7;
+  localparam int RS_FIRST_STOP = 106000;
   localparam int RC_REQ_STOP = 0;
   localparam int RC_DROP_STOP = 1;
   localparam int RC_REQ_LAST = 2;
@@ -5236,7 +5237,7 @@ module tb_asarum_map;
     case (id)
       RC_REQ_STOP:   return "no request from the visit after s1 to that of r + 1";
       RC_DROP_STOP:  return "no drop byte from the visit after s1 to that of r + 1";
-      RC_REQ_LAST:   return "last request before the stop: visit of s1, T1";
+      RC_REQ_LAST:   return "last request before the stop: visit of s1, T1, answered with a byte in the stop";
       RC_REQ_FIRST:  return "first request after the restart: visit of r + 1, T1 + 1";
       RC_DROP_LAST:  return "last drop byte before the stop: visit of s1, T1";
       RC_DROP_FIRST: return "first drop byte after the restart: visit of r + 1, T1 + 1";
@@ -5278,14 +5279,12 @@ module tb_asarum_map;
     return 1'b1;
   endfunction
 
-  // A candidate last strobe of the search, sampled at c0: stop after it when
-  // the visits of s1 and r + 1 surely send a byte on every lane, or at the
-  // last candidate anyway
-  function automatic void rs_consider(longint c0);
-    int         t1 [4];
-    int         t2 [4];
-    logic [3:0] sure1;
-    logic [3:0] sure2;
+  // The visits of s1 and r + 1 for a last strobe sampled at c0, and whether
+  // each surely sends a byte by what the follower knows now. Their last
+  // visits before came more than a calendar round earlier, so the answer
+  // for a later candidate can only get surer as its bytes come.
+  function automatic int rs_candidate(longint c0, output int t1 [4], output int t2 [4], output logic [3:0] sure1,
+                                      output logic [3:0] sure2);
     for (int k = 0; k < 4; k++) begin
       int n;
       n = tributaries(k);
@@ -5294,8 +5293,34 @@ module tb_asarum_map;
       sure1[k] = rs_sure(k, t1[k], c0);
       sure2[k] = rs_sure(k, t2[k], c0);
     end
-    if ((sure1 & sure2) != 4'hF && c0 < rs_search_to)
+    return $countones({sure1, sure2});
+  endfunction
+
+  // A candidate last strobe of the search, sampled at c0. At the first
+  // candidate the bench takes the one whose visits of s1 and r + 1 surely
+  // send a byte on the most lanes, the first of them on a tie, and stops
+  // after it.
+  longint      rs_target = -1;
+
+  function automatic void rs_consider(longint c0);
+    int         t1 [4];
+    int         t2 [4];
+    logic [3:0] sure1;
+    logic [3:0] sure2;
+    if (c0 == rs_search_from) begin
+      int best = -1;
+      for (longint c = rs_search_from; c <= rs_search_to; c += 7) begin
+        int count;
+        count = rs_candidate(c, t1, t2, sure1, sure2);
+        if (count > best) begin
+          best = count;
+          rs_target = c;
+        end
+      end
+    end
+    if (c0 < rs_target)
       return;
+    void'(rs_candidate(c0, t1, t2, sure1, sure2));
     rs_boundaries(rs_index - 1);
     rs_search_from = -1;
     rs_search_to = -1;
@@ -5399,6 +5424,10 @@ module tb_asarum_map;
       if (cycle == last_req && rs_req_last[k] && !(req && rt == rs_t1[k]))
         rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of s1 before the stop of restart %0d (%s)",
                                                      k, rs_t1[k], cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
+      // The framer answers that request in the stop, with a byte, since its answers were withheld before
+      if (cycle == last_req + 6 && rs_req_last[k] && !(trib_add_valid[k] === 1'b1 && int'(trib_add_num[7*k+:7]) == rs_t1[k]))
+        rs_note(RC_REQ_LAST, k, rs_t1[k], $sformatf("lane %0d: no answer with a byte for tributary %0d at cycle %0d, six cycles after the request of s1 before the stop of restart %0d",
+                                                     k, rs_t1[k], cycle, rs_index));
       if (cycle == rs_new + RS_REQ && rs_req_first[k] && !(req && rt == first))
         rs_note(RC_REQ_FIRST, k, first, $sformatf("lane %0d: no request for tributary %0d at cycle %0d, the visit of r + 1 after restart %0d (%s)",
                                                    k, first, cycle, rs_index, pick(req, $sformatf("request for %0d", rt), "no request")));
@@ -5608,12 +5637,14 @@ module tb_asarum_map;
     watchdog_cycles = 11 * MF;
     void'($value$plusargs("restart_bad=%d", rs_bad));
 
-    // Pointers that bring every J1 byte within 240 lane bytes of the start,
-    // so that the multiframe of the restarts closes soon after them
+    // AU-4 and STS-1 pointers that bring every J1 byte within 200 lane bytes
+    // of the start (522 puts it on the first byte of the SPE), so that every
+    // lane's multiframes start together and the one that holds the restarts
+    // closes soon after them
     set_lane(0, 1'b0, 522, 0, 0);
-    set_lane(1, 1'b0, 500, 0, 0);
-    set_lane(2, 1'b1, 522, 480, 450);
-    set_lane(3, 1'b1, 510, 510, 510);
+    set_lane(1, 1'b0, 560, 0, 0);
+    set_lane(2, 1'b1, 522, 550, 580);
+    set_lane(3, 1'b1, 540, 540, 540);
     for (int k = 0; k < 4; k++) begin
       spread(k, 900);
       cfg_ndf_first[k] = 1'b1;
@@ -5648,10 +5679,16 @@ module tb_asarum_map;
     rs_on = 1'b1;
     loop_start(4'hF, start);
 
-    // Every tributary dropped, locked and followed, and the NDF records of the first multiframe made
+    // Every tributary dropped, locked and followed, and the NDF records of
+    // the first multiframe made. The stops then begin RS_FIRST_STOP cycles
+    // into the traffic at the earliest, which gives the leak accumulator
+    // follower more visits to narrow its credits and still ends the seven
+    // stops before the V1 bytes of the third multiframe.
     forever begin
       bit ready = 1'b1;
       wait_cycles(7 * 84);
+      if (cycle - start < RS_FIRST_STOP)
+        continue;
       for (int k = 0; k < 4; k++) begin
         for (int t = 0; t < tributaries(k); t++)
           if (!drop_lock[k][t] || !loop_started[k][t])
