@@ -89,7 +89,9 @@ Every lane finishes the work it has begun and then holds still:
 * The calendar visit and the add request of s1 are made. The drop bytes
   of the visits of s0 and s1 leave in s1 and s2, in phase 6 of the slot
   like every drop byte, and the answers to the requests of s0 and s1
-  arrive in s2 and s3, as in traffic.
+  arrive in s2 and s3, as in traffic. The framer bank must answer these
+  two requests as it answers every other, although they come after the
+  last strobe.
 * No tributary is visited after s1, so no add request is made after s1
   and no drop byte leaves after s2, until the strobe starts again. An
   answer that arrives while no request is open is ignored and counted
@@ -105,7 +107,9 @@ drop byte leaves in r + 2. Bytes pass through as always, exactly 10 cycles
 after they enter.
 
 A source that resumes its stream where it stopped, with the next byte of
-the same frame, therefore loses nothing. The drop and add bits of every
+the same frame, therefore loses nothing, as long as the framer bank
+likewise holds each tributary's add stream over the stop and goes on with
+it at the next request. The drop and add bits of every
 tributary run on in order, no event is counted, and every tributary is
 clean from slot r + 1 on. Counted without the stop, the drop timing of
 every tributary goes on as before it, within the bound of Drop bus, with
