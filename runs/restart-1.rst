@@ -16,11 +16,13 @@ patched RTL (``LONG_RTL=build/fix/rtl``).
 Release 1.0
 -----------
 
-The run fails on the released RTL. Ten of the fourteen checks fail::
+The run fails on the released RTL. Ten of the fourteen checks fail. The
+first stop follows the strobe of cycle 111,101, and the first restart, in
+phase 5, comes at cycle 179,146::
 
-    RESTART CHECK 0  FAIL: no request from the visit after s1 to that of r + 1: 1430 failures; lane 0 first at cycle 116997, restart 0, tributary 46
-    RESTART CHECK 1  FAIL: no drop byte from the visit after s1 to that of r + 1: 152014 failures; lane 0 first at cycle 117006, restart 0, tributary 46
-    RESTART CHECK 8  FAIL: dropped bits: no error, no resync, every tributary locked: 4 failures; lane 0 first at cycle 121283, restart 0, tributary 27
+    RESTART CHECK 0  FAIL: no request from the visit after s1 to that of r + 1: 1404 failures; lane 0 first at cycle 111124, restart 0, tributary 26
+    RESTART CHECK 1  FAIL: no drop byte from the visit after s1 to that of r + 1: 152132 failures; lane 0 first at cycle 111133, restart 0, tributary 26
+    RESTART CHECK 8  FAIL: dropped bits: no error, no resync, every tributary locked: 4 failures; lane 0 first at cycle 115403, restart 0, tributary 6
     RESTART CHECK 10 FAIL: event counters zero after the restarts: 294 failures; lane 0 first at cycle 616806, restart 6, tributary 0
     RESTART CHECK 11 pass: counter reads in flight at the restarts
     RESTART CHECK 12 pass: added tributaries: no bit or format error
@@ -29,65 +31,92 @@ The run fails on the released RTL. Ten of the fourteen checks fail::
 
 The released lanes keep visiting through the stop, so every drop store
 runs empty and keeps sending (checks 0 and 1), the dropped bits lose their
-order (73,303 bit errors on lane 0, check 8), and every one of the 294
-tributaries counts ``DROP_SLIP`` (check 10). The calendar also runs on
-through the stop, so the visits after a restart are not those that
-followed the last visit before it (checks 2, 3, 5, 6, 7 and 9).
+order (72,737 bit errors and 2,646 resyncs on lane 0, check 8), and every
+one of the 294 tributaries counts ``DROP_SLIP`` once (check 10). The
+calendar also runs on through the stop, so the visits after a restart are
+not those that followed the last visit before it (checks 2, 3, 5, 6, 7 and
+9, first at cycle 179,162 for the requests and 179,171 for the drop
+bytes).
 
-The restarts in phases 5 and 6 show the fault that the reading of the RTL
+The restarts in phases 5 and 6 show the fault that a reading of the RTL
 had found. The probe prints the first word B writes of each
 desynchronizer after the restart, against the tributary's own word B and
-that of the tributary visited before it:
+that of the tributary visited before it (read pointer and credit; running
+and the slip toggle are 1 throughout):
 
 .. list-table::
    :header-rows: 1
 
    * - Restart, lane
-     - Written to tributary
-     - Fields written (read pointer, credit)
+     - Tributary written
+     - Fields written
      - Its own fields
      - Fields of the tributary before it
-   * - phase 5, lane 0, cycle 185,024
-     - 62
-     - 64, 301,496
-     - 32, 167,268
-     - 61: 64, 301,496
-   * - phase 5, lane 2, cycle 185,024
-     - 83
-     - 145, 443,046
-     - 129, 73,436
-     - 82: 145, 443,046
-   * - phase 6, lane 0, cycle 256,241
-     - 29
-     - 169, 93,963
-     - 161, 334,049
-     - 28: 169, 93,963
+   * - phase 5, lane 0, cycle 179,151
+     - 42
+     - 16, 147,611
+     - 16, 82,075
+     - 41: 16, 147,611
+   * - phase 5, lane 1
+     - 42
+     - 0, 293,489
+     - 0, 326,257
+     - 41: 0, 293,489
+   * - phase 5, lane 2
+     - 0
+     - 34, 336,334
+     - 51, 1,970
+     - 83: 34, 336,334
+   * - phase 5, lane 3
+     - 0
+     - 50, 3,516
+     - 44, 281,540
+     - 83: 50, 3,516
+   * - phase 6, lane 0, cycle 250,333
+     - 4
+     - 64, 68,262
+     - 57, 274,640
+     - 3: 64, 68,262
+   * - phase 6, lane 1
+     - 4
+     - 48, 92,049
+     - 41, 248,486
+     - 3: 48, 92,049
+   * - phase 6, lane 2
+     - 4
+     - 100, 105,264
+     - 92, 400,176
+     - 3: 100, 105,264
+   * - phase 6, lane 3
+     - 4
+     - 92, 195,376
+     - 92, 413,506
+     - 3: 92, 195,376
 
 In both phases, on all four lanes, the visit taken in phase 5 lost its
 load in phase 0, and the desynchronizer wrote the previous tributary's
-read pointer and credit into this tributary's word B. After the restarts
-in phases 0 to 4 the first write equalled the previous tributary's fields
-only on lane 2, after the restarts in phases 0 and 1. During the stop
-every store of the lane ran empty in the same way, and the bench does not
-predict these fields, so the probe does not tell whether those two writes
-are wrong or merely equal. The counter reads in flight at the restarts
-were served, and the pass-through and the added bytes stayed right.
+read pointer and credit into this tributary's word B. At the restart in
+phase 5 the calendar had not stepped, so the same tributary was visited
+again at cycle 179,158. The counter reads in flight at the restarts were
+served, and the pass-through and the added bytes stayed right.
 
 Fixed RTL
 ---------
 
 On the RTL with ``eco/strobe_restart.patch`` the run passes, all fourteen
-checks with it, in 4.73 ms of simulated time::
+checks with it, in 4.64 ms of simulated time (630,788 cycles, 476,308 of
+them in the seven stops)::
 
-    [4731175000] restart: 7 stops, 96 visits at the boundaries held exactly (required requests and sure bytes)
+    [4635035000] restart: 7 stops, 96 visits at the boundaries held exactly (required requests and sure bytes)
     RESTART CHECK 8  pass: dropped bits: no error, no resync, every tributary locked
     RESTART CHECK 10 pass: event counters zero after the restarts
     BENCH PASS
 
-A copy of the fixed RTL whose calendar steps in every slot
-(``slot_live`` tied high) fails ten of the checks, among them the calendar
-order across the stops (check 6, 19,065 failures) and ``WRONG_NUM`` on 16
-tributaries (check 10).
+Copies of the fixed RTL fail it: one whose calendar steps in the slots
+without a strobe fails checks 2, 3, 5, 6, 7 and 9, and one that holds the
+phase after two slots without a strobe in place of four loses the answer
+to the request of s1 and fails checks 10 and 12 (``tb/README.rst``,
+Restarts of the strobe).
 
 Not covered
 -----------
