@@ -29,6 +29,21 @@ asarum_map_eco,setup_slack_ns,0.500205
 asarum_map_eco,synth_cells,3639
 asarum_map_eco,timed_endpoints,5555
 asarum_map_eco,wire_length_um,1.27102e+06
+asarum_map_fix,bench_lane_mbps,155.53
+asarum_map_fix,bench_pass_latency_cycles,10
+asarum_map_fix,cell_area_um2,178967
+asarum_map_fix,core_area_um2,5.61345e+06
+asarum_map_fix,die_area_um2,5.65306e+06
+asarum_map_fix,excepted_endpoints,178
+asarum_map_fix,exceptions,12
+asarum_map_fix,hold_slack_ns,0.0466
+asarum_map_fix,max_delays_ns,7.348
+asarum_map_fix,period_ns,7.348
+asarum_map_fix,power_mw,99.985
+asarum_map_fix,setup_slack_ns,0.500203
+asarum_map_fix,synth_cells,3639
+asarum_map_fix,timed_endpoints,5555
+asarum_map_fix,wire_length_um,1.27102e+06
 map_lane,bench_lane_mbps,155.53
 map_lane,bench_pass_latency_cycles,10
 map_lane,cell_area_um2,199853
@@ -57,3 +72,17 @@ map_lane_eco,setup_slack_ns,1.38105
 map_lane_eco,synth_cells,7635
 map_lane_eco,timed_endpoints,5281
 map_lane_eco,wire_length_um,661727
+map_lane_fix,bench_lane_mbps,155.53
+map_lane_fix,bench_pass_latency_cycles,10
+map_lane_fix,cell_area_um2,220718
+map_lane_fix,core_area_um2,1.06992e+06
+map_lane_fix,die_area_um2,1.08598e+06
+map_lane_fix,excepted_endpoints,0
+map_lane_fix,exceptions,5
+map_lane_fix,hold_slack_ns,0.060357
+map_lane_fix,period_ns,7.348
+map_lane_fix,power_mw,21.4886
+map_lane_fix,setup_slack_ns,1.373
+map_lane_fix,synth_cells,7623
+map_lane_fix,timed_endpoints,5287
+map_lane_fix,wire_length_um,667317
