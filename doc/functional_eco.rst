@@ -3,9 +3,10 @@ Functional ECO
 
 The strobe restart fix changes two registers' worth of logic in
 ``map_lane``. The slot timer's one-bit ``started`` register becomes a
-three-bit ``quiet`` count that stops the phase four slots after the last
-strobe, and the calendar steps ``cal_trib`` and loads ``cal_valid`` only in
-a slot that opened with a strobe (``slot_live``). The top's logic does not
+three-bit ``remaining`` count of the slots that may still run without a
+strobe, which stops the phase four slots after the last strobe, and the
+calendar steps ``cal_trib`` and loads ``cal_valid`` only in a slot that
+opened with a strobe (``slot_live``). The top's logic does not
 change. The fix is applied as a functional ECO to the kit update's routed
 layouts of both levels, so that release 1.0 keeps its RTL, scripts and
 layouts: ``make eco`` redoes nothing after a build of the fix, and the four

@@ -1,6 +1,11 @@
 fix-1: the strobe restart fix on the updated layouts
 ===================================================
 
+The figures of this record belong to the first version of the patch,
+whose run-on count reset to four. The review changed it to a count down
+from four that reset clears, and ``runs/signoff-13.rst`` records the ECO
+of that version and its sign-off.
+
 This run applied the strobe restart fix (``eco/strobe_restart.patch``) to
 the kit update's routed layouts of both levels as a functional ECO
 (``doc/functional_eco.rst``), with the scripts of ``c7dfc78``. ``make

@@ -56,3 +56,5 @@ stage-timing-1,2026-12-21,ecad29c,asarum_map,5_cts (kit update; func),0.171,0.00
 stage-timing-1,2026-12-21,ecad29c,asarum_map,8_finish (kit update; func),0.795,0.000,0.137,0,0,178967,83.89,10683,2.501,0.045,6.49,
 fix-1,2026-12-21,c7dfc78,map_lane,8_finish,1.468,0.000,0.187,,0,220727,55.47,14053,3.045,0.076,5.32,
 fix-1,2026-12-21,c7dfc78,asarum_map,8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
+signoff-13,2026-12-21,d0269ad,map_lane,fix 8_finish (func),1.453,0.000,0.186,,0,220718,55.47,14055,3.038,0.076,5.32,
+signoff-13,2026-12-21,4c692b3,asarum_map,fix 8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
