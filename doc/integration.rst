@@ -6,8 +6,48 @@ holds four ``map_lane`` partitions in a row, the lane and tributary-bus
 registers around them, the APB registers and two counter SRAMs. It has
 two clocks, ``clk_core`` (136.08 MHz) and ``pclk`` (50 MHz), which are
 asynchronous to each other, and one supply, ``VDD`` and ``VSS``. You
-integrate the layouts of the kit update, because they are the ones built
-and signed off on the updated kit (see Kit update below).
+integrate the fixed layouts of release 1.1, which are the layouts of the
+kit update with the strobe restart fix in each partition (see Kit update
+and Release 1.1 below).
+
+Release 1.1
+-----------
+
+The fix changes the logic of ``map_lane`` only. The top's own cells and
+wires are those of the kit update, byte for byte, and the partition keeps
+its pins, outline, SRAM places and clock tree. ``make handoff-fix`` puts
+the fixed views under ``fixed/`` in the hand-off, with the same files as
+``updated/`` below. Use those. Each partition now also holds 126 spare
+cells (Spare cells) and one scan chain of 454 flops in place of 452.
+
+.. list-table:: Sign-off figures of the fixed layouts (``signoff-13``)
+   :header-rows: 1
+
+   * - Figure
+     - ``map_lane``
+     - ``asarum_map``
+   * - Setup slack, slow corner (ns)
+     - +1.373
+     - +0.500
+   * - Hold slack (ns)
+     - +0.060
+     - +0.047
+   * - Power on the workload, typical corner (mW)
+     - 21.49
+     - 99.99
+   * - Static IR drop, worst rail
+     - 0.054%
+     - 0.125%
+   * - DRC and LVS
+     - passed
+     - passed
+
+Flat timing of the fixed layouts (``make flat-timing-fix``) gave +0.500 ns
+setup and +0.045 ns hold in ``func``, and port skew of -0.242 ns slow and
+-0.099 ns fast (``make target-check-fix``). The clock insertion delays,
+the hold report by endpoint group and the sections below give the figures
+of the updated layouts of release 1.0, unless they name the fixed ones.
+They were not measured again on the fixed layouts.
 
 Unless a figure names another run, the figures here come from the
 layouts of run ``eco-2``, rebuilt by ``make layout-asarum_map`` and
@@ -501,7 +541,7 @@ every chain at 40 ns per cycle, and all 19 passed.
      - Flops in
    * - 4k, 4k + 1, 4k + 2 (k = 0 to 3)
      - ``clk_core``
-     - 452 each
+     - 452 each (454 for 4k + 1 in release 1.1)
      - ``u_lanek``
    * - 4k + 3 (k = 0 to 3)
      - ``clk_core``
