@@ -525,7 +525,7 @@ limit.
 Scan chains
 -----------
 
-The block has 19 scan chains of 8,907 flops in all. Chain n runs from
+The block has 19 scan chains of 8,907 flops in all (8,915 in release 1.1). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain inverts its data. Chains 0
 to 15 are those of the partitions, four per lane, lane 0 first. The
 lengths come from ``make scan-check-eco`` on the layouts of run ``eco-2``
