@@ -1069,6 +1069,23 @@ module tb_asarum_map;
   endfunction
 
   // One visit of tributary t, with or without a byte sent
+  // One visit of the leak accumulator on a candidate's fill and credit
+  // range. Return whether the candidate still agrees with the drop bus.
+  function automatic logic credit_step(int fill, longint nominal, logic sent, inout longint lo, inout longint hi);
+    longint step;
+    step = nominal + longint'(fill - loop_c) * 4096;
+    lo = loop_limit(lo + step);
+    hi = loop_limit(hi + step);
+    if (sent) begin
+      if (lo < LOOP_DUE)
+        lo = LOOP_DUE;
+      lo -= LOOP_DUE;
+      hi -= LOOP_DUE;
+    end else if (hi >= LOOP_DUE)
+      hi = LOOP_DUE - 1;
+    return fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi;
+  endfunction
+
   function automatic void loop_visit(int k, int t, logic sent);
     longint nominal;
     int     alive = 0;
@@ -1093,22 +1110,11 @@ module tb_asarum_map;
       return;
     loop_visits[k]++;
     for (int i = 0; i < loop_left[k][t]; i++) begin
-      int     fill;
-      longint d;
       longint lo;
       longint hi;
-      fill = loop_f0[k][t][i] + loop_fill[k][t];
-      d = nominal + longint'(fill - loop_c) * 4096;
-      lo = loop_limit(loop_lo[k][t][i] + d);
-      hi = loop_limit(loop_hi[k][t][i] + d);
-      if (sent) begin
-        if (lo < LOOP_DUE)
-          lo = LOOP_DUE;
-        lo -= LOOP_DUE;
-        hi -= LOOP_DUE;
-      end else if (hi >= LOOP_DUE)
-        hi = LOOP_DUE - 1;
-      if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
+      lo = loop_lo[k][t][i];
+      hi = loop_hi[k][t][i];
+      if (credit_step(loop_f0[k][t][i] + loop_fill[k][t], nominal, sent, lo, hi)) begin
         loop_f0[k][t][alive] = loop_f0[k][t][i];
         loop_lo[k][t][alive] = lo;
         loop_hi[k][t][alive] = hi;
@@ -4539,22 +4545,11 @@ module tb_asarum_map;
         continue;
       nominal = (dut_mode[k] ? 64'd437230 : 64'd434965) + longint'(j - RATE_SPAN);
       for (int i = 0; i < rate_left[k][t][j]; i++) begin
-        int     fill;
-        longint d;
         longint lo;
         longint hi;
-        fill = rate_f0[k][t][j][i] + rate_fill[k][t];
-        d = nominal + longint'(fill - loop_c) * 4096;
-        lo = loop_limit(rate_lo[k][t][j][i] + d);
-        hi = loop_limit(rate_hi[k][t][j][i] + d);
-        if (sent) begin
-          if (lo < LOOP_DUE)
-            lo = LOOP_DUE;
-          lo -= LOOP_DUE;
-          hi -= LOOP_DUE;
-        end else if (hi >= LOOP_DUE)
-          hi = LOOP_DUE - 1;
-        if (fill >= 0 && fill <= 2 * store_bits && !(sent && fill < 8) && lo <= hi) begin
+        lo = rate_lo[k][t][j][i];
+        hi = rate_hi[k][t][j][i];
+        if (credit_step(rate_f0[k][t][j][i] + rate_fill[k][t], nominal, sent, lo, hi)) begin
           rate_f0[k][t][j][alive] = rate_f0[k][t][j][i];
           rate_lo[k][t][j][alive] = lo;
           rate_hi[k][t][j][alive] = hi;
