@@ -303,9 +303,11 @@ handoff-fix: fix
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	@echo "handoff-fix: $(HANDOFF)"
 
-# The testbench on the patched RTL, the strobe restart run included, for CI
+# The testbench on the patched RTL, the strobe restart run included, for
+# CI. The configuration names the updated kit's corners, so the kit is built
+# first.
 .PHONY: bench-fix
-bench-fix: $(FIX_RTL_DIR)/patched
+bench-fix: $(FIX_RTL_DIR)/patched $(KIT_BANNED)
 	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/asarum_map_fix.bench
 
 # picture of the fixed partition for the documents
