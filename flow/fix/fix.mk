@@ -307,7 +307,7 @@ handoff-fix: fix
 # CI. The configuration names the updated kit's corners, so the kit is built
 # first.
 .PHONY: bench-fix
-bench-fix: $(FIX_RTL_DIR)/patched $(KIT_BANNED)
+bench-fix: $(FIX_RTL_DIR)/patched build/kit/banned_cells.txt
 	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/asarum_map_fix.bench
 
 # picture of the fixed partition for the documents
