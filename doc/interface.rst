@@ -234,7 +234,10 @@ checked over the VC bytes since the last V5.
 A tributary is dropped from the first payload bit that follows both a V1
 byte and a V5 byte received since it last entered the normal state, the V1
 byte since ``ENABLE`` last rose. Neither that V5 byte nor any later byte of
-the tributary may have been received with ``ENABLE`` low.
+the tributary may have been received with ``ENABLE`` low. When ``ENABLE``
+rises in the slot of a tributary's V1 byte, the drop may start only after
+the next V5 byte: that V1 byte can count as received since the rise and,
+for the V5 byte before it, as received with ``ENABLE`` low.
 
 C-12 and VT1.5 SPE contents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,7 +611,8 @@ Requests that meet
        each rise you must keep ``ENABLE`` high for one calendar round (441
        cycles in TU-12 mode, 588 in VT1.5 mode), so that every tributary is
        visited before the next rise. Otherwise four rises can reach a
-       tributary between two of its visits, and it can then stop dropping
-       until its next V1 byte or send bits stored before the first fall.
+       tributary between two of its visits, and its drop can then start
+       elsewhere than TU pointer and VC byte positions gives, with bits
+       stored before the first fall.
    * - APB access and any reset
      - See the resets.
