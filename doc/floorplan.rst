@@ -185,24 +185,29 @@ chains on ``clk_core`` (449, 449, 449 and 450 flops in ``route-5``).
 Spare cells
 ~~~~~~~~~~~
 
-The fixed partition (release 1.1) carries spare cells, so that a later
-functional fix can be made in the metal layers alone. A fix of a few
-registers needs flops, two-input gates, inverters, a multiplexer and a
-buffer near the logic it changes, so the spares come in groups of nine
-(one ``sg13g2_dfrbpq_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``,
-two ``sg13g2_inv_2``, one ``sg13g2_mux2_2`` and one ``sg13g2_buf_2``). The
-count is about 1% of the partition's logic cells, which are the standard
-cells other than fill, diodes and clock-tree cells: 12,775 in the kit
-update's layout, so 128, rounded down to 14 groups, or 126 spares.
+The fixed partition carries spare cells, so that a later functional fix
+can be made in the metal layers alone. A fix of a few registers needs
+flops, two-input gates, inverters, a multiplexer and a buffer near the
+logic it changes, so the spares come in groups of nine (one
+``sg13g2_dfrbpq_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two
+``sg13g2_inv_2``, one ``sg13g2_mux2_2`` and one ``sg13g2_buf_2``). The count
+is about 1% of the partition's logic cells, which are the standard cells
+other than fill, decaps, diodes and clock-tree cells, counted after the
+patch is placed. In release 1.1 these were 12,775, so 128, rounded down to
+14 groups, or 126 spares. In release 1.2 they are 13,095, so 131, rounded
+up to 15 groups, or 135 spares (``make fix``, ``runs/fix-2.rst``).
 
 The groups follow the logic, which lies in the rows between the SRAMs'
 halos. Each run of rows with the same ends gets groups in proportion to
-its area, on a grid of roughly square cells: seven in the drop band
-between the drop store and the drop context, five in the add band between
-the add store and the add context, one in the west column beside the
-SRAMs and one in the south strip. Every placed logic cell of the fixed
-layout then lies within 273 um of a group, measured from the cell's origin
-to the group's centre. ``runs/fix-1.rst`` lists the places.
+its area, on a grid of roughly square cells. Release 1.2 has seven groups
+in the drop band between the drop store and the drop context, six in the
+add band between the add store and the add context, one in the west
+column beside the SRAMs and one in the south strip; release 1.1 had five
+in the add band and the rest as now. In release 1.1 every placed logic
+cell lay within 273 um of a group, measured from the cell's origin to the
+group's centre; that reach was not measured again on release 1.2's
+layout. ``build/map_lane/fix/spares.txt`` lists the groups and their
+places.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~
