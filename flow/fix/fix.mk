@@ -261,13 +261,13 @@ signoff-fix: signoff-map_lane_fix signoff-asarum_map_fix fix-check scan-check-fi
 signoff-map_lane_fix: fix-map_lane $(MAP_LANE_FIX_DIR)/synth.v $(FIX_RTL_DIR)/patched
 	$(SIGNOFF) run signoff/map_lane_fix.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane_fix
 
-signoff-asarum_map_fix: fix $(FIX_RTL_DIR)/patched
+signoff-asarum_map_fix: fix $(FIX_RTL_DIR)/patched $(ASARUM_MAP_ECO_DIR)/synth.v
 	$(SIGNOFF) run signoff/asarum_map_fix.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map_fix
 
 release-map_lane_fix: fix-map_lane $(MAP_LANE_FIX_DIR)/synth.v $(FIX_RTL_DIR)/patched
 	$(call release_run,map_lane_fix)
 
-release-asarum_map_fix: fix $(FIX_RTL_DIR)/patched
+release-asarum_map_fix: fix $(FIX_RTL_DIR)/patched $(ASARUM_MAP_ECO_DIR)/synth.v
 	$(call release_run,asarum_map_fix)
 
 # Hand-off of the fixed layouts beside release 1.0's: per level the GDS,
