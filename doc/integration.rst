@@ -6,48 +6,53 @@ holds four ``map_lane`` partitions in a row, the lane and tributary-bus
 registers around them, the APB registers and two counter SRAMs. It has
 two clocks, ``clk_core`` (136.08 MHz) and ``pclk`` (50 MHz), which are
 asynchronous to each other, and one supply, ``VDD`` and ``VSS``. You
-integrate the fixed layouts of release 1.1, which are the layouts of the
-kit update with the strobe restart fix in each partition (see Kit update
-and Release 1.1 below).
+integrate the fixed layouts of release 1.2, which are the layouts of the
+kit update with the strobe restart fix and the drop path fixes in each
+partition (see Kit update and Fixed layouts below).
 
-Release 1.1
------------
+Fixed layouts
+-------------
 
-The fix changes the logic of ``map_lane`` only. The top's own cells and
-wires are those of the kit update, byte for byte, and the partition keeps
-its pins, outline, SRAM places and clock tree. ``make handoff-fix`` puts
-the fixed views under ``fixed/`` in the hand-off, with the same files as
-``updated/`` below. Use those. Each partition now also holds 126 spare
-cells (Spare cells) and one scan chain of 454 flops in place of 452.
+The fixes change the logic of ``map_lane`` only. The top's own cells and
+wires are those of the kit update, byte for byte. The partition keeps its
+pins, outline and SRAM places, and its clock tree keeps its cells, except
+the leaf buffers of the demapper's and the desynchronizer's registers,
+which moved (``doc/functional_eco.rst``). ``make handoff-fix`` puts the
+fixed views under ``fixed/`` in the hand-off, with the same files as
+``updated/`` below. Use those. Each partition now also holds 135 spare
+cells (Spare cells), and its four scan chains hold 465, 454, 452 and 453
+flops in place of 452, 452, 452 and 453.
 
-.. list-table:: Sign-off figures of the fixed layouts (``signoff-13``)
+.. list-table:: Sign-off figures of the fixed layouts (``signoff-15``)
    :header-rows: 1
 
    * - Figure
      - ``map_lane``
      - ``asarum_map``
    * - Setup slack, slow corner (ns)
-     - +1.373
+     - +0.214
      - +0.500
    * - Hold slack (ns)
-     - +0.060
+     - +0.027
      - +0.047
    * - Power on the workload, typical corner (mW)
-     - 21.49
-     - 99.99
+     - 21.72
+     - 100.91
    * - Static IR drop, worst rail
-     - 0.054%
+     - 0.058%
      - 0.125%
    * - DRC and LVS
      - passed
      - passed
 
-Flat timing of the fixed layouts (``make flat-timing-fix``) gave +0.500 ns
-setup and +0.045 ns hold in ``func``, and port skew of -0.242 ns slow and
--0.099 ns fast (``make target-check-fix``). The clock insertion delays,
-the hold report by endpoint group and the sections below give the figures
-of the updated layouts of release 1.0, unless they name the fixed ones.
-They were not measured again on the fixed layouts.
+Flat timing of the fixed layouts (``make flat-timing-fix``, ``signoff-15``)
+gave +0.214 ns setup and +0.043 ns hold in ``func`` and +0.027 ns hold in
+``shift``, and port skew of -0.268 ns slow and +0.087 ns fast (``make
+target-check-fix``). The partition's setup slack is smaller than in the
+updated layout (+1.381 ns). The clock insertion delays, the hold report by endpoint
+group and the sections below give the figures of the updated layouts of
+release 1.0, unless they name the fixed ones. They were not measured again
+on the fixed layouts.
 
 Unless a figure names another run, the figures here come from the
 layouts of run ``eco-2``, rebuilt by ``make layout-asarum_map`` and
@@ -527,7 +532,7 @@ limit.
 Scan chains
 -----------
 
-The block has 19 scan chains of 8,907 flops in all (8,915 in release 1.1). Chain n runs from
+The block has 19 scan chains of 8,907 flops in all in the updated layouts and 8,967 in the fixed layouts of release 1.2 (``signoff-15``, ``make scan-check-fix-asarum_map``). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain inverts its data. Chains 0
 to 15 are those of the partitions, four per lane, lane 0 first. The
 lengths come from ``make scan-check-eco`` on the layouts of run ``eco-2``
@@ -543,7 +548,7 @@ every chain at 40 ns per cycle, and all 19 passed.
      - Flops in
    * - 4k, 4k + 1, 4k + 2 (k = 0 to 3)
      - ``clk_core``
-     - 452 each (454 for 4k + 1 in release 1.1)
+     - 452 each (465, 454 and 452 in release 1.2)
      - ``u_lanek``
    * - 4k + 3 (k = 0 to 3)
      - ``clk_core``
@@ -590,14 +595,15 @@ testbench on the netlists with ``scan_en`` held at 0.
 Spare cells
 -----------
 
-Each fixed partition (release 1.1) holds 126 spare cells for a later
-metal-only fix, in 14 groups of nine: one ``sg13g2_dfrbpq_2``, two
+Each fixed partition (release 1.2) holds 135 spare cells for a later
+metal-only fix, in 15 groups of nine: one ``sg13g2_dfrbpq_2``, two
 ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one
 ``sg13g2_mux2_2`` and one ``sg13g2_buf_2`` (Floorplan, Spare cells). Their
 inputs are tied low through a ``sg13g2_tielo`` each and their outputs are
 open. A spare flop takes its clock from the nearest leaf of the clock tree
 and is held in reset. The spares are named ``spare_NN_KIND`` and are on no
-scan chain.
+scan chain. The groups and centres below are those that ``make fix`` wrote
+to ``build/map_lane/fix/spares.txt`` in ``signoff-15``.
 
 .. list-table::
    :header-rows: 1
@@ -608,14 +614,14 @@ scan chain.
    * - ``spare_00``
      - south strip, under the add store
      - (440.6, 30.2)
-   * - ``spare_01`` to ``spare_05``
+   * - ``spare_01`` to ``spare_06``
      - add band, between the add store and the add context
      - (113.0, 272.2), (331.4, 272.2), (549.8, 272.2), (768.2, 272.2),
-       (440.6, 415.8)
-   * - ``spare_06``
+       (222.2, 415.8), (659.0, 415.8)
+   * - ``spare_07``
      - west column
      - (43.2, 619.9)
-   * - ``spare_07`` to ``spare_13``
+   * - ``spare_08`` to ``spare_14``
      - drop band, between the drop store and the drop context
      - (113.0, 835.4), (331.4, 835.4), (549.8, 835.4), (768.2, 835.4),
        (149.4, 1009.3), (440.6, 1009.3), (731.8, 1009.3)
