@@ -24,7 +24,7 @@ asarum_map_eco,exceptions,12
 asarum_map_eco,hold_slack_ns,0.0466
 asarum_map_eco,max_delays_ns,7.348
 asarum_map_eco,period_ns,7.348
-asarum_map_eco,power_mw,99.9181
+asarum_map_eco,power_mw,99.293
 asarum_map_eco,setup_slack_ns,0.500205
 asarum_map_eco,synth_cells,3639
 asarum_map_eco,timed_endpoints,5555
@@ -67,7 +67,7 @@ map_lane_eco,excepted_endpoints,0
 map_lane_eco,exceptions,5
 map_lane_eco,hold_slack_ns,0.059454
 map_lane_eco,period_ns,7.348
-map_lane_eco,power_mw,21.467
+map_lane_eco,power_mw,21.3156
 map_lane_eco,setup_slack_ns,1.38105
 map_lane_eco,synth_cells,7635
 map_lane_eco,timed_endpoints,5281
