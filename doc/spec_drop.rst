@@ -309,7 +309,9 @@ exact:
   own read instead (Desynchronizer, below).
 * The demapper takes ``read_pointer`` and ``slip_toggle`` from the
   desynchronizer's word B write register when T_c(k - 1) = T_s(k). It reads
-  them in phase 5, one cycle after that write.
+  them in phase 5, one cycle after that write. Without that write and with
+  ``visit_epoch`` old, it takes its own ``write_pointer`` as the read
+  pointer instead (Demapper, below).
 
 A visit reads the store in phases 2 and 3 of slot k + 1, after the store
 writes of every lane byte whose write pointer it has taken, so a bit counts
@@ -405,7 +407,13 @@ The demapper also detects overflow. When the fill plus the byte's bits
 would exceed STORE_BITS, it drops the byte's bits, moves the write pointer
 to the read pointer plus the centre C, so bits are lost once, and sets
 ``event_overflow``. The fill here takes the read pointer from the
-forwarding described above, so it is exact.
+forwarding described above, so it is exact. Until a tributary's first
+visit after a rise of the enable, word B still holds the read pointer of
+before the fall. That visit restarts the store at the write pointer from
+before the lane byte of its slot, even when it is read in the slot of a
+byte and so comes after that byte. While ``visit_epoch`` is old, the fill
+therefore counts as 0, and the byte is written from its own write pointer
+and never taken for an overflow.
 
 Desynchronizer
 ~~~~~~~~~~~~~~
@@ -446,7 +454,9 @@ earliest, N or more slots after the rise. That byte can meet the first
 visit only in its own slot, where the V1 byte passed in the slot of the
 rise and that slot is the tributary's calendar slot. The restart takes the
 write pointer from the word B read, which comes before the demapper's write
-of that byte, so it discards no bit of the new epoch in any alignment.
+of that byte, so it discards no bit of the new epoch in any alignment. The
+demapper checks that byte against an empty store (Demapper, above), so the
+store then holds that byte's bits and nothing stored before the fall.
 
 Both epochs have two bits, so four rises of the enable between two visits
 of a tributary look like none to it. The tributary carries on as if the

@@ -9,7 +9,8 @@
 FIX_MODULES := u_slot_timer u_calendar u_demapper u_desynchronizer
 
 # patches in the order of application
-FIX_PATCHES := eco/strobe_restart.patch eco/vc_position.patch eco/pointer_runs.patch eco/desync_epoch.patch
+FIX_PATCHES := eco/strobe_restart.patch eco/vc_position.patch eco/pointer_runs.patch eco/desync_epoch.patch \
+	eco/restart_fill.patch
 FIX_DIR := $(BUILD)/fix
 FIX_RTL_DIR := $(FIX_DIR)/rtl
 FIX_LANE_RTL := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(LANE_RTL))
