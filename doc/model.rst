@@ -161,9 +161,11 @@ A two-bit lane epoch counts the rises, and the first visit in a new epoch
 restarts the tributary whatever its V1 byte has set. In a
 slot where a lane byte and a visit of the tributary meet, the byte is taken
 first, but a restart in a new epoch goes back to the write pointer from
-before that byte. Each stored bit keeps the slot of the byte that wrote it,
-and each restart its slot, so the bytes sent show where their bits came
-from.
+before that byte. Until that first visit the store counts as empty, so a
+lane byte is checked and written against its own write pointer and never
+overflows against a read pointer from before the fall. Each stored bit
+keeps the slot of the byte that wrote it, and each restart its slot, so the
+bytes sent show where their bits came from.
 
 The self-tests require that a tributary enabled throughout sends its bits in
 order without a slip at 58 and 96 bits in both modes, and that a rise of
@@ -181,6 +183,15 @@ positions). ``test_rise_in_the_v1_slot_at_the_visit`` raises ``ENABLE`` in
 the slot of a V1 byte that is also the calendar slot of TU-12 tributaries
 0, 3 and 6 and requires the restart N slots later and the drop to begin
 with the byte after V1.
+
+``test_rise_in_the_v1_slot_after_a_full_store`` runs the same rise on those
+tributaries at pointer 80 and 58 bits. The lane is first enabled 1000 slots
+before the V1 byte of the multiframe before, so the drop starts at its V5
+byte and holds 56 bits when ``ENABLE`` falls in the calendar slot N slots
+before the rise. The byte after V1 would overflow against the read pointer
+from before the fall. The test requires the restart at that byte, no
+overflow, and the drop to begin with that byte, with every bit sent from a
+byte after V1 and in order.
 
 Store depth
 -----------

@@ -243,7 +243,11 @@ class DropContext:
         self.pointer_before_byte = self.write_pointer
         dropping = self.active and self.synced and self.enable and self.epoch == self.lane_epoch
         if dropping and bits:
-            if self.fill() + bits > self.store_bits:
+            # Count the store as empty until the first visit in a new epoch,
+            # because the read pointer still dates from before the fall and
+            # that visit restarts from the write pointer before this byte.
+            fill = self.fill() if self.visit_epoch == self.lane_epoch else 0
+            if fill + bits > self.store_bits:
                 self.write_pointer = (self.read_pointer + self.centre) % self.limit
                 self.overflows += 1
             else:

@@ -552,6 +552,42 @@ class EnableWrites(unittest.TestCase):
                 self.assertEqual(self.bits_after(context, rise)[0], rise + calendar)
                 self.check_drop(context, rise, v1_slots)
 
+    def test_rise_in_the_v1_slot_after_a_full_store(self):
+        print("enable: at 58 bits, a rise in the V1 and calendar slot after a fall that skips"
+              " the visit before it keeps the byte after V1 without an overflow")
+        calendar = Geometry(TU12).tributaries
+        for tributary in (0, 3, 6):
+            lane_bytes = desync.tributary_bytes(TU12, tributary, 80, 0, 8)
+            v1_bytes = [slot for slot, role, _ in lane_bytes if role == desync.V1]
+            rise = [slot for slot in v1_bytes if slot % calendar == tributary][0]
+            before = max(slot for slot, _, _ in lane_bytes if slot < rise)
+            after, _, bits = min(byte for byte in lane_bytes if byte[0] > rise)
+
+            # Enable the lane first 1000 slots before the V1 byte of the
+            # multiframe before, so the drop starts at its V5 byte and the
+            # fill is still high when the enable falls.
+            first = v1_bytes[v1_bytes.index(rise) - 1] - 1000
+            fall = rise - calendar
+            switches = {first: True, fall: False, rise: True}
+            with self.subTest(tributary=tributary, rise=rise):
+                self.assertLess(before, fall)
+                self.assertEqual(after, rise + calendar)
+
+                # check that the byte after V1 would overflow the store left by the fall
+                held, _ = desync.simulate_enable(TU12, tributary, 58, {first: True, fall: False},
+                                                 pointer=80)
+                print("  tributary %d: fill %d bits at the fall, %d bits in the byte after V1"
+                      % (tributary, held.fill(), bits))
+                self.assertEqual(held.overflows, 0)
+                self.assertGreater(held.fill() + bits, 58)
+
+                context, v1_slots = desync.simulate_enable(TU12, tributary, 58, switches, pointer=80)
+                restarts = [slot for slot in context.restarts if slot >= rise]
+                self.assertEqual(restarts[0], after)
+                self.assertEqual(context.overflows, 0, "overflow after the rise")
+                self.assertEqual(self.bits_after(context, rise)[0], after)
+                self.check_drop(context, rise, v1_slots)
+
     def test_drop_starts_at_the_first_payload_bit(self):
         print("enable: with pointer 50, the first bit sent after a rise at any slot of two rounds"
               " comes from the first payload byte that the interface allows")
