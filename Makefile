@@ -347,7 +347,7 @@ signoff-asarum_map: layout-asarum_map
 	$(SIGNOFF) run signoff/asarum_map.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/asarum_map
 
 # continuous integration, step by step; see .ci/run
-CI_STEPS := lock bench-map_lane bench-asarum_map bench-fix bench-fix-extra xprop-check xprop-check-fix reset-check reset-check-fix reset-check-test \
+CI_STEPS := lock model-test bench-map_lane bench-asarum_map bench-fix bench-fix-extra bench-fix-floor xprop-check xprop-check-fix reset-check reset-check-fix reset-check-test \
   counter-check \
   kit-update-test macro-places-test fix-test \
   place-map_lane equiv-map_lane scan-check-map_lane-placed early-map_lane early-asarum_map floorplan-check

@@ -2516,6 +2516,7 @@ module tb_asarum_map;
       "restart":    run_restart();
       "vc_cut":     run_vc_cut();
       "enable_rise": run_enable_rise();
+      "enable_rise_full": run_enable_rise_full();
       "pointer_runs": run_pointer_runs();
       default:      fail($sformatf("unknown run %s", test));
     endcase
@@ -5639,6 +5640,37 @@ module tb_asarum_map;
     return position % 35 >= 3 && position % 35 <= 33;
   endfunction
 
+  // Raise ENABLE of lane k in phase 1 to 3 of the slot of the V1 byte of
+  // tributary trib at cycle v1, before the activity decision of that byte,
+  // and check that the byte after V1 comes in the slot of the first visit
+  // after the rise
+  task automatic rise_in_v1_slot(int k, int trib, longint v1, output bit risen);
+    aim_t a;
+    risen = 1'b0;
+    @(posedge pclk);
+    for (int j = 3; j < 400 && !risen; j++) begin
+      a = aim_from(pclk_edge_at + PCLK_NS * j);
+      risen = a.clear && a.slot == v1 && a.phase >= 1 && a.phase <= 3;
+    end
+    if (!risen) begin
+      fail($sformatf("lane %0d: no pclk edge lands ENABLE in the slot of cycle %0d before its activity decision", k, v1));
+      return;
+    end
+    exact_start(4'b1 << k);
+    rise_land[k] = a.land;
+    write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b1, a.setup_end, a.land);
+    aim_rises[a.phase]++;
+    progress($sformatf("lane %0d: ENABLE rises, seen from cycle %0d (phase %0d) in the slot of the V1 byte of tributary %0d",
+                       k, a.land, a.phase, trib));
+
+    // The byte after V1 meets the first visit after the rise
+    while (cycle < v1 + 7 * 62 || slot_phase != 0)
+      @(posedge clk_core);
+    if (src_trib[k] != trib || src_tu_index[k] != 1)
+      fail($sformatf("lane %0d tributary %0d: the byte after V1 is not in the slot of cycle %0d, the first visit after the rise (cycle %0d, tributary %0d byte %0d)",
+                     k, trib, v1 + 7 * 63, cycle, src_trib[k], src_tu_index[k]));
+  endtask
+
   // Drop ENABLE of lane k for a few slots and raise it again in the slot of a
   // V1 byte that is also its tributary's calendar slot, between from and to.
   // No byte of that tributary passes while ENABLE is low, so its drop must
@@ -5648,8 +5680,7 @@ module tb_asarum_map;
     longint drop_base = -1;
     longint v1 = -1;
     int     trib = -1;
-    aim_t   a;
-    bit     found = 1'b0;
+    bit     risen;
     int     n = 7 * tributaries(k);
     while (drop_base < 0) begin
       @(posedge clk_core);
@@ -5679,28 +5710,9 @@ module tb_asarum_map;
     write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b0);
     progress($sformatf("lane %0d: ENABLE falls for a few slots before the V1 byte of tributary %0d (pointer %0d), in its calendar slot at cycle %0d",
                        k, trib, cfg_ptr[k][trib], v1));
-    @(posedge pclk);
-    for (int j = 3; j < 400 && !found; j++) begin
-      a = aim_from(pclk_edge_at + PCLK_NS * j);
-      found = a.clear && a.slot == v1 && a.phase >= 1 && a.phase <= 3;
-    end
-    if (!found) begin
-      fail($sformatf("lane %0d: no pclk edge lands ENABLE in the slot of cycle %0d before its activity decision", k, v1));
+    rise_in_v1_slot(k, trib, v1, risen);
+    if (!risen)
       return;
-    end
-    exact_start(4'b1 << k);
-    rise_land[k] = a.land;
-    write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b1, a.setup_end, a.land);
-    aim_rises[a.phase]++;
-    progress($sformatf("lane %0d: ENABLE rises, seen from cycle %0d (phase %0d) in the slot of the V1 byte of tributary %0d",
-                       k, a.land, a.phase, trib));
-
-    // The byte after V1 meets the first visit after the rise
-    while (cycle < v1 + 7 * 62 || slot_phase != 0)
-      @(posedge clk_core);
-    if (src_trib[k] != trib || src_tu_index[k] != 1)
-      fail($sformatf("lane %0d tributary %0d: the byte after V1 is not in the slot of cycle %0d, the first visit after the rise (cycle %0d, tributary %0d byte %0d)",
-                     k, trib, v1 + 7 * 63, cycle, src_trib[k], src_tu_index[k]));
     wait_cycles(7 * 63 * 15);
     if (rise_v1_at[k][trib] != v1)
       fail($sformatf("lane %0d tributary %0d: V1 byte noted at cycle %0d, the bench aimed at %0d", k, trib,
@@ -5802,6 +5814,333 @@ module tb_asarum_map;
       end
       progress($sformatf("lane %0d: %0d of %0d tributaries started with a bit between their V1 byte and the V5 byte after it, V1 slots %0d to %0d cycles after the rise",
                          k, rise_good[k], tributaries(k), low, high));
+      if (rise_good[k] != tributaries(k))
+        fail($sformatf("lane %0d: %0d tributaries did not start right after the rise", k, tributaries(k) - rise_good[k]));
+    end
+    final_checks(4'hF, 4'hF, 4'hF);
+  endtask
+
+  // Rises of ENABLE in the slot of a V1 byte after a fall that also takes
+  // the visit 63 slots before it (enable_rise_full). The store then holds
+  // every bit written since the tributary's last visit before the fall when
+  // the byte after V1 meets the first visit after the rise.
+  typedef struct {
+    int     lane;
+    int     trib;
+    longint v1;
+    longint fall;
+    longint rise;
+    longint next_bit;
+    longint written;
+    int     fill;
+    int     passed;
+  } full_event_t;
+
+  full_event_t full_events [$];
+  int          full_trib [4] = '{-1, -1, -1, -1};
+  logic        full_past_v1 [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint      full_v5_made [4] = '{-1, -1, -1, -1};
+
+  // Note the source's bit count at the first V5 byte after the V1 byte of
+  // each lane's aimed tributary
+  always @(posedge clk_core)
+    for (int k = 0; k < 4; k++)
+      if (full_trib[k] >= 0 && traffic_on && sdh_in_strobe === 1'b1 && src_trib[k] == full_trib[k]) begin
+        if (src_trib_v1[k])
+          full_past_v1[k] = 1'b1;
+        else if (src_trib_v5[k] && full_past_v1[k] && full_v5_made[k] < 0)
+          full_v5_made[k] = src_trib_made[k];
+      end
+
+  // Payload bits that the source has mapped into tributary t of lane k
+  function automatic longint source_made(int k, int t);
+    case (k)
+      0: return g_lane[0].u_source.made[t];
+      1: return g_lane[1].u_source.made[t];
+      2: return g_lane[2].u_source.made[t];
+      default: return g_lane[3].u_source.made[t];
+    endcase
+  endfunction
+
+  // Whether a pclk edge from the next one on lands ENABLE in phase 1 to 3 of
+  // the slot of cycle v1, as rise_in_v1_slot needs
+  function automatic bit v1_slot_aimable(longint v1);
+    for (int j = 1; j < 1000; j++) begin
+      aim_t a;
+      a = aim_from(pclk_edge_at + PCLK_NS * j);
+      if (a.land > v1 + 3)
+        return 1'b0;
+      if (a.clear && a.slot == v1 && a.phase >= 1 && a.phase <= 3)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Take ENABLE of lane k down and up again around the first V1 row after
+  // not_before. The candidates are the tributaries with a pointer from
+  // lowest to lowest + 4 whose V1 byte falls in their own calendar slot, in
+  // a slot where a pclk edge can land the rise, and whose byte after V1 is a
+  // data byte 63 slots later. In the order of their V1 bytes, the bench
+  // takes the first whose store, once its byte before V1 has arrived, holds
+  // enough bits for the byte after V1 to exceed STORE_BITS, or else the
+  // last. ENABLE falls after that byte and before the calendar decides the
+  // visit 63 slots before V1, and rises in the slot of the V1 byte, so the
+  // visits of both slots are skipped and no byte of the tributary arrives
+  // while ENABLE is low.
+  task automatic fall_before_v1_visit(int k, longint not_before, int lowest);
+    longint drop_base = -1;
+    longint v1 [63];
+    longint prior [63];
+    longint earliest = -1;
+    int     candidates [$];
+    int     unaimable = 0;
+    int     n = 7 * tributaries(k);
+    int     passed = 0;
+    int     trib = -1;
+    int     fill = 0;
+    longint next_bit = 0;
+    longint written = 0;
+    aim_t   a;
+    bit     found = 1'b0;
+    bit     risen;
+
+    // Find the calendar from the drop bus
+    while (drop_base < 0) begin
+      @(posedge clk_core);
+      if (trib_drop_valid[k] === 1'b1)
+        drop_base = cycle - 7 * longint'(trib_drop_num[7*k+:7]);
+    end
+    for (int t = 0; t < 63; t++) begin
+      v1[t] = v1_slot_after(k, t, 0, not_before);
+      if (v1[t] >= 0 && (earliest < 0 || v1[t] < earliest))
+        earliest = v1[t];
+    end
+    if (earliest < 0) begin
+      fail($sformatf("lane %0d: no V1 byte after cycle %0d to aim ENABLE at", k, not_before));
+      return;
+    end
+
+    // Foresee the bytes around each V1 byte of the row from the last frame
+    wait_until_cycle(earliest - 7 * 150);
+    for (int t = 0; t < 63; t++) begin
+      int trib_seen;
+      int frame;
+      int index;
+      if (v1[t] < 0 || v1[t] > earliest + 7 * 70 || cfg_ptr[k][t] < lowest || cfg_ptr[k][t] > lowest + 4
+          || !data_after_v1(cfg_ptr[k][t]) || modulo(v1[t] + DROP_DELAY - 1 - drop_base - 7 * t, n) != 0)
+        continue;
+      if (!foresee(k, v1[t] + 7 * 63, trib_seen, frame, index) || trib_seen != t || frame != 0 || index != 1)
+        continue;
+      prior[t] = -1;
+      for (int gap = 72; gap <= 81 && prior[t] < 0; gap += 9)
+        if (foresee(k, v1[t] - 7 * gap, trib_seen, frame, index) && trib_seen == t && frame == 3 && index == 35)
+          prior[t] = v1[t] - 7 * gap;
+      if (prior[t] < 0)
+        continue;
+      if (!v1_slot_aimable(v1[t])) begin
+        unaimable++;
+        continue;
+      end
+      candidates.push_back(t);
+    end
+    candidates.sort() with (v1[item]);
+    if (candidates.size() == 0) begin
+      fail($sformatf("lane %0d: no V1 byte with a pointer from %0d to %0d in its calendar slot and a data byte 63 slots after it, from cycle %0d",
+                     k, lowest, lowest + 4, earliest));
+      return;
+    end
+    progress($sformatf("lane %0d: %0d tributaries with pointers from %0d to %0d have their V1 byte in their calendar slot and a data byte 63 slots later, from cycle %0d, and %0d more have no pclk edge for the rise",
+                       k, candidates.size(), lowest, lowest + 4, v1[candidates[0]], unaimable));
+
+    // Take the first candidate whose byte after V1 would overflow the store
+    foreach (candidates[i]) begin
+      int t = candidates[i];
+      int r = int'((prior[t] / 7) % FRAME_BYTES);
+      wait_until_cycle(prior[t] + 2);
+      if (ring_at[k][r] != prior[t] || ring_trib[k][r] != t || ring_index[k][r] != 35) begin
+        fail($sformatf("lane %0d tributary %0d: the byte of cycle %0d is not its last byte before V1, as the bench foresaw",
+                       k, t, prior[t]));
+        continue;
+      end
+      if (exact_next[k][t] == 0 || exact_breaks[k][t] != 0) begin
+        passed++;
+        progress($sformatf("lane %0d tributary %0d passed over, its dropped stream is not placed", k, t));
+        continue;
+      end
+      written = source_made(k, t);
+      next_bit = exact_next[k][t];
+      fill = int'(written - next_bit + 1);
+      if (fill + 8 > store_bits || i == candidates.size() - 1) begin
+        trib = t;
+        break;
+      end
+      passed++;
+      progress($sformatf("lane %0d tributary %0d passed over, %0d bits stored after its byte before V1 (C + %0d)",
+                         k, t, fill, fill - loop_c));
+    end
+    if (trib < 0) begin
+      fail($sformatf("lane %0d: no candidate left to aim ENABLE at", k));
+      return;
+    end
+
+    // Fall after the byte before V1, in time to skip the visit 63 slots before V1
+    @(posedge pclk);
+    for (int j = 3; j < 60 && !found; j++) begin
+      a = aim_from(pclk_edge_at + PCLK_NS * j);
+      found = a.clear && a.land >= prior[trib] + 5 && a.land <= v1[trib] - 7 * 63 - 1;
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d: no pclk edge lands ENABLE between cycles %0d and %0d", k, prior[trib] + 5,
+                     v1[trib] - 7 * 63 - 1));
+      return;
+    end
+    gap_allowed[k] = '1;
+    full_trib[k] = trib;
+    full_past_v1[k] = 1'b0;
+    full_v5_made[k] = -1;
+    aim_last_request[k] = a.slot + REQUEST_DELAY;
+    aim_first_request[k] = 64'h7FFF_FFFF_FFFF;
+    write_lane_ctrl(k, 1'b0, dut_mode[k], 1'b0, a.setup_end, a.land);
+    aim_falls[a.phase]++;
+    progress($sformatf("lane %0d: ENABLE falls, seen from cycle %0d (phase %0d), %0d slots before the V1 byte of tributary %0d (pointer %0d) at cycle %0d, its byte before V1 at %0d, %0d bits stored (C + %0d)",
+                       k, a.land, a.phase, (v1[trib] - a.slot) / 7, trib, cfg_ptr[k][trib], v1[trib], prior[trib],
+                       fill, fill - loop_c));
+
+    // Rise in the slot of the V1 byte
+    aim_first_request[k] = v1[trib] + 7 + REQUEST_DELAY;
+    rise_in_v1_slot(k, trib, v1[trib], risen);
+    if (!risen)
+      return;
+    full_events.push_back('{k, trib, v1[trib], a.land, rise_land[k], next_bit, written, fill, passed});
+  endtask
+
+  // Each aimed tributary starts after its V1 byte, or after the next V5
+  // byte, with no bit stored before the fall, no break and no DROP_SLIP.
+  // Return how many events held enough bits to overflow the store with the
+  // byte after V1 against the read pointer of the last visit before the fall.
+  task automatic judge_full_events(output int reached);
+    reached = 0;
+    foreach (full_events[i]) begin
+      full_event_t e;
+      int          k;
+      int          t;
+      longint      first;
+      longint      after_v1;
+      longint      after_v5;
+      string       outcome;
+      e = full_events[i];
+      k = e.lane;
+      t = e.trib;
+      first = exact_first[k][t];
+      after_v1 = rise_low[k][t] + 1;
+      after_v5 = full_v5_made[k] + 1;
+      if (e.fill + 8 > store_bits)
+        reached++;
+      if (rise_v1_at[k][t] != e.v1)
+        fail($sformatf("lane %0d tributary %0d: V1 byte noted at cycle %0d, the bench aimed at %0d", k, t,
+                       rise_v1_at[k][t], e.v1));
+      if (rise_low[k][t] != e.written)
+        fail($sformatf("lane %0d tributary %0d: payload bits %0d to %0d arrived between its byte before V1 and its V1 byte",
+                       k, t, e.written + 1, rise_low[k][t]));
+      if (full_v5_made[k] < 0)
+        fail($sformatf("lane %0d tributary %0d: no V5 byte came after its aimed V1 byte", k, t));
+
+      // Name where the drop took up again
+      if (first < 0)
+        outcome = "nothing dropped";
+      else if (first == after_v1)
+        outcome = "the first bit after its V1 byte";
+      else if (first == after_v5)
+        outcome = "the first bit after the next V5 byte";
+      else if (first < e.next_bit)
+        outcome = $sformatf("%0d bits before its V1 byte, received before the fall, and %0d of them dropped before it too",
+                            e.written + 1 - first, e.next_bit - first);
+      else if (first <= e.written)
+        outcome = $sformatf("%0d bits before its V1 byte, received before the fall", e.written + 1 - first);
+      else
+        outcome = "neither bit that the interface allows";
+      progress($sformatf("lane %0d tributary %0d (pointer %0d, %0d passed over): V1 byte at cycle %0d, ENABLE low from cycle %0d to %0d, read pointer at bit %0d, %0d bits written, fill %0d (C + %0d); dropped again from bit %0d, %s (after V1 %0d, after V5 %0d), %0d breaks, DROP_SLIP %0d",
+                         k, t, cfg_ptr[k][t], e.passed, e.v1, e.fall, e.rise, e.next_bit, e.written, e.fill,
+                         e.fill - loop_c, first, outcome, after_v1, after_v5, exact_breaks[k][t],
+                         obs_cnt[k][t][6]));
+      if (first < 0)
+        fail($sformatf("lane %0d tributary %0d: nothing dropped after ENABLE rose in the slot of its V1 byte", k, t));
+      else if (first != after_v1 && first != after_v5)
+        fail($sformatf("lane %0d tributary %0d: the first bit dropped after ENABLE rose in the slot of its V1 byte is bit %0d of its payload, expected bit %0d (after V1) or %0d (after the next V5 byte); %s",
+                       k, t, first, after_v1, after_v5, outcome));
+      if (exact_breaks[k][t] != 0)
+        fail($sformatf("lane %0d tributary %0d: the dropped stream broke %0d times after the rise in the slot of its V1 byte",
+                       k, t, exact_breaks[k][t]));
+    end
+  endtask
+
+  // ENABLE of each lane falls about 70 slots before a V1 byte that is also
+  // its tributary's calendar slot and rises in that slot
+  task automatic run_enable_rise_full();
+    counter_rules_t rules [4];
+    longint         start;
+    int             au [4] = '{615, 15, 198, 381};
+    int             lowest [4] = '{2, 72, 107, 37};
+    int             reached;
+    watchdog_cycles = 7 * MF;
+
+    // All lanes TU-12, pointers 2 to 6, 37 to 41, 72 to 76 and 107 to 111,
+    // which put a data byte after V1 at the end of a long run of them. The
+    // AU-4 pointers bring 21 V1 bytes of each lane into their calendar
+    // slots in multiframe 4, in rows 567 slots apart. Near nominal rate the
+    // store holds only C + 11 or C + 12 bits after the byte before V1, and
+    // each bit that a tributary gains on NOMINAL after its drop starts adds
+    // about one. The rate offsets are therefore the source's limit, one bit
+    // per multiframe either way, and the rows come three multiframes after
+    // the drop starts, which brings the even tributaries to C + 14.
+    for (int k = 0; k < 4; k++) begin
+      set_lane(k, 1'b0, au[k], 0, 0);
+      spread(k, 300);
+      for (int t = 0; t < 63; t++) begin
+        cfg_ptr[k][t] = 35 * (t % 4) + 2 + t % 5;
+        cfg_ppm[k][t] = (t % 2 == 0) ? 977 : -977;
+      end
+      rate_check[k] = '0;
+      rx_keep[k] = 1'b1;
+    end
+    start_after_ndf(4'b0000, 9, 4'hF, start);
+    wait_until_cycle(start + MF + MF / 4);
+    exact_start(4'hF);
+    progress("exact drop streams watched on every lane");
+
+    // One event per lane, in the order of their V1 rows, each lane on its own pointers
+    for (int k = 0; k < 4; k++)
+      fall_before_v1_visit(k, start + 4 * MF, lowest[k]);
+    aim_report();
+
+    // The V1 bytes of multiframe 5 close the records of the events
+    wait_until_cycle(start + 5 * MF + MF / 4);
+    for (int k = 0; k < 4; k++) begin
+      rules[k] = rules_clean();
+      rules[k].drop_slip_exact = 1'b1;
+    end
+    check_counters(4'hF, rules, test);
+
+    // The last tributaries take up their drop after the V5 bytes of multiframe 5
+    wait_until_cycle(start + 6 * MF + MF / 8);
+    exact_report(4'hF, 1'b0);
+    judge_full_events(reached);
+    progress($sformatf("%0d of %0d aimed tributaries held enough bits for the byte after V1 to exceed %0d bits against the read pointer from before the fall",
+                       reached, full_events.size(), store_bits));
+    if (full_events.size() != 4)
+      fail($sformatf("enable_rise_full: %0d of 4 lanes took their aimed fall and rise", full_events.size()));
+
+    // The store holds at most C + 29 bits with the byte before V1 (the
+    // specification's Overflow bound), so from 89 bits on the byte after V1
+    // can't exceed it and only the starts are held
+    if (store_bits >= 89)
+      progress($sformatf("a %0d-bit store can't overflow with the byte after V1 (C + 29 + 8 = %0d bits at most), so this depth holds the starts alone",
+                         store_bits, loop_c + 37));
+    else if (reached == 0)
+      fail("enable_rise_full: no aimed tributary held enough bits for the byte after V1 to overflow its store against the read pointer from before the fall");
+    for (int k = 0; k < 4; k++) begin
+      progress($sformatf("lane %0d: %0d of %0d tributaries started with a bit between their V1 byte and the V5 byte after it",
+                         k, rise_good[k], tributaries(k)));
       if (rise_good[k] != tributaries(k))
         fail($sformatf("lane %0d: %0d tributaries did not start right after the rise", k, tributaries(k) - rise_good[k]));
     end

@@ -328,6 +328,15 @@ bench-fix-extra: $(FIX_RTL_DIR)/patched
 	  $(MAKE) --no-print-directory bench-run RUN=$$run LONG_RTL=$(FIX_RTL_DIR) || exit 1; \
 	done
 
+# Runs of the fixed design at the specification's floor depth of 58 bits,
+# for CI
+FIX_FLOOR_RUNS := enable_rise_full
+
+.PHONY: bench-fix-floor
+bench-fix-floor: $(FIX_RTL_DIR)/patched
+	$(MAKE) --no-print-directory bench-store-floor LONG_RTL=$(FIX_RTL_DIR) STORE_RUNS="$(FIX_FLOOR_RUNS)" \
+	  STORE_WORK=$(LONG_WORK)/fix_store_$(STORE_BITS)
+
 # picture of the fixed partition for the documents
 .PHONY: layout-image-fix
 layout-image-fix: fix-map_lane
