@@ -1,7 +1,7 @@
 Functional ECO
 ==============
 
-Four fixes to ``map_lane`` are applied together as one functional ECO to
+Five fixes to ``map_lane`` are applied together as one functional ECO to
 the kit update's routed layouts of both levels. Each is a unified diff
 against ``rtl/`` in ``eco/``, applied in this order:
 
@@ -26,6 +26,10 @@ against ``rtl/`` in ``eco/``, applied in this order:
    * - ``eco/desync_epoch.patch``
      - The desynchronizer keeps the lane's enable epoch of its last visit in
        word B and restarts a tributary at its first visit in a new epoch.
+   * - ``eco/restart_fill.patch``
+     - The demapper checks and writes a byte against an empty store while
+       the desynchronizer's epoch in word B is old, since that first visit
+       restarts the store from the write pointer before the byte.
 
 The top's logic does not change. Release 1.0 keeps its RTL, scripts and
 layouts, so ``make eco`` redoes nothing after a build of the fix, and the
@@ -122,6 +126,10 @@ The partition's stages
    * - ``6_route``
      - ``flow/fix/6_route.tcl``
      - fill, detailed route, repair of router and antenna violations
+   * - ``6_timing``
+     - ``flow/fix/6_timing.tcl``
+     - setup and hold repair on the extracted wires, placement and routing
+       of what it adds
    * - ``7_eco``
      - ``flow/map_lane/7_eco.tcl``
      - the release's electrical repair
@@ -162,8 +170,14 @@ The partition's stages
 
 Every new load on an old net goes to a net with fewer than eight loads,
 the constraints' fanout limit, and else to the nearest net of the same
-buffer tree that has room. The new cells are placed near the cells they
-connect to and legalized. The old cells of the changed modules (the
+buffer tree that has room. Each new cell is first put at the middle of the
+placed cells that it connects to. Global placement then spreads the new
+cells from there, with every other cell locked and a target density of 0.7,
+above the routed partition's 56%, and they are legalized. The first step
+alone left chains of new cells that each read a sequencer output near the
+sequencer, so that paths into the demapper ran there and back
+(``runs/fix-3.rst``).
+The old cells of the changed modules (the
 demapper and the desynchronizer, ``patch_movable`` in
 ``flow/fix/settings.tcl``) may shift to make room, and their nets are
 routed again, while every other cell stays locked. A register that hangs
@@ -179,6 +193,13 @@ that repair shifted are put back, and the new cells are legalized around
 them. Every net whose pins changed loses its wires and is routed again, in
 up to twelve rounds of router and antenna repair. The stage stops if an
 old cell outside the changed modules moved.
+
+``6_timing`` repairs setup, then hold with a margin of 0.05 ns, on the
+routed and extracted partition. Old cells keep their place and size, but
+repair may buffer any net, because a new clock leaf of a patch register can
+move hold on an old path into it, such as a scan chain link. What repair
+adds is legalized with every old cell locked, and the nets of the changed
+cells are routed again.
 
 Spare cells
 -----------

@@ -38,6 +38,7 @@ apply_patch
 # Place the new cells among the locked old ones, then the spares, so that
 # the patch takes the free sites nearest to its logic first.
 seed_locations $patch_new_insts
+spread_new_cells $patch_density
 place_new_cells $patch_movable
 
 # Old cells of the changed modules may make room for the new ones nearby.
@@ -173,6 +174,9 @@ puts $stream "logic_cells [dict get $spares logic]"
 puts $stream "spare_groups [dict get $spares groups]"
 puts $stream "spare_cells [dict get $spares spares]"
 puts $stream "nets_rerouted $rerouted"
+close $stream
+set stream [open $build_dir/5_patch.cells w]
+puts $stream [join [lsort [lmap inst $patch_new_insts { $inst getName }]] \n]
 close $stream
 set stream [open $build_dir/5_patch.removed w]
 puts $stream [join [lsort $patch_dead_names] \n]

@@ -874,6 +874,29 @@ proc seed_locations {all_insts} {
   }
 }
 
+# Spread the new cells from their seeds by global placement, every other
+# cell locked. Seeds alone left chains of cells that each read a sequencer
+# output near the sequencer, and their paths ran there and back.
+proc spread_new_cells {density} {
+  set locked {}
+  set new_names [dict create]
+  foreach inst $::patch_new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $new_names [$inst getName]] && $status in {PLACED FIRM SUGGESTED}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst $status]
+    }
+  }
+  global_placement -skip_initial_place -density $density
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+
 # Legalize the new cells with every other cell locked.
 proc place_new_cells {{movable {}}} {
   set locked {}

@@ -70,7 +70,7 @@ FIX_COMMON := flow/fix/settings.tcl flow/fix/cones.tcl flow/fix/spares.tcl flow/
 map_lane_fix_dir = $(MAP_LANE_FIX_DIR)
 asarum_map_fix_dir = $(ASARUM_MAP_FIX_DIR)
 map_lane_fix_env = LEVEL=map_lane PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(MAP_LANE_SDC) \
-	BUILD_DIR=$(MAP_LANE_FIX_DIR) BASE_DIR=$(MAP_LANE_ECO_DIR)
+	BUILD_DIR=$(MAP_LANE_FIX_DIR) BASE_DIR=$(MAP_LANE_ECO_DIR) ROUTED_STAGE=6_timing
 asarum_map_fix_env = LEVEL=asarum_map PLATFORM_DIR=$(KIT_PLATFORM) SDC_FILE=$(ASARUM_MAP_SDC) \
 	BUILD_DIR=$(ASARUM_MAP_FIX_DIR) LANE_DIR=$(MAP_LANE_FIX_DIR) BASE_DIR=$(ASARUM_MAP_ECO_DIR)
 
@@ -90,13 +90,14 @@ $$($(1)_fix_dir)/$(2).odb: $$($(1)_fix_dir)/$(2).hash $(if $(5),$$($(1)_fix_dir)
 	@touch $$@
 endef
 
-# partition: the patch and the spares, the changed nets' routing, then the
-# release's electrical repair and finish
+# partition: the patch and the spares, the changed nets' routing, timing
+# repair of the routed patch, then the release's electrical repair and finish
 $(eval $(call fix_stage,map_lane,5_patch,flow/fix/5_patch.tcl,$(MAP_LANE_FIX_DIR)/patch.tcl $(MAP_LANE_SDC) \
 	$(MAP_LANE_ECO_DIR)/8_finish.hash,))
 $(MAP_LANE_FIX_DIR)/5_patch.odb: $(MAP_LANE_ECO_DIR)/8_finish.odb
 $(eval $(call fix_stage,map_lane,6_route,flow/fix/6_route.tcl,,5_patch))
-$(eval $(call fix_stage,map_lane,7_eco,flow/map_lane/7_eco.tcl,,6_route))
+$(eval $(call fix_stage,map_lane,6_timing,flow/fix/6_timing.tcl,,6_route))
+$(eval $(call fix_stage,map_lane,7_eco,flow/map_lane/7_eco.tcl,,6_timing))
 $(eval $(call fix_stage,map_lane,8_finish,flow/map_lane/8_finish.tcl,flow/stream_gds.py,7_eco))
 $(MAP_LANE_FIX_DIR)/final.gds $(MAP_LANE_FIX_DIR)/final.def $(MAP_LANE_FIX_DIR)/final.v \
 	$(MAP_LANE_FIX_DIR)/final.spef: $(MAP_LANE_FIX_DIR)/8_finish.odb
@@ -274,7 +275,7 @@ release-asarum_map_fix: fix $(FIX_RTL_DIR)/patched $(ASARUM_MAP_ECO_DIR)/synth.v
 # Hand-off of the fixed layouts beside release 1.0's: per level the GDS,
 # DEF, netlist, SPEF, LEF, the timing views and the constraints of each
 # mode, and the fix's patch and scripts, with the manifest written again
-FIX_SCRIPTS := $(FIX_PATCHES) eco/cone_patch.py flow/fix/5_patch.tcl flow/fix/6_route.tcl \
+FIX_SCRIPTS := $(FIX_PATCHES) eco/cone_patch.py flow/fix/5_patch.tcl flow/fix/6_route.tcl flow/fix/6_timing.tcl \
   flow/fix/cones.tcl flow/fix/spares.tcl flow/fix/top.tcl flow/fix/settings.tcl flow/fix/fix.mk
 
 $(HANDOFF)/fixed/map_lane/map_lane_%.sdc: fix scripts/write_mode_sdc.tcl $(MAP_LANE_SDC)

@@ -43,6 +43,13 @@ set route_repair_rounds 12
 # where the locked old cells left room.
 set patch_setup_margin 1.0
 
+# Target density of the new cells' global placement, above the routed
+# partition's 56% so that they take the gaps among the old cells
+set patch_density 0.7
+
+# Hold margin of the repair on the routed patch, on extracted wires
+set route_hold_margin 0.05
+
 # Old cells that the placement of the patch may shift, those of the modules
 # that the fixes change. Their registers stay on their clock leaves.
 set patch_movable {u_demapper.* u_desynchronizer.*}

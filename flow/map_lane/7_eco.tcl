@@ -6,7 +6,7 @@ source [file dirname [info script]]/../clock.tcl
 source [file dirname [info script]]/../eco.tcl
 
 read_corner_libraries
-read_db $build_dir/6_route.odb
+read_db $build_dir/[flow_env ROUTED_STAGE 6_route].odb
 source $rc_script
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/7_eco.spef
