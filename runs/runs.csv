@@ -58,3 +58,5 @@ fix-1,2026-12-21,c7dfc78,map_lane,8_finish,1.468,0.000,0.187,,0,220727,55.47,140
 fix-1,2026-12-21,c7dfc78,asarum_map,8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
 signoff-13,2026-12-21,d0269ad,map_lane,fix 8_finish (func),1.453,0.000,0.186,,0,220718,55.47,14055,3.038,0.076,5.32,
 signoff-13,2026-12-21,4c692b3,asarum_map,fix 8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
+fix-3,2026-12-23,94e4ffb,map_lane,8_finish,0.768,0.000,0.228,,0,226740,56.03,14645,3.052,0.098,5.63,
+fix-3,2026-12-23,94e4ffb,asarum_map,8_finish (func),0.795,0.000,0.137,,0,178967,83.89,10683,2.501,0.045,6.49,
