@@ -368,7 +368,11 @@ or while the lane has no multiframe phase.
 An elastic store of ``STORE_BITS`` (96) bits per tributary sits between the
 demapper and the drop bus. When it would overflow or underflow, the
 tributary's store is re-centred, which loses or repeats bits once, and the
-multiframe counts into ``DROP_SLIP``.
+multiframe counts into ``DROP_SLIP``. After an SPE cut short by an early
+``j1`` (a new AU-4 or STS-1 pointer by NDF), the store may slip once at
+any depth that ``STORE_BITS`` allows, because the cut can bring two of a
+tributary's runs of bytes without payload closer together than the TU or
+VT structure does.
 
 Add bus
 ~~~~~~~

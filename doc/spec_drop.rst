@@ -584,6 +584,14 @@ free. Below 73 bits a start that meets a cut SPE before a decrement can
 therefore lose bits once, which ``DROP_SLIP`` counts, so choose 73 bits or
 more where that is not acceptable.
 
+The model sampled no SPE cut short by an early ``j1``. Such a cut can end a
+tributary's frame just after one run of bytes without payload and bring the
+next run after only a few payload bytes, so the fill falls below the trough
+of the table. The ranges above and the two bits of margin therefore do not
+cover the underflow side after a cut SPE, and the store may underflow once
+there, which ``DROP_SLIP`` counts (interface document, Drop bus). No depth is
+derived at which this cannot happen.
+
 Above 64 bits, store word 0 of
 tributary t at address t holds bits 0 to 63 and word 1 at 128 + t holds the
 rest.
