@@ -874,31 +874,9 @@ proc seed_locations {all_insts} {
   }
 }
 
-# Spread the new cells from their seeds by global placement, every other
-# cell locked. Seeds alone left chains of cells that each read a sequencer
-# output near the sequencer, and their paths ran there and back.
-proc spread_new_cells {density} {
-  set locked {}
-  set new_names [dict create]
-  foreach inst $::patch_new_insts {
-    dict set new_names [$inst getName] 1
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    set status [$inst getPlacementStatus]
-    if {![dict exists $new_names [$inst getName]] && $status in {PLACED FIRM SUGGESTED}} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [list $inst $status]
-    }
-  }
-  global_placement -skip_initial_place -density $density
-  foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-}
-
-# Legalize the new cells with every other cell locked.
-proc place_new_cells {{movable {}}} {
+# Lock every placed cell other than the new ones and those matching the
+# movable patterns, and return the cells locked with their old status.
+proc lock_old_cells {movable} {
   set locked {}
   set new_names [dict create]
   foreach inst $::patch_new_insts {
@@ -918,10 +896,29 @@ proc place_new_cells {{movable {}}} {
       lappend locked [list $inst $status]
     }
   }
-  detailed_placement
+  return $locked
+}
+
+proc unlock_cells {locked} {
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
-  puts "patch: [dict size $new_names] new cells placed, [llength $locked] cells held"
+}
+
+# Spread the new cells from their seeds by global placement, every other
+# cell locked. Seeds alone left chains of cells that each read a sequencer
+# output near the sequencer, and their paths ran there and back.
+proc spread_new_cells {density} {
+  set locked [lock_old_cells {}]
+  global_placement -skip_initial_place -density $density
+  unlock_cells $locked
+}
+
+# Legalize the new cells with every other cell locked.
+proc place_new_cells {{movable {}}} {
+  set locked [lock_old_cells $movable]
+  detailed_placement
+  unlock_cells $locked
+  puts "patch: [llength $::patch_new_insts] new cells placed, [llength $locked] cells held"
 }
