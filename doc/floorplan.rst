@@ -195,19 +195,20 @@ is about 1% of the partition's logic cells, which are the standard cells
 other than fill, decaps, diodes and clock-tree cells, counted after the
 patch is placed. In release 1.1 these were 12,775, so 128, rounded down to
 14 groups, or 126 spares. In release 1.2 they are 13,095, so 131, rounded
-up to 15 groups, or 135 spares (``make fix``, ``runs/fix-2.rst``).
+up to 15 groups, or 135 spares (``make fix``, ``runs/fix-2.rst``). In
+release 1.3 they are 13,129, which gives the same 15 groups
+(``runs/fix-3.rst``).
 
 The groups follow the logic, which lies in the rows between the SRAMs'
-halos. Each run of rows with the same ends gets groups in proportion to
-its area, on a grid of roughly square cells. Release 1.2 has seven groups
-in the drop band between the drop store and the drop context, six in the
-add band between the add store and the add context, one in the west
-column beside the SRAMs and one in the south strip; release 1.1 had five
-in the add band and the rest as now. In release 1.1 every placed logic
-cell lay within 273 um of a group, measured from the cell's origin to the
-group's centre; that reach was not measured again on release 1.2's
-layout. ``build/map_lane/fix/spares.txt`` lists the groups and their
-places.
+halos. Each run of rows with the same ends gets groups in proportion to its
+area, on a grid of roughly square cells. Releases 1.2 and 1.3 have seven
+groups in the drop band between the drop store and the drop context, six in
+the add band between the add store and the add context, one in the west
+column beside the SRAMs and one in the south strip; release 1.1 had five in
+the add band and the rest as now. In release 1.1 every placed logic cell lay
+within 273 um of a group, measured from the cell's origin to the group's
+centre; that reach was not measured again on the layouts of releases 1.2 and
+1.3. ``build/map_lane/fix/spares.txt`` lists the groups and their places.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ holds four ``map_lane`` partitions in a row, the lane and tributary-bus
 registers around them, the APB registers and two counter SRAMs. It has
 two clocks, ``clk_core`` (136.08 MHz) and ``pclk`` (50 MHz), which are
 asynchronous to each other, and one supply, ``VDD`` and ``VSS``. You
-integrate the fixed layouts of release 1.2, which are the layouts of the
+integrate the fixed layouts of release 1.3, which are the layouts of the
 kit update with the strobe restart fix and the drop path fixes in each
 partition (see Kit update and Fixed layouts below).
 
@@ -23,36 +23,36 @@ fixed views under ``fixed/`` in the hand-off, with the same files as
 cells (Spare cells), and its four scan chains hold 465, 454, 452 and 453
 flops in place of 452, 452, 452 and 453.
 
-.. list-table:: Sign-off figures of the fixed layouts (``signoff-15``)
+.. list-table:: Sign-off figures of the fixed layouts (``signoff-17``)
    :header-rows: 1
 
    * - Figure
      - ``map_lane``
      - ``asarum_map``
    * - Setup slack, slow corner (ns)
-     - +0.214
+     - +0.509
      - +0.500
    * - Hold slack (ns)
-     - +0.027
+     - +0.088
      - +0.047
    * - Power on the workload, typical corner (mW)
-     - 21.72
-     - 100.91
+     - 21.64
+     - 100.60
    * - Static IR drop, worst rail
-     - 0.058%
+     - 0.056%
      - 0.125%
    * - DRC and LVS
      - passed
      - passed
 
-Flat timing of the fixed layouts (``make flat-timing-fix``, ``signoff-15``)
-gave +0.214 ns setup and +0.043 ns hold in ``func`` and +0.027 ns hold in
-``shift``, and port skew of -0.268 ns slow and +0.087 ns fast (``make
+Flat timing of the fixed layouts (``make flat-timing-fix``, ``signoff-17``)
+gave +0.500 ns setup and +0.043 ns hold in ``func`` and +0.094 ns hold in
+``shift``, and port skew of -0.266 ns slow and +0.086 ns fast (``make
 target-check-fix``). The partition's setup slack is smaller than in the
-updated layout (+1.381 ns). The clock insertion delays, the hold report by endpoint
-group and the sections below give the figures of the updated layouts of
-release 1.0, unless they name the fixed ones. They were not measured again
-on the fixed layouts.
+updated layout (+1.381 ns). The clock insertion delays, the hold report by
+endpoint group and the sections below give the figures of the updated
+layouts of release 1.0, unless they name the fixed ones. They were not
+measured again on the fixed layouts.
 
 Unless a figure names another run, the figures here come from the
 layouts of run ``eco-2``, rebuilt by ``make layout-asarum_map`` and
@@ -532,7 +532,7 @@ limit.
 Scan chains
 -----------
 
-The block has 19 scan chains of 8,907 flops in all in the updated layouts and 8,967 in the fixed layouts of release 1.2 (``signoff-15``, ``make scan-check-fix-asarum_map``). Chain n runs from
+The block has 19 scan chains of 8,907 flops in all in the updated layouts and 8,967 in the fixed layouts of releases 1.2 and 1.3 (``signoff-15`` and ``signoff-17``, ``make scan-check-fix-asarum_map``). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain inverts its data. Chains 0
 to 15 are those of the partitions, four per lane, lane 0 first. The
 lengths come from ``make scan-check-eco`` on the layouts of run ``eco-2``
@@ -548,7 +548,7 @@ every chain at 40 ns per cycle, and all 19 passed.
      - Flops in
    * - 4k, 4k + 1, 4k + 2 (k = 0 to 3)
      - ``clk_core``
-     - 452 each (465, 454 and 452 in release 1.2)
+     - 452 each (465, 454 and 452 in releases 1.2 and 1.3)
      - ``u_lanek``
    * - 4k + 3 (k = 0 to 3)
      - ``clk_core``
@@ -595,7 +595,7 @@ testbench on the netlists with ``scan_en`` held at 0.
 Spare cells
 -----------
 
-Each fixed partition (release 1.2) holds 135 spare cells for a later
+Each fixed partition (release 1.3) holds 135 spare cells for a later
 metal-only fix, in 15 groups of nine: one ``sg13g2_dfrbpq_2``, two
 ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one
 ``sg13g2_mux2_2`` and one ``sg13g2_buf_2`` (Floorplan, Spare cells). Their
@@ -603,7 +603,7 @@ inputs are tied low through a ``sg13g2_tielo`` each and their outputs are
 open. A spare flop takes its clock from the nearest leaf of the clock tree
 and is held in reset. The spares are named ``spare_NN_KIND`` and are on no
 scan chain. The groups and centres below are those that ``make fix`` wrote
-to ``build/map_lane/fix/spares.txt`` in ``signoff-15``.
+to ``build/map_lane/fix/spares.txt`` in ``fix-3`` (``runs/fix-3.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -39,8 +39,8 @@ asarum_map_fix,exceptions,12
 asarum_map_fix,hold_slack_ns,0.0466
 asarum_map_fix,max_delays_ns,7.348
 asarum_map_fix,period_ns,7.348
-asarum_map_fix,power_mw,100.914
-asarum_map_fix,setup_slack_ns,0.500195
+asarum_map_fix,power_mw,100.603
+asarum_map_fix,setup_slack_ns,0.500196
 asarum_map_fix,synth_cells,3639
 asarum_map_fix,timed_endpoints,5555
 asarum_map_fix,wire_length_um,1.27102e+06
@@ -74,15 +74,15 @@ map_lane_eco,timed_endpoints,5281
 map_lane_eco,wire_length_um,661727
 map_lane_fix,bench_lane_mbps,155.53
 map_lane_fix,bench_pass_latency_cycles,10
-map_lane_fix,cell_area_um2,226401
+map_lane_fix,cell_area_um2,226740
 map_lane_fix,core_area_um2,1.06992e+06
 map_lane_fix,die_area_um2,1.08598e+06
 map_lane_fix,excepted_endpoints,0
 map_lane_fix,exceptions,5
-map_lane_fix,hold_slack_ns,0.026638
+map_lane_fix,hold_slack_ns,0.087797
 map_lane_fix,period_ns,7.348
-map_lane_fix,power_mw,21.7209
-map_lane_fix,setup_slack_ns,0.214269
-map_lane_fix,synth_cells,7778
+map_lane_fix,power_mw,21.643
+map_lane_fix,setup_slack_ns,0.508789
+map_lane_fix,synth_cells,7861
 map_lane_fix,timed_endpoints,5317
-map_lane_fix,wire_length_um,778064
+map_lane_fix,wire_length_um,731120
