@@ -53,13 +53,14 @@ $(BUILD)/map_lane/synth.v: $(BUILD)/map_lane/synth.sha
 
 synth-map_lane: $(BUILD)/map_lane/synth.v
 
-# Synthesis of the top, with map_lane as a box. Once the partition is
-# hardened its slow view gives the box its timing.
-LANE_LIB := $(wildcard $(BUILD)/map_lane/views/map_lane_slow.lib)
+# Synthesis of the top, with map_lane as a box whose timing comes from the
+# hardened partition's slow view. The view is a prerequisite, so that every
+# target reaches the same top netlist whatever was built before it.
+LANE_LIB := $(BUILD)/map_lane/views/map_lane_slow.lib
 
 $(BUILD)/asarum_map/synth.sha: STAMP_INPUTS = $(TOP_RTL) constraints/asarum_map.sdc $(SYNTH_SCRIPT) tools/tools.mk $(LANE_LIB)
 $(BUILD)/asarum_map/synth.sha: STAMP_NOTE = $(SYNTH_VERSION)
-$(BUILD)/asarum_map/synth.sha: FORCE
+$(BUILD)/asarum_map/synth.sha: FORCE $(LANE_LIB)
 	$(content_stamp)
 
 $(BUILD)/asarum_map/synth.v: $(BUILD)/asarum_map/synth.sha
@@ -338,8 +339,7 @@ release-asarum_map_eco: eco-asarum_map
 signoff-map_lane: abstract-map_lane
 	$(SIGNOFF) run signoff/map_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/map_lane
 
-# The top's synthesis reads the partition's slow view, which the first
-# pass of make can't see, so the top is made in a second pass.
+# The top, laid out on the hardened partition's views
 layout-asarum_map: abstract-map_lane
 	$(MAKE) --no-print-directory gds-asarum_map
 
